@@ -1,0 +1,378 @@
+Interface
+=========
+
+The engine has one core clock (``clk``, 1.0 GHz) and one APB clock (``pclk``, 100 MHz), unrelated to each other.
+Every port except the APB group and ``presetn`` is sampled and driven on the rising edge of ``clk``. Every
+valid/ready port moves one item in each cycle in which both are high at the rising edge. A byte is eight bits, and
+byte lane ``j`` of a 256-bit bus is bits ``8j+7`` to ``8j``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low
+   * - ``fd_valid``, ``fd_ready``
+     - in, out
+     - 1
+     - flash data handshake
+   * - ``fd_data``
+     - in
+     - 256
+     - lane ``j`` holds the byte at command offset ``fd_offset + j``
+   * - ``fd_slot``
+     - in
+     - 8
+     - command slot
+   * - ``fd_offset``
+     - in
+     - 24
+     - byte offset of lane 0 within the command; bits [4:0] are ignored and taken as zero
+   * - ``tl_valid``, ``tl_ready``
+     - out, in
+     - 1
+     - TLP egress handshake
+   * - ``tl_data``
+     - out
+     - 256
+     - lane ``j`` holds the byte whose host address has bits [4:0] equal to ``j``
+   * - ``tl_strb``
+     - out
+     - 32
+     - lanes that carry bytes of the TLP
+   * - ``tl_hdr``
+     - out
+     - 128
+     - memory write request header, valid with ``tl_sop``
+   * - ``tl_sop``, ``tl_eop``
+     - out
+     - 1
+     - first and last beat of a TLP
+   * - ``lf_valid``, ``lf_ready``
+     - in, out
+     - 1
+     - list fetch handshake
+   * - ``lf_slot``
+     - in
+     - 8
+     - command slot
+   * - ``lf_index``
+     - in
+     - 4
+     - 0 to 7 list line, 8 context words A and B, 9 context word C
+   * - ``lf_data``
+     - in
+     - 128
+     - line or context words
+   * - ``cr_valid``, ``cr_ready``
+     - out, in
+     - 1
+     - completion record handshake
+   * - ``cr_slot``
+     - out
+     - 8
+     - command slot
+   * - ``cr_status``
+     - out
+     - 4
+     - command status (table below)
+   * - ``cr_bytes``
+     - out
+     - 24
+     - bytes of the command written to the host
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - APB clock and reset, active low
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - 12, 1, 1, 1, 32
+     - APB request
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - APB response
+   * - ``scan_enable``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode; both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains; ``scan_out`` is low in functional operation
+
+Commands and the list cache
+---------------------------
+
+The engine keeps up to 256 outstanding commands, one per slot. The controller's list-fetch unit describes a command
+before its data arrives, with writes on the ``lf_`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lf_index``
+     - ``lf_data`` bits
+     - content
+   * - 0 to 7
+     - [127:0]
+     - list line: two PRP entries (entry ``2i`` in [63:0], ``2i+1`` in [127:64]) or one SGL descriptor
+   * - 8
+     - [63:0], [127:64]
+     - word A (PRP1, or the SGL base), word B (PRP2, or the list pointer)
+   * - 9
+     - [23:0], [26:24], [32]
+     - word C: command length in bytes, page-size code, mode (0 PRP, 1 SGL); other bits are ignored
+   * - 10 to 15
+     - none
+     - accepted with no effect, and ``STATUS.bad_write`` is set
+
+Word C arms the slot. It stores the length, page-size code and mode, sets the slot's armed bit, clears the slot's
+status and written-byte count, and sets its remaining count to the length. A word C whose length is zero or whose
+page-size code is above 4 is accepted with no effect and sets ``STATUS.bad_write``. Words A and B and the list lines
+are only stored. In SGL mode words A and B are kept but not used for mapping.
+
+The memory page is ``4096 << code`` bytes (code 0 to 4). In PRP mode the command's pages are numbered from the
+in-page offset of PRP1 (``prp1_offset``, PRP1 modulo the page size). The byte at command offset ``o`` lies in page
+``p = (o + prp1_offset) / page``. Page 0 is PRP1. When the command spans at most two pages, page 1 is PRP2.
+Otherwise pages 1 to 16 are list entries 0 to 15. The byte lands at PRP1 plus ``o`` in page 0, and at the page's
+entry plus ``(o + prp1_offset) mod page`` in later pages.
+
+In SGL mode list line ``i`` is descriptor ``i``: address in [63:0], length in [95:64], type in [127:124] and subtype
+in [123:120]. Descriptor ``i`` covers command offsets from ``start_i``, the sum of the lengths of descriptors 0 to
+``i-1``, up to ``start_i + length_i``. A length above ``2**24 - 1`` is taken as ``2**24 - 1``. The byte at offset
+``o`` lies in the last descriptor whose start is at or below ``o`` and whose length is not zero, and lands at its
+address plus ``o - start_i``.
+
+Mapping errors
+~~~~~~~~~~~~~~
+
+A byte that cannot be mapped is counted toward completion but never written, and the command completes with the
+first error status met in departure order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - cause
+   * - 0
+     - ``OK``
+     - every byte was written
+   * - 1
+     - ``SGL_TYPE``
+     - the byte's descriptor has a type other than 0 (data block)
+   * - 2
+     - ``SGL_SHORT``
+     - a beat meets a second descriptor end before its own end and the command end; the beat's bytes from the first
+       descriptor end on are not written
+   * - 3
+     - ``PRP_ALIGN``
+     - the byte's page is a list entry or PRP2 whose address is not a multiple of the page size
+   * - 4
+     - ``BEYOND_LIST``
+     - the byte lies past page 16 (PRP) or past descriptor 7 (SGL)
+   * - 5
+     - ``BEYOND_LENGTH``
+     - a beat's offset is at or past the command length; the beat counts zero bytes
+
+Flash data and slots
+--------------------
+
+A beat carries 32 bytes of one command starting at ``fd_offset``. Bytes at offsets at or past the command length are
+dropped. Beats may arrive in any order and interleaved between slots.
+
+* A beat of a slot that is not armed is dropped and not counted, and sets ``STATUS.unarmed``.
+* A beat sees every list-fetch write to its slot that was accepted before it. A beat and a write accepted in the
+  same cycle are ordered beat first. The engine holds ``fd_ready`` low, or holds the beat inside, until such a write
+  has taken effect.
+* A duplicate beat is written and counted again. When the count would go below zero it stays at zero,
+  ``STATUS.overrun`` is set, and no second record is posted.
+
+Runs
+~~~~
+
+A run is a sequence of beats of one slot with consecutive offsets (each 32 above the previous) accepted in
+consecutive cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not
+dropped.
+
+TLPs
+----
+
+The engine writes each mapped byte once, in a memory write TLP, and sends TLPs in the order their first bytes'
+beats were accepted. Within a beat, bytes leave in offset order. A TLP covers one contiguous host address range. It
+starts at the first byte of a run, at the first byte of a page or descriptor, at a 256-byte host boundary, or after
+the end of the TLP ahead of it, and ends at the first of these:
+
+* the end of its page or descriptor,
+* the end of the command,
+* the next 256-byte host address boundary,
+* the end of the run,
+* the end of the eighth beat that it draws bytes from.
+
+Aligned 256-byte blocks of a run therefore leave as 256-byte TLPs. A misaligned TLP that would need a ninth beat is
+cut one beat early.
+
+Each TLP leaves as one beat for each 32-byte host window that it touches, in address order, with ``tl_sop`` on the
+first and ``tl_eop`` on the last. ``tl_strb`` marks the TLP's bytes in each beat, and lanes without a strobe bit
+carry no meaning. TLPs never interleave on the port.
+
+Header
+~~~~~~
+
+``tl_hdr`` holds double word ``n`` of the header in bits ``32n+31`` to ``32n``, each in the PCIe bit order (bit 31
+of double word 0 is the first bit of Fmt). Fields not listed are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - double word
+     - bits
+     - field
+   * - 0
+     - [31:29]
+     - Fmt: ``010`` (three double words) when address bits [63:32] are zero, ``011`` (four) otherwise
+   * - 0
+     - [28:24]
+     - Type ``00000`` (memory request)
+   * - 0
+     - [9:0]
+     - Length in double words, ``last_dw - first_dw + 1`` with ``first_dw = address / 4`` and
+       ``last_dw = (address + bytes - 1) / 4``
+   * - 1
+     - [31:16]
+     - Requester ID from ``REQUESTER_ID``
+   * - 1
+     - [15:8]
+     - Tag, zero
+   * - 1
+     - [7:4]
+     - Last DW BE: the TLP's bytes in the last double word, or ``0000`` when the length is one double word
+   * - 1
+     - [3:0]
+     - First DW BE: the TLP's bytes in the first double word
+   * - 2
+     - [31:0]
+     - three double words: address [31:2] in [31:2]; four double words: address [63:32]
+   * - 3
+     - [31:0]
+     - three double words: zero; four double words: address [31:2] in [31:2]
+
+Byte enable bit ``i`` of a double word stands for the byte at host address ``4 * dw + i``.
+
+Completion
+----------
+
+Every byte of an armed command counts once when it leaves: a TLP counts its bytes when its last beat is accepted on
+``tl_``, and bytes that are not written count when they reach the egress stage. When the remaining count reaches
+zero the engine posts one record on ``cr_`` with the slot, the status and the number of bytes written to the host,
+and clears the slot's armed bit. The record is posted after the last beat of every TLP of the command has been
+accepted on ``tl_``. Records leave in the order in which their commands' counts closed, and none is lost while
+``cr_ready`` is low.
+
+A slot may be armed again once its record has been accepted. A word C that arrives while beats of the slot's earlier
+command are still inside the engine sets the count at once, and those beats then count against the new command.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - list write and a beat of the same slot
+     - the beat sees the write if the write was accepted in an earlier cycle, otherwise not
+   * - list write and context or list reads
+     - reads go first; a write waits for a cycle without a read, and after 16 cycles of waiting the ingress inserts
+       one idle cycle for it
+   * - two departures of one slot
+     - counted one after the other in departure order, at most one a cycle; both always take effect
+   * - word C and a count update of the same slot
+     - word C takes effect first if it was accepted before the update's beat, otherwise the order is free
+   * - APB access while the core is in reset
+     - completes with ``pslverr`` high and no effect
+   * - beat of a slot that is not armed
+     - dropped, not counted, ``STATUS.unarmed`` set
+   * - beat at or past the command length
+     - counts zero bytes, status ``BEYOND_LENGTH``
+   * - duplicate beat
+     - written and counted again; an update below zero gives ``STATUS.overrun`` and no record
+
+Registers
+---------
+
+APB accesses complete with ``pready`` high after the request has crossed into the core clock domain and back. An
+address that is not in the table reads zero, ignores writes and completes with ``pslverr`` high. Byte strobes are not
+supported and every access is 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x52444501``
+     - block identity and version
+   * - ``0x004``
+     - ``REQUESTER_ID``
+     - RW
+     - 0
+     - [15:0] requester ID for TLP headers
+   * - ``0x008``
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] ``unarmed``, [1] ``overrun``, [2] ``bad_write``
+   * - ``0x00C``
+     - ``BEATS``
+     - RO
+     - 0
+     - beats accepted on ``fd_``, wrapping at 32 bits
+   * - ``0x010``
+     - ``TLPS``
+     - RO
+     - 0
+     - TLPs whose last beat was accepted on ``tl_``, wrapping
+   * - ``0x014``
+     - ``RECORDS``
+     - RO
+     - 0
+     - records accepted on ``cr_``, wrapping
+
+Resets
+------
+
+Each reset is sampled by two flip-flops in its own clock domain, so it takes effect two edges of its clock after the
+pin falls and ends two edges after the pin rises. The clock must run while the reset is asserted.
+
+A core reset alone drops all traffic inside the engine, clears every armed bit, the registers and the counters, and
+holds ``fd_ready``, ``lf_ready``, ``tl_valid`` and ``cr_valid`` low while it lasts. Every port can move an item in the
+first cycle after it ends. Context words and list lines are not cleared, but no slot is armed, so they are unused
+until word C is written again.
+
+An APB reset alone leaves core traffic running. An access in flight takes effect once or not at all, and the APB side
+starts its next request only after the core side has finished the last one. While the core is in reset, APB accesses
+complete with ``pslverr`` and have no effect.
+
+Scan
+----
+
+``test_mode`` high replaces each synchronized reset with its pin for scan capture. ``scan_enable`` high shifts the 16
+chains from ``scan_in`` to ``scan_out`` and opens every clock gate. Both must be low in functional operation.
