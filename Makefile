@@ -1,0 +1,38 @@
+# Atikokan-RDE build and checks
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/rde.toml
+BUILD ?= build/flow
+
+.PHONY: all ci test-model four-state bench signoff-ci early check-floorplan model clean
+
+all: place
+
+# Checks run by CI on every landing
+ci:
+	bash scripts/ci.sh
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+signoff-ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench
+
+four-state:
+	bash scripts/four_state.sh
+
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_place.odb
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
+include flow/flow.mk
+include murphi/model.mk
+
+clean:
+	rm -rf build/flow build/signoff build/tb

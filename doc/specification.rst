@@ -1,0 +1,237 @@
+Atikokan-RDE specification
+==========================
+
+Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. Decoded flash data returns out of order
+as 256-bit beats, each tagged with a command slot and a byte offset. The engine looks up the command's buffer
+description (PRP or SGL), maps each byte to a host address, cuts the data into memory write TLPs of at most 256
+bytes, rotates the bytes onto their host lanes and sends the TLPs on the east port to the PCIe transaction layer. When
+every byte of a command has left, a completion record goes out on the north port. The block is flat, in ASAP7, with
+a 1.0 GHz core clock and a 100 MHz APB clock. What is visible at the ports and registers is in the interface
+description, which is the reference for verification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - macros
+   * - ingress
+     - ``rde_ingress``
+     - input register, run detection, sequence numbers, credit-based ``fd_ready``
+     -
+   * - list write
+     - ``rde_list_write``
+     - ``lf_`` port, ordering against beats of the same slot, word C hand-off to completion
+     -
+   * - mapping front end
+     - ``rde_map_front``
+     - armed bits, context and list reads, run registers, SGL start offsets, PRP page index, entry select
+     - 3 context, 8 list
+   * - address generation
+     - ``rde_agu`` (``AGU_COUNT`` copies)
+     - host address and cut of each piece, descriptor and alignment checks
+     -
+   * - TLP builder
+     - ``rde_tlp_build``
+     - TLP start and end, header, egress queue, credits
+     -
+   * - staging
+     - ``rde_staging``
+     - 128-beat data buffer
+     - 2 staging
+   * - rotator
+     - ``rde_rotator``
+     - byte rotation onto host lanes, join of the previous tail, strobes
+     -
+   * - egress
+     - ``rde_egress``
+     - output and skid registers, ``tl_ready`` enables, departures
+     -
+   * - completion
+     - ``rde_completion``
+     - per-slot counts, forwarding, record FIFO, record credits
+     - 2 count
+   * - registers
+     - ``rde_apb``, ``rde_csr``
+     - APB slave in ``pclk``, handshake crossing, registers and counters in ``clk``
+     -
+
+Memories, clock gates and synchronizers sit behind the wrappers ``rde_sram_256x64``, ``rde_sram_256x128``,
+``rde_sram_64x256``, ``rde_sram_128x64``, ``rde_clock_gate``, ``rde_sync`` and ``rde_reset_sync``.
+
+Data flow
+---------
+
+A **run** is a sequence of beats of one slot with consecutive offsets accepted in consecutive cycles. A **piece** is
+the part of one beat that maps to one contiguous host range inside one page or descriptor. A beat has one piece, or two
+when it crosses a page end (PRP) or a descriptor end (SGL).
+
+The ingress registers each beat at the west pins, numbers it for the staging buffer and marks whether it continues
+the previous beat's run. The data goes straight into staging, and from then on only the beat's tags travel down the
+mapping pipeline.
+
+The mapping front end keeps a 256-bit armed vector in flops. Word C sets a slot's bit, and the slot's completion
+record and the core reset clear it. A beat of an unarmed slot is dropped at stage 2. On a slot miss the three
+context macros and all eight list banks are read in the same cycle at address ``fd_slot``. Reading every bank removes
+the dependent context-then-bank read from the latency, and later beats of the same slot read no macro at all, which
+leaves the banks free for list writes. The macro outputs load the run register R at stage 3. R is copied into R2 at
+stage 4 with the SGL descriptor start offsets, and each beat selects its entries from R2 at stage 5. A beat therefore
+never sees data that the next beat's miss has just loaded (DR-1).
+
+Beats are dealt to the AGUs in turn. An AGU has one adder and one set of cut comparators, used for the first piece in
+its first cycle and for the second piece in its second. Two AGUs give one beat per cycle, and both deliver at the same
+depth, so beats stay in order. A beat whose second piece would be followed by a third (an SGL descriptor shorter than
+32 bytes that is not the command's last) is not written from that descriptor end on, and its bytes count with status
+``SGL_SHORT``.
+
+The TLP builder decides at stage 8 where TLPs start and end, piece by piece, from the pieces' limits, their host
+addresses, the next beat's run flag and the number of beats the open TLP has drawn from. A piece that contains a
+256-byte host boundary ends one TLP there and starts the next (a split). The header's length field is filled in at
+stage 10, when the run flags of the seven beats behind the first are known (DR-10). Entries go into the egress queue,
+one per piece. Pieces that are not written enter the queue as count-only entries.
+
+The rotator turns each piece by its host address minus its lane, joins it with what the previous piece left for the
+same output beat, and makes the strobes. A misaligned TLP has one more output beat than pieces, which takes one
+extra cycle at its end. The egress output register at the east pins holds while ``tl_valid`` is high and
+``tl_ready`` low, and a skid register catches the beat already on its way, so the queue sees a registered ready.
+
+Every departure is counted at the egress stage in queue order, at most one a cycle: a TLP's last beat when
+``tl_ready`` accepts it, or a count-only entry when it reaches the egress stage, where it takes one cycle with
+``tl_valid`` low (DR-4). The count lives in one of two 1R1W macros chosen by ``slot[0]``. The update is read,
+subtract, write over three cycles, with forwarding from the two updates in flight. When the count reaches zero the
+record goes into a 16-entry FIFO for the ``cr_`` port.
+
+Pipeline and latency
+--------------------
+
+The target is at most 13 cycles from a beat at the west pins to its first TLP beat at the east pins. The stage-1
+register of a beat accepted at edge ``t`` is loaded at that edge, and stage ``k`` at edge ``t + k - 1``, so the
+egress register at stage 13 is accepted at edge ``t + 13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - 1
+     - ingress
+     - input register, run flag, sequence number
+   * - 2
+     - map front, staging
+     - armed check, hit test, context and list read on a miss, staging write
+   * - 3
+     - map front
+     - run register R loaded from the macro outputs
+   * - 4
+     - map front
+     - R2 with the SGL start offsets, PRP page index
+   * - 5
+     - map front
+     - entry select of the beat's region and the next
+   * - 6, 7
+     - AGU
+     - first and second piece
+   * - 8
+     - TLP builder, staging
+     - TLP start, end and split per piece, queue entry, staging read on a read cycle
+   * - 9
+     - staging
+     - staging read otherwise
+   * - 10
+     - TLP builder, staging
+     - header length, staging data in the read register
+   * - 11, 12
+     - rotator
+     - rotate, join, strobes, header
+   * - 13
+     - egress
+     - output register at the east pins
+
+An aligned 256-byte TLP needs the run flags of seven later beats. When its first beat is at stage 10 the seventh is
+at stage 3, past the stage-2 armed check, so its flag is final. A misaligned TLP that would need a ninth input beat
+is cut one beat early, which costs efficiency on misaligned transfers only.
+
+The pipeline up to stage 8 never stalls. The ingress accepts a beat only while it holds a staging entry and two
+egress-queue entries for it. The spare queue entry returns at stage 8, the others when their entries leave the
+queue, and the staging entry when the beat's last piece has left the rotator. With one beat a cycle, eight beats in
+stages 1 to 8 hold 16 queue entries, so the 32-entry queue leaves room for a short backlog without slowing the input
+(DR-6).
+
+Staging
+-------
+
+Beat sequence number ``s`` (modulo 128) lives in staging macro ``s[0]`` at address ``s[6:1]``. Each macro does one
+access a cycle. Writes and reads alternate cycles, and a beat that reaches stage 2 on a read cycle waits one cycle
+in its macro's write register. Each macro has its own read address. In a read cycle the beats at stages 8 and 9 are
+fetched, and they always lie in different macros, so the read register holds each beat's data at its stage 10 in
+both arrival phases (DR-2). Under backpressure reads follow the queue head instead.
+
+Completion and records
+----------------------
+
+Each slot's count word holds the remaining bytes [23:0], the bytes written to the host [47:24] and the status
+[51:48]. Word C enters the read-modify-write pipeline as an update that sets the remaining count to the length, in a
+cycle with no departure. An init that has waited 16 cycles stops the queue from releasing further departures until
+it has entered. An update that would go below zero leaves the count at zero, sets ``STATUS.overrun`` and posts no
+record.
+
+The last entry of a TLP, or a count-only entry, leaves the queue head only with a record credit. A credit returns
+when its update posts no record (the count stays above zero, or an overrun), or when its record leaves on ``cr_``.
+Sixteen credits match the 16-entry FIFO, so no record is lost while ``cr_ready`` is low (DR-3). Because departures
+are counted at the east port and the egress is in order, a record never passes a write of its command.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are unrelated. Registers live in the ``clk`` domain. The APB slave holds each request in
+``pclk`` and passes it over a four-phase request and acknowledge level pair through two-flop synchronizers, so the
+address and data cross as held, qualified data. ``pready`` stays low until the acknowledge returns, and a new request
+starts only after the acknowledge has fallen (DR-8).
+
+Each reset pin is sampled by two plain flip-flops in its own domain, and every other register uses a synchronous
+reset because the ASAP7 scan flops have none. Both edges of the reset are therefore timed, and an assertion just
+before a clock edge cannot catch half of a register group. In test mode the pin replaces the synchronized reset.
+
+Test
+----
+
+Every register except the reset synchronizers is scanned, in 16 chains stitched by placement, each inside one clock
+domain. Clock gates are ICG cells behind ``rde_clock_gate`` on the wide registers (staging write registers, run
+register, egress queue, rotator), with the test enable tied to ``scan_enable``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - access
+   * - context store
+     - ``fakeram_256x64``
+     - 3
+     - words A, B and C; read on a slot miss, written by ``lf_index`` 8 and 9
+   * - list cache
+     - ``fakeram_256x128``
+     - 8
+     - bank = line, address = slot; read on a slot miss, all banks at once
+   * - staging
+     - ``fakeram7_64x256``
+     - 2
+     - alternate write and read cycles
+   * - completion counts
+     - ``fakeregfile_128x64``
+     - 2
+     - 1R1W, read-modify-write per departure
+
+Reads win over list writes. A write waits for a cycle in which its macros are not read, and after 16 cycles of
+waiting the ingress inserts one idle cycle for it. The Liberty views of the macros are typical only (0.7 V, 25 C),
+so every macro carries a 10% derate at every corner, and timing figures that depend on them are estimates. The
+models of ``fakeram7_64x256`` and ``fakeregfile_128x64`` are the project's own, with the LEF's pins.
