@@ -194,8 +194,8 @@ A beat carries 32 bytes of one command starting at ``fd_offset``. Bytes at offse
 dropped. Beats may arrive in any order and interleaved between slots.
 
 * A beat of a slot that is not armed is dropped and not counted, and sets ``STATUS.unarmed``.
-* A beat sees every list-fetch write to its slot that was accepted before it. A beat and a write accepted in the
-  same cycle are ordered beat first. The engine holds ``fd_ready`` low, or holds the beat inside, until such a write
+* A beat sees every list-fetch write to its slot that was accepted in an earlier cycle. For a beat and a write of
+  the same slot accepted in the same cycle the order is free. The engine holds the beat inside until such a write
   has taken effect.
 * A duplicate beat is written and counted again. When the count would go below zero it stays at zero,
   ``STATUS.overrun`` is set, and no second record is posted.
@@ -205,7 +205,8 @@ Runs
 
 A run is a sequence of beats of one slot with consecutive offsets (each 32 above the previous) accepted in
 consecutive cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not
-dropped.
+dropped. A run also ends where the engine holds a beat back for a list write, which happens only while a list write
+accepted within the last 20 cycles has not yet taken effect, so a TLP boundary there may fall at any beat end.
 
 TLPs
 ----
@@ -293,7 +294,7 @@ Requests that meet
    * - case
      - outcome
    * - list write and a beat of the same slot
-     - the beat sees the write if the write was accepted in an earlier cycle, otherwise not
+     - the beat sees the write if the write was accepted in an earlier cycle; in the same cycle the order is free
    * - list write and context or list reads
      - reads go first; a write waits for a cycle without a read, and after 16 cycles of waiting the ingress inserts
        one idle cycle for it
@@ -355,6 +356,11 @@ supported and every access is 32 bits wide.
      - RO
      - 0
      - records accepted on ``cr_``, wrapping
+   * - ``0x018``
+     - ``SCRATCH``
+     - RW
+     - 0
+     - [31:0] free for software
 
 Resets
 ------

@@ -2,7 +2,7 @@
 module rde_top
   import rde_pkg::*;
 #(
-  parameter int AGU_COUNT = 2
+  parameter int AGU_COUNT = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -270,6 +270,147 @@ module rde_top
 
   // Back end: TLP builder, staging, rotator and egress
   // BACK END BEGIN
+  logic [1:0]              read_valid;
+  logic [1:0][SEQ_W-1:0]   read_seq;
+  logic [1:0]              held_valid;
+  logic [1:0][SEQ_W-1:0]   held_seq;
+  logic [1:0][255:0]       held_data;
+  logic                    release_valid;
+  logic [SEQ_W-1:0]        release_seq;
+
+  rde_staging u_staging (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (scan_enable),
+    .beat_valid    (beat.valid),
+    .beat_seq      (beat.seq),
+    .beat_data     (beat_data),
+    .read_valid    (read_valid),
+    .read_seq      (read_seq),
+    .release_valid (release_valid),
+    .release_seq   (release_seq),
+    .held_valid    (held_valid),
+    .held_seq      (held_seq),
+    .held_data     (held_data)
+  );
+
+  logic              rotator_ready;
+  logic              pop;
+  logic              entry_bank;
+  logic [7:0]        entry_slot;
+  logic [63:0]       entry_address;
+  logic [4:0]        entry_rotation;
+  logic [5:0]        entry_bytes;
+  logic [3:0]        entry_status;
+  logic              entry_count_only;
+  logic              entry_sop;
+  logic              entry_eop;
+  logic              entry_split;
+  logic [8:0]        entry_sop_length;
+  logic [8:0]        entry_split_length;
+
+  rde_tlp_build u_tlp_build (
+    .clk                   (clk),
+    .rst_n                 (core_rst_n),
+    .test_enable           (scan_enable),
+    .cut                   (cut),
+    .lookahead_run         (lookahead_run),
+    .read_valid            (read_valid),
+    .read_seq              (read_seq),
+    .held_valid            (held_valid),
+    .held_seq              (held_seq),
+    .release_valid         (release_valid),
+    .release_seq           (release_seq),
+    .rotator_ready         (rotator_ready),
+    .pop                   (pop),
+    .entry_bank            (entry_bank),
+    .entry_slot            (entry_slot),
+    .entry_address         (entry_address),
+    .entry_rotation        (entry_rotation),
+    .entry_bytes           (entry_bytes),
+    .entry_status          (entry_status),
+    .entry_count_only      (entry_count_only),
+    .entry_sop             (entry_sop),
+    .entry_eop             (entry_eop),
+    .entry_split           (entry_split),
+    .entry_sop_length      (entry_sop_length),
+    .entry_split_length    (entry_split_length),
+    .queue_credit_return   (queue_credit_return),
+    .staging_credit_return (staging_credit_return),
+    .credit_return         (credit_return),
+    .credit_hold           (credit_hold)
+  );
+
+  logic         item_valid;
+  logic         item_beat;
+  logic [255:0] item_data;
+  logic [31:0]  item_strb;
+  logic         item_sop;
+  logic         item_eop;
+  logic [63:0]  item_address;
+  logic [8:0]   item_bytes;
+  logic [7:0]   item_slot;
+  logic [3:0]   item_status;
+  logic         item_take;
+
+  rde_rotator u_rotator (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_enable        (scan_enable),
+    .ready              (rotator_ready),
+    .pop                (pop),
+    .entry_bank         (entry_bank),
+    .entry_slot         (entry_slot),
+    .entry_address      (entry_address),
+    .entry_rotation     (entry_rotation),
+    .entry_bytes        (entry_bytes),
+    .entry_status       (entry_status),
+    .entry_count_only   (entry_count_only),
+    .entry_sop          (entry_sop),
+    .entry_eop          (entry_eop),
+    .entry_split        (entry_split),
+    .entry_sop_length   (entry_sop_length),
+    .entry_split_length (entry_split_length),
+    .held_data          (held_data),
+    .item_valid         (item_valid),
+    .item_beat          (item_beat),
+    .item_data          (item_data),
+    .item_strb          (item_strb),
+    .item_sop           (item_sop),
+    .item_eop           (item_eop),
+    .item_address       (item_address),
+    .item_bytes         (item_bytes),
+    .item_slot          (item_slot),
+    .item_status        (item_status),
+    .item_take          (item_take)
+  );
+
+  rde_egress u_egress (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .test_enable  (scan_enable),
+    .item_valid   (item_valid),
+    .item_beat    (item_beat),
+    .item_data    (item_data),
+    .item_strb    (item_strb),
+    .item_sop     (item_sop),
+    .item_eop     (item_eop),
+    .item_address (item_address),
+    .item_bytes   (item_bytes),
+    .item_slot    (item_slot),
+    .item_status  (item_status),
+    .item_take    (item_take),
+    .requester_id (requester_id),
+    .tl_valid     (tl_valid),
+    .tl_ready     (tl_ready),
+    .tl_data      (tl_data),
+    .tl_strb      (tl_strb),
+    .tl_hdr       (tl_hdr),
+    .tl_sop       (tl_sop),
+    .tl_eop       (tl_eop),
+    .departure    (departure),
+    .tlp_sent     (tlp_sent)
+  );
   // BACK END END
 
 endmodule

@@ -1,0 +1,91 @@
+# Flow settings, by stage
+
+# Run
+export FLOW_THREADS = 8
+
+# Libraries
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export LEF_DIR = $(PLATFORM_DIR)/lef
+export VT_FLAVORS = L R SL
+export MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+
+# Synthesis
+export SYNTH_TOP = rde_top
+export SYNTH_DELAY_PS = 900
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_R H
+export SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_R L
+export SYNTH_BUFFER = BUFx2_ASAP7_75t_R A Y
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MIN_WIDTH = 257.2
+export FLOORPLAN_MARGIN = 2.16
+export FLOORPLAN_SITE = asap7sc7p5t
+export FLOORPLAN_CORE_SIZE ?=
+
+# Scan
+export SCAN_CHAINS = 16
+export SCAN_RESET_PORTS = rst_n presetn
+export SCAN_ENABLE_PORT = scan_enable
+
+# Macros
+export MACRO_CHANNEL = 15.0
+export MACRO_BAND_GAP = 10.0
+export MACRO_HALO = 0.5
+export MACRO_ROW_HALO_Y = 1.08
+
+# Pins
+export PINS_EAST_WEST_LAYERS = M4 M6
+export PINS_NORTH_SOUTH_LAYERS = M5 M7
+
+# Power grid and taps
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PDN_M5_PITCH = 10.8
+export PDN_M6_PITCH = 21.6
+export PDN_M7_PITCH = 21.6
+export PDN_TOP_PITCH = 43.2
+
+# Placement
+export ROUTING_LAYERS = M2 M7
+export CLOCK_WIRE_LAYER = M5
+export PLACE_DENSITY = 0.62
+export PLACE_TIMING_DRIVEN = 1
+
+# Repair
+export REPAIR_MAX_UTILIZATION = 75
+export REPAIR_BUFFER_GAIN = 0
+export REPAIR_SLEW_MARGIN = 10
+export REPAIR_CAP_MARGIN = 10
+export REPAIR_TIE_SEPARATION = 0.5
+export REPAIR_SETUP_MARGIN = 0
+export SLVT_MAX_SHARE = 0.35
+
+# Clock tree
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_SETUP_MARGIN = 0
+export CTS_HOLD_MARGIN = 10
+export CTS_HOLD_BUFFER_PERCENT = 30
+export CTS_MAX_DISPLACEMENT = 100 20
+
+# Global routing
+export GRT_LAYER_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export GRT_SETUP_MARGIN = 0
+export GRT_HOLD_MARGIN = 10
+export GRT_ANTENNA_ITERATIONS = 3
+
+# Detailed routing and fill
+export DRT_END_ITERATION = 64
+export DRT_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Stream and views
+export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+export VIEW_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export VIEW_CORNERS = slow fast
