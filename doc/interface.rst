@@ -197,8 +197,9 @@ dropped. Beats may arrive in any order and interleaved between slots.
 * A beat sees every list-fetch write to its slot that was accepted in an earlier cycle. For a beat and a write of
   the same slot accepted in the same cycle the order is free. The engine holds the beat inside until such a write
   has taken effect.
-* A duplicate beat is written and counted again. When the count would go below zero it stays at zero,
-  ``STATUS.overrun`` is set, and no second record is posted.
+* A duplicate beat is written and counted again. An update larger than the remaining count closes the command at
+  zero, posts its record and sets ``STATUS.overrun``. An update of a count that is already zero sets
+  ``STATUS.overrun`` and posts no second record.
 
 Runs
 ~~~~
@@ -309,7 +310,9 @@ Requests that meet
    * - beat at or past the command length
      - counts zero bytes, status ``BEYOND_LENGTH``
    * - duplicate beat
-     - written and counted again; an update below zero gives ``STATUS.overrun`` and no record
+     - written and counted again; an update past zero sets ``STATUS.overrun``, and only the first closes the command
+   * - beat past the length that departs after its command's record
+     - the order is free; its status reaches no record
 
 Registers
 ---------
