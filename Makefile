@@ -22,8 +22,8 @@ signoff-ci:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench
 
-four-state:
-	bash scripts/four_state.sh
+four-state: $(BUILD)/rde.synth.v
+	NETLIST=$(BUILD)/rde.synth.v sh scripts/four_state.sh
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_place.odb

@@ -6,6 +6,7 @@
     "rtl/rde_apb.sv",
     "rtl/rde_clock_gate.sv",
     "rtl/rde_completion.sv",
+    "rtl/rde_counter.sv",
     "rtl/rde_csr.sv",
     "rtl/rde_egress.sv",
     "rtl/rde_ingress.sv",
@@ -56,9 +57,21 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=prp_random +seed=2",
+      "+test=sgl_random +seed=3",
+      "+test=misaligned +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=interleave +seed=6",
+      "+test=errors +seed=7",
+      "+test=races +seed=8",
+      "+test=apb",
+      "+test=resets +seed=10",
+      "+test=boundaries",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(test-model signoff-ci four-state flow-ci early check-floorplan)
+steps=(test-model signoff-ci flow-ci four-state early check-floorplan)
 passed=0
 failed=0
 for step in "${steps[@]}"; do

@@ -1,0 +1,595 @@
+// Expected TLPs, records and register state from what the ports accepted
+
+localparam int ST_OK = 0;
+localparam int ST_SGL_TYPE = 1;
+localparam int ST_SGL_SHORT = 2;
+localparam int ST_PRP_ALIGN = 3;
+localparam int ST_BEYOND_LIST = 4;
+localparam int ST_BEYOND_LENGTH = 5;
+localparam longint NO_END = 64'h0000_0000_0200_0000;
+localparam longint LENGTH_MAX = 64'h0000_0000_00FF_FFFF;
+
+// A beat accepted this many cycles after the beat that closed its command still sees the slot
+// armed. The close itself happens when the departure leaves the east port, which takes far longer.
+localparam longint CLOSE_WINDOW = 4;
+
+typedef struct packed {
+  logic         sop;
+  logic         eop;
+  logic [31:0]  strb;
+  logic [255:0] data;
+  logic [127:0] hdr;
+  logic [7:0]   slot;
+  logic [63:0]  window;
+  logic [31:0]  first_source;
+  logic [31:0]  last_source;
+  logic [31:0]  tlp;
+  logic [31:0]  pieces_done;
+} east_t;
+
+typedef struct packed {
+  logic [7:0]  slot;
+  logic [3:0]  status;
+  logic [23:0] bytes;
+  logic [31:0] after_pieces;
+} record_t;
+
+// A written piece: contiguous host bytes of one beat, waiting for the TLP that carries it
+typedef struct packed {
+  logic [7:0]   slot;
+  logic [63:0]  address;
+  logic [5:0]   size;
+  logic [4:0]   lane;
+  logic [255:0] data;
+  logic [31:0]  beat;
+  logic [63:0]  cycle;
+  logic         must_start;
+  logic         may_start;
+  logic         must_end;
+  logic [31:0]  serial;
+} piece_t;
+
+east_t   sb_east[$];
+record_t sb_records[$];
+piece_t  sb_pieces[$];
+
+// Slot context and count
+logic [127:0] sb_line[256][8];
+logic [63:0]  sb_word_a[256];
+logic [63:0]  sb_word_b[256];
+longint       sb_length[256];
+int           sb_code[256];
+bit           sb_sgl[256];
+bit           sb_armed[256];
+bit           sb_closed[256];
+longint       sb_close_cycle[256];
+longint       sb_remaining[256];
+longint       sb_written[256];
+int           sb_status[256];
+
+// Piece stream
+int           sb_piece_serial = 0;
+int           sb_pieces_done = 0;
+int           sb_consumed = 0;
+bit           sb_tail_open = 0;
+bit           sb_last_written = 0;
+logic [63:0]  sb_last_end_address = '0;
+bit           sb_last_closed_count = 0;
+longint       sb_last_list_write = -1000;
+int           sb_breaks_taken = 0;
+
+// Previous accepted beat
+bit           sb_previous_valid = 0;
+longint       sb_previous_cycle = 0;
+logic [7:0]   sb_previous_slot = '0;
+longint       sb_previous_offset = 0;
+bit           sb_previous_dropped = 0;
+
+// Counters and registers
+int           sb_beat_count = 0;
+int           sb_tlp_count = 0;
+int           sb_record_count = 0;
+logic [2:0]   sb_flags = '0;
+logic [15:0]  sb_requester_id = '0;
+logic [31:0]  sb_scratch = '0;
+int           sb_overruns = 0;
+string        sb_stimulus_error = "";
+string        sb_output_error = "";
+string        sb_break_note = "";
+
+// A run continuation near a list write may be broken by the engine, which holds the beat for the write
+localparam longint HOLD_WINDOW = 21;
+
+// Region of a command offset: command offsets [start, stop) land at base + (offset - start)
+function automatic void sb_region(input int slot, input longint offset, output longint start,
+                                  output longint stop, output logic [63:0] base, output int status);
+  start = offset;
+  stop = NO_END;
+  base = '0;
+  status = ST_OK;
+  if (sb_sgl[slot]) begin
+    longint sum;
+    longint found_start;
+    longint found_length;
+    logic [127:0] found_line;
+    bit found;
+    sum = 0;
+    found = 0;
+    found_start = 0;
+    found_length = 0;
+    found_line = '0;
+    for (int i = 0; i < 8; i++) begin
+      longint length;
+      length = longint'(sb_line[slot][i][95:64]);
+      if (length > LENGTH_MAX) length = LENGTH_MAX;
+      if (length != 0 && sum <= offset) begin
+        found = 1;
+        found_start = sum;
+        found_length = length;
+        found_line = sb_line[slot][i];
+      end
+      sum += length;
+    end
+    if (!found || offset >= sum) begin
+      status = ST_BEYOND_LIST;
+    end else begin
+      start = found_start;
+      stop = found_start + found_length;
+      base = found_line[63:0];
+      status = (found_line[127:124] != 4'd0) ? ST_SGL_TYPE : ST_OK;
+    end
+  end else begin
+    longint page;
+    longint in_page;
+    longint pages;
+    longint p;
+    page = longint'(4096) << sb_code[slot];
+    in_page = longint'(sb_word_a[slot] & 64'(page - 1));
+    pages = (in_page + sb_length[slot] + page - 1) / page;
+    p = (offset + in_page) / page;
+    if (p == 0) begin
+      start = 0;
+      stop = page - in_page;
+      base = sb_word_a[slot];
+    end else if (p > 16) begin
+      start = p * page - in_page;
+      status = ST_BEYOND_LIST;
+    end else begin
+      start = p * page - in_page;
+      stop = start + page;
+      if (pages <= 2) begin
+        base = sb_word_b[slot];
+      end else begin
+        base = sb_line[slot][(p - 1) / 2][64 * ((p - 1) % 2) +: 64];
+      end
+      status = ((base & 64'(page - 1)) != 0) ? ST_PRP_ALIGN : ST_OK;
+    end
+  end
+endfunction
+
+function automatic logic [127:0] sb_header(input logic [63:0] address, input int size);
+  logic [63:0] first_dw;
+  logic [63:0] last_dw;
+  int length;
+  logic [3:0] first_be;
+  logic [3:0] last_be;
+  logic [31:0] dw0;
+  logic [31:0] dw1;
+  logic [31:0] dw2;
+  logic [31:0] dw3;
+  first_dw = address >> 2;
+  last_dw = (address + 64'(size) - 1) >> 2;
+  length = int'(last_dw - first_dw) + 1;
+  first_be = '0;
+  last_be = '0;
+  for (int i = 0; i < 4; i++) begin
+    logic [63:0] byte_address;
+    byte_address = (first_dw << 2) + 64'(i);
+    if (byte_address >= address && byte_address < address + 64'(size)) first_be[i] = 1'b1;
+    byte_address = (last_dw << 2) + 64'(i);
+    if (length > 1 && byte_address >= address && byte_address < address + 64'(size)) last_be[i] = 1'b1;
+  end
+  dw0 = '0;
+  dw0[31:29] = (address[63:32] != 0) ? 3'b011 : 3'b010;
+  dw0[9:0] = 10'(length);
+  dw1 = {sb_requester_id, 8'd0, last_be, first_be};
+  if (address[63:32] != 0) begin
+    dw2 = address[63:32];
+    dw3 = {address[31:2], 2'b00};
+  end else begin
+    dw2 = {address[31:2], 2'b00};
+    dw3 = '0;
+  end
+  return {dw3, dw2, dw1, dw0};
+endfunction
+
+// Count of one departure in stream order; written pieces count when they leave in their TLP, which keeps
+// the same order, so the records do not depend on where the TLPs are cut
+function automatic void sb_count(input int slot, input longint size, input bit written, input int status,
+                                 input longint cycle);
+  sb_last_closed_count = 0;
+  if (sb_remaining[slot] == 0) begin
+    if (size != 0) begin
+      sb_flags[1] = 1'b1;
+      sb_overruns++;
+    end
+    return;
+  end
+  if (size > sb_remaining[slot]) begin
+    sb_stimulus_error = $sformatf("slot %0d departs %0d bytes against %0d remaining", slot, size,
+                                  sb_remaining[slot]);
+    return;
+  end
+  if (sb_status[slot] == ST_OK) sb_status[slot] = status;
+  sb_remaining[slot] -= size;
+  if (written) sb_written[slot] += size;
+  if (sb_remaining[slot] == 0) begin
+    record_t record;
+    record.slot = 8'(slot);
+    record.status = 4'(sb_status[slot]);
+    record.bytes = 24'(sb_written[slot]);
+    record.after_pieces = 32'(sb_piece_serial);
+    sb_records.push_back(record);
+    sb_record_count++;
+    sb_armed[slot] = 0;
+    sb_closed[slot] = 1;
+    sb_close_cycle[slot] = cycle;
+    sb_last_closed_count = 1;
+  end
+endfunction
+
+// One written or count-only piece of a beat
+function automatic void sb_piece(input int slot, input int number, input bit run, input longint begin_offset,
+                                 input longint end_offset, input longint region_start,
+                                 input longint region_stop, input logic [63:0] region_base,
+                                 input int status, input logic [255:0] data, input int beat,
+                                 input longint cycle);
+  piece_t piece;
+  logic [63:0] address;
+  longint size;
+  bit overrun;
+  size = end_offset - begin_offset;
+  if (status != ST_OK) begin
+    sb_count(slot, size, 0, status, cycle);
+    sb_last_written = 0;
+    return;
+  end
+  address = region_base + 64'(begin_offset - region_start);
+  piece.slot = 8'(slot);
+  piece.address = address;
+  piece.size = 6'(size);
+  piece.lane = 5'(begin_offset & 31);
+  piece.data = data;
+  piece.beat = 32'(beat);
+  piece.cycle = 64'(cycle);
+  piece.must_start = (number != 0) || !run || !sb_last_written || (begin_offset == region_start)
+                     || (sb_last_end_address != address);
+  piece.may_start = !piece.must_start && (cycle - sb_last_list_write <= HOLD_WINDOW);
+  piece.must_end = (end_offset >= region_stop) || (end_offset >= sb_length[slot]);
+  piece.serial = 32'(sb_piece_serial);
+  overrun = (sb_remaining[slot] == 0);
+  if (overrun && !piece.must_start && !sb_last_closed_count && sb_last_written) begin
+    // keep going: the piece ahead overran too
+  end else if (overrun && !piece.must_start && sb_last_closed_count) begin
+    sb_stimulus_error = $sformatf("slot %0d: a TLP could hold bytes on both sides of the count closing", slot);
+  end
+  sb_pieces.push_back(piece);
+  sb_piece_serial++;
+  sb_count(slot, size, 1, ST_OK, cycle);
+  sb_last_written = 1;
+  sb_last_end_address = address + 64'(size);
+endfunction
+
+function automatic void sb_beat(input longint cycle, input int slot, input longint offset_in,
+                                input logic [255:0] data);
+  longint offset;
+  bit run;
+  bit armed;
+  int beat;
+  longint stop;
+  longint start1;
+  longint stop1;
+  logic [63:0] base1;
+  int status1;
+  offset = offset_in & ~longint'(31);
+  beat = sb_beat_count;
+  sb_beat_count++;
+  run = sb_previous_valid && sb_previous_cycle == cycle - 1 && sb_previous_slot == 8'(slot)
+        && sb_previous_offset + 32 == offset && !sb_previous_dropped;
+  armed = sb_armed[slot] || (sb_closed[slot] && cycle - sb_close_cycle[slot] <= CLOSE_WINDOW);
+  if (!armed && sb_closed[slot]) begin
+    sb_stimulus_error = $sformatf("beat of slot %0d offset %0d between its close and its record", slot, offset);
+  end
+  sb_previous_valid = 1;
+  sb_previous_cycle = cycle;
+  sb_previous_slot = 8'(slot);
+  sb_previous_offset = offset;
+  sb_previous_dropped = !armed;
+  sb_tail_open = 0;
+  if (!armed) begin
+    sb_flags[0] = 1'b1;
+    sb_last_written = 0;
+    return;
+  end
+  if (offset >= sb_length[slot]) begin
+    sb_count(slot, 0, 0, ST_BEYOND_LENGTH, cycle);
+    sb_last_written = 0;
+    return;
+  end
+  stop = offset + 32;
+  if (stop > sb_length[slot]) stop = sb_length[slot];
+  sb_region(slot, offset, start1, stop1, base1, status1);
+  if (stop1 >= stop) begin
+    sb_piece(slot, 0, run, offset, stop, start1, stop1, base1, status1, data, beat, cycle);
+  end else begin
+    longint start2;
+    longint stop2;
+    logic [63:0] base2;
+    int status2;
+    sb_piece(slot, 0, run, offset, stop1, start1, stop1, base1, status1, data, beat, cycle);
+    sb_region(slot, stop1, start2, stop2, base2, status2);
+    if (status2 != ST_BEYOND_LIST && stop2 < stop) status2 = ST_SGL_SHORT;
+    sb_piece(slot, 1, run, stop1, stop, start2, stop2, base2, status2, data, beat, cycle);
+  end
+  sb_tail_open = sb_last_written;
+endfunction
+
+// A cycle without an accepted beat ends the run
+function automatic void sb_idle();
+  sb_previous_valid = 0;
+  sb_tail_open = 0;
+endfunction
+
+// Bytes of a TLP header: start address and size
+function automatic void sb_header_extent(input logic [127:0] header, output logic [63:0] address,
+                                         output longint size);
+  logic [63:0] last;
+  int length;
+  int low;
+  int high;
+  address = (header[31:29] == 3'b011) ? {header[95:64], header[127:98], 2'b00} : {32'h0, header[95:66], 2'b00};
+  length = (header[9:0] == 0) ? 1024 : int'(header[9:0]);
+  low = 0;
+  while (low < 3 && !header[32 + low]) low++;
+  address = address + 64'(low);
+  high = 3;
+  if (length == 1) begin
+    while (high > 0 && !header[32 + high]) high--;
+  end else begin
+    while (high > 0 && !header[36 + high]) high--;
+  end
+  last = {address[63:2], 2'b00} + 64'(4 * (length - 1) + high);
+  size = longint'(last - address) + 1;
+endfunction
+
+// The TLP that starts at the head of the piece stream, cut where the header says if the rules allow that
+function automatic void sb_assemble(input logic [127:0] header, input bit take_longest);
+  logic [63:0] start_address;
+  logic [63:0] limit_address;
+  logic [63:0] seen_address;
+  longint seen_size;
+  longint total;
+  longint optional_ends[$];
+  int beats;
+  logic [31:0] last_beat;
+  logic [63:0] next_address;
+  bit unknown;
+  int count;
+  logic [7:0] data[256];
+  int source[256];
+  int ends_in;
+  bit full;
+  bit took_break;
+  logic [7:0] slot;
+  if (sb_pieces.size() == 0) begin
+    sb_output_error = "TLP with no mapped bytes waiting";
+    return;
+  end
+  slot = sb_pieces[0].slot;
+  start_address = sb_pieces[0].address + 64'(sb_consumed);
+  limit_address = ((start_address >> 8) + 1) << 8;
+  total = 0;
+  beats = 0;
+  last_beat = '1;
+  unknown = 0;
+  count = 0;
+  next_address = start_address;
+  for (int i = 0; i < sb_pieces.size(); i++) begin
+    piece_t piece;
+    int from;
+    longint take;
+    piece = sb_pieces[i];
+    from = (i == 0) ? sb_consumed : 0;
+    if (i > 0) begin
+      if (piece.must_start || piece.address != next_address) break;
+      if (piece.beat != last_beat && beats == 8) break;
+      if (piece.may_start) optional_ends.push_back(total);
+    end
+    if (piece.beat != last_beat) begin
+      beats++;
+      last_beat = piece.beat;
+    end
+    take = longint'(piece.size) - longint'(from);
+    full = 1;
+    if (longint'(limit_address - next_address) < take) begin
+      take = longint'(limit_address - next_address);
+      full = 0;
+    end
+    for (int j = 0; j < take; j++) begin
+      data[total + j] = piece.data[8 * (int'(piece.lane) + from + j) +: 8];
+      source[total + j] = int'(piece.beat);
+    end
+    total += take;
+    next_address = next_address + 64'(take);
+    count = i + 1;
+    if (!full || next_address == limit_address || piece.must_end) break;
+    if (i == sb_pieces.size() - 1 && sb_tail_open) unknown = 1;
+  end
+  took_break = 0;
+  sb_header_extent(header, seen_address, seen_size);
+  if (take_longest) begin
+    seen_address = start_address;
+    seen_size = total;
+    unknown = 0;
+  end
+  if (seen_address != start_address) begin
+    sb_output_error = $sformatf("TLP starts at %h, the next mapped byte is at %h (slot %0d)", seen_address,
+                                start_address, sb_pieces[0].slot);
+    return;
+  end
+  if (seen_size != total) begin
+    bit allowed;
+    allowed = 0;
+    foreach (optional_ends[k]) if (optional_ends[k] == seen_size) allowed = 1;
+    if (!allowed) begin
+      string options;
+      options = "";
+      foreach (optional_ends[k]) options = {options, $sformatf(" or %0d", optional_ends[k])};
+      sb_output_error = $sformatf("TLP at %h (slot %0d) carries %0d bytes, expected %0d%s%s", start_address,
+                                  sb_pieces[0].slot, seen_size, total, options,
+                                  unknown ? " (run end not known yet)" : "");
+      return;
+    end
+    sb_breaks_taken++;
+    took_break = 1;
+    total = seen_size;
+  end else if (unknown) begin
+    sb_output_error = $sformatf("TLP at %h sent before its run was known to end", start_address);
+    return;
+  end
+
+  // Consume the pieces
+  begin
+    longint left;
+    left = total;
+    while (left > 0) begin
+      longint available;
+      available = longint'(sb_pieces[0].size) - longint'(sb_consumed);
+      if (available <= left) begin
+        left -= available;
+        sb_consumed = 0;
+        ends_in = int'(sb_pieces[0].serial) + 1;
+        void'(sb_pieces.pop_front());
+      end else begin
+        sb_consumed += int'(left);
+        ends_in = int'(sb_pieces[0].serial);
+        left = 0;
+      end
+    end
+    if (took_break) sb_break_note = $sformatf("T BREAK %0d %0d", sb_pieces[0].cycle, sb_pieces[0].slot);
+  end
+
+  // Its beats on the port
+  begin
+    logic [63:0] first_window;
+    logic [63:0] last_window;
+    logic [127:0] expected_header;
+    expected_header = sb_header(start_address, int'(total));
+    first_window = start_address >> 5;
+    last_window = (start_address + 64'(total) - 1) >> 5;
+    for (logic [63:0] w = first_window; w <= last_window; w++) begin
+      east_t beat;
+      beat = '0;
+      beat.sop = (w == first_window);
+      beat.eop = (w == last_window);
+      beat.hdr = beat.sop ? expected_header : '0;
+      beat.slot = slot;
+      beat.window = w << 5;
+      beat.first_source = '1;
+      beat.last_source = '0;
+      beat.tlp = 32'(sb_tlp_count);
+      beat.pieces_done = 32'(ends_in);
+      for (int lane = 0; lane < 32; lane++) begin
+        logic [63:0] byte_address;
+        byte_address = (w << 5) + 64'(lane);
+        if (byte_address >= start_address && byte_address < start_address + 64'(total)) begin
+          int index;
+          index = int'(byte_address - start_address);
+          beat.strb[lane] = 1'b1;
+          beat.data[8 * lane +: 8] = data[index];
+          if (32'(source[index]) < beat.first_source) beat.first_source = 32'(source[index]);
+          if (32'(source[index]) > beat.last_source) beat.last_source = 32'(source[index]);
+        end
+      end
+      sb_east.push_back(beat);
+    end
+    sb_tlp_count++;
+  end
+endfunction
+
+function automatic void sb_list_write(input longint cycle, input int slot, input int index,
+                                      input logic [127:0] data);
+  if (sb_previous_valid && sb_previous_cycle == cycle && sb_previous_slot == 8'(slot)) begin
+    sb_stimulus_error = $sformatf("list write and beat of slot %0d in one cycle, whose order is free", slot);
+  end
+
+  // Beats accepted just before the write may still be held for it
+  sb_last_list_write = cycle;
+  for (int i = sb_pieces.size() - 1; i >= 0; i--) begin
+    if (longint'(sb_pieces[i].cycle) < cycle - 2) break;
+    if (!sb_pieces[i].must_start) sb_pieces[i].may_start = 1'b1;
+  end
+
+  if (index < 8) begin
+    sb_line[slot][index] = data;
+  end else if (index == 8) begin
+    sb_word_a[slot] = data[63:0];
+    sb_word_b[slot] = data[127:64];
+  end else if (index == 9) begin
+    if (data[23:0] == 0 || data[26:24] > 3'd4) begin
+      sb_flags[2] = 1'b1;
+    end else begin
+      sb_length[slot] = longint'(data[23:0]);
+      sb_code[slot] = int'(data[26:24]);
+      sb_sgl[slot] = data[32];
+      sb_armed[slot] = 1;
+      sb_closed[slot] = 0;
+      sb_remaining[slot] = longint'(data[23:0]);
+      sb_written[slot] = 0;
+      sb_status[slot] = ST_OK;
+    end
+  end else begin
+    sb_flags[2] = 1'b1;
+  end
+endfunction
+
+// Core reset: traffic inside is dropped, armed bits and registers cleared, context kept
+function automatic void sb_reset();
+  sb_east.delete();
+  sb_records.delete();
+  sb_pieces.delete();
+  sb_consumed = 0;
+  sb_piece_serial = 0;
+  sb_pieces_done = 0;
+  sb_tail_open = 0;
+  sb_last_written = 0;
+  sb_previous_valid = 0;
+  for (int s = 0; s < 256; s++) begin
+    sb_armed[s] = 0;
+    sb_closed[s] = 0;
+    sb_remaining[s] = 0;
+  end
+  sb_beat_count = 0;
+  sb_tlp_count = 0;
+  sb_record_count = 0;
+  sb_flags = '0;
+  sb_requester_id = '0;
+  sb_scratch = '0;
+endfunction
+
+function automatic void sb_init();
+  for (int s = 0; s < 256; s++) begin
+    for (int i = 0; i < 8; i++) sb_line[s][i] = '0;
+    sb_word_a[s] = '0;
+    sb_word_b[s] = '0;
+    sb_length[s] = 0;
+    sb_code[s] = 0;
+    sb_sgl[s] = 0;
+    sb_armed[s] = 0;
+    sb_closed[s] = 0;
+    sb_close_cycle[s] = 0;
+    sb_remaining[s] = 0;
+    sb_written[s] = 0;
+    sb_status[s] = 0;
+  end
+endfunction

@@ -1,0 +1,1038 @@
+// Runs of the testbench, one task per +test value
+
+task automatic wait_lists(input int limit = 20000);
+  int waited;
+  waited = 0;
+  while (lf_q.size() > 0 && waited < limit) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (waited >= limit) fail($sformatf("list writes not taken, %0d left", lf_q.size()));
+  clocks(4);
+endtask
+
+task automatic wait_record(input int slot, input int limit = 20000);
+  int waited;
+  waited = 0;
+  while ((sb_armed[slot] || sb_closed[slot]) && waited < limit) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (waited >= limit) fail($sformatf("record of slot %0d never left", slot));
+endtask
+
+task automatic wait_accepted(input int word_c_tag, input int limit = 20000);
+  int waited;
+  waited = 0;
+  while (!lf_accepted.exists(word_c_tag) && waited < limit) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (waited >= limit) fail("list write never taken");
+endtask
+
+// Pushes to the stimulus queues between clock edges, so the drivers see them at the next falling edge
+task automatic between_edges();
+  @(posedge clk);
+  #(period_ns / 4.0);
+endtask
+
+function automatic void send_run(input int slot, input longint first, input int count, input int gap = 0,
+                                 input int after = -1);
+  for (int b = 0; b < count; b++) begin
+    void'(push_fd(slot, first + 32 * longint'(b), cmd_tag[slot], (b == 0) ? gap : 0, (b == 0) ? after : -1));
+  end
+endfunction
+
+function automatic void send_all(input int slot, input int gap = 0);
+  send_run(slot, 0, int'((sb_length_planned[slot] + 31) / 32), gap);
+endfunction
+
+function automatic int prp_command(input longint length, input int code, input logic [63:0] prp1,
+                                   input logic [63:0] prp2, input logic [63:0] entries[16]);
+  int slot;
+  slot = take_slot();
+  for (int i = 0; i < 8; i++) void'(push_lf(slot, i, {entries[2 * i + 1], entries[2 * i]}));
+  void'(push_lf(slot, 8, {prp2, prp1}));
+  cmd_tag[slot] = next_tag + 1000;
+  cmd_word_c[slot] = push_lf(slot, 9, word_c(length, code, 0));
+  cmd_check[slot] = 1;
+  sb_length_planned[slot] = length;
+  return slot;
+endfunction
+
+function automatic int sgl_command(input logic [63:0] addresses[8], input longint lengths[8], input int kinds[8],
+                                   input longint length);
+  int slot;
+  slot = take_slot();
+  for (int i = 0; i < 8; i++) begin
+    logic [127:0] line;
+    line = '0;
+    line[63:0] = addresses[i];
+    line[95:64] = 32'(lengths[i]);
+    line[127:124] = 4'(kinds[i]);
+    void'(push_lf(slot, i, line));
+  end
+  void'(push_lf(slot, 8, {64'h0, 64'hBAD0_0000}));
+  cmd_tag[slot] = next_tag + 1000;
+  cmd_word_c[slot] = push_lf(slot, 9, word_c(length, 0, 1));
+  cmd_check[slot] = 1;
+  sb_length_planned[slot] = length;
+  return slot;
+endfunction
+
+function automatic void no_entries(output logic [63:0] entries[16]);
+  for (int i = 0; i < 16; i++) entries[i] = 64'h0000_0F00_0000_0000 + 64'(i) * 64'h10_0000;
+endfunction
+
+function automatic void zero_descriptors(output logic [63:0] addresses[8], output longint lengths[8],
+                                         output int kinds[8]);
+  for (int i = 0; i < 8; i++) begin
+    addresses[i] = '0;
+    lengths[i] = 0;
+    kinds[i] = 0;
+  end
+endfunction
+
+// Sustained aligned traffic for throughput, latency and activity
+task automatic test_workload();
+  int slots[$];
+  int total;
+  int waited;
+  logic [31:0] requester;
+  limit_cycles = 40000;
+  requester = $urandom;
+  apb_write(REG_REQUESTER_ID, {16'h0, requester[15:0]});
+  total = 0;
+  while (total < 4400) begin
+    int slot;
+    longint length;
+    if ($urandom_range(1) == 1) begin
+      int code;
+      longint page;
+      slot = take_slot();
+      code = int'($urandom_range(1));
+      page = longint'(4096) << code;
+      length = 256 * longint'($urandom_range(32, 8));
+      sb_length_planned[slot] = length;
+      void'(make_prp(slot, length, code, 256 * longint'($urandom_range(32'(page / 256 - 1))), $urandom_range(1) == 1));
+    end else begin
+      longint lengths[8];
+      int kinds[8];
+      int count;
+      slot = take_slot();
+      count = int'($urandom_range(8, 2));
+      length = 0;
+      for (int i = 0; i < 8; i++) begin
+        lengths[i] = (i < count) ? 256 * longint'($urandom_range(8, 1)) : 0;
+        kinds[i] = 0;
+        length += lengths[i];
+      end
+      sb_length_planned[slot] = length;
+      void'(make_sgl(slot, lengths, kinds, count, length, 0, $urandom_range(1) == 1, 0, 256));
+    end
+    plan_command(slot, 8, 1, ($urandom_range(3) == 0) ? 16 : 8);
+    slots.push_back(slot);
+    total += int'(length / 32);
+  end
+  waited = 0;
+  while (!lf_accepted.exists(cmd_word_c[slots[3]]) && waited < 2000) begin
+    @(negedge clk);
+    waited++;
+  end
+  between_edges();
+  send_plan(4, 0, 0);
+  drain();
+  if (tlp_256 == 0) fail("no 256-byte TLP in aligned traffic");
+  $display("workload: %0d commands, %0d beats in, %0d beats out, %0d TLPs of 256 bytes", slots.size(),
+           sb_beat_count, east_seen, tlp_256);
+  $display("FIGURE beats_per_kcycle %0d", (longint'(east_seen) * 1000) / (last_east_cycle - first_east_cycle + 1));
+  $display("FIGURE latency_cycles %0d", max_latency);
+endtask
+
+task automatic test_prp_random();
+  limit_cycles = 60000;
+  tl_mode = 1;
+  tl_percent = 85;
+  cr_mode = 1;
+  cr_percent = 80;
+  for (int i = 0; i < 36; i++) begin
+    int slot;
+    int align;
+    case ($urandom_range(2))
+      0: align = 1;
+      1: align = 4;
+      default: align = 32;
+    endcase
+    slot = random_prp(6000, 2, align, 1);
+    plan_command(slot, 12, 1);
+  end
+  send_plan(6, 20, 3);
+endtask
+
+task automatic test_sgl_random();
+  limit_cycles = 60000;
+  tl_mode = 1;
+  tl_percent = 85;
+  cr_mode = 1;
+  cr_percent = 80;
+  for (int i = 0; i < 40; i++) begin
+    int slot;
+    slot = random_sgl(700, ($urandom_range(1) == 1) ? 32 : 0, 1);
+    plan_command(slot, 12, 1);
+  end
+  send_plan(6, 20, 3);
+endtask
+
+task automatic test_misaligned();
+  limit_cycles = 60000;
+  tl_mode = 1;
+  tl_percent = 92;
+  for (int i = 0; i < 16; i++) begin
+    int slot;
+    int code;
+    longint page;
+    longint length;
+    longint in_page;
+    slot = take_slot();
+    code = int'($urandom_range(4));
+    page = longint'(4096) << code;
+    length = longint'($urandom_range(3000, 1));
+    in_page = page - longint'($urandom_range(1500, 1));
+    if ($urandom_range(2) == 0) in_page = longint'($urandom_range(32'(page - 1)));
+    if ((in_page + length + page - 1) / page > 16) length = page;
+    sb_length_planned[slot] = length;
+    void'(make_prp(slot, length, code, in_page, $urandom_range(1) == 1));
+    plan_command(slot, 24, $urandom_range(1) == 1);
+  end
+  for (int i = 0; i < 16; i++) begin
+    int slot;
+    slot = random_sgl(600, 32, 1);
+    plan_command(slot, 24, $urandom_range(1) == 1);
+  end
+  send_plan(3, 10, 2);
+endtask
+
+task automatic test_backpressure();
+  int first;
+  int slots[$];
+  limit_cycles = 90000;
+  tl_mode = 2;
+  cr_mode = 2;
+  for (int i = 0; i < 24; i++) begin
+    int slot;
+    if ($urandom_range(1) == 1) slot = random_prp(2000, 1, 1, 1);
+    else slot = random_sgl(400, 32, 1);
+    plan_command(slot, 3, 1);
+  end
+  send_plan(8, 5, 2);
+  drain(80000);
+
+  // Commands closing back to back while cr_ready is low
+  tl_mode = 0;
+  cr_mode = 3;
+  first = next_slot;
+  for (int i = 0; i < 40; i++) begin
+    int slot;
+    slot = take_slot();
+    sb_length_planned[slot] = 32;
+    void'(make_prp(slot, 32, 0, 32 * longint'($urandom_range(127)), $urandom_range(1) == 1));
+    slots.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i]);
+  wait_inputs();
+  clocks(400);
+  if (!cr_valid) fail("no record offered while cr_ready was low");
+  cr_mode = 1;
+  cr_percent = 30;
+endtask
+
+// Single-beat slot interleaving, every beat a slot miss
+task automatic test_interleave();
+  int slots[$];
+  longint start_cycle;
+  int start_east;
+  limit_cycles = 40000;
+  for (int i = 0; i < 16; i++) begin
+    int slot;
+    slot = take_slot();
+    sb_length_planned[slot] = 1024;
+    void'(make_prp(slot, 1024, 0, 0, i % 3 == 0));
+    slots.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  for (int b = 0; b < 32; b++) foreach (slots[i]) void'(push_fd(slots[i], 32 * b, cmd_tag[slots[i]]));
+  start_cycle = cycle;
+  start_east = east_seen;
+  drain();
+  $display("interleave: %0d single-beat TLPs in %0d cycles", east_seen - start_east, last_east_cycle - start_cycle);
+
+  // Misaligned buffers, two windows a beat
+  slots.delete();
+  for (int i = 0; i < 8; i++) begin
+    int slot;
+    slot = take_slot();
+    sb_length_planned[slot] = 600;
+    void'(make_prp(slot, 600, 0, 8 + 32 * i + i, i % 2 == 0));
+    slots.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  for (int b = 0; b < 19; b++) foreach (slots[i]) void'(push_fd(slots[i], 32 * b, cmd_tag[slots[i]]));
+  drain();
+
+  // Hits and misses mixed
+  slots.delete();
+  for (int i = 0; i < 12; i++) begin
+    int slot;
+    slot = take_slot();
+    if (i % 2 == 0) begin
+      sb_length_planned[slot] = 2048;
+      void'(make_prp(slot, 2048, 0, 32 * longint'($urandom_range(127)), i % 4 == 0));
+    end else begin
+      longint lengths[8];
+      int kinds[8];
+      for (int d = 0; d < 8; d++) begin
+        lengths[d] = 256;
+        kinds[d] = 0;
+      end
+      sb_length_planned[slot] = 2048;
+      void'(make_sgl(slot, lengths, kinds, 8, 2048, 0, i % 3 == 0));
+    end
+    plan_command(slot, 3, 1);
+    slots.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  send_plan(12, 0, 0);
+endtask
+
+task automatic test_errors();
+  logic [63:0] entries[16];
+  logic [63:0] addresses[8];
+  longint lengths[8];
+  int kinds[8];
+  int slot;
+  int a;
+  int b;
+  limit_cycles = 60000;
+  tl_mode = 1;
+  tl_percent = 90;
+
+  // Unarmed slots between beats of an armed command
+  slot = take_slot();
+  sb_length_planned[slot] = 256;
+  void'(make_prp(slot, 256, 0, 0, 0));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 2);
+  void'(push_fd(250, 64, 77));
+  send_run(slot, 64, 2);
+  void'(push_fd(251, 0, 78));
+  void'(push_fd(251, 32, 78));
+  send_run(slot, 128, 4);
+  drain();
+
+  // Beats at and past the command length, with a partial last beat
+  slot = take_slot();
+  sb_length_planned[slot] = 200;
+  void'(make_prp(slot, 200, 0, 40, 1));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 1);
+  void'(push_fd(slot, 224, cmd_tag[slot]));
+  void'(push_fd(slot, 4096, cmd_tag[slot], 2));
+  send_run(slot, 32, 6, 1);
+  drain();
+
+  // Duplicates: a middle beat twice, then the beat after the close
+  slot = take_slot();
+  sb_length_planned[slot] = 128;
+  void'(make_prp(slot, 128, 0, 0, 0));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 1);
+  send_run(slot, 0, 3);
+  send_run(slot, 96, 1, 1);
+  drain();
+
+  // Descriptor types, data and count-only departures of one slot back to back
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_2300_0000;
+  lengths[0] = 48;
+  addresses[1] = 64'h0000_0000_2310_0000;
+  lengths[1] = 80;
+  kinds[1] = 1;
+  addresses[2] = 64'h0000_0002_2320_0010;
+  lengths[2] = 64;
+  addresses[3] = 64'h0000_0000_2330_0000;
+  lengths[3] = 64;
+  kinds[3] = 15;
+  slot = sgl_command(addresses, lengths, kinds, 256);
+  a = slot;
+  wait_lists();
+  between_edges();
+  send_all(slot);
+  drain();
+
+  // Two error causes in one command: the first in departure order is reported
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_2340_0000;
+  lengths[0] = 64;
+  addresses[1] = 64'h0000_0000_2350_0000;
+  lengths[1] = 64;
+  kinds[1] = 2;
+  addresses[2] = 64'h0000_0000_2360_0000;
+  lengths[2] = 64;
+  a = sgl_command(addresses, lengths, kinds, 256);
+  b = sgl_command(addresses, lengths, kinds, 256);
+  cmd_check[b] = 0;
+  wait_lists();
+  between_edges();
+  send_all(a);
+  send_run(b, 192, 2, 2);
+  send_run(b, 0, 6, 2);
+  drain();
+
+  // Count-only and written departures on two slots of one parity, interleaved
+  if (next_slot % 2 == 1) void'(take_slot());
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_2400_0000;
+  lengths[0] = 40;
+  kinds[0] = 2;
+  addresses[1] = 64'h0000_0000_2410_0000;
+  lengths[1] = 88;
+  a = sgl_command(addresses, lengths, kinds, 128);
+  void'(take_slot());
+  addresses[0] = 64'h0000_0000_2420_0000;
+  lengths[0] = 56;
+  kinds[0] = 0;
+  addresses[1] = 64'h0000_0000_2430_0000;
+  lengths[1] = 72;
+  kinds[1] = 4;
+  b = sgl_command(addresses, lengths, kinds, 128);
+  wait_lists();
+  between_edges();
+  for (int i = 0; i < 4; i++) begin
+    send_run(a, 32 * i, 1);
+    send_run(b, 32 * i, 1);
+  end
+  drain();
+
+  // PRP list entry and PRP2 off their page boundaries
+  slot = take_slot();
+  sb_length_planned[slot] = 3 * 4096;
+  void'(make_prp(slot, 3 * 4096, 0, 0, 0, 1));
+  b = take_slot();
+  sb_length_planned[b] = 4096 + 512;
+  void'(make_prp(b, 4096 + 512, 0, 256, 1, 1));
+  plan_command(slot, 16, 1);
+  plan_command(b, 16, 1);
+  wait_lists();
+  between_edges();
+  send_plan(2, 0, 0);
+  drain();
+
+  // Offsets past the list: SGL descriptors shorter than the command, PRP past page 16
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_2500_0000;
+  lengths[0] = 100;
+  addresses[1] = 64'h0000_0000_2510_0007;
+  lengths[1] = 60;
+  slot = sgl_command(addresses, lengths, kinds, 300);
+  wait_lists();
+  between_edges();
+  send_all(slot);
+  drain();
+  slot = take_slot();
+  sb_length_planned[slot] = 16 * 4096 + 2;
+  void'(make_prp(slot, 16 * 4096 + 2, 0, 4095, 1));
+  plan_command(slot, 64, 1);
+  wait_lists();
+  between_edges();
+  send_plan(1, 0, 0);
+  drain();
+
+  // Short descriptors: one beat meeting a second descriptor end, and one that does not
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_2600_0000;
+  lengths[0] = 512;
+  addresses[1] = 64'h0000_0000_2610_0000;
+  lengths[1] = 8;
+  addresses[2] = 64'h0000_0000_2620_0000;
+  lengths[2] = 512;
+  slot = sgl_command(addresses, lengths, kinds, 1032);
+  a = slot;
+  lengths[0] = 500;
+  addresses[0] = 64'h0000_0000_2630_0000;
+  addresses[1] = 64'h0000_0000_2640_0000;
+  addresses[2] = 64'h0000_0000_2650_0000;
+  b = sgl_command(addresses, lengths, kinds, 1020);
+  cmd_check[b] = 0;
+  wait_lists();
+  between_edges();
+  send_all(a);
+  send_all(b);
+  drain();
+
+  // List writes with no effect
+  slot = take_slot();
+  void'(push_lf(slot, 12, '1));
+  void'(push_lf(slot, 9, word_c(0, 0, 0)));
+  void'(push_lf(slot, 9, word_c(64, 5, 0)));
+  void'(push_lf(slot, 15, '0));
+  wait_lists();
+  between_edges();
+  void'(push_fd(slot, 0, 99));
+  drain();
+  slot = take_slot();
+  sb_length_planned[slot] = 128;
+  void'(make_prp(slot, 128, 0, 0, 1));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 2);
+  void'(push_lf(slot, 9, word_c(0, 1, 0), 0, fd_serial - 1));
+  void'(push_lf(slot, 9, word_c(4096, 7, 0)));
+  wait_lists();
+  between_edges();
+  send_run(slot, 64, 2);
+  drain();
+endtask
+
+// List writes racing beats under heavy slot misses
+task automatic test_races();
+  int background[$];
+  int targets[$];
+  int serial;
+  int position;
+  int slot;
+  logic [63:0] entries[16];
+  limit_cycles = 60000;
+
+  // Earlier commands on the slots that are armed again below
+  for (int i = 0; i < 12; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = 64;
+    void'(make_prp(slot, 64, 0, 0, i % 2 == 0));
+    targets.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  foreach (targets[i]) send_all(targets[i]);
+  drain();
+  foreach (targets[i]) wait_record(targets[i]);
+
+  // Background: eight long commands, one beat each in turn
+  for (int i = 0; i < 8; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = 4096;
+    void'(make_prp(slot, 4096, 0, 0, i % 2 == 1));
+    background.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+
+  // Word C then the first beat 1 to 3 cycles later, with context words written well before
+  position = 0;
+  for (int i = 0; i < 12; i++) begin
+    int k;
+    int word;
+    logic [63:0] prp1;
+    k = 1 + i % 3;
+    slot = targets[i];
+    for (int j = 0; j < 24; j++) begin
+      serial = push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]);
+      position++;
+    end
+    prp1 = host_alloc(4096, 4096, i % 3 == 0) + 64'(32 * $urandom_range(8));
+    void'(push_lf(slot, 8, {64'h0, prp1}, 0, serial - 20));
+    cmd_tag[slot] = next_tag + 2000;
+    cmd_check[slot] = 1;
+    word = push_lf(slot, 9, word_c(64, 0, 0), 0, serial);
+    cmd_word_c[slot] = word;
+    for (int j = 0; j < k; j++) begin
+      void'(push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]));
+      position++;
+    end
+    void'(push_fd(slot, 0, cmd_tag[slot], 0, word, k));
+    for (int j = 0; j < 2; j++) begin
+      void'(push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]));
+      position++;
+    end
+    void'(push_fd(slot, 32, cmd_tag[slot]));
+  end
+  while (position < 8 * 128) begin
+    void'(push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]));
+    position++;
+  end
+  drain();
+
+  // A list line rewritten one cycle before beats of a running command, hits and misses around it
+  no_entries(entries);
+  entries[0] = host_alloc(4096, 4096, 0);
+  entries[1] = host_alloc(4096, 4096, 1);
+  entries[2] = host_alloc(4096, 4096, 0);
+  slot = prp_command(3 * 4096, 0, host_alloc(4096, 4096, 0), 64'h0, entries);
+  background.delete();
+  for (int i = 0; i < 4; i++) begin
+    int other;
+    other = take_slot();
+    sb_length_planned[other] = 2048;
+    void'(make_prp(other, 2048, 0, 0, 0));
+    background.push_back(other);
+  end
+  wait_lists();
+  between_edges();
+  for (int j = 0; j < 64; j++) begin
+    serial = push_fd(background[j % 4], 32 * longint'(j / 4), cmd_tag[background[j % 4]]);
+  end
+  send_run(slot, 0, 128);
+  send_run(slot, 4096, 6);
+  serial = push_fd(background[0], 32 * 16, cmd_tag[background[0]]);
+  position = push_lf(slot, 0, {host_alloc(4096, 4096, 1), entries[0]}, 0, serial);
+  void'(push_fd(background[1], 32 * 16, cmd_tag[background[1]]));
+  void'(push_fd(slot, 8192, cmd_tag[slot], 0, position, 1));
+  for (int j = 66; j < 128; j++) begin
+    void'(push_fd(background[j % 4], 32 * longint'(j / 4), cmd_tag[background[j % 4]]));
+  end
+  send_run(slot, 4096 + 6 * 32, 122);
+  send_run(slot, 8192 + 32, 127);
+  drain();
+
+  entries[0] = host_alloc(4096, 4096, 0);
+  entries[1] = host_alloc(4096, 4096, 1);
+  slot = prp_command(3 * 4096, 0, host_alloc(4096, 4096, 1), 64'h0, entries);
+  cmd_check[slot] = 0;
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 128);
+  send_run(slot, 4096, 128);
+  send_run(slot, 8192, 4);
+  serial = fd_serial - 1;
+  position = push_lf(slot, 0, {host_alloc(4096, 4096, 0), entries[0]}, 0, serial);
+  void'(push_fd(slot, 8192 + 32 * 5, cmd_tag[slot], 1, position, 1));
+  void'(push_fd(slot, 8192 + 32 * 7, cmd_tag[slot], 0));
+  send_run(slot, 8192 + 32 * 8, 120);
+  void'(push_fd(slot, 8192 + 32 * 4, cmd_tag[slot], 2));
+  void'(push_fd(slot, 8192 + 32 * 6, cmd_tag[slot], 2));
+  drain();
+endtask
+
+task automatic test_apb();
+  logic [31:0] value;
+  int slot;
+  limit_cycles = 60000;
+  apb_expect(REG_ID, 32'h5244_4501, "identity");
+  apb_write(REG_ID, 32'h0);
+  apb_expect(REG_ID, 32'h5244_4501, "identity after a write");
+  apb_write(REG_REQUESTER_ID, 32'hFFFF_FFFF);
+  apb_expect(REG_REQUESTER_ID, 32'h0000_FFFF, "requester ID");
+  apb_write(REG_REQUESTER_ID, 32'h0000_A55A);
+  apb_expect(REG_REQUESTER_ID, 32'h0000_A55A, "requester ID");
+  check_registers("after reset");
+
+  // Unmapped addresses
+  apb_write(REG_SCRATCH, 32'hDEAD_BEEF);
+  apb_expect(REG_SCRATCH, 32'hDEAD_BEEF, "scratch");
+  apb_write(REG_SCRATCH, 32'h1234_5678);
+  apb_read(12'h01C, value, 1);
+  if (value !== 32'h0) fail($sformatf("unmapped read gives %h", value));
+  apb_read(12'hFFC, value, 1);
+  if (value !== 32'h0) fail($sformatf("unmapped read gives %h", value));
+  apb_write(12'h01C, 32'hFFFF_FFFF, 1);
+  apb_write(12'h800, 32'hFFFF_FFFF, 1);
+  apb_write(12'h104, 32'hFFFF_FFFF, 1);
+  check_registers("after unmapped writes");
+
+  // Status flags from traffic, then cleared one at a time
+  slot = take_slot();
+  sb_length_planned[slot] = 64;
+  void'(make_prp(slot, 64, 0, 0, 0));
+  void'(push_lf(slot + 100, 11, '0));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 2);
+  send_run(slot, 32, 1);
+  void'(push_fd(200, 0, 5));
+  drain();
+  check_registers("flags set");
+  apb_write(REG_STATUS, 32'h0);
+  apb_expect(REG_STATUS, 32'h7, "status after writing zero");
+  apb_write(REG_STATUS, 32'h1);
+  apb_expect(REG_STATUS, 32'h6, "status after clearing unarmed");
+  apb_write(REG_STATUS, 32'h4);
+  apb_expect(REG_STATUS, 32'h2, "status after clearing bad_write");
+  apb_write(REG_STATUS, 32'hFFFF_FFFF);
+  apb_expect(REG_STATUS, 32'h0, "status after clearing all");
+
+  // Counters are read-only
+  apb_write(REG_BEATS, 32'h1234);
+  apb_write(REG_TLPS, 32'h1234);
+  apb_write(REG_RECORDS, 32'h1234);
+  check_registers("after writes to counters");
+
+  // Counters read while traffic runs lie between their values before and after the access
+  for (int i = 0; i < 6; i++) begin
+    slot = random_prp(3000, 0, 32, 1);
+    plan_command(slot, 8, 1);
+  end
+  wait_lists();
+  between_edges();
+  send_plan(3, 10, 2);
+  for (int i = 0; i < 12; i++) begin
+    logic [11:0] address;
+    int low;
+    int high;
+    address = (i % 3 == 0) ? REG_BEATS : (i % 3 == 1) ? REG_TLPS : REG_RECORDS;
+    low = (i % 3 == 0) ? sb_beat_count : (i % 3 == 1) ? tlps_seen : records_seen;
+    apb_read(address, value);
+    high = (i % 3 == 0) ? sb_beat_count : (i % 3 == 1) ? tlps_seen : records_seen;
+    if (int'(value) < low || int'(value) > high) begin
+      fail($sformatf("counter %h reads %0d during traffic, outside %0d to %0d", address, value, low, high));
+    end
+  end
+  drain();
+
+  // Requester ID in headers follows the register
+  apb_write(REG_REQUESTER_ID, 32'h0000_0001);
+  slot = random_prp(1000, 0, 1, 1);
+  wait_lists();
+  between_edges();
+  send_all(slot);
+  drain();
+  check_registers("after traffic");
+endtask
+
+// One core reset: traffic in flight, the pin falling just before a clock edge, and every port used in the
+// first cycle after the reset ends
+task automatic core_reset_in_traffic(input int low_cycles, input int formerly_armed);
+  int slot;
+  int fresh;
+  @(posedge clk);
+  #(period_ns - 0.05);
+  rst_n = 1'b0;
+  @(negedge clk);
+  fd_valid = 1'b0;
+  lf_valid = 1'b0;
+  fd_q.delete();
+  lf_q.delete();
+  fd_head = -1;
+  lf_head = -1;
+  plan_slot.delete();
+  plan_first.delete();
+  plan_count.delete();
+  clocks(low_cycles);
+  rst_n = 1'b1;
+  @(posedge clk);
+  @(posedge clk);
+  #(period_ns / 4.0);
+  fresh = take_slot();
+  sb_length_planned[fresh] = 96;
+  void'(push_fd(formerly_armed, 0, 55));
+  void'(make_prp(fresh, 96, 0, 64, 1));
+  tl_mode = 0;
+  cr_mode = 0;
+  wait_lists();
+  between_edges();
+  send_all(fresh);
+endtask
+
+task automatic apb_reset_pulse(input int low_cycles);
+  @(posedge pclk);
+  #(pclk_ns - 0.05);
+  presetn = 1'b0;
+  apb_abort = 1;
+  repeat (low_cycles) @(posedge pclk);
+  #(0.2);
+  presetn = 1'b1;
+  apb_abort = 0;
+  @(posedge pclk);
+  @(posedge pclk);
+endtask
+
+task automatic test_resets();
+  int slots[$];
+  int armed_slot;
+  logic [31:0] value;
+  limit_cycles = 90000;
+  requester_known = 0;
+
+  // Core reset in mid-traffic
+  for (int i = 0; i < 8; i++) begin
+    int slot;
+    slot = (i % 2 == 0) ? random_prp(3000, 1, 1, 1) : random_sgl(400, 32, 1);
+    plan_command(slot, 6, 1);
+    slots.push_back(slot);
+  end
+  armed_slot = slots[0];
+  tl_mode = 1;
+  cr_mode = 1;
+  wait_lists();
+  between_edges();
+  send_plan(4, 10, 2);
+  clocks(300);
+  core_reset_in_traffic(20, armed_slot);
+  drain();
+  check_registers("after core reset in traffic");
+
+  // APB reset alone in mid-traffic and mid-access; core traffic goes on
+  apb_write(REG_REQUESTER_ID, 32'h0000_1111);
+  slots.delete();
+  for (int i = 0; i < 6; i++) begin
+    int slot;
+    slot = random_prp(3000, 1, 4, 1);
+    plan_command(slot, 6, 1);
+  end
+  tl_mode = 1;
+  wait_lists();
+  between_edges();
+  send_plan(3, 10, 2);
+  for (int d = 0; d < 4; d++) begin
+    logic [15:0] old_id;
+    logic [15:0] new_id;
+    old_id = sb_requester_id;
+    new_id = 16'(16'h2000 + d);
+    fork
+      apb_write(REG_REQUESTER_ID, {16'h0, new_id});
+      begin
+        repeat (d + 1) @(posedge pclk);
+        apb_reset_pulse(3);
+      end
+    join
+    apb_read(REG_REQUESTER_ID, value);
+    if (value !== {16'h0, old_id} && value !== {16'h0, new_id}) begin
+      fail($sformatf("APB reset during a write: requester ID %h, neither %h nor %h", value, old_id, new_id));
+    end
+    sb_requester_id = value[15:0];
+    apb_write(REG_REQUESTER_ID, {16'h0, 16'h3000 + 16'(d)});
+    repeat (20) @(posedge pclk);
+    apb_expect(REG_REQUESTER_ID, {16'h0, 16'h3000 + 16'(d)}, "after an APB reset");
+  end
+  drain();
+
+  // Core reset falling during an APB write at several points of its crossing
+  for (int d = 0; d < 6; d++) begin
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        apb(REG_REQUESTER_ID, 1, {16'h0, 16'h4000 + 16'(d)}, rdata, error);
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        repeat (4 * d + 1) @(posedge clk);
+        #(period_ns - 0.05);
+        rst_n = 1'b0;
+        clocks(60);
+        rst_n = 1'b1;
+        clocks(4);
+      end
+    join
+    clocks(20);
+    apb_expect(REG_REQUESTER_ID, 32'h0, "after a core reset during a write");
+    repeat (30) @(posedge pclk);
+    apb_expect(REG_REQUESTER_ID, 32'h0, "well after a core reset during a write");
+    apb_write(REG_REQUESTER_ID, {16'h0, 16'h5000 + 16'(d)});
+    apb_expect(REG_REQUESTER_ID, {16'h0, 16'h5000 + 16'(d)}, "write after a core reset");
+  end
+
+  // Accesses while the core is held in reset fail and have no effect
+  @(negedge clk);
+  rst_n = 1'b0;
+  clocks(10);
+  begin
+    logic [31:0] rdata;
+    bit error;
+    apb(REG_REQUESTER_ID, 1, 32'h0000_7777, rdata, error);
+    if (error !== 1'b1) fail("write during core reset completed without pslverr");
+    apb(REG_ID, 0, 32'h0, rdata, error);
+    if (error !== 1'b1) fail("read during core reset completed without pslverr");
+  end
+  clocks(10);
+  rst_n = 1'b1;
+  clocks(4);
+  apb_expect(REG_REQUESTER_ID, 32'h0, "write during core reset");
+
+  // Core reset in traffic again with an APB access started in the first cycle after it ends
+  slots.delete();
+  for (int i = 0; i < 4; i++) begin
+    int slot;
+    slot = random_sgl(300, 32, 1);
+    plan_command(slot, 4, 1);
+    slots.push_back(slot);
+  end
+  tl_mode = 2;
+  cr_mode = 1;
+  wait_lists();
+  between_edges();
+  send_plan(4, 5, 2);
+  clocks(250);
+  fork
+    core_reset_in_traffic(30, slots[1]);
+    begin
+      wait (rst_n == 1'b0);
+      wait (rst_n == 1'b1);
+      @(posedge clk);
+      @(posedge clk);
+      apb_write(REG_REQUESTER_ID, 32'h0000_6006);
+    end
+  join
+  apb_expect(REG_REQUESTER_ID, 32'h0000_6006, "access right after a core reset");
+endtask
+
+// The second-review cases and 256-byte cuts
+task automatic test_boundaries();
+  logic [63:0] entries[16];
+  logic [63:0] addresses[8];
+  longint lengths[8];
+  int kinds[8];
+  int slot;
+  int slots[$];
+  limit_cycles = 60000;
+  tl_mode = 0;
+
+  // PRP1 at 0x1008: the beat at offset 224 crosses 0x1100
+  no_entries(entries);
+  slot = prp_command(768, 0, 64'h0000_0000_0000_1008, 64'h0000_0000_0000_2000, entries);
+  slots.push_back(slot);
+  slot = prp_command(768, 0, 64'h0000_0001_0000_1008, 64'h0000_0001_0000_2000, entries);
+  slots.push_back(slot);
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i], 1);
+  drain();
+
+  // An SGL beat whose two pieces each hold a descriptor end or a 256-byte boundary
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_0000_30D8;
+  lengths[0] = 52;
+  addresses[1] = 64'h0000_0000_0000_50FC;
+  lengths[1] = 200;
+  slot = sgl_command(addresses, lengths, kinds, 252);
+  addresses[0] = 64'h0000_0003_0000_30D8;
+  addresses[1] = 64'h0000_0004_0000_50FC;
+  lengths[1] = 44;
+  addresses[2] = 64'h0000_0000_0000_60F4;
+  lengths[2] = 300;
+  slots.delete();
+  slots.push_back(slot);
+  slot = sgl_command(addresses, lengths, kinds, 396);
+  slots.push_back(slot);
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i], 1);
+  drain();
+
+  // Three and four double-word headers around 4 GiB
+  slots.delete();
+  no_entries(entries);
+  slots.push_back(prp_command(4096, 0, 64'h0000_0000_7FF0_0400, 64'h0000_0000_7FF0_1000, entries));
+  slots.push_back(prp_command(512, 0, 64'h0000_0000_FFFF_FF00, 64'h0000_0001_0000_0000, entries));
+  slots.push_back(prp_command(3, 0, 64'h0000_0000_0000_2001, 64'h0, entries));
+  slots.push_back(prp_command(2, 0, 64'h0000_0000_0000_2103, 64'h0, entries));
+  slots.push_back(prp_command(5, 0, 64'h0000_0001_0000_21FD, 64'h0000_0001_0000_3000, entries));
+  slots.push_back(prp_command(70, 0, 64'h0000_0000_0000_2FFE, 64'h0000_0000_0000_5000, entries));
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i], 1);
+  drain();
+
+  // Every page size with the first page ending inside a beat, through PRP2 and through the list
+  for (int code = 0; code <= 4; code++) begin
+    longint page;
+    page = longint'(4096) << code;
+    slots.delete();
+    for (int p = 0; p < 16; p++) entries[p] = 64'h0000_0000_4000_0000 + 64'(p + 1) * 64'(page);
+    slots.push_back(prp_command(100, code, 64'h0000_0002_0000_0000 + 64'(page - 40), 64'h0000_0000_6000_0000, entries));
+    slots.push_back(prp_command(page + 100, code, 64'h0000_0000_8000_0000 + 64'(page - 37), 64'h0, entries));
+    wait_lists();
+    between_edges();
+    void'(push_fd(slots[0], 0, cmd_tag[slots[0]]));
+    void'(push_fd(slots[0], 32, cmd_tag[slots[0]]));
+    void'(push_fd(slots[0], 64, cmd_tag[slots[0]]));
+    void'(push_fd(slots[0], 96, cmd_tag[slots[0]]));
+    send_run(slots[1], 0, 2, 1);
+    send_run(slots[1], page - 64, 6, 1);
+    for (longint o = 64; o < page - 64; o += 32 * 64) send_run(slots[1], o, int'((page - 64 - o) / 32 < 64 ? (page - 64 - o) / 32 : 64), 1);
+    drain();
+  end
+
+  // A duplicate last beat twice in successive cycles, more than 16 times without a reset
+  slots.delete();
+  for (int i = 0; i < 20; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = (i % 2 == 0) ? 64 : 32;
+    void'(make_prp(slot, sb_length_planned[slot], 0, 32 * longint'(i), i % 3 == 0));
+    slots.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) begin
+    if (i % 2 == 0) begin
+      send_run(slots[i], 0, 2, 2);
+      send_run(slots[i], 32, 1);
+    end else begin
+      send_run(slots[i], 0, 1, 2);
+      send_run(slots[i], 0, 1);
+    end
+  end
+  drain();
+  if (sb_overruns < 20) fail($sformatf("only %0d overruns from 20 duplicates", sb_overruns));
+
+  // Misaligned runs cut after eight beats, with 256-byte cuts inside beats
+  slots.delete();
+  for (int i = 0; i < 4; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = 1500 + 37 * i;
+    void'(make_prp(slot, sb_length_planned[slot], 0, 4096 - 1600 + 13 * i, i % 2 == 1));
+    slots.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i], 1);
+  drain();
+endtask
+
+// Latency in both staging phases: streams starting on even and odd cycles and after gaps of one cycle
+task automatic test_phases();
+  int slots[$];
+  limit_cycles = 40000;
+  tl_mode = 0;
+  cr_mode = 0;
+  for (int i = 0; i < 8; i++) begin
+    int slot;
+    slot = take_slot();
+    sb_length_planned[slot] = 4096;
+    void'(make_prp(slot, 4096, 0, 256 * longint'(i), i % 2 == 0));
+    slots.push_back(slot);
+  end
+  wait_lists();
+  clocks(20);
+  latency_check = 1;
+  between_edges();
+  send_run(slots[0], 0, 16);
+  send_run(slots[1], 0, 16, 1);
+  send_run(slots[2], 0, 15, 2);
+  send_run(slots[3], 0, 16, 1);
+  for (int b = 0; b < 16; b++) send_run(slots[4], 32 * b, 1, 1);
+  for (int b = 0; b < 16; b++) send_run(slots[5 + b % 3], 32 * (b / 3), 1, (b % 2 == 0) ? 1 : 2);
+  for (int b = 0; b < 16; b++) send_run(slots[0], 512 + 64 * b, 2, b % 3);
+  for (int b = 0; b < 24; b++) send_run(slots[1 + b % 4], 1024 + 32 * (b / 4), 1, (b % 5 == 0) ? 1 : 0);
+  wait_inputs();
+  clocks(40);
+  for (int round = 0; round < 12; round++) begin
+    between_edges();
+    if (round % 2 == 1) clocks(1);
+    send_run(slots[round % 8], 2048 + 512 * (round / 8), 4);
+    send_run(slots[(round + 3) % 8], 3072 + 32 * 4 * round, 4, 1);
+    wait_inputs();
+    clocks(20 + round % 3);
+  end
+  drain();
+  $display("phases: largest latency %0d cycles", max_latency);
+  latency_check = 0;
+endtask

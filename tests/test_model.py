@@ -1,0 +1,298 @@
+import json
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import rde_model as m  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def word_c(length, code=0, sgl=False):
+    return length | (code << 24) | (int(sgl) << 32)
+
+
+def descriptor(address, length, kind=0):
+    return address | (length << 64) | (kind << 124)
+
+
+def entries(first, second):
+    return first | (second << 64)
+
+
+def beat_data(offset, salt=0):
+    return bytes((offset + j + 37 * salt) & 0xFF for j in range(32))
+
+
+def arm_prp(engine, slot, length, prp1, prp2=0, lines=(), code=0, cycle=0):
+    for index, line in enumerate(lines):
+        engine.list_write(cycle, slot, index, line)
+    engine.list_write(cycle, slot, 8, prp1 | (prp2 << 64))
+    engine.list_write(cycle, slot, 9, word_c(length, code))
+
+
+def arm_sgl(engine, slot, descriptors, length, cycle=0):
+    for index, line in enumerate(descriptors):
+        engine.list_write(cycle, slot, index, line)
+    engine.list_write(cycle, slot, 9, word_c(length, sgl=True))
+
+
+def send_run(engine, slot, first, count, cycle, salt=0):
+    for i in range(count):
+        offset = first + 32 * i
+        engine.beat(cycle + i, slot, offset, beat_data(offset, salt))
+    return cycle + count
+
+
+def tlp_list(engine):
+    return [(t.slot, t.address, t.size) for t in engine.tlps]
+
+
+def check_invariants(engine):
+    for tlp in engine.tlps:
+        assert 0 < tlp.size <= 256
+        assert tlp.address // 256 == (tlp.address + tlp.size - 1) // 256
+        assert len({beat for beat in tlp.sources}) <= 8
+
+
+def load(name):
+    with open(CASES / name) as handle:
+        return m.run_case(json.load(handle))
+
+
+def test_reference_three_pages():
+    engine = load("prp_three_pages.json")
+    check_invariants(engine)
+    per_page = {}
+    for tlp in engine.tlps:
+        page = tlp.address & ~0xFFF
+        per_page[page] = per_page.get(page, 0) + tlp.size
+    assert list(per_page.values()) == [3072, 4096, 1024]
+    assert list(per_page) == [0x4000_0000, 0x1_0000_0000, 0x2_0000_0000]
+    assert all(t.size == 256 for t in engine.tlps)
+    assert [(r.slot, r.status, r.size) for r in engine.records] == [(5, m.OK, 8192)]
+
+
+def test_reference_three_pages_byte_placement():
+    engine = load("prp_three_pages.json")
+    image = {}
+    for tlp in engine.tlps:
+        for i, value in enumerate(tlp.data):
+            image[tlp.address + i] = value
+    assert image[0x4000_0400] == 0
+    assert image[0x4000_0FFF] == 3071 & 0xFF
+    assert image[0x1_0000_0000] == 3072 & 0xFF
+    assert image[0x2_0000_0000] == (3072 + 4096) & 0xFF
+    assert len(image) == 8192
+
+
+def test_aligned_run_gives_256_byte_tlps():
+    engine = m.Engine()
+    arm_prp(engine, 3, 4096, 0x8000_0000)
+    send_run(engine, 3, 0, 128, 10)
+    engine.idle()
+    assert [t.size for t in engine.tlps] == [256] * 16
+    beats = [b for _, b in engine.east()]
+    assert len(beats) == 128
+    assert all(b.strobe == 0xFFFF_FFFF for b in beats)
+    assert sum(b.sop for b in beats) == 16
+
+
+def test_prp1_0x1008_crosses_256_inside_beat():
+    engine = load("prp_offset_1008.json")
+    check_invariants(engine)
+    assert tlp_list(engine)[:4] == [(9, 0x1008, 248), (9, 0x1100, 232), (9, 0x11E8, 24), (9, 0x1200, 232)]
+    first = engine.tlps[0]
+    assert first.sources[-1] == 7
+    assert engine.tlps[1].sources[0] == 7
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 768)]
+    east = list(engine.tlps[0].east_beats())
+    assert east[0].strobe == 0xFFFF_FF00 and len(east) == 8
+
+
+def test_sgl_beat_with_two_cut_pieces():
+    engine = m.Engine()
+    arm_sgl(engine, 4, [descriptor(0x30D8, 52), descriptor(0x50FC, 200)], 252)
+    send_run(engine, 4, 0, 8, 10)
+    engine.idle()
+    check_invariants(engine)
+    assert tlp_list(engine) == [(4, 0x30D8, 40), (4, 0x3100, 12), (4, 0x50FC, 4), (4, 0x5100, 196)]
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 252)]
+
+
+def test_duplicate_last_beat_many_times():
+    engine = m.Engine()
+    cycle = 0
+    for slot in range(20):
+        arm_prp(engine, slot, 64, 0x10_0000 + slot * 0x1000, cycle=cycle)
+        cycle += 5
+        engine.beat(cycle, slot, 0, beat_data(0))
+        engine.beat(cycle + 1, slot, 32, beat_data(32))
+        engine.beat(cycle + 2, slot, 32, beat_data(32))
+        cycle += 10
+    engine.idle()
+    assert len(engine.records) == 20
+    assert all(r.size == 64 and r.status == m.OK for r in engine.records)
+    assert engine.status_flags & m.STATUS_OVERRUN
+    assert len(engine.tlps) == 40
+    assert not engine.ambiguous
+
+
+def test_duplicate_long_after_close_is_unarmed():
+    engine = m.Engine()
+    arm_prp(engine, 1, 32, 0x1000)
+    engine.beat(10, 1, 0, beat_data(0))
+    engine.beat(40, 1, 0, beat_data(0))
+    engine.idle()
+    assert len(engine.tlps) == 1
+    assert engine.status_flags == m.STATUS_UNARMED
+
+
+def test_sgl_short_descriptor_aligned_to_beat_is_not_an_error():
+    engine = m.Engine()
+    arm_sgl(engine, 6, [descriptor(0x10000, 512), descriptor(0x20000, 8), descriptor(0x30000, 512)], 1032)
+    send_run(engine, 6, 0, 33, 10)
+    engine.idle()
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 1032)]
+    assert (6, 0x20000, 8) in tlp_list(engine)
+
+
+def test_sgl_short_descriptor_meeting_second_end():
+    engine = m.Engine()
+    arm_sgl(engine, 6, [descriptor(0x10000, 500), descriptor(0x20000, 8), descriptor(0x30000, 512)], 1020)
+    send_run(engine, 6, 0, 32, 10)
+    engine.idle()
+    assert [(r.status, r.size) for r in engine.records] == [(m.SGL_SHORT, 1008)]
+    assert not any(t.address == 0x20000 for t in engine.tlps)
+
+
+def test_header_three_and_four_double_words():
+    engine = m.Engine()
+    engine.apb_write(m.REG_REQUESTER_ID, 0x1_BEEF)
+    arm_prp(engine, 2, 64, 0x7FF0_0402)
+    arm_prp(engine, 3, 32, 0x1_2345_6780)
+    send_run(engine, 2, 0, 2, 10)
+    send_run(engine, 3, 0, 1, 20)
+    engine.idle()
+    low, high = engine.tlps[0], engine.tlps[1]
+    f = low.header_fields()
+    assert (f["fmt"], f["length"], f["first_be"], f["last_be"], f["requester_id"]) == (0b010, 17, 0b1100, 0b0011, 0xBEEF)
+    header = low.header()
+    assert header >> 96 == 0
+    assert (header >> 64) & 0xFFFF_FFFF == 0x7FF0_0400
+    f = high.header_fields()
+    assert (f["fmt"], f["length"], f["first_be"], f["last_be"]) == (0b011, 8, 0b1111, 0b1111)
+    header = high.header()
+    assert (header >> 64) & 0xFFFF_FFFF == 1
+    assert header >> 96 == 0x2345_6780
+
+
+def test_one_double_word_has_no_last_byte_enable():
+    engine = m.Engine()
+    arm_prp(engine, 2, 3, 0x1001)
+    engine.beat(5, 2, 0, beat_data(0))
+    engine.idle()
+    f = engine.tlps[0].header_fields()
+    assert (f["length"], f["first_be"], f["last_be"]) == (1, 0b1110, 0)
+
+
+def test_errors_count_without_writing():
+    engine = m.Engine()
+    arm_sgl(engine, 10, [descriptor(0x1000, 64), descriptor(0x2000, 64, kind=3), descriptor(0x3000, 64)], 192)
+    send_run(engine, 10, 0, 6, 10)
+    arm_prp(engine, 11, 3 * 4096, 0x4000, lines=[entries(0x5004, 0x6000)])
+    send_run(engine, 11, 0, 384, 30)
+    engine.beat(500, 77, 0, beat_data(0))
+    engine.idle()
+    assert [(r.slot, r.status, r.size) for r in engine.records] == [(10, m.SGL_TYPE, 128), (11, m.PRP_ALIGN, 8192)]
+    assert not any(0x5000 <= t.address < 0x6000 for t in engine.tlps)
+    assert engine.status_flags == m.STATUS_UNARMED
+
+
+def test_beyond_length_and_beyond_list():
+    engine = m.Engine()
+    arm_prp(engine, 12, 18 * 4096, 0x0, lines=[entries(0x1000 * (i + 1), 0x1000 * (i + 2)) for i in range(0, 16, 2)])
+    engine.beat(5, 12, 18 * 4096 + 64, beat_data(0))
+    for i in range(18 * 128):
+        engine.beat(10 + i, 12, 32 * i, beat_data(32 * i))
+    engine.idle()
+    record = engine.records[0]
+    assert record.status == m.BEYOND_LENGTH
+    assert record.size == 17 * 4096
+    assert all(t.address < 0x11000 for t in engine.tlps)
+
+
+def test_single_beat_interleave_one_tlp_each():
+    engine = m.Engine()
+    for slot in range(8):
+        arm_prp(engine, slot, 256, 0x10000 * (slot + 1))
+    cycle = 10
+    for i in range(8):
+        for slot in range(8):
+            engine.beat(cycle, slot, 32 * i, beat_data(32 * i, slot))
+            cycle += 1
+    engine.idle()
+    assert len(engine.tlps) == 64
+    assert all(t.size == 32 for t in engine.tlps)
+    assert [r.slot for r in engine.records] == list(range(8))
+
+
+def test_list_write_seen_by_later_beats_only():
+    engine = m.Engine()
+    arm_prp(engine, 7, 3 * 4096, 0x10000, lines=[entries(0x20000, 0x30000)])
+    engine.beat(10, 7, 4096, beat_data(0))
+    engine.list_write(11, 7, 0, entries(0x40000, 0x30000))
+    engine.beat(12, 7, 4096 + 32, beat_data(32))
+    engine.idle()
+    assert [t.address for t in engine.tlps] == [0x20000, 0x40020]
+
+
+def test_held_beat_ends_the_run():
+    engine = m.Engine()
+    arm_prp(engine, 7, 4096, 0x10000)
+    engine.beat(10, 7, 0, beat_data(0))
+    engine.beat(11, 7, 32, beat_data(32), held=True)
+    engine.beat(12, 7, 64, beat_data(64))
+    engine.idle()
+    assert tlp_list(engine) == [(7, 0x10000, 32), (7, 0x10020, 64)]
+
+
+def test_misaligned_run_cut_after_eight_beats():
+    engine = m.Engine()
+    arm_prp(engine, 1, 4096 - 16, 0x2010)
+    send_run(engine, 1, 0, 20, 10)
+    engine.idle()
+    check_invariants(engine)
+    assert tlp_list(engine)[:4] == [(1, 0x2010, 240), (1, 0x2100, 240), (1, 0x21F0, 16), (1, 0x2200, 144)]
+    assert len(set(engine.tlps[1].sources)) == 8
+
+
+def test_beat_after_gap_starts_new_tlp():
+    engine = m.Engine()
+    arm_prp(engine, 1, 128, 0x4000)
+    engine.beat(10, 1, 0, beat_data(0))
+    engine.beat(12, 1, 32, beat_data(32))
+    engine.beat(13, 1, 64, beat_data(64))
+    engine.beat(14, 1, 96, beat_data(96))
+    engine.idle()
+    assert tlp_list(engine) == [(1, 0x4000, 32), (1, 0x4020, 96)]
+
+
+def test_registers():
+    engine = m.Engine()
+    assert engine.apb_read(m.REG_ID) == (0x52444501, False)
+    assert engine.apb_read(0x01C) == (0, True)
+    assert engine.apb_read(m.REG_SCRATCH) == (0, False)
+    engine.apb_write(m.REG_SCRATCH, 0xDEAD_BEEF)
+    assert engine.apb_read(m.REG_SCRATCH) == (0xDEAD_BEEF, False)
+    assert engine.apb_write(0x100, 5)
+    engine.list_write(0, 1, 12, 0)
+    assert engine.apb_read(m.REG_STATUS)[0] == m.STATUS_BAD_WRITE
+    engine.apb_write(m.REG_STATUS, m.STATUS_BAD_WRITE)
+    assert engine.apb_read(m.REG_STATUS)[0] == 0
+    engine.list_write(1, 1, 9, word_c(0))
+    engine.list_write(2, 1, 9, word_c(64, code=5))
+    assert engine.apb_read(m.REG_STATUS)[0] == m.STATUS_BAD_WRITE
+    assert not engine.slots[1].armed
