@@ -26,7 +26,7 @@ the plan later added the cases S-1 to S-5.
      - A beat whose stage 9 falls on a staging write cycle is read one cycle late and leaves after 14 cycles.
      - high
      - Read at stage 8 or 9, whichever is a read cycle, into a read register that holds until stage 10.
-     - ``workload`` latency figure, ``boundaries`` (streams started in both phases and after gaps)
+     - ``workload`` latency figure, ``phases`` (streams started in both phases and after gaps, each beat at most 13)
    * - DR-3
      - Eight one-beat commands close back to back with ``cr_ready`` low; four records are lost before the FIFO
        reads full.
@@ -95,12 +95,15 @@ the plan later added the cases S-1 to S-5.
      - A piece that contains a 256-byte boundary ends one TLP there and starts the next.
      - ``boundaries``, ``misaligned``
    * - S-3
-     - SGL descriptors of 512, 8, 512 bytes: a beat with three pieces loses its last 16 bytes and never completes.
+     - SGL descriptors of 512, 8, 512, 8, 512 bytes: the beat at offset 1024 has three pieces, so its last 16 bytes
+       are neither written nor counted and the command never completes.
      - high
-     - Not fixed as suggested. A beat keeps at most two pieces; bytes from the second descriptor end on are counted
-       but not written, and the command completes with status ``SGL_SHORT``. Valid short descriptors are therefore
-       still refused.
-     - ``errors`` (512, 8, 512 completes with ``SGL_SHORT``)
+     - Not fixed as suggested, and still open. A beat keeps at most two pieces. Where a third would be needed,
+       the bytes from the second descriptor end on are counted but not written, and the command completes with
+       status ``SGL_SHORT``, so it never hangs. Valid short descriptors that end inside a beat after another
+       descriptor end are therefore refused. A short descriptor that leaves at most two pieces in every beat (512,
+       8, 512) is written normally.
+     - ``errors`` (500, 8, 512 completes with ``SGL_SHORT`` and 1008 bytes; 512, 8, 512 completes with ``OK``)
    * - S-4
      - The reset synchronizer's asynchronous assertion reaches synchronous-reset registers untimed, so an APB write
        can be half captured.
@@ -111,4 +114,4 @@ the plan later added the cases S-1 to S-5.
      - With one shared read address, the read register is overwritten one cycle early in one arrival phase.
      - high
      - A read address per staging macro; a read cycle fetches the beats at stages 8 and 9.
-     - ``boundaries``, ``workload`` latency figure
+     - ``phases``, ``workload`` latency figure
