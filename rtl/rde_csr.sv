@@ -11,9 +11,7 @@ module rde_csr (
   input  logic        req,
   input  logic [11:0] req_addr,
   input  logic        req_write,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] req_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        ack_err,
@@ -34,6 +32,7 @@ module rde_csr (
   localparam logic [11:0] ADDR_BEATS = 12'h00C;
   localparam logic [11:0] ADDR_TLPS = 12'h010;
   localparam logic [11:0] ADDR_RECORDS = 12'h014;
+  localparam logic [11:0] ADDR_SCRATCH = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h5244_4501;
 
   // Handshake
@@ -55,6 +54,7 @@ module rde_csr (
   logic [31:0] beats;
   logic [31:0] tlps;
   logic [31:0] records;
+  logic [31:0] scratch;
   logic [31:0] read_data;
   logic        decode_error;
 
@@ -68,6 +68,7 @@ module rde_csr (
       ADDR_BEATS: read_data = beats;
       ADDR_TLPS: read_data = tlps;
       ADDR_RECORDS: read_data = records;
+      ADDR_SCRATCH: read_data = scratch;
       default: decode_error = 1'b1;
     endcase
   end
@@ -92,6 +93,14 @@ module rde_csr (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else if (write && req_addr == ADDR_SCRATCH) begin
+      scratch <= req_wdata;
+    end
+  end
+
   // A flag set in the same cycle as its write-one-to-clear stays set
   logic [2:0] status_clear;
   logic [2:0] status_set;
@@ -108,16 +117,25 @@ module rde_csr (
   end
 
   // Counters
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beats <= '0;
-      tlps <= '0;
-      records <= '0;
-    end else begin
-      beats <= beats + 32'(beat_accepted);
-      tlps <= tlps + 32'(tlp_sent);
-      records <= records + 32'(record_sent);
-    end
-  end
+  rde_counter u_beats (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (beat_accepted),
+    .count       (beats)
+  );
+
+  rde_counter u_tlps (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (tlp_sent),
+    .count       (tlps)
+  );
+
+  rde_counter u_records (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (record_sent),
+    .count       (records)
+  );
 
 endmodule

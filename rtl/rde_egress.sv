@@ -143,10 +143,14 @@ module rde_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tl_valid <= 1'b0;
+      tl_sop <= 1'b0;
+      tl_eop <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (advance) begin
         tl_valid <= skid_valid || beat_take;
+        tl_sop <= (skid_valid || beat_take) && next_sop;
+        tl_eop <= (skid_valid || beat_take) && next_eop;
       end
       skid_valid <= !advance && (skid_valid || beat_take);
     end
@@ -157,8 +161,6 @@ module rde_egress
       tl_data <= next_data;
       tl_strb <= next_strb;
       tl_hdr <= next_hdr;
-      tl_sop <= next_sop;
-      tl_eop <= next_eop;
     end
   end
 

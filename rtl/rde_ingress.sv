@@ -45,6 +45,7 @@ module rde_ingress
   logic              head_full;
   logic              head_valid;
   logic              head_run;
+  logic              head_follows;
   logic [SLOT_W-1:0] head_slot;
   logic [BEAT_W-1:0] head_beat;
   logic [SEQ_W-1:0]  head_seq;
@@ -53,6 +54,7 @@ module rde_ingress
   logic [255:0]      skid_data;
   logic [SLOT_W-1:0] skid_slot;
   logic [BEAT_W-1:0] skid_beat;
+  logic              skid_follows;
 
   // The head frees in the cycle its beat goes into the pipeline
   logic head_free;
@@ -70,17 +72,22 @@ module rde_ingress
   // Beat in the head next cycle
   logic [SLOT_W-1:0] next_slot;
   logic [BEAT_W-1:0] next_beat;
+  logic              next_follows;
 
+  // follows: the beat was accepted in the cycle right after the beat ahead of it
   always_comb begin
     if (!head_free) begin
       next_slot = head_slot;
       next_beat = head_beat;
+      next_follows = head_follows;
     end else if (skid_full) begin
       next_slot = skid_slot;
       next_beat = skid_beat;
+      next_follows = skid_follows;
     end else begin
       next_slot = fd_slot;
       next_beat = fd_offset[OFFSET_W-1:5];
+      next_follows = beat_accepted;
     end
   end
 
@@ -94,8 +101,9 @@ module rde_ingress
   assign throttled = AGU_COUNT == 1 && head_valid;
   assign valid_next = head_full_next && !held && !bubble && !throttled;
 
-  // A run continues only from the beat that is in the pipeline this cycle
-  assign run_next = head_valid && next_slot == head_slot && next_beat == head_beat + BEAT_W'(1);
+  // A run continues only from the beat that is in the pipeline this cycle, and only if the two were also
+  // accepted back to back, since a backlog behind a held beat closes the gaps between acceptances.
+  assign run_next = head_valid && next_follows && next_slot == head_slot && next_beat == head_beat + BEAT_W'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,6 +127,7 @@ module rde_ingress
     if (load_head) begin
       head_slot <= next_slot;
       head_beat <= next_beat;
+      head_follows <= next_follows;
     end
   end
 
@@ -135,6 +144,7 @@ module rde_ingress
       skid_data <= fd_data;
       skid_slot <= fd_slot;
       skid_beat <= fd_offset[OFFSET_W-1:5];
+      skid_follows <= beat_accepted;
     end
   end
 

@@ -118,7 +118,9 @@ module rde_list_write
   assign init_slot = write_slot;
   assign init_length = write_data[OFFSET_W-1:0];
 
-  assign hold_valid = write_pending || init_pending;
+  // init_done is a registered copy of the count entering its pipeline, so the count is in ahead of every later
+  // departure while init_done is high and a beat of the slot need not wait for that cycle
+  assign hold_valid = write_pending || (init_pending && !init_done);
   assign hold_slot = write_slot;
 
 endmodule
