@@ -10,6 +10,7 @@ model: $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.log)
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m
 	mkdir -p $(MURPHI_BUILD)
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	rumur --threads $(MURPHI_THREADS) --output $@ $<
 
 $(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c

@@ -40,3 +40,36 @@ reason = "scan chains are stitched after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# APB request and acknowledge levels, each through its own two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_req", "core_ack"]
+reason = "four-phase request and acknowledge levels between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_addr", "apb_write", "apb_wdata"]
+reason = "held by the APB side while the request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata", "core_err"]
+reason = "held by the core side while the acknowledge level is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is sampled by two plain flip-flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes the reset pins past their synchronizers for scan capture"
+
+[[allow]]
+what = "unread_input"
+names = ["fd_offset[0]", "fd_offset[1]", "fd_offset[2]", "fd_offset[3]", "fd_offset[4]"]
+reason = "beats are 32-byte aligned in the command, so offset bits 4:0 are ignored"

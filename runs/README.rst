@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Setup slack is at the SS corner (0.63 V, 100 C) with 5% OCV, the 10%
+macro derate and 30 ps of setup uncertainty. Before the clock tree the clocks are ideal and hold is only
+indicative. Figures that depend on the macros rest on their typical-only Liberty views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - first placement, two AGUs
+     - 1f5a84c
+     - detailed placement
+     - -8.2
+     - -226.7
+     - +20.0 (ideal)
+     - not run
+     - not run
+     - 48,779
+     - 261.7 x 174.4 core
+     - `first placement <2026-12-20-first-placement.rst>`_
+   * - placement, three AGUs
+     - 2c2a145
+     - detailed placement
+     - -30.4
+     - -4,292.9
+     - +20.4 (ideal)
+     - not run
+     - not run
+     - 51,010
+     - 263.3 x 175.5 core
+     - `placement with three AGUs <2026-12-20-placement-three-agus.rst>`_
+
+The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, and
+the first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_.
