@@ -226,6 +226,8 @@ the end of the TLP ahead of it, and ends at the first of these:
 Aligned 256-byte blocks of a run therefore leave as 256-byte TLPs. A misaligned TLP that would need a ninth beat is
 cut one beat early.
 
+On runs of 32-byte-aligned beats, with ``tl_ready`` held high, the engine takes and sends one beat per cycle.
+
 Each TLP leaves as one beat for each 32-byte host window that it touches, in address order, with ``tl_sop`` on the
 first and ``tl_eop`` on the last. ``tl_strb`` marks the TLP's bytes in each beat, and lanes without a strobe bit
 carry no meaning. TLPs never interleave on the port.

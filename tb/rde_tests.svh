@@ -215,8 +215,12 @@ endtask
 
 task automatic test_backpressure();
   int first;
+  longint rate;
   int slots[$];
   limit_cycles = 90000;
+
+  // High host region with random upper address bits
+  host_high = {8'($urandom), 8'($urandom), 8'($urandom) | 8'h08, 40'h0};
   tl_mode = 2;
   cr_mode = 2;
   for (int i = 0; i < 24; i++) begin
@@ -247,6 +251,42 @@ task automatic test_backpressure();
   if (!cr_valid) fail("no record offered while cr_ready was low");
   cr_mode = 1;
   cr_percent = 30;
+  drain();
+
+  // Long aligned stream under random backpressure
+  tl_mode = 1;
+  tl_percent = 50;
+  cr_mode = 0;
+  for (int i = 0; i < 20; i++) begin
+    int slot;
+    slot = take_slot();
+    sb_length_planned[slot] = 8192;
+    void'(make_prp(slot, 8192, 1, 0, i % 2 == 0));
+    plan_command(slot, 16, 0);
+  end
+  wait_lists();
+  between_edges();
+  send_plan(4, 0, 0);
+  drain();
+
+  // Full rate again once tl_ready stays high
+  tl_mode = 0;
+  for (int i = 0; i < 8; i++) begin
+    int slot;
+    slot = take_slot();
+    sb_length_planned[slot] = 2048;
+    void'(make_prp(slot, 2048, 0, 0, i % 2 == 1));
+    plan_command(slot, 8, 0, 8);
+  end
+  wait_lists();
+  first = east_seen;
+  first_east_cycle = -1;
+  between_edges();
+  send_plan(2, 0, 0);
+  drain();
+  rate = (longint'(east_seen - first) * 1000) / (last_east_cycle - first_east_cycle + 1);
+  $display("backpressure: %0d beats per kcycle after the backpressure", rate);
+  if (rate < 1000) fail($sformatf("aligned runs after backpressure leave %0d beats per kcycle, not 1000", rate));
 endtask
 
 // Single-beat slot interleaving, every beat a slot miss
@@ -478,6 +518,44 @@ task automatic test_errors();
   send_all(b);
   drain();
 
+  // Past the list in each AGU
+  // Beats are dealt to the AGUs by cycle, so the one failing beat of each command is sent in each phase of three
+  // cycles, once as the first piece of its beat and once as the second.
+  for (int i = 0; i < 6; i++) begin
+    zero_descriptors(addresses, lengths, kinds);
+    addresses[0] = 64'h0000_0000_2700_0000 + 64'(i) * 64'h1_0000;
+    lengths[0] = (i < 3) ? 64 : 80;
+    slot = sgl_command(addresses, lengths, kinds, 96);
+    wait_lists();
+    between_edges();
+    send_run(slot, 0, 2);
+    wait_inputs();
+    clocks(20);
+    between_edges();
+    while (cycle % 3 != i % 3) between_edges();
+    void'(push_fd(slot, 64, cmd_tag[slot]));
+    drain();
+  end
+
+  // Count-only departures behind a held TLP
+  zero_descriptors(addresses, lengths, kinds);
+  addresses[0] = 64'h0000_0000_2800_0000;
+  lengths[0] = 256;
+  kinds[0] = 3;
+  a = sgl_command(addresses, lengths, kinds, 256);
+  slot = take_slot();
+  sb_length_planned[slot] = 64;
+  void'(make_prp(slot, 64, 0, 0, 0));
+  wait_lists();
+  tl_mode = 3;
+  between_edges();
+  send_run(slot, 0, 2);
+  send_run(a, 0, 8, 2);
+  wait_inputs();
+  clocks(100);
+  tl_mode = 1;
+  drain();
+
   // List writes with no effect
   slot = take_slot();
   void'(push_lf(slot, 12, '1));
@@ -619,6 +697,66 @@ task automatic test_races();
   void'(push_fd(slot, 8192 + 32 * 4, cmd_tag[slot], 2));
   void'(push_fd(slot, 8192 + 32 * 6, cmd_tag[slot], 2));
   drain();
+
+  // Beats right behind a beat held for a list write
+  // The beat past the length has the top offset bit set, which it must keep while it waits.
+  slot = take_slot();
+  sb_length_planned[slot] = 4096;
+  void'(make_prp(slot, 4096, 0, 0, 1));
+  wait_lists();
+  for (int block = 0; block < 16; block++) begin
+    between_edges();
+    position = push_lf(slot, 7, sb_line[slot][7]);
+    void'(push_fd(slot, 256 * block, cmd_tag[slot], 0, position, 1));
+    if (block >= 8) void'(push_fd(slot, 24'h80_0000 + 256 * block + 32, cmd_tag[slot], block % 8));
+    void'(push_fd(slot, 256 * block + 32, cmd_tag[slot], block % 8 + 1));
+    send_run(slot, 256 * block + 64, 6, 1);
+    wait_inputs();
+    clocks(30);
+  end
+  drain();
+
+  // Word C while a TLP leaves every cycle
+  // The count then waits, which holds the first beat of the new command for several cycles. Its second beat follows
+  // after a gap of 1 to 16 cycles, so it starts its own TLP even when it was queued behind the held one.
+  background.delete();
+  for (int i = 0; i < 8; i++) begin
+    int other;
+    other = take_slot();
+    sb_length_planned[other] = 4096;
+    void'(make_prp(other, 4096, 0, 0, i % 2 == 0));
+    background.push_back(other);
+  end
+  targets.delete();
+  for (int i = 0; i < 16; i++) begin
+    slot = take_slot();
+    void'(push_lf(slot, 8, {64'h0, host_alloc(4096, 4096, i % 2 == 1)}));
+    targets.push_back(slot);
+  end
+  wait_lists();
+  between_edges();
+  position = 0;
+  foreach (targets[i]) begin
+    int word;
+    slot = targets[i];
+    for (int j = 0; j < 14; j++) begin
+      serial = push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]);
+      position++;
+      if (j == 12) begin
+        cmd_tag[slot] = next_tag + 3000;
+        cmd_check[slot] = 1;
+        sb_length_planned[slot] = 64;
+        word = push_lf(slot, 9, word_c(64, 0, 0), 0, serial);
+      end
+    end
+    void'(push_fd(slot, 0, cmd_tag[slot], 0, word, 1));
+    void'(push_fd(slot, 32, cmd_tag[slot], i + 1));
+  end
+  while (position < 8 * 128) begin
+    void'(push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]));
+    position++;
+  end
+  drain();
 endtask
 
 task automatic test_apb();
@@ -704,6 +842,38 @@ task automatic test_apb();
   send_all(slot);
   drain();
   check_registers("after traffic");
+
+  // Addresses one bit away from each register
+  // Every register holds a nonzero value first, so a read that decodes wrongly shows.
+  apb_write(REG_SCRATCH, 32'h8765_4321);
+  void'(push_fd(201, 0, 6));
+  drain();
+  for (int i = 0; i < 7; i++) begin
+    for (int b = 0; b < 12; b++) begin
+      logic [11:0] address;
+      address = 12'(4 * i) ^ (12'h001 << b);
+      if (address <= REG_SCRATCH && address[1:0] == 2'b00) continue;
+      apb_read(address, value, 1);
+      if (value !== 32'h0) fail($sformatf("unmapped address %h reads %h", address, value));
+      apb_write(address, 32'hFFFF_FFFF, 1);
+    end
+  end
+  check_registers("after writes next to every register");
+
+  // Core resets released in each phase of pclk
+  for (int i = 0; i < 4; i++) begin
+    @(posedge pclk);
+    core_reset_pulse(10 + i);
+    check_registers("right after a core reset");
+    slot = take_slot();
+    sb_length_planned[slot] = 96;
+    void'(make_prp(slot, 96, 0, 32 * longint'(i), i % 2 == 1));
+    wait_lists();
+    between_edges();
+    send_all(slot);
+    drain();
+    check_registers("after a command that follows a core reset");
+  end
 endtask
 
 // One core reset: traffic in flight, the pin falling just before a clock edge, and every port used in the
