@@ -36,3 +36,10 @@ get better tests::
 
     FAIL  mutants      1 of 2 items passed, 382 s
             fail all: 66.667 % (at least 85), 20 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The survivors then got better tests (held beats behind the skid register, every register address with single
+address bits flipped, counters after staggered core resets, error beats on each AGU, high address bits through the
+egress skid register, the aligned rate after a long backpressure stretch). At commit 588dcd0 the bench catches 27
+of 30 mutants over all modules (90%) and 17 of 20 in control logic (85%). Three survivors remain: a repeated
+register access inside the handshake window that no port can tell from one access, a staging chip enable stuck
+high that only rewrites the same word, and a pop condition in the TLP builder that no run has reached yet.

@@ -26,7 +26,7 @@ typical only.
 | SLVT share | at most 35% of cells | 1.4% | same |
 | static IR drop | at most 3% per rail | not measured | |
 | size | about 47,000 cells | 45,201 cells with three AGUs | runs/2026-12-20-synthesis-count.rst |
-| mutants | 85% of 30, 70% of 20 in control | 66.7% and 75% | runs/2026-12-20-first-bench.rst |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 85% (17 of 20) | `signoff run --only mutants`, commit 588dcd0 |
 
 ## Status
 
@@ -34,9 +34,8 @@ Closed: the specification and interface description (doc/), the review table, th
 Murphi models of the completion unit, the full RTL, the self-checking testbench (twelve runs, all passing), the
 constraints for both modes, and the flow from synthesis through detailed placement on the designed floorplan.
 
-Open, and listed in signoff/pending where sign-off judges it:
+Open:
 
-- mutants are caught below the bar, and the survivors are getting better tests;
 - clock tree, routing, GDS, the hand-off views and a full `signoff run` have not been run on this commit;
 - SGL descriptors shorter than 32 bytes that would give a beat a third piece are refused with status `SGL_SHORT`
   (doc/design_review.rst, S-3);
