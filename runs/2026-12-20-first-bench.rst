@@ -40,6 +40,13 @@ get better tests::
 The survivors then got better tests (held beats behind the skid register, every register address with single
 address bits flipped, counters after staggered core resets, error beats on each AGU, high address bits through the
 egress skid register, the aligned rate after a long backpressure stretch). At commit 588dcd0 the bench catches 27
-of 30 mutants over all modules (90%) and 17 of 20 in control logic (85%). Three survivors remain: a repeated
-register access inside the handshake window that no port can tell from one access, a staging chip enable stuck
-high that only rewrites the same word, and a pop condition in the TLP builder that no run has reached yet.
+of 30 mutants over all modules (90%) and 17 of 20 in control logic (85%). The survivors are listed here as
+weaknesses of the bench:
+
+* ``rde_list_write.sv:97`` and ``:102``, the 16-cycle wait of a list write never counted or counted wrong: the
+  write is only delayed while reads go on, and the interface description gives no bound that the bench could hold
+  ``lf_ready`` to;
+* ``rde_apb.sv:55``, ``pslverr`` updated between accesses: at ``pready`` it shows the same value;
+* ``rde_sram_64x256.sv:11``, a staging chip enable stuck high, which only rewrites the same word;
+* ``rde_csr.sv:49``, a register access repeated while the request is high, which no port tells from one access;
+* ``rde_tlp_build.sv:458``, a pop condition that no run has reached yet.
