@@ -235,3 +235,71 @@ Reads win over list writes. A write waits for a cycle in which its macros are no
 waiting the ingress inserts one idle cycle for it. The Liberty views of the macros are typical only (0.7 V, 25 C),
 so every macro carries a 10% derate at every corner, and timing figures that depend on them are estimates. The
 models of ``fakeram7_64x256`` and ``fakeregfile_128x64`` are the project's own, with the LEF's pins.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis count and is then kept. With three AGUs synthesis gives 45,186 cells
+of 7,013 um2 (by their LEF outlines), and the 15 macros cover 17,017 um2. At 52% starting utilization (cells and
+macros over the core) the core needs 46,210 um2. The north band holds ten macros of 16.72 um and five 15 um channels,
+242.2 um in all, and needs a strip of at least 15 um east of it for the egress column (DR-11), so the core width is
+the larger of sqrt(1.5 A) = 263.3 um and 257.2 um. The core is therefore 263.3 x 175.5 um (650 rows), with a 2.16 um
+margin to the die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - north band, top 84 um
+     - context store at the north-west (a facing pair, the third macro under the mirrored one), then the eight list
+       banks as four facing pairs with 15 um channels, back to back; the run registers and AGUs sit in and below the
+       channels
+   * - east strip, 21.1 um
+     - egress register column, with ``tl_ready`` at the middle of the east edge
+   * - south band
+     - ingress at the west edge, staging pair flush with the south edge west of the middle, rotator and egress
+       queue east of it, completion macros at the east end under the list cache near the ``cr_`` pins, APB and
+       registers at the south-west
+
+A mirrored macro (MY) has its pins on the east side, an unmirrored one (R0) on the west, so each pair's pins face
+its channel. Rows shorter than 14 um beside a macro get no tap cells, which is why the macros of the north band and
+the staging pair are flush with the core edges.
+
+Pins follow the data flow: ``fd_data`` on the southern half of the west edge and the ``fd_`` tags and handshake on
+its northern half, ``tl_`` on the east edge in bit order, ``lf_`` on the north edge over the context store and list
+cache, ``cr_`` at the north-east, and APB, test, ``clk`` and ``rst_n`` on the south edge. East and west pins use M4
+and M6, north and south pins M5 and M7.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width and pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+   * - M5
+     - straps over cells and macros (the macros' supplies are M4 stripes)
+     - 0.12 um every 10.8 um
+   * - M6, M7
+     - straps
+     - 0.288 um and 0.544 um every 21.6 um
+   * - M8, M9
+     - mesh; the M9 straps are the block's supply pins
+     - 1.6 um every 43.2 um
+
+Signal routing uses M2 to M7. The vias between M6 and M7 and between M8 and M9 are placed at a cut pitch of 0.078
+and 0.114 um, because the default via arrays break the via spacing rules there. With 2 mW for each macro the grid is
+sized for a static drop well under the 3% limit, which is still to be measured.
+
+Clocks
+~~~~~~
+
+``clk`` has one tree from the south pin. The SRAM clock pins are balanced on the register tree rather than on a tree
+of their own, so that each macro's read data meets the registers that capture it without a skew between two trees.
+``pclk`` has a short tree at the south-west, where the APB slave sits.
