@@ -1,0 +1,116 @@
+# Clock trees, then timing repair at both corners
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(STAGE_INPUT)
+source flow/corners.tcl
+source flow/figures.tcl
+read_sdc flow/rde_flow.sdc
+set block [ord::get_db_block]
+
+# Clock source nets and the registers that sit on them ungated
+set source_nets {}
+foreach clock [get_clocks *] {
+    foreach port [get_property $clock sources] {
+        lappend source_nets [[$block findBTerm [get_full_name $port]] getNet]
+    }
+}
+set core_net [[$block findBTerm clk] getNet]
+set ungated {}
+foreach iterm [$core_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend ungated [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }
+}
+
+# The tree builder would give the macros a tree of their own, clocked well before the
+# registers. We take their clock pins off the net here and hang them on the register tree below.
+set macro_pins {}
+foreach net $source_nets {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins set aside"
+
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
+
+# Each macro clock pin gets a buffer of its own beside it, a twin of the leaf buffer of the
+# nearest ungated register on the same parent net, so that the macro sits at the registers'
+# depth of the tree. A macro clock pin loads 25 fF, as much as a whole leaf of registers.
+set registers {}
+foreach {name pin} $ungated {
+    set inst [$block findInst $name]
+    lappend registers [$inst getLocation] [[$inst findITerm $pin] getNet]
+}
+set count 0
+foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance inf
+    foreach {location net} $registers {
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    foreach pin [$best getITerms] {
+        if {[$pin isOutputSignal]} {
+            set leaf_buffer [$pin getInst]
+        }
+    }
+    foreach pin [$leaf_buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            set parent [$pin getNet]
+        }
+    }
+
+    incr count
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clkbuf_$count]
+    set net [odb::dbNet_create $block macro_clknet_$count]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $parent
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $net
+        }
+    }
+    $iterm connect $net
+    puts [format "cts: %s/%s beside %s on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$leaf_buffer getName] [$parent getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_figures "cts before repair"
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc flow/rde_flow.sdc
+estimate_parasitics -placement
+report_figures "cts, constraints again"
+
+# Every macro data input needs about 50 ps of hold at FF. Delay cells meet that with one cell
+# a pin, where plain buffers took five and crowded the macro edges, so we free them for repair.
+unset_dont_use $::env(CTS_HOLD_CELLS)
+repair_timing -setup -hold -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(CTS_HOLD_MARGIN) \
+    -max_utilization $::env(REPAIR_MAX_UTILIZATION) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+
+# Hold buffers crowd the staging registers at the macro pins, and the legalizer's default
+# search window is too small for them there
+detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_figures "cts"
+report_cts
+
+write_db $::env(STAGE_OUTPUT)
