@@ -41,6 +41,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 51,010
      - 263.3 x 175.5 core
      - `placement with three AGUs <2026-12-20-placement-three-agus.rst>`_
+   * - clock tree and global route
+     - 1f5a84c, three AGUs
+     - global route (detailed route unfinished)
+     - -76.1
+     - -41,615
+     - +8.5 at FF
+     - 0
+     - 26,006 after the first pass
+     - 61,382
+     - 59% of the core
+     - `clock tree and global route <2026-12-20-clock-tree-and-global-route.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, and
 the first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_.
