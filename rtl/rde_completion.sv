@@ -123,6 +123,7 @@ module rde_completion
   logic [3:0]  b_status;
   logic        b_from_c;
   logic        b_from_d;
+  logic [1:0]  b_from_bank;
 
   // Stage C: write and record push; D keeps the word written in the cycle before
   logic        c_valid;
@@ -132,7 +133,13 @@ module rde_completion
   logic        c_overrun;
   count_t      d_word;
 
-  // The forwarding matches are taken at stage A so that stage B only muxes
+  // Source of the old word, one-hot, chosen at stage A so that stage B starts from registered selects
+  logic a_match_c;
+  logic a_match_d;
+
+  assign a_match_c = b_valid && b_slot == a_slot;
+  assign a_match_d = c_valid && c_slot == a_slot && !a_match_c;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
@@ -147,28 +154,31 @@ module rde_completion
     b_amount <= a_amount;
     b_written <= a_written;
     b_status <= a_status;
-    b_from_c <= b_valid && b_slot == a_slot;
-    b_from_d <= c_valid && c_slot == a_slot;
+    b_from_c <= a_match_c;
+    b_from_d <= a_match_d;
+    b_from_bank[0] <= !a_match_c && !a_match_d && !a_slot[0];
+    b_from_bank[1] <= !a_match_c && !a_match_d && a_slot[0];
   end
 
   count_t      old_word;
   count_t      new_word;
   logic [24:0] difference;
+  logic        borrow;
+  logic        equal;
   logic        b_push;
   logic        b_overrun;
   logic        b_credit;
 
-  always_comb begin
-    if (b_from_c) begin
-      old_word = c_word;
-    end else if (b_from_d) begin
-      old_word = d_word;
-    end else begin
-      old_word = count_t'(read_data[b_slot[0]][WORD_W-1:0]);
-    end
-  end
+  assign old_word = ({WORD_W{b_from_c}} & c_word)
+                  | ({WORD_W{b_from_d}} & d_word)
+                  | ({WORD_W{b_from_bank[0]}} & read_data[0][WORD_W-1:0])
+                  | ({WORD_W{b_from_bank[1]}} & read_data[1][WORD_W-1:0]);
 
+  // The credit and the record follow from the borrow and a direct compare, not from the difference, to keep the
+  // zero test of the subtractor's sum off the credit_return path.
   assign difference = {1'b0, old_word.remaining} - {1'b0, b_amount};
+  assign borrow = difference[24];
+  assign equal = old_word.remaining == b_amount;
 
   // A departure on a closed count changes nothing. One that takes the count
   // past zero still closes it, so the command gets its record, and is
@@ -192,14 +202,14 @@ module rde_completion
       if (old_word.status == ST_OK) begin
         new_word.status = b_status;
       end
-      if (difference[24]) begin
+      if (borrow) begin
         new_word.remaining = '0;
         b_overrun = 1'b1;
         b_push = 1'b1;
       end else begin
         new_word.remaining = difference[23:0];
-        b_push = difference[23:0] == '0;
-        b_credit = difference[23:0] != '0;
+        b_push = equal;
+        b_credit = !equal;
       end
     end
   end

@@ -1,10 +1,10 @@
 // TLP egress: output register at the east pins, skid register, header fields and departures (stage 13)
 //
-// The output register holds while tl_valid is high and tl_ready low, and tl_ready reaches nothing but its load
-// enables and two small counters. The rotator sees a registered take: a beat already on its way when the output
-// register stops is caught by the skid register. Departures to the completion unit leave in the order the rotator sent
-// them, at most one per cycle, from a small queue: a count-only entry as soon as it is at its head, a TLP once its last
-// beat has been accepted.
+// The output register holds while tl_valid is high and tl_ready low. Its payload is clocked through a gate, so
+// tl_ready reaches only the gate enable, the control flops and two small counters. The rotator sees a registered take:
+// a beat already on its way when the output register stops is caught by the skid register. Departures to the
+// completion unit leave in the order the rotator sent them, at most one per cycle, from a small queue: a count-only
+// entry as soon as it is at its head, a TLP once its last beat has been accepted.
 module rde_egress
   import rde_pkg::*;
 (
@@ -123,6 +123,7 @@ module rde_egress
 
   // Output register; tl_ready only enables it
   logic         advance;
+  logic         output_clk;
   logic [255:0] next_data;
   logic [31:0]  next_strb;
   logic         next_sop;
@@ -156,12 +157,19 @@ module rde_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      tl_data <= next_data;
-      tl_strb <= next_strb;
-      tl_hdr <= next_hdr;
-    end
+  // The scan flops have no enable pin, and a load multiplexer on each of the 416 payload flops would put tl_ready
+  // behind two fanout trees. We gate their clock with advance instead, the enable of the control flops above.
+  rde_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    tl_data <= next_data;
+    tl_strb <= next_strb;
+    tl_hdr <= next_hdr;
   end
 
   // Departure queue
