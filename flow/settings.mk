@@ -24,7 +24,8 @@ export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MIN_WIDTH = 257.2
 export FLOORPLAN_MARGIN = 2.16
 export FLOORPLAN_SITE = asap7sc7p5t
-export FLOORPLAN_CORE_SIZE ?=
+# Outline held since the first synthesis with three AGUs (45,186 cells, 52.0% starting utilization)
+export FLOORPLAN_CORE_SIZE ?= 263.304 175.5
 
 # Scan
 export SCAN_CHAINS = 16
