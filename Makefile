@@ -17,7 +17,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench

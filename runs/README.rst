@@ -41,6 +41,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 51,010
      - 263.3 x 175.5 core
      - `placement with three AGUs <2026-12-20-placement-three-agus.rst>`_
+   * - egress clock gate and completion select
+     - ef9dc81
+     - detailed placement
+     - -4.1
+     - -24.7
+     - +20.4 (ideal)
+     - not run
+     - not run
+     - 50,564
+     - 262.9 x 175.2 core
+     - `egress clock gate <2026-12-20-egress-clock-gate.rst>`_
    * - clock tree and global route
      - 1f5a84c, three AGUs
      - global route (detailed route unfinished)

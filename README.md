@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests (pytest), `signoff run --only lock,design,bench,mutants`, the flow through global
+It runs the model's tests (pytest), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global
 placement with its checks, the four-state simulation, `signoff run --early` on the placed database and the
 floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other targets:
 
