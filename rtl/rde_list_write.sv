@@ -1,8 +1,9 @@
 // List-fetch port: one buffered write into the context store, list cache and counts
 //
-// A write accepted on lf_ waits in the pin register until the mapping front end has put it into its macros (wr_done)
-// and, for word C, until the completion unit has loaded the count (init_done). While it waits, beats of its slot are
-// held at the ingress. Reads win over writes, so after 16 cycles of waiting we ask the ingress for one idle cycle.
+// A write accepted on lf_ is decoded from the pin register in the next cycle, and then waits there until the mapping
+// front end has put it into its macros (wr_done) and, for word C, until the completion unit has loaded the count
+// (init_done). From the cycle after acceptance, beats of its slot are held at the ingress. Reads win over writes, so
+// after 16 cycles of waiting we ask the ingress for one idle cycle.
 module rde_list_write
   import rde_pkg::*;
 (
@@ -34,21 +35,15 @@ module rde_list_write
 
   localparam int WAIT_LIMIT = 16;
 
-  // Decode at the pins
   logic accept;
-  logic word_c;
-  logic word_c_good;
-  logic effective;
 
   assign accept = lf_valid && lf_ready;
-  assign word_c = lf_index == 4'd9;
-  assign word_c_good = lf_data[23:0] != 24'd0 && lf_data[26:24] <= 3'd4;
-  assign effective = lf_index <= 4'd8 || (word_c && word_c_good);
 
   // Pin register
   logic [SLOT_W-1:0] write_slot;
   logic [3:0]        write_index;
   logic [127:0]      write_data;
+  logic              captured;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -58,6 +53,23 @@ module rde_list_write
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= accept;
+    end
+  end
+
+  // Decode from the pin register
+  logic word_c;
+  logic word_c_good;
+  logic effective;
+
+  assign word_c = write_index == 4'd9;
+  assign word_c_good = write_data[23:0] != 24'd0 && write_data[26:24] <= 3'd4;
+  assign effective = write_index <= 4'd8 || (word_c && word_c_good);
+
   // Outstanding parts of the write
   logic write_pending;
   logic init_pending;
@@ -65,7 +77,7 @@ module rde_list_write
   logic init_pending_next;
 
   always_comb begin
-    if (accept) begin
+    if (captured) begin
       write_pending_next = effective;
       init_pending_next = word_c && word_c_good;
     end else begin
@@ -82,12 +94,12 @@ module rde_list_write
     end else begin
       write_pending <= write_pending_next;
       init_pending <= init_pending_next;
-      lf_ready <= !write_pending_next && !init_pending_next;
+      lf_ready <= !accept && !write_pending_next && !init_pending_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    bad_write <= accept && !effective;
+    bad_write <= captured && !effective;
   end
 
   // Wait count and bubble request
@@ -120,7 +132,7 @@ module rde_list_write
 
   // init_done is a registered copy of the count entering its pipeline, so the count is in ahead of every later
   // departure while init_done is high and a beat of the slot need not wait for that cycle
-  assign hold_valid = write_pending || (init_pending && !init_done);
+  assign hold_valid = captured || write_pending || (init_pending && !init_done);
   assign hold_slot = write_slot;
 
 endmodule

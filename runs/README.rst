@@ -52,6 +52,28 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 50,564
      - 262.9 x 175.2 core
      - `egress clock gate <2026-12-20-egress-clock-gate.rst>`_
+   * - held outline
+     - 28d6674
+     - detailed placement
+     - -57.0
+     - -157.5
+     - +19.9 (ideal)
+     - not run
+     - not run
+     - 50,583
+     - 263.3 x 175.5 core
+     - `list-write pin register <2026-12-20-list-write-pin-register.rst>`_
+   * - list-write pin register
+     - this record's commit
+     - detailed placement
+     - -13.7
+     - -93.3
+     - +20.3 (ideal)
+     - not run
+     - not run
+     - 50,216
+     - 263.3 x 175.5 core
+     - `list-write pin register <2026-12-20-list-write-pin-register.rst>`_
    * - clock tree and global route
      - 1f5a84c, three AGUs
      - global route (detailed route unfinished)
