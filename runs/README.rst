@@ -64,7 +64,7 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 263.3 x 175.5 core
      - `list-write pin register <2026-12-20-list-write-pin-register.rst>`_
    * - list-write pin register
-     - this record's commit
+     - 5f9284b
      - detailed placement
      - -13.7
      - -93.3

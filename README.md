@@ -11,7 +11,7 @@ routing and sign-off runs are the next work.
 
 ## Targets
 
-Measured on the commit that registers the list-fetch port at its pins (runs/2026-12-20-list-write-pin-register.rst)
+Measured on commit 5f9284b (runs/2026-12-20-list-write-pin-register.rst)
 unless the run says otherwise. Timing before the clock tree uses ideal clocks and
 placement parasitics, and every figure that involves the macros is an estimate, because their Liberty views are
 typical only.
