@@ -109,7 +109,8 @@ the plan later added the cases S-1 to S-5.
        can be half captured.
      - medium
      - Each reset pin is sampled by two plain flip-flops, so both edges are timed.
-     - ``resets`` (reset falling just before an edge during an APB write), timing of the reset paths
+     - ``resets`` (reset falling just before an edge during an APB write); the synchronized resets are timed as
+       ordinary register paths in every placed timing report
    * - S-5
      - With one shared read address, the read register is overwritten one cycle early in one arrival phase.
      - high
