@@ -4,22 +4,21 @@ Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. It
 256 outstanding read commands as 256-bit beats, maps every byte through the command's PRP or SGL buffer description,
 and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, with a completion record for each
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
-SystemVerilog with our own OpenROAD stages. The design is **not signed off**: it is placed, and the clock tree,
-routing and sign-off runs are the next work.
+SystemVerilog with our own OpenROAD stages. The design is **not signed off**: it is placed, the clock tree and
+global route have run once on an earlier placement, and detailed routing and the sign-off runs are the next work.
 
 ![placed layout](runs/rde_place.png)
 
 ## Targets
 
-Measured on commit 5f9284b (runs/2026-12-20-list-write-pin-register.rst)
-unless the run says otherwise. Timing before the clock tree uses ideal clocks and
+Measured on commit 5f9284b (runs/2026-12-20-list-write-pin-register.rst) unless the run says otherwise. Timing before the clock tree uses ideal clocks and
 placement parasitics, and every figure that involves the macros is an estimate, because their Liberty views are
 typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -13.7 ps, TNS -93.3 ps after placement | runs/2026-12-20-list-write-pin-register.rst |
-| hold | met at SS and FF | not measured (no clock tree yet) | |
+| hold | met at SS and FF | +8.5 ps at FF after global route, on an earlier placement | runs/2026-12-20-clock-tree-and-global-route.rst |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 | `signoff run --only bench`, workload run |
 | latency | at most 13 cycles | 13 | `signoff run --only bench`, workload and phases runs |
 | starting utilization | 52% | 51.8% (outline held since 52.0%) | runs/2026-12-20-list-write-pin-register.rst |
