@@ -11,21 +11,21 @@ global route have run once on an earlier placement, and detailed routing and the
 
 ## Targets
 
-Measured on commit 5f9284b (runs/2026-12-20-list-write-pin-register.rst) unless the run says otherwise. Timing before the clock tree uses ideal clocks and
+Measured on commit 5f9284b (run record *Held outline and list-write pin register* in runs/) unless the run says otherwise. Timing before the clock tree uses ideal clocks and
 placement parasitics, and every figure that involves the macros is an estimate, because their Liberty views are
 typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -13.7 ps, TNS -93.3 ps after placement | runs/2026-12-20-list-write-pin-register.rst |
-| hold | met at SS and FF | +8.5 ps at FF after global route, on an earlier placement | runs/2026-12-20-clock-tree-and-global-route.rst |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -13.7 ps, TNS -93.3 ps after placement | *Held outline and list-write pin register* |
+| hold | met at SS and FF | +8.5 ps at FF after global route, on an earlier placement | *Clock tree and global route* |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 | `signoff run --only bench`, workload run |
 | latency | at most 13 cycles | 13 | `signoff run --only bench`, workload and phases runs |
-| starting utilization | 52% | 51.8% (outline held since 52.0%) | runs/2026-12-20-list-write-pin-register.rst |
+| starting utilization | 52% | 51.8% (outline held since 52.0%) | *Held outline and list-write pin register* |
 | outline | about 3:2 | 263.3 x 175.5 um core (1.50) | same |
 | SLVT share | at most 35% of cells | 1.0% | same |
 | static IR drop | at most 3% per rail | not measured | |
-| size | about 47,000 cells | 44,486 cells with three AGUs | same; the choice of three AGUs is in runs/2026-12-20-synthesis-count.rst |
+| size | about 47,000 cells | 44,486 cells with three AGUs | same; three AGUs were chosen in *First synthesis count and AGU_COUNT* |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 85% (17 of 20) | `signoff run --only lock,design,bench,mutants,coverage` |
 | coverage | 90% of lines and of branches | 99.4% and 98.8% | same |
 
@@ -38,11 +38,11 @@ constraints for both modes, and the flow from synthesis through detailed placeme
 Open:
 
 - setup misses by 13.7 ps at placement, in the entry select ahead of the first AGU;
-- the clock tree and global route ran once on an earlier placement (runs/2026-12-20-clock-tree-and-global-route.rst:
+- the clock tree and global route ran once on an earlier placement (run record *Clock tree and global route*:
   no overflow, hold met at FF, setup -76 ps), but detailed routing did not finish, so there is no GDS, no hand-off
   view and no full `signoff run` yet;
 - SGL descriptors shorter than 32 bytes that would give a beat a third piece are refused with status `SGL_SHORT`
-  (doc/design_review.rst, S-3);
+  (design review, case S-3);
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
 
