@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/rde.toml
 BUILD ?= build/flow
 
-.PHONY: all ci test-model four-state bench signoff-ci early check-floorplan model clean
+.PHONY: all ci test-model four-state bench signoff-ci early check-floorplan model signoff clean
 
 all: place
 
@@ -30,6 +30,10 @@ early: $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
+# Full sign-off from a clean checkout: the flow to GDS and the hand-off views, the command, and our own checks
+signoff: views final-report four-state check-floorplan
+	$(SIGNOFF) run $(CONFIG)
 
 include flow/flow.mk
 include murphi/model.mk

@@ -62,6 +62,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make place-report place-picture` | the SS timing report and the layout picture of the placed design |
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
+| `make signoff` | the flow to GDS with the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), the full `signoff run` and our own checks; it takes hours and has not yet completed |
 
 Each flow stage writes its database under build/flow with a stamp of its inputs' content, and is skipped when
 nothing it reads has changed. `build` is best made a link to a folder outside the checkout.
