@@ -77,7 +77,9 @@ export CTS_MAX_DISPLACEMENT = 100 20
 export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global routing
-export GRT_LAYER_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# M2 carries the cell pins and crowded detailed routing with 26,006 markers after its first pass
+# at 0.25 on every layer (M5 held 7.8% and M7 0.8% of their tracks): wires go up a layer or two
+export GRT_LAYER_ADJUSTMENT = M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN = 10
 export GRT_ANTENNA_ITERATIONS = 3
