@@ -59,7 +59,8 @@ Budgets are set against the mean clock arrival at the block's registers, with a 
      - 5 ns in shift mode
 
 The transaction layer samples the ``tl_`` outputs unregistered and returns ``tl_ready`` late. Inside the block
-``tl_ready`` drives only the enables of the egress registers, which sit in a column along the east edge.
+``tl_ready`` drives only the head pointer and the two entry flags of the egress stage. The ``tl_`` outputs come
+from the two output entries through one multiplexer, whose select is a register.
 
 Test
 ----

@@ -49,7 +49,7 @@ Units
      -
    * - egress
      - ``rde_egress``
-     - output and skid registers, ``tl_ready`` enables, departures
+     - two output entries, head pointer, departures
      -
    * - completion
      - ``rde_completion``
@@ -96,8 +96,11 @@ one per piece. Pieces that are not written enter the queue as count-only entries
 
 The rotator turns each piece by its host address minus its lane, joins it with what the previous piece left for the
 same output beat, and makes the strobes. A misaligned TLP has one more output beat than pieces, which takes one
-extra cycle at its end. The egress output register at the east pins holds while ``tl_valid`` is high and
-``tl_ready`` low, and a skid register catches the beat already on its way, so the queue sees a registered ready.
+extra cycle at its end. The egress stage has two output entries at the east pins. A beat is written into the
+free entry, and the pins show the entry at the head through a multiplexer whose select is a register. While
+``tl_valid`` is high and ``tl_ready`` low the head entry holds, and the other entry catches the beat already on its
+way, so the queue sees a registered ready. ``tl_ready`` moves only the head pointer and the two entry flags, because
+the 1 ns budget leaves it 350 ps inside the block, too little for an enable tree over 416 flops.
 
 Every departure is counted at the egress stage in queue order, at most one a cycle: a TLP's last beat when
 ``tl_ready`` accepts it, or a count-only entry when it reaches the egress stage, where it takes one cycle with
@@ -150,7 +153,7 @@ egress register at stage 13 is accepted at edge ``t + 13``.
      - rotate, join, strobes, header
    * - 13
      - egress
-     - output register at the east pins
+     - output entries at the east pins
 
 An aligned 256-byte TLP needs the run flags of seven later beats. When its first beat is at stage 10 the seventh is
 at stage 3, past the stage-2 armed check, so its flag is final. A misaligned TLP that would need a ninth input beat

@@ -1,10 +1,11 @@
-// TLP egress: output register at the east pins, skid register, header fields and departures (stage 13)
+// TLP egress: two output entries at the east pins, header fields and departures (stage 13)
 //
-// The output register holds while tl_valid is high and tl_ready low. Its payload is clocked through a gate, so
-// tl_ready reaches only the gate enable, the control flops and two small counters. The rotator sees a registered take:
-// a beat already on its way when the output register stops is caught by the skid register. Departures to the
-// completion unit leave in the order the rotator sent them, at most one per cycle, from a small queue: a count-only
-// entry as soon as it is at its head, a TLP once its last beat has been accepted.
+// A beat from the rotator is written into whichever of the two entries is free, and the pins show the entry at
+// the head through a multiplexer whose select is a register. tl_ready therefore only moves the head pointer and the
+// entry flags, and never reaches the 836 entry flops. The rotator sees a registered take: it may send a beat while
+// one entry is free. Departures to the completion unit leave in the order the rotator sent them, at most one per
+// cycle, from a small queue: a count-only entry as soon as it is at its head, a TLP once its last beat has been
+// accepted.
 module rde_egress
   import rde_pkg::*;
 (
@@ -90,87 +91,71 @@ module rde_egress
   assign waiting_full = waiting_count == 3'(WAITING);
   assign needs_departure = !item_beat || item_eop;
 
-  // Skid register
-  logic         skid_valid;
-  logic         skid_clk;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_strb;
-  logic         skid_sop;
-  logic         skid_eop;
-  logic [63:0]  skid_address;
-  logic [8:0]   skid_bytes;
-  logic         beat_take;
+  // Output entries
+  logic [1:0] entry_full;
+  logic       write_entry;
+  logic       read_entry;
+  logic       beat_take;
+  logic       pop;
 
-  assign item_take = item_valid && !(needs_departure && waiting_full) && !(item_beat && skid_valid);
+  assign item_take = item_valid && !(needs_departure && waiting_full) && !(item_beat && entry_full == 2'b11);
   assign beat_take = item_take && item_beat;
   assign push = item_take && needs_departure;
-
-  rde_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (beat_take),
-    .test_enable (test_enable),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= item_data;
-    skid_strb <= item_strb;
-    skid_sop <= item_sop;
-    skid_eop <= item_eop;
-    skid_address <= item_address;
-    skid_bytes <= item_bytes;
-  end
-
-  // Output register; tl_ready only enables it
-  logic         advance;
-  logic         output_clk;
-  logic [255:0] next_data;
-  logic [31:0]  next_strb;
-  logic         next_sop;
-  logic         next_eop;
-  logic [63:0]  next_address;
-  logic [8:0]   next_bytes;
-  logic [127:0] next_hdr;
-
-  assign advance = !tl_valid || tl_ready;
-  assign next_data = skid_valid ? skid_data : item_data;
-  assign next_strb = skid_valid ? skid_strb : item_strb;
-  assign next_sop = skid_valid ? skid_sop : item_sop;
-  assign next_eop = skid_valid ? skid_eop : item_eop;
-  assign next_address = skid_valid ? skid_address : item_address;
-  assign next_bytes = skid_valid ? skid_bytes : item_bytes;
-  assign next_hdr = request_header(next_address, next_bytes, requester_id);
+  assign pop = tl_valid && tl_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tl_valid <= 1'b0;
-      tl_sop <= 1'b0;
-      tl_eop <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_full <= 2'b00;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
     end else begin
-      if (advance) begin
-        tl_valid <= skid_valid || beat_take;
-        tl_sop <= (skid_valid || beat_take) && next_sop;
-        tl_eop <= (skid_valid || beat_take) && next_eop;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (beat_take && write_entry == 1'(entry)) begin
+          entry_full[entry] <= 1'b1;
+        end else if (pop && read_entry == 1'(entry)) begin
+          entry_full[entry] <= 1'b0;
+        end
       end
-      skid_valid <= !advance && (skid_valid || beat_take);
+      write_entry <= write_entry ^ beat_take;
+      read_entry <= read_entry ^ pop;
     end
   end
 
-  // The scan flops have no enable pin, and a load multiplexer on each of the 416 payload flops would put tl_ready
-  // behind two fanout trees. We gate their clock with advance instead, the enable of the control flops above.
-  rde_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
+  logic [1:0][255:0] entry_data;
+  logic [1:0][31:0]  entry_strb;
+  logic [1:0][127:0] entry_hdr;
+  logic [1:0]        entry_sop;
+  logic [1:0]        entry_eop;
 
-  always_ff @(posedge output_clk) begin
-    tl_data <= next_data;
-    tl_strb <= next_strb;
-    tl_hdr <= next_hdr;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = beat_take && write_entry == 1'(entry);
+
+    rde_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[entry] <= item_data;
+      entry_strb[entry] <= item_strb;
+      entry_hdr[entry] <= request_header(item_address, item_bytes, requester_id);
+      entry_sop[entry] <= item_sop;
+      entry_eop[entry] <= item_eop;
+    end
   end
+
+  // Pins
+  assign tl_valid = entry_full[read_entry];
+  assign tl_data = entry_data[read_entry];
+  assign tl_strb = entry_strb[read_entry];
+  assign tl_hdr = entry_hdr[read_entry];
+  assign tl_sop = tl_valid && entry_sop[read_entry];
+  assign tl_eop = tl_valid && entry_eop[read_entry];
 
   // Departure queue
   always_ff @(posedge clk) begin

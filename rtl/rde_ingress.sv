@@ -102,8 +102,15 @@ module rde_ingress
   assign valid_next = head_full_next && !held && !bubble && !throttled;
 
   // A run continues only from the beat that is in the pipeline this cycle, and only if the two were also
-  // accepted back to back, since a backlog behind a held beat closes the gaps between acceptances.
-  assign run_next = head_valid && next_follows && next_slot == head_slot && next_beat == head_beat + BEAT_W'(1);
+  // accepted back to back, since a backlog behind a held beat closes the gaps between acceptances. The head's
+  // successor is kept in a register, so that a beat at the pins only meets a comparator.
+  logic [BEAT_W-1:0] head_successor;
+  logic              skid_continues;
+  logic              pins_continue;
+
+  assign skid_continues = skid_follows && skid_slot == head_slot && skid_beat == head_successor;
+  assign pins_continue = beat_accepted && fd_slot == head_slot && fd_offset[OFFSET_W-1:5] == head_successor;
+  assign run_next = head_valid && head_free && (skid_full ? skid_continues : pins_continue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,6 +134,7 @@ module rde_ingress
     if (load_head) begin
       head_slot <= next_slot;
       head_beat <= next_beat;
+      head_successor <= next_beat + BEAT_W'(1);
       head_follows <= next_follows;
     end
   end
