@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/rde.toml
 BUILD ?= build/flow
 
-.PHONY: all ci test-model four-state bench signoff-ci early check-floorplan model signoff clean
+.PHONY: all ci test-model four-state bench signoff-ci early check-floorplan model scan-shift clock-skew signoff clean
 
 all: place
 
@@ -31,9 +31,15 @@ early: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
 
-# Full sign-off from a clean checkout: the flow to GDS and the hand-off views, the command, and our own checks
-signoff: views final-report four-state check-floorplan
-	$(SIGNOFF) run $(CONFIG)
+scan-shift: route
+	NETLIST=$(BUILD)/final.v sh scripts/scan_shift.sh
+
+clock-skew: spef
+	bash scripts/clock_skew.sh -odb $(BUILD)/final.odb
+
+# Full sign-off from a clean checkout: the flow to GDS and the hand-off views, our own checks and the command
+signoff: views final-report final-picture
+	BUILD=$(BUILD) bash scripts/signoff.sh
 
 include flow/flow.mk
 include murphi/model.mk
