@@ -85,6 +85,28 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 61,382
      - 59% of the core
      - `clock tree and global route <2026-12-20-clock-tree-and-global-route.rst>`_
+   * - first clock tree on the held outline
+     - 6192b76
+     - global route (detailed route stopped after its first pass, 16,073 markers)
+     - -53.1
+     - -497.6
+     - +8.6 at FF
+     - 0
+     - not finished
+     - 61,127
+     - 59% of the core
+     - `clock tree: gated registers, macros and the egress entries <2026-12-20-clock-tree-gates-and-macros.rst>`_
+   * - two egress entries, macro twins two levels up
+     - 546a6ea
+     - global route
+     - -3.9
+     - -20.5
+     - +4.2 at FF
+     - 0
+     - not yet
+     - 60,941
+     - 59% of the core
+     - same
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, and
 the first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_.

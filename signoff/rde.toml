@@ -44,17 +44,17 @@ workload = "test=workload"
 # APB request and acknowledge levels, each through its own two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_req", "core_ack"]
+from = ["apb_req_reg", "core_ack_reg"]
 reason = "four-phase request and acknowledge levels between pclk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_addr", "apb_write", "apb_wdata"]
+from = ["apb_addr[*]_reg", "apb_write_reg", "apb_wdata[*]_reg"]
 reason = "held by the APB side while the request level is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_rdata", "core_err"]
+from = ["core_rdata[*]_reg", "core_err_reg"]
 reason = "held by the core side while the acknowledge level is high"
 
 [[crossing]]
@@ -73,3 +73,12 @@ reason = "test mode takes the reset pins past their synchronizers for scan captu
 what = "unread_input"
 names = ["fd_offset[0]", "fd_offset[1]", "fd_offset[2]", "fd_offset[3]", "fd_offset[4]"]
 reason = "beats are 32-byte aligned in the command, so offset bits 4:0 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["tl_hdr[9]", "tl_hdr[10]", "tl_hdr[11]", "tl_hdr[12]", "tl_hdr[13]", "tl_hdr[14]", "tl_hdr[15]", "tl_hdr[16]",
+         "tl_hdr[17]", "tl_hdr[18]", "tl_hdr[19]", "tl_hdr[20]", "tl_hdr[21]", "tl_hdr[22]", "tl_hdr[23]", "tl_hdr[24]",
+         "tl_hdr[25]", "tl_hdr[26]", "tl_hdr[27]", "tl_hdr[28]", "tl_hdr[30]", "tl_hdr[31]",
+         "tl_hdr[40]", "tl_hdr[41]", "tl_hdr[42]", "tl_hdr[43]", "tl_hdr[44]", "tl_hdr[45]", "tl_hdr[46]", "tl_hdr[47]",
+         "tl_hdr[96]", "tl_hdr[97]"]
+reason = "fixed fields of the memory write request header: format and type, traffic class, attributes and flags, tag, bit 9 of a length that never exceeds 65 dwords, and the reserved address bits 1:0 of the four-dword form"

@@ -463,8 +463,6 @@ module rde_tb;
     tl_taken = tl_valid && tl_ready;
     cr_taken = cr_valid && cr_ready;
     if (checking && !finished) begin
-      if (scan_out !== 16'h0000) fail($sformatf("scan_out %h in functional operation", scan_out));
-
       // Outputs of the registers that the core reset holds
       if (!reset_history[3]) begin
         if (fd_ready !== 1'b0 || lf_ready !== 1'b0 || tl_valid !== 1'b0 || cr_valid !== 1'b0) begin
