@@ -1,11 +1,14 @@
 # Detailed routing, fill and the routed database
-set_thread_count $::env(FLOW_THREADS)
+set_thread_count $::env(DRT_THREADS)
 read_db $::env(STAGE_INPUT)
 
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_LAYERS) -]
 detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::env(BUILD)/drt.drc.rpt -verbose 1
 
 check_antennas -report_file $::env(BUILD)/drt.antenna.rpt
+
+# The routed database before fill, so that a failure from here on costs no routing
+write_db [file rootname $::env(STAGE_OUTPUT)].unfilled.odb
 
 # Fill after routing: the filler cells have no metal besides the rails
 filler_placement $::env(DRT_FILL_CELLS)

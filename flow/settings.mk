@@ -84,9 +84,12 @@ export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN = 10
 export GRT_ANTENNA_ITERATIONS = 3
 
-# Detailed routing and fill
+# Detailed routing and fill. The router runs alone, so it takes most of the cores.
+export DRT_THREADS = 14
 export DRT_END_ITERATION = 64
-export DRT_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each threshold voltage has its own implant layer, so each needs its own fillers
+export DRT_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
