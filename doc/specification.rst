@@ -305,4 +305,14 @@ Clocks
 
 ``clk`` has one tree from the south pin. The SRAM clock pins are balanced on the register tree rather than on a tree
 of their own, so that each macro's read data meets the registers that capture it without a skew between two trees.
-``pclk`` has a short tree at the south-west, where the APB slave sits.
+Each macro clock pin has its own buffer beside the macro, fed from the net two levels above the nearest register, so
+that the long wire to the pin does not load the register leaves. ``pclk`` has a short tree at the south-west, where
+the APB slave sits.
+
+The tree builder places a clock gate ahead of its registers by the depth of the subtree below it, about 160 ps for a
+gate over 400 flops. A gate's enable must therefore settle well before the edge at the registers, so every gate is
+enabled from registers, never from a late input such as ``tl_ready``.
+
+We hold the tree to a skew of 100 ps (a tenth of the period) over all ``clk`` registers and macro clock pins, and to
+an insertion delay of 500 ps, half the period, which the chip's clock tree has to match at the block's clock pin. ``pclk`` is held to 200 ps and 1000 ps. ``scripts/clock_skew.sh`` measures both at each
+corner on the routed design.
