@@ -314,5 +314,12 @@ gate over 400 flops. A gate's enable must therefore settle well before the edge 
 enabled from registers, never from a late input such as ``tl_ready``.
 
 We hold the tree to a skew of 100 ps (a tenth of the period) over all ``clk`` registers and macro clock pins, and to
-an insertion delay of 500 ps, half the period, which the chip's clock tree has to match at the block's clock pin. ``pclk`` is held to 200 ps and 1000 ps. ``scripts/clock_skew.sh`` measures both at each
-corner on the routed design.
+an insertion delay of 500 ps, half the period, which the chip's clock tree has to match at the block's clock pin.
+``pclk`` is held to 200 ps and 1000 ps. ``scripts/clock_skew.sh`` measures both at each corner on the routed design.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a1006e5, the last change that the clock-tree reports called for (the egress output
+entries and the registered run successor in the ingress). Any later change to rtl/ needs a reason from a timing or
+sign-off report, a review finding or a failing test, and its commit names that reason.
