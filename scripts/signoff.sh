@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
-# Our own checks on the routed design, then the sign-off command. A failing check that has a row of its
+# Our own checks on the routed design, beside the sign-off command. A failing check that has a row of its
 # own in signoff/pending counts as open, as the command treats its own items.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/flow}
+mkdir -p "$build"
+
+# The command takes longest, so it starts first and our checks run beside it
+signoff run signoff/rde.toml --record > "$build/signoff.out" 2>&1 &
+signoff_pid=$!
+
 checks=(
   "four-state|NETLIST=$build/rde.synth.v sh scripts/four_state.sh"
   "check-floorplan|python3 scripts/check_floorplan.py --build $build --odb $build/final.odb"
-  "scan-shift|NETLIST=$build/final.v bash scripts/scan_shift.sh"
+  "scan-shift|NETLIST=$build/final.v sh scripts/scan_shift.sh"
   "clock-skew|bash scripts/clock_skew.sh -odb $build/final.odb"
 )
 
@@ -30,8 +36,9 @@ for entry in "${checks[@]}"; do
 done
 
 echo "=== signoff run"
-signoff run signoff/rde.toml --record
+wait $signoff_pid
 status=$?
+cat "$build/signoff.out"
 
 echo "own checks: ${#checks[@]} run, $failed failed, $open open"
 [ $status -eq 0 ] && [ $failed -eq 0 ]
