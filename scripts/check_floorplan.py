@@ -232,8 +232,8 @@ missing = len(scan) - len(seen)
 check("scan chains", chains == CHAINS and not chain_faults and missing == 0,
       f"{chains} chains over {len(seen)} of {len(scan)} scan registers, faults: {chain_faults[:4] or 'none'}")
 
-# Threshold voltage mix, taps aside
-logic = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
+# Threshold voltage mix, taps and fillers aside
+logic = [inst for inst in cells if not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
 slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
 check("SLVT share", slvt <= SLVT_SHARE * len(logic), f"{slvt} of {len(logic)} cells ({100.0 * slvt / len(logic):.1f}%), at most {100 * SLVT_SHARE:.0f}%")
 
