@@ -39,7 +39,7 @@ reason = "scan chains are stitched after global placement"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # APB request and acknowledge levels, each through its own two-flop synchronizer
 [[crossing]]
