@@ -297,8 +297,9 @@ Power grid
      - 1.6 um every 43.2 um
 
 Signal routing uses M2 to M7. The vias between M6 and M7 and between M8 and M9 are placed at a cut pitch of 0.078
-and 0.114 um, because the default via arrays break the via spacing rules there. With 2 mW for each macro the grid is
-sized for a static drop well under the 3% limit, which is still to be measured.
+and 0.114 um, because the default via arrays break the via spacing rules there. The grid was sized for a static drop
+well under the 3% limit with 2 mW for each macro, but the first measurement on the routed design gave 12.4% on VDD
+and 10.6% on VSS, worst at the two completion macros, so the grid around the macros has to be reworked.
 
 Clocks
 ~~~~~~

@@ -107,6 +107,20 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 60,941
      - 59% of the core
      - same
+   * - first routed run and sign-off
+     - a7ff0b3 (design of 546a6ea)
+     - routed, GDS, views, full sign-off
+     - -17.0
+     - -60.4
+     - -9.8 at FF
+     - 0
+     - 1 router marker; DRC clean
+     - 61,127
+     - 58.7% of the core
+     - `first routed run and sign-off <2026-12-21-first-routed-run-and-signoff.rst>`_
 
-The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, and
-the first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_.
+The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
+first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
+inputs in `the own-checks record <2026-12-20-own-checks.rst>`_, and the synthesis run for the RTL comparison in
+`the read-port record <2026-12-20-rtl-comparison-and-read-ports.rst>`_. runs/signoff.csv holds the figures that
+``signoff run --record`` wrote on the last full sign-off.

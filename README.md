@@ -4,53 +4,58 @@ Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. It
 256 outstanding read commands as 256-bit beats, maps every byte through the command's PRP or SGL buffer description,
 and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, with a completion record for each
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
-SystemVerilog with our own OpenROAD stages. The design is **not signed off**. Commit 546a6ea has been taken through
-the clock tree and global routing with setup and hold nearly met, and its detailed routing, GDS, hand-off views and
-full `signoff run` are the current work (see Status).
+SystemVerilog with our own OpenROAD stages. The design is **not signed off**. It has been routed to GDS with its
+hand-off views, and the full `signoff run` passes 21 checks and fails 7, each listed in signoff/pending: setup by
+17 ps and hold by 10 ps, port-register skew, slew, one router marker, static IR drop and the RTL comparison.
 
-![placed layout](runs/rde_place.png)
+![routed layout](runs/rde_final.png)
 
 ## Targets
 
-Measured on commit 546a6ea (run record *Clock tree: gated registers, macros and the egress entries* in runs/) unless
-the row says otherwise. Timing at global route uses estimated parasitics, and every figure that involves the macros
-is an estimate, because their Liberty views are typical only.
+Measured by `make signoff` on the design of commit 546a6ea with the flow of commit a7ff0b3 (run record *First routed
+run and the first full sign-off* in runs/) unless the row says otherwise. Every figure that involves the macros is an
+estimate, because their Liberty views are typical only and their power is the specification's 2 mW budget.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -3.9 ps, TNS -20.5 ps after global route | *Clock tree: gated registers, macros and the egress entries* |
-| hold | met at SS and FF | +4.2 ps at FF after global route | same |
-| throughput | 1000 beats per kcycle on aligned transfers | 1000 | `signoff run --only bench`, workload run, commit 6be0b50 |
-| latency | at most 13 cycles | 13 | `signoff run --only bench`, workload and phases runs, commit 6be0b50 |
-| starting utilization | 52% | 51.9% (outline held since 52.0%) | floorplan of commit 546a6ea, *Our own checks* |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -17.0 ps, 12 endpoints (-60.4 ps in all) | `signoff run`, slack |
+| hold | met at SS and FF | -9.8 ps at FF, 6 macro inputs | same |
+| throughput | 1000 beats per kcycle on aligned transfers | 1000 | `signoff run`, bench, workload run |
+| latency | at most 13 cycles | 13 | `signoff run`, bench, workload and phases runs |
+| starting utilization | 52% | 51.9% (outline held since 52.0%) | `scripts/check_floorplan.py` |
 | outline | about 3:2 | 263.3 x 175.5 um core (1.50) | same |
-| SLVT share | at most 35% of cells | 1.7% after placement | *Our own checks* |
-| static IR drop | at most 3% per rail | not measured yet | |
-| size | about 47,000 cells | 44,498 cells after synthesis, 60,941 after global route | *Clock tree: gated registers, macros and the egress entries* |
-| clock skew | 100 ps over all `clk` sinks (our target) | 110 ps at SS after the tree, placement parasitics | same |
-| mutants | 85% of 30, 70% of 20 in control | 2 of 2 items passed | `signoff run --only lock,design,bench,mutants,coverage`, commit 6be0b50 |
-| coverage | 90% of lines and of branches | 3 of 3 items passed | same |
+| SLVT share | at most 35% of cells | 2.1% of 61,127 | same, on the routed database |
+| static IR drop | at most 3% per rail | 12.4% VDD, 10.6% VSS | `signoff run --only power,ir` with the corrected workload |
+| size | about 47,000 cells | 44,447 logic cells, 61,127 placed with buffers and taps | `signoff run`, size and placement |
+| power | | 99.9 mW on the workload run | `signoff run --only power,ir` |
+| DRC and LVS | clean | 0 markers beyond the stock block's; LVS 7 of 7 | `signoff run`, drc and lvs |
+| clock skew | 100 ps over all `clk` sinks (our target) | 128.5 ps at SS, 118.1 ps at FF | `scripts/clock_skew.sh` |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `signoff run`, mutants |
+| coverage | 90% of lines and of branches | 99.4% and 98.8% | `signoff run`, coverage |
 
 ## Status
 
 Closed: the specification and interface description (doc/), the review table, the Python reference model, the
 Murphi models of the completion unit, the full RTL, the self-checking testbench (twelve runs, all passing), the
-constraints for both modes, and the flow from synthesis through global routing on the designed floorplan, with the
-clock tree, repair at both corners and the hand-off view stages. Our own checks (four-state simulation, floorplan
+constraints for both modes, and the flow from synthesis to GDS on the designed floorplan, with the clock tree,
+repair at both corners, detailed routing, fill and the hand-off views. Our own checks (four-state simulation, floorplan
 and scan targets, scan shift through all 16 chains, clock skew and insertion delay) are written and each has been
 seen to fail on a bad input.
 
 The RTL is frozen as of commit a1006e5 (doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
-Open:
+Open, each with its row in signoff/pending:
 
-- detailed routing, GDS, the views and the full `signoff run` of commit 546a6ea's design are in progress; the first
-  complete detailed route (one marker left) was lost to a filler error after routing, which commit a7ff0b3 mends;
+- setup misses by 17 ps on the stage-5 entry select ahead of the first AGU, and hold by 10 ps at six list macro
+  inputs; no repair round has run on the routed, extracted design yet;
+- 191 pins are over the 320 ps slew limit at SS;
+- the egress entry registers are clocked 60 ps ahead of the mean arrival, against 50 ps for port registers;
+- one M4 spacing marker is left by the router beside a context macro;
+- the static IR drop is 12.4% on VDD and 10.6% on VSS, worst at the completion macros, against 3%;
 - signoff's `rtl` check fails because Yosys rebuilds two read pointers without names (run record *RTL comparison
   and the array read ports*); `synth -nordff` passes it and goes in with the next full run;
-- the stage-5 entry select ahead of the first AGU is the closest path, -107 ps before repair at global route;
-- clock skew over all `clk` sinks is 110 ps against our 100 ps target;
+- clock skew over all `clk` sinks is 128.5 ps against our 100 ps target;
 - SGL descriptors shorter than 32 bytes that would give a beat a third piece are refused with status `SGL_SHORT`
   (design review, case S-3);
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
