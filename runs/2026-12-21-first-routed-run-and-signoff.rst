@@ -3,8 +3,13 @@ First routed run and the first full sign-off
 
 The design of commit 546a6ea (RTL frozen at a1006e5) was routed with the flow of commit a7ff0b3, streamed to GDS,
 given its hand-off views and signed off with ``make signoff``, in build/flow. It is the first run of the whole flow.
-The verdict is ``SIGNOFF FAIL`` on the first run and, with the misses listed in signoff/pending, ``SIGNOFF OPEN`` is
-expected of the second (see below). The layout picture is ``runs/rde_final.png``.
+The first ``make signoff`` ended ``SIGNOFF FAIL``. The second, with the power workload corrected and every miss listed
+in signoff/pending, ended::
+
+    SIGNOFF OPEN rde (not signed off): 22 passed; open: rtl, routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks: 4 run, 0 failed, 1 open
+
+and wrote its figures to runs/signoff.csv. The layout picture is ``runs/rde_final.png``.
 
 Detailed routing
 ----------------
@@ -23,7 +28,7 @@ so the fill list now holds the fillers of all three, and the routed database is 
 Sign-off
 --------
 
-``signoff run`` took about 17 minutes. 21 checks passed, among them ``drc`` (0 markers beyond the stock ones),
+The first ``signoff run`` took about 17 minutes, the second 24 beside the CI run. 21 checks passed in the first, among them ``drc`` (0 markers beyond the stock ones),
 ``lvs``, ``equiv``, ``gatesim`` (24 of 24, on the synthesized and the final netlist), ``crossings``, ``structure``,
 ``sdc``, ``constrained``, ``exceptions``, ``placement``, ``grid`` and ``macros``. Seven failed::
 

@@ -5,8 +5,9 @@ Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. It
 and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, with a completion record for each
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages. The design is **not signed off**. It has been routed to GDS with its
-hand-off views, and the full `signoff run` passes 21 checks and fails 7, each listed in signoff/pending: setup by
-17 ps and hold by 10 ps, port-register skew, slew, one router marker, static IR drop and the RTL comparison.
+hand-off views, and the full `signoff run` ends SIGNOFF OPEN: 22 checks pass and 6 are open, each listed in
+signoff/pending (setup by 17 ps and hold by 10 ps, port-register skew, slew, one router marker, static IR drop and the
+RTL comparison).
 
 ![routed layout](runs/rde_final.png)
 
@@ -25,9 +26,9 @@ estimate, because their Liberty views are typical only and their power is the sp
 | starting utilization | 52% | 51.9% (outline held since 52.0%) | `scripts/check_floorplan.py` |
 | outline | about 3:2 | 263.3 x 175.5 um core (1.50) | same |
 | SLVT share | at most 35% of cells | 2.1% of 61,127 | same, on the routed database |
-| static IR drop | at most 3% per rail | 12.4% VDD, 10.6% VSS | `signoff run --only power,ir` with the corrected workload |
+| static IR drop | at most 3% per rail | 12.4% VDD, 10.6% VSS | `signoff run`, ir |
 | size | about 47,000 cells | 44,447 logic cells, 61,127 placed with buffers and taps | `signoff run`, size and placement |
-| power | | 99.9 mW on the workload run | `signoff run --only power,ir` |
+| power | | 99.9 mW on the workload run | `signoff run`, power |
 | DRC and LVS | clean | 0 markers beyond the stock block's; LVS 7 of 7 | `signoff run`, drc and lvs |
 | clock skew | 100 ps over all `clk` sinks (our target) | 128.5 ps at SS, 118.1 ps at FF | `scripts/clock_skew.sh` |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `signoff run`, mutants |
