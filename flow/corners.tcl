@@ -24,7 +24,7 @@ foreach {corner process} $corners {
 # Layer resistance and capacitance
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_LAYERS) -]
+set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_LAYERS_CLOCK) -]
 
 # Cells that the flow may not add
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use $::env(REPAIR_DONT_USE)

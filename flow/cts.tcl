@@ -103,6 +103,96 @@ detailed_placement
 estimate_parasitics -placement
 report_figures "cts before repair"
 
+# The tree builder balances a clock gate's branch only coarsely against the free registers: the
+# egress entries came 40 ps before the mean, and they are port registers with a 50 ps budget,
+# while the run registers came up to 60 ps after it and started the worst setup path. Gates
+# whose registers come early get delay buffers in front of their clock pin, and gates whose
+# registers come late take their clock from one level further up the tree.
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+                lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc buffer_input_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    return [$input getNet]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [mean_arrival [all_registers -clock_pins -clock clk -edge_triggered]]
+set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set delays 0
+foreach gate $gates {
+    set registers [gated_registers $gate]
+    if {![llength $registers]} continue
+    set clock_pin [$gate findITerm CLK]
+    set steps 0
+    while {$steps < $::env(CTS_GATE_STEPS)} {
+        set offset [expr {[mean_arrival $registers] - $target}]
+        if {$offset < -$::env(CTS_GATE_OFFSET_PS)} {
+            incr delays
+            insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_CELL) -load_pins [get_pins [$gate getName]/CLK] \
+                -location [lmap value [$gate getLocation] {expr {$value / 1000.0}}] \
+                -buffer_name gate_delay_$delays -net_name gate_delay_net_$delays
+            [$clock_pin getNet] setSigType CLOCK
+        } elseif {$offset > $::env(CTS_GATE_OFFSET_PS)} {
+            set net [$clock_pin getNet]
+            set parent [buffer_input_net $net]
+            if {$parent eq "NULL"} break
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            if {[$net getITermCount] == 1} {
+                set buffer [[$net get1stITerm] getInst]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+        } else {
+            break
+        }
+        incr steps
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s, %d registers, %+.1f ps from the mean of %.1f ps after %d steps" \
+        [$gate getName] [llength $registers] [expr {[mean_arrival $registers] - $target}] $target $steps]
+}
+detailed_placement
+
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc flow/rde_flow.sdc

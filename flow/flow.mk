@@ -19,7 +19,7 @@ OPENROAD_PYTHON = $(OPENROAD) -python -exit
 OPENROAD_TCL = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
 LIBRARY_VARS = PLATFORM_DIR LIB_DIR LEF_DIR VT_FLAVORS MACRO_NAMES FLOW_THREADS
 TIMING_INPUTS = flow/libraries.tcl flow/rde_flow.sdc constraints/rde_func.sdc
-TIMING_VARS = $(LIBRARY_VARS) SYNTH_DONT_USE ROUTING_LAYERS CLOCK_WIRE_LAYER
+TIMING_VARS = $(LIBRARY_VARS) SYNTH_DONT_USE REPAIR_DONT_USE ROUTING_LAYERS CLOCK_WIRE_LAYER
 
 # Any STA warning while the constraints are read (a name that matches nothing, say) or any
 # finding of check_setup fails the stage
@@ -94,9 +94,10 @@ CORNER_INPUTS = flow/corners.tcl flow/figures.tcl flow/rde_flow.sdc constraints/
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(SYNTH_TOP)_$(corner).lib)
 VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef)
 
-.PHONY: cts grt route gds lef liberty netlist spef sdc views final-report final-picture
+.PHONY: cts grt drt route gds lef liberty netlist spef sdc views final-report final-picture
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
+drt: $(BUILD)/6_route.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 lef: $(BUILD)/$(SYNTH_TOP).lef
@@ -116,21 +117,26 @@ $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) grt --after cts --inputs flow/grt.tcl $(CORNER_INPUTS) --vars GRT_ CTS_HOLD_ CTS_MAX_ REPAIR_ $(TIMING_VARS) \
 	  --outputs $@ --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/grt.tcl
 
-$(BUILD)/final.odb: $(BUILD)/5_grt.odb FORCE
+$(BUILD)/6_route.odb: $(BUILD)/5_grt.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) drt --after grt --inputs flow/drt.tcl --vars DRT_ ROUTING_LAYERS FLOW_THREADS $(LIBRARY_VARS) \
-	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v -- $(OPENROAD_TCL) flow/drt.tcl
+	  --outputs $@ -- $(OPENROAD_TCL) flow/drt.tcl
+
+$(BUILD)/final.odb: $(BUILD)/6_route.odb FORCE
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) eco --after drt --inputs flow/eco.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
+	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb FORCE
-	@$(STAMP) gds --after drt --inputs flow/gds.py --vars GDS_ SYNTH_TOP $(LIBRARY_VARS) --outputs $@ \
+	@$(STAMP) gds --after eco --inputs flow/gds.py --vars GDS_ SYNTH_TOP $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
 
 $(BUILD)/$(SYNTH_TOP).lef: $(BUILD)/final.odb FORCE
-	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) abstract --after drt --inputs flow/abstract.tcl --vars FLOW_THREADS --outputs $@ \
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) abstract --after eco --inputs flow/abstract.tcl --vars FLOW_THREADS --outputs $@ \
 	  -- $(OPENROAD_TCL) flow/abstract.tcl
 
 # One session for each corner: with both loaded, the fast view would take the slow clock-to-output
 $(BUILD)/$(SYNTH_TOP)_%.lib $(BUILD)/final_%.spef: $(BUILD)/final.odb FORCE
-	@STAGE_INPUT=$< VIEW_CORNER=$* $(STAMP) views-$* --after drt --inputs flow/views.tcl $(CORNER_INPUTS) --vars VIEW_ SYNTH_TOP $(TIMING_VARS) \
+	@STAGE_INPUT=$< VIEW_CORNER=$* $(STAMP) views-$* --after eco --inputs flow/views.tcl $(CORNER_INPUTS) --vars VIEW_ SYNTH_TOP $(TIMING_VARS) \
 	  --outputs $(BUILD)/$(SYNTH_TOP)_$*.lib $(BUILD)/final_$*.spef --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/views.tcl
 
 $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
@@ -139,5 +145,5 @@ $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	  --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/final_report.tcl
 
 $(BUILD)/final.png: $(BUILD)/final.odb FORCE
-	@$(STAMP) final-picture --after drt --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
+	@$(STAMP) final-picture --after eco --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $@

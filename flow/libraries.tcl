@@ -15,4 +15,4 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
 
 # Cells that the flow may not add
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use $::env(REPAIR_DONT_USE)

@@ -21,6 +21,7 @@ row = block.getRows()[0]
 site_width = row.getSite().getWidth() / dbu
 channel = float(env["MACRO_CHANNEL"])
 band_gap = float(env["MACRO_BAND_GAP"])
+stack_gap = float(env["MACRO_STACK_GAP"])
 
 # Pins sit on the M4 grid when the macro's y is a multiple of 0.048 um
 pin_grid = 0.048
@@ -65,12 +66,13 @@ if (len(context), len(lists), len(staging), len(counts)) != (3, 8, 2, 2):
     sys.exit("macros: expected 3 context, 8 list, 2 staging and 2 count macros")
 
 # North band, west to east: the context pair with its third macro under the mirrored one,
-# then the list banks as facing pairs, back to back. Mirrored macros face east.
+# then the list banks as facing pairs, back to back. Mirrored macros face east. Stacked flush,
+# the upper macro's lowest pin had no room on M4 beside the lower macro's edge.
 context_width, context_height = size(context[0])
 list_width, list_height = size(lists[0])
 x = left
 place(context[0], x, on_pin_grid(top - context_height), "MY")
-place(context[2], x, on_pin_grid(top - context_height) - context_height, "MY")
+place(context[2], x, on_pin_grid(top - context_height) - context_height - stack_gap, "MY")
 x += context_width + channel
 place(context[1], x, on_pin_grid(top - context_height), "R0")
 x += context_width

@@ -35,6 +35,8 @@ export SCAN_ENABLE_PORT = scan_enable
 # Macros
 export MACRO_CHANNEL = 15.0
 export MACRO_BAND_GAP = 10.0
+# One step of both the row and the M4 pin grids
+export MACRO_STACK_GAP = 2.16
 export MACRO_HALO = 0.5
 export MACRO_ROW_HALO_Y = 1.08
 
@@ -52,6 +54,10 @@ export PDN_TOP_PITCH = 43.2
 
 # Placement
 export ROUTING_LAYERS = M2 M7
+# Clock nets stay on M4 and up, where the M5 resistance that the tree builder and the placement
+# estimates assume holds. Routed freely, 53% of the clock wire went onto M2 and M3, and the arrivals
+# after routing differed from the estimates by -47 to +34 ps.
+export ROUTING_LAYERS_CLOCK = M4 M7
 export CLOCK_WIRE_LAYER = M5
 export PLACE_DENSITY = 0.62
 export PLACE_TIMING_DRIVEN = 1
@@ -63,6 +69,9 @@ export REPAIR_SLEW_MARGIN = 10
 export REPAIR_CAP_MARGIN = 10
 export REPAIR_TIE_SEPARATION = 0.5
 export REPAIR_SETUP_MARGIN = 0
+# Repair may size the scan flops, which synthesis never maps: an SDFHx1 drove 100 um nets
+# out of the run registers at 445 ps of slew after routing
+export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 export SLVT_MAX_SHARE = 0.35
 
 # Clock tree
@@ -74,6 +83,11 @@ export CTS_SETUP_MARGIN = 0
 export CTS_HOLD_MARGIN = 10
 export CTS_HOLD_BUFFER_PERCENT = 30
 export CTS_MAX_DISPLACEMENT = 100 20
+# A clock gate whose registers come more than 15 ps before or after the mean gets up to
+# four steps: a delay buffer in front of its clock pin, or its clock from one level higher
+export CTS_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CTS_GATE_OFFSET_PS = 15
+export CTS_GATE_STEPS = 4
 export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global routing
@@ -90,6 +104,13 @@ export DRT_END_ITERATION = 64
 # Each threshold voltage has its own implant layer, so each needs its own fillers
 export DRT_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# Repair after routing, on the extracted design. The margins cover the rerouting of the nets
+# that the repair touches.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 5
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
