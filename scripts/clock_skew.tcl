@@ -1,4 +1,4 @@
-# Clock skew and insertion delay over the registers and SRAM macros, one corner a session
+# Register skew, macro clock offsets and insertion delay, one corner a session
 
 # Inputs and limits
 set corner $::env(VIEW_CORNER)
@@ -15,6 +15,11 @@ set limits {clk {100 500} pclk {200 1000}}
 if {[info exists ::env(SKEW_LIMITS)]} {
     set limits [dict merge $limits $::env(SKEW_LIMITS)]
 }
+# Macro clock pins against the mean of their 16 nearest registers, {earliest latest} in ps
+set macro_window {-100 0}
+if {[info exists ::env(SKEW_MACRO_WINDOW)]} {
+    set macro_window $::env(SKEW_MACRO_WINDOW)
+}
 set macro_clock clk
 set macro_count 15
 if {[info exists ::env(SKEW_MACROS)]} {
@@ -24,7 +29,7 @@ puts "clock_skew: corner $corner, database $database"
 dict for {clock limit} $limits {
     puts "clock_skew: $clock skew at most [lindex $limit 0] ps, insertion delay at most [lindex $limit 1] ps"
 }
-puts "clock_skew: $macro_count macros on $macro_clock"
+puts "clock_skew: $macro_count macros on $macro_clock, each [lindex $macro_window 0] to [lindex $macro_window 1] ps from its nearest registers"
 
 read_db $database
 source flow/corners.tcl
@@ -111,7 +116,6 @@ foreach clock [lsort -unique [concat [dict keys $limits] [lmap key [array names 
 
     # Each macro against the mean of the 16 registers nearest its clock pin
     if {[info exists places($clock,macros)] && [info exists places($clock,registers)]} {
-        set worst {0 {}}
         foreach {mx my marrival mname} $places($clock,macros) {
             set ranked {}
             foreach {x y arrival name} $places($clock,registers) {
@@ -119,13 +123,13 @@ foreach clock [lsort -unique [concat [dict keys $limits] [lmap key [array names 
             }
             set group [lrange [lsort -real -index 0 $ranked] 0 15]
             set offset [expr {$marrival - [tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-            if {abs($offset) >= abs([lindex $worst 0])} {
-                set far [expr {double([lindex $group end 0]) / $dbu}]
-                set worst [list $offset $mname $far]
+            set far [expr {double([lindex $group end 0]) / $dbu}]
+            puts [format "%-6s macro pin %-55s %+6.1f ps from its 16 nearest registers (within %.1f um)" $clock $mname $offset $far]
+            if {$clock eq $macro_clock && ($offset < [lindex $macro_window 0] || $offset > [lindex $macro_window 1])} {
+                lappend failures [format "%s is %+.1f ps from its nearest registers, outside %s to %s ps" \
+                    $mname $offset {*}$macro_window]
             }
         }
-        lassign $worst offset mname far
-        puts [format "%-6s worst macro against its 16 nearest registers (within %.1f um): %+.1f at %s" $clock $far $offset $mname]
     }
 }
 puts ""
@@ -137,10 +141,11 @@ dict for {clock limit} $limits {
         lappend failures "$clock reaches no register"
     }
     if {![llength $figures($clock,all)]} continue
-    lassign $figures($clock,all) count low high
+    lassign $figures($clock,registers) count low high
     if {$high - $low > $skew_limit} {
-        lappend failures [format "%s skew %.1f ps is over %s ps" $clock [expr {$high - $low}] $skew_limit]
+        lappend failures [format "%s register skew %.1f ps is over %s ps" $clock [expr {$high - $low}] $skew_limit]
     }
+    lassign $figures($clock,all) count low high
     if {$high > $insertion_limit} {
         lappend failures [format "%s insertion delay %.1f ps is over %s ps" $clock $high $insertion_limit]
     }
