@@ -42,13 +42,16 @@ export MACRO_ROW_HALO_Y = 1.08
 export PINS_EAST_WEST_LAYERS = M4 M6
 export PINS_NORTH_SOUTH_LAYERS = M5 M7
 
-# Power grid and taps
+# Power grid and taps. The macro grid's M6 straps end at the macro, so M7 crosses even the
+# 8.36 um completion macros with a strap of each net.
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
-export PDN_M5_PITCH = 10.8
-export PDN_M6_PITCH = 21.6
-export PDN_M7_PITCH = 21.6
-export PDN_TOP_PITCH = 43.2
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 10.8
+export PDN_M7_PITCH = 5.4
+export PDN_TOP_PITCH = 10.8
+export PDN_MACRO_M5_PITCH = 2.16
+export PDN_MACRO_M6_PITCH = 5.4
 
 # Placement
 export ROUTING_LAYERS = M2 M7
