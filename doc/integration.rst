@@ -73,6 +73,7 @@ Power
 -----
 
 The supplies ``VDD`` and ``VSS`` are M9 straps of the block's M8 and M9 mesh, which the top's grid must strap over.
-Signal routing uses M2 to M7, so the top may route over the block on M8 and M9 only between the supply straps. The
-static IR drop limit of 3% per rail applies to the sum of the top's drop and the block's own, so the top must leave
-the block its share.
+The straps are 1.6 um wide, and each net has one every 10.8 um. Signal routing uses M2 to M7, so the top may route
+over the block on M8 and M9 only between the supply straps. The static IR drop limit of 3% per rail applies to the
+sum of the top's drop and the block's own, so the top must leave the block its share. The block's own drop, fed at
+its pins, is at most 1% at 99.9 mW, so the top may take up to 2%.

@@ -282,24 +282,118 @@ Power grid
 
    * - layer
      - use
-     - width and pitch
+     - width and pitch of a VDD and VSS pair
    * - M1, M2
      - rails along the rows
      - 0.018 um
+   * - M4
+     - the macros' own supply stripes
+     - 0.096 um every 0.768 um
    * - M5
-     - straps over cells and macros (the macros' supplies are M4 stripes)
-     - 0.12 um every 10.8 um
-   * - M6, M7
+     - straps over the cells, and the macro grid's straps over each macro
+     - 0.12 um every 5.4 um, and every 2.16 um over a macro
+   * - M6
+     - straps over the cells, and the macro grid's straps over each macro
+     - 0.288 um every 10.8 um, and every 5.4 um over a macro
+   * - M7
      - straps
-     - 0.288 um and 0.544 um every 21.6 um
+     - 0.544 um every 5.4 um
    * - M8, M9
-     - mesh; the M9 straps are the block's supply pins
-     - 1.6 um every 43.2 um
+     - mesh, whose M9 straps are the block's supply pins
+     - 1.6 um every 10.8 um
 
-Signal routing uses M2 to M7. The vias between M6 and M7 and between M8 and M9 are placed at a cut pitch of 0.078
-and 0.114 um, because the default via arrays break the via spacing rules there. The grid was sized for a static drop
-well under the 3% limit with 2 mW for each macro, but the first measurement on the routed design gave 12.4% on VDD
-and 10.6% on VSS, worst at the two completion macros, so the grid around the macros has to be reworked.
+The grid is sized from a budget of the static drop at the corner of the power check (TT, 0.7 V, 25 C). The workload
+run takes 99.9 mW, so each rail carries 143 mA. The macros take 78.0 mW of it, their Liberty power plus the 2 mW
+that the limits add to each. A completion macro draws 7.5 mW (10.7 mA) on 8.36 x 33.6 um, about 38 uA/um2, and each
+of the other 13 macros 4.8 or 4.9 mW. The standard cells take 21.9 mW, about 1 uA/um2 on average.
+
+The limit is 3% of 0.7 V, 21 mV on each rail. We split it over the four parts of the path from a load to the M9
+pins. The last column gives the worst share of each part that the sign-off's own current file shows on the routed
+design with this grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - layers
+     - budget
+     - worst on the routed design
+   * - top mesh
+     - M8, M9 and the vias from M7
+     - 4 mV
+     - 1.6 mV (VSS, completion macro)
+   * - straps
+     - M5 over the cells, M6, M7 and the vias between them
+     - 7 mV
+     - 3.3 mV (VSS, completion macro)
+   * - rails
+     - M1, M2 and the via stacks up to M5
+     - 5 mV
+     - 4.0 mV (VSS, a macro clock buffer in the top row)
+   * - macro connections
+     - M4 stripes inside the macro, the vias to M5 and the macro grid's M5 straps
+     - 5 mV
+     - 2.7 mV (VDD, completion macro)
+   * - whole path
+     -
+     - 21 mV
+     - 4.9 mV on VDD, 6.9 mV on VSS, both at ``u_completion.g_count[1]``
+
+The M9 straps are the block's pins and the sign-off feeds them as ideal supplies, so the top mesh drop is the run
+along M8 to the nearest M9 strap. A 1.6 um M8 strap has 0.25 ohm per um. At a pitch of 10.8 um for both layers a
+completion macro feeds three M8 straps with about 3.6 mA each, which run at most 5.4 um each way to an M9 strap, so
+the top mesh stays under 2.4 mV.
+
+The macro grid's M6 straps end at the macro, so M7 has to cross every macro with a strap of each net. The narrowest
+macro is 8.36 um wide and a pair spans 1.63 um, which sets the M7 pitch to 5.4 um. M7 then runs at most 5.4 um to an
+M8 strap. One or two M7 straps of each net cross a completion macro. A single one carries about 320 uA per um of the
+macro's height, and with 0.74 ohm per um it drops at most about 3.4 mV in the middle of a 10.8 um run between M8
+straps. Over the cells a strap of pitch P and run L drops ``j P L^2 r / 8`` under a load of j per um2 and a
+resistance of r per um. At three times the average load, M5 straps every 5.4 um with runs of 10.8 um and M6 straps
+every 10.8 um with runs of 5.4 um drop about 1 mV together.
+
+The rails end at each macro's halo, where the core's M5 straps stop, so a row beside a macro is fed from one side
+only. With M5 every 10.8 um a trial of this grid gave 6.8 mV in the rails under a macro clock buffer beside a
+completion macro, so M5 over the cells is every 5.4 um, which halves the longest one-sided rail.
+
+Over each macro its own grid puts M5 straps every 2.16 um, four pairs over a completion macro, eight over a list or
+context macro and sixteen over a staging macro. Each strap joins every M4 stripe of its net through a two-cut via of
+5.9 ohm, so the current leaves the middle of a macro along at most about 1 um of M4. The grid's M6 straps every
+5.4 um join these straps to the M7 straps. The grid finds the macros by their master names, and its M5 offset keeps
+every strap off the ends of the M4 stripes on all three macro widths.
+
+The straps take these shares of the signal tracks. A track counts as taken where a minimum wire on it would come
+closer to a strap than the wide-metal spacing of 0.072 um. The demand is that of the global route of the first routed
+run, on the former grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks taken over the cells
+     - over the macros
+     - over the core (former grid)
+     - signal demand (share of the tracks)
+   * - M5
+     - 8.3%
+     - 22.5%
+     - 13.5% (4.5%)
+     - 11.4%
+   * - M6
+     - 7.5%
+     - 14.8%
+     - 10.2% (4.4%)
+     - 25.9%
+   * - M7
+     - 26.7%
+     - 25.8%
+     - 26.4% (7.1%)
+     - 1.1%
+
+M7 carries almost no signal wire, so it takes the largest share. Signal routing uses M2 to M7, and M8 and M9 carry
+only the supplies. Strap widths and via shapes are the ones that passed the DRC deck on the first routed run. The vias
+between M6 and M7, in both grids, and between M8 and M9 are placed at a cut pitch of 0.078 and 0.114 um, because the
+default via arrays break the via spacing rules there.
 
 Clocks
 ~~~~~~
