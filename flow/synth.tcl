@@ -43,8 +43,10 @@ foreach path [concat $cell_libs $macro_libs] {
 read_slang --ignore-assertions --top $::env(SYNTH_TOP) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(SYNTH_TOP)
 
-# Generic synthesis with parallel-prefix carries
-synth -top $::env(SYNTH_TOP) -flatten -run :fine
+# Generic synthesis with parallel-prefix carries. Every array ends as flip-flops, so we skip
+# memory_dff: it would fold the read pointer of a queue into its array's read port, and
+# memory_map would build it again as a copy without a name, which the RTL comparison can't pair.
+synth -top $::env(SYNTH_TOP) -flatten -nordff -run :fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $::env(SYNTH_TOP) -flatten -noabc -run fine:check
 opt -purge
