@@ -104,6 +104,9 @@ export GRT_ANTENNA_ITERATIONS = 3
 # Detailed routing and fill. The router runs alone, so it takes most of the cores.
 export DRT_THREADS = 14
 export DRT_END_ITERATION = 64
+# The first route serves only the extraction for the repair after it, and the repaired
+# design is routed again to the end, so the first stops once the markers are few
+export DRT_FIRST_END_ITERATION = 8
 # Each threshold voltage has its own implant layer, so each needs its own fillers
 export DRT_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
