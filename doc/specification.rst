@@ -255,7 +255,7 @@ margin to the die on every side.
    * - region
      - content
    * - north band, top 84 um
-     - context store at the north-west (a facing pair, the third macro under the mirrored one), then the eight list
+     - context store at the north-west (a facing pair, the third macro 2.16 um under the mirrored one), then the eight list
        banks as four facing pairs with 15 um channels, back to back; the run registers and AGUs sit in and below the
        channels
    * - east strip, 21.1 um
@@ -266,7 +266,9 @@ margin to the die on every side.
        registers at the south-west
 
 A mirrored macro (MY) has its pins on the east side, an unmirrored one (R0) on the west, so each pair's pins face
-its channel. Rows shorter than 14 um beside a macro get no tap cells, which is why the macros of the north band and
+its channel. The third context macro is one 2.16 um step of both the row and the M4 pin grids below the macro above
+it. Stacked flush, the upper macro's lowest pin had no room on M4 beside the lower macro's edge, and it left the one
+marker of the first routed run. Rows shorter than 14 um beside a macro get no tap cells, which is why the macros of the north band and
 the staging pair are flush with the core edges.
 
 Pins follow the data flow: ``fd_data`` on the southern half of the west edge and the ``fd_`` tags and handshake on
@@ -408,9 +410,29 @@ The tree builder places a clock gate ahead of its registers by the depth of the 
 gate over 400 flops. A gate's enable must therefore settle well before the edge at the registers, so every gate is
 enabled from registers, never from a late input such as ``tl_ready``.
 
-We hold the tree to a skew of 100 ps (a tenth of the period) over all ``clk`` registers and macro clock pins, and to
-an insertion delay of 500 ps, half the period, which the chip's clock tree has to match at the block's clock pin.
-``pclk`` is held to 200 ps and 1000 ps. ``scripts/clock_skew.sh`` measures both at each corner on the routed design.
+The tree builder balances a gate's branch only coarsely against the free registers. On the first routed run the
+egress entries, which are port registers, came 40 ps before the mean and the run registers up to 60 ps after it, and
+the worst setup path ran from a late run register to an early AGU register. After the tree is built, a gate whose
+registers come more than 15 ps before the mean arrival of all registers gets a delay buffer in front of its clock pin,
+and one whose registers come more than 15 ps after it takes its clock from one level further up the tree, up to four
+steps a gate.
+
+The tree builder and the placement estimates take every clock wire to have the resistance of M5. Routed freely, 53%
+of the clock wire went onto M2 and M3, and the arrivals after routing differed from the estimates by -47 to +34 ps,
+so clock nets are routed on M4 to M7, which have the same or less resistance.
+
+The skew target follows from the cycle. At SS a stage has 1000 ps. The constraints take 30 ps of uncertainty, a
+scan flop takes about 90 ps from clock to output and 40 ps of setup, and the 5% derate on a tree of about 400 ps
+costs up to 40 ps where launch and capture part at the root. The longest stages, the entry select and the AGU cut,
+were laid out for about 700 ps of logic and wire, which leaves 100 ps between the earliest and the latest register.
+We therefore hold the ``clk`` registers to a skew of 100 ps, and the tree to an insertion delay of 500 ps, half the
+period, which the chip's clock tree has to match at the block's clock pin.
+
+A macro clock pin is designed to come ahead of its neighbours, since its buffer hangs one level above theirs. It must
+not come after them, because every macro input needs about 50 ps of hold, and it must not come more than the
+register skew target ahead, since its own read and write paths are register paths like any other. Each macro clock
+pin is therefore held to 0 to 100 ps ahead of the mean of its 16 nearest registers. ``pclk`` is held to 200 ps of
+skew and 1000 ps of insertion. ``scripts/clock_skew.sh`` measures all of these at each corner on the routed design.
 
 RTL freeze
 ----------

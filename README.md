@@ -78,7 +78,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make place-report place-picture` | the SS timing report and the layout picture of the placed design |
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
-| `make cts grt route` | clock tree, global routing and detailed routing of the placed design |
+| `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing on the extracted design with the second, final detailed routing (`flow/eco.tcl`) |
 | `make views final-report` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC, and the routed timing report |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
