@@ -27,7 +27,7 @@ if [ ${#corners[@]} -gt 1 ] && [ -f "${SKEW_PARASITICS:-}" ]; then
 fi
 
 # Library and layer settings of the flow
-names="PLATFORM_DIR LIB_DIR VT_FLAVORS MACRO_NAMES ROUTING_LAYERS CLOCK_WIRE_LAYER REPAIR_DONT_USE"
+names="PLATFORM_DIR LIB_DIR VT_FLAVORS MACRO_NAMES ROUTING_LAYERS ROUTING_LAYERS_CLOCK CLOCK_WIRE_LAYER REPAIR_DONT_USE"
 while IFS='=' read -r name value; do
   export "$name=$value"
 done < <(make -s --no-print-directory -f flow/settings.mk -f - settings <<EOF
