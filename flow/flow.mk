@@ -24,6 +24,8 @@ TIMING_VARS = $(LIBRARY_VARS) SYNTH_DONT_USE REPAIR_DONT_USE ROUTING_LAYERS CLOC
 # Any STA warning while the constraints are read (a name that matches nothing, say) or any
 # finding of check_setup fails the stage
 SDC_WARNINGS = '\[WARNING STA-|^Warning: '
+# The detailed router writes its own 'Warning: ' lines, so a stage that routes takes only the first kind
+STA_WARNINGS = '\[WARNING STA-'
 
 .PHONY: synth floorplan gplace place place-report place-picture flow-ci FORCE
 FORCE:
@@ -124,7 +126,7 @@ $(BUILD)/6_route.odb: $(BUILD)/5_grt.odb FORCE
 $(BUILD)/final.odb: $(BUILD)/6_route.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) eco --after drt --inputs flow/eco.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
-	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
+	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb FORCE
 	@$(STAMP) gds --after eco --inputs flow/gds.py --vars GDS_ SYNTH_TOP $(LIBRARY_VARS) --outputs $@ \
