@@ -118,6 +118,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 61,127
      - 58.7% of the core
      - `first routed run and sign-off <2026-12-21-first-routed-run-and-signoff.rst>`_
+   * - synthesis without ``memory_dff``, read pointers named
+     - 630c808
+     - global route
+     - -46.6
+     - -916.8
+     - +1.0 at FF
+     - 0
+     - not run
+     - 60,740
+     - 59% of the core
+     - `read pointers and the stage-5 loss <2026-12-21-read-pointers-and-the-stage-5-loss.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
