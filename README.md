@@ -54,8 +54,6 @@ Open, each with its row in signoff/pending:
 - the egress entry registers are clocked 60 ps ahead of the mean arrival, against 50 ps for port registers;
 - one M4 spacing marker is left by the router beside a context macro;
 - the static IR drop is 12.4% on VDD and 10.6% on VSS, worst at the completion macros, against 3%;
-- signoff's `rtl` check fails because Yosys rebuilds two read pointers without names (run record *RTL comparison
-  and the array read ports*); `synth -nordff` passes it and goes in with the next full run;
 - clock skew over all `clk` sinks is 128.5 ps against our 100 ps target;
 - SGL descriptors shorter than 32 bytes that would give a beat a third piece are refused with status `SGL_SHORT`
   (design review, case S-3);
