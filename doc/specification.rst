@@ -363,8 +363,8 @@ context macro and sixteen over a staging macro. Each strap joins every M4 stripe
 every strap off the ends of the M4 stripes on all three macro widths.
 
 The straps take these shares of the signal tracks. A track counts as taken where a minimum wire on it would come
-closer to a strap than the wide-metal spacing of 0.072 um. The demand is that of the global route of the first routed
-run, on the former grid.
+closer to a strap than the wide-metal spacing of 0.072 um. The last column is the signal demand over the tracks that
+the straps leave free, from the global route on this grid, which has no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -373,22 +373,22 @@ run, on the former grid.
      - tracks taken over the cells
      - over the macros
      - over the core (former grid)
-     - signal demand (share of the tracks)
+     - signal demand
    * - M5
      - 8.3%
      - 22.5%
      - 13.5% (4.5%)
-     - 11.4%
+     - 13.4%
    * - M6
      - 7.5%
      - 14.8%
      - 10.2% (4.4%)
-     - 25.9%
+     - 27.5%
    * - M7
      - 26.7%
      - 25.8%
      - 26.4% (7.1%)
-     - 1.1%
+     - 2.2%
 
 M7 carries almost no signal wire, so it takes the largest share. Signal routing uses M2 to M7, and M8 and M9 carry
 only the supplies. Strap widths and via shapes are the ones that passed the DRC deck on the first routed run. The vias

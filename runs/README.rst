@@ -118,6 +118,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 61,127
      - 58.7% of the core
      - `first routed run and sign-off <2026-12-21-first-routed-run-and-signoff.rst>`_
+   * - power grid with a macro grid of its own
+     - 9e9ad39 (design of 546a6ea)
+     - global route; ``--only power,ir`` on the routed design of 8d23518 with the new grid gives 0.70% VDD and
+       0.99% VSS (was 12.4% and 10.6%)
+     - -1.6
+     - -8.1
+     - +8.9 at FF
+     - 0
+     - deck clean on two draws of windows of the filled placement
+     - 60,741
+     - 59% of the core
+     - `power grid and static IR drop <2026-12-21-power-grid-and-ir-drop.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
