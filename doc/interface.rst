@@ -153,7 +153,7 @@ In SGL mode list line ``i`` is descriptor ``i``: address in [63:0], length in [9
 in [123:120]. Descriptor ``i`` covers command offsets from ``start_i``, the sum of the lengths of descriptors 0 to
 ``i-1``, up to ``start_i + length_i``. A length above ``2**24 - 1`` is taken as ``2**24 - 1``. The byte at offset
 ``o`` lies in the last descriptor whose start is at or below ``o`` and whose length is not zero, and lands at its
-address plus ``o - start_i``.
+address plus ``o - start_i``. Any length from one byte up is mapped in this way, wherever the descriptor ends.
 
 Mapping errors
 ~~~~~~~~~~~~~~
@@ -173,10 +173,6 @@ first error status met in departure order.
    * - 1
      - ``SGL_TYPE``
      - the byte's descriptor has a type other than 0 (data block)
-   * - 2
-     - ``SGL_SHORT``
-     - a beat meets a second descriptor end before its own end and the command end; the beat's bytes from the first
-       descriptor end on are not written
    * - 3
      - ``PRP_ALIGN``
      - the byte's page is a list entry or PRP2 whose address is not a multiple of the page size
@@ -186,6 +182,8 @@ first error status met in departure order.
    * - 5
      - ``BEYOND_LENGTH``
      - a beat's offset is at or past the command length; the beat counts zero bytes
+
+Status 2 is not used.
 
 Flash data and slots
 --------------------
@@ -207,7 +205,7 @@ Runs
 A run is a sequence of beats of one slot with consecutive offsets (each 32 above the previous) accepted in
 consecutive cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not
 dropped. A run also ends where the engine holds a beat back for a list write, which happens only while a list write
-accepted within the last 20 cycles has not yet taken effect, so a TLP boundary there may fall at any beat end.
+accepted within the last 25 cycles has not yet taken effect, so a TLP boundary there may fall at any beat end.
 
 TLPs
 ----
@@ -227,6 +225,11 @@ Aligned 256-byte blocks of a run therefore leave as 256-byte TLPs. A misaligned 
 cut one beat early.
 
 On runs of 32-byte-aligned beats, with ``tl_ready`` held high, the engine takes and sends one beat per cycle.
+
+A beat whose bytes fall into ``n`` SGL regions (descriptors, or the bytes past descriptor 7) is mapped in ``n / 2``
+passes, rounded up. More than two regions in one beat take a descriptor shorter than 32 bytes, and at most nine fit
+into a beat. Each pass after the first delays every beat accepted after that beat by six cycles, and ``fd_ready`` can
+be low meanwhile. The TLPs, their order and the records are the same as if the beat had been mapped at once.
 
 Each TLP leaves as one beat for each 32-byte host window that it touches, in address order, with ``tl_sop`` on the
 first and ``tl_eop`` on the last. ``tl_strb`` marks the TLP's bytes in each beat, and lanes without a strobe bit
@@ -298,9 +301,12 @@ Requests that meet
      - outcome
    * - list write and a beat of the same slot
      - the beat sees the write if the write was accepted in an earlier cycle; in the same cycle the order is free
+   * - list write and a beat of the same slot accepted before it
+     - the order is free while the beat is still inside the engine; a beat mapped in several passes may see the
+       write in its later passes only, and every byte of it is still counted once
    * - list write and context or list reads
      - reads go first; a write waits for a cycle without a read, and after 16 cycles of waiting the ingress inserts
-       one idle cycle for it
+       one idle cycle for it, at most five cycles later while it sends beats again behind a pass
    * - two departures of one slot
      - counted one after the other in departure order, at most one a cycle; both always take effect
    * - word C and a count update of the same slot

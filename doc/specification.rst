@@ -21,7 +21,7 @@ Units
      - macros
    * - ingress
      - ``rde_ingress``
-     - input register, run detection, sequence numbers, credit-based ``fd_ready``
+     - input register, run detection, sequence numbers, credit-based ``fd_ready``, send history and passes
      -
    * - list write
      - ``rde_list_write``
@@ -33,7 +33,7 @@ Units
      - 3 context, 8 list
    * - address generation
      - ``rde_agu`` (``AGU_COUNT`` copies)
-     - host address and cut of each piece, descriptor and alignment checks
+     - host address and cut of each piece, descriptor and alignment checks, decision on a further pass
      -
    * - TLP builder
      - ``rde_tlp_build``
@@ -67,8 +67,9 @@ Data flow
 ---------
 
 A **run** is a sequence of beats of one slot with consecutive offsets accepted in consecutive cycles. A **piece** is
-the part of one beat that maps to one contiguous host range inside one page or descriptor. A beat has one piece, or two
-when it crosses a page end (PRP) or a descriptor end (SGL).
+the part of one beat that maps to one contiguous host range inside one page or descriptor. A beat has one piece for
+each page or descriptor that it touches. A PRP beat has at most two, because a page is at least 4 KiB long. An SGL
+descriptor can be as short as one byte, so an SGL beat can have up to nine (see Passes).
 
 The ingress registers each beat at the west pins, numbers it for the staging buffer and marks whether it continues
 the previous beat's run. The data goes straight into staging, and from then on only the beat's tags travel down the
@@ -84,9 +85,10 @@ never sees data that the next beat's miss has just loaded (DR-1).
 
 Beats are dealt to the AGUs in turn. An AGU has one adder and one set of cut comparators, used for the first piece in
 its first cycle and for the second piece in its second. Two AGUs give one beat per cycle, and both deliver at the same
-depth, so beats stay in order. A beat whose second piece would be followed by a third (an SGL descriptor shorter than
-32 bytes that is not the command's last) is not written from that descriptor end on, and its bytes count with status
-``SGL_SHORT``.
+depth, so beats stay in order. A beat with more than two pieces goes through entry select and an AGU once more for
+every two further pieces. Each of these passes starts at the byte where the one before it stopped, so every byte of
+the beat is cut exactly once and in offset order, whatever the descriptor lengths (S-3). The slots that the ingress
+sent behind the beat are cancelled and sent again behind each further pass, so the beat's pieces stay together.
 
 The TLP builder decides at stage 8 where TLPs start and end, piece by piece, from the pieces' limits, their host
 addresses, the next beat's run flag and the number of beats the open TLP has drawn from. A piece that contains a
@@ -108,6 +110,211 @@ Every departure is counted at the egress stage in queue order, at most one a cyc
 subtract, write over three cycles, with forwarding from the two updates in flight. When the count reaches zero the
 record goes into a 16-entry FIFO for the ``cr_`` port.
 
+Passes
+------
+
+An AGU cuts at most two pieces of a beat, one in each of its two cycles. A beat with more pieces therefore goes through
+entry select and an AGU more than once, and each of these trips is a **pass**. The first pass starts at lane 0 and
+cuts the first two pieces. Every later pass starts at the lane where the second piece of the pass before it ended and
+cuts the next two.
+
+A beat needs a second pass only when two descriptor ends fall inside it before its last byte and before the command
+end, which takes an SGL descriptor shorter than 32 bytes that lies inside the beat. With the eight descriptors of the
+list cache a beat has at most nine pieces (one byte in each of descriptors 0 to 7 and the rest of the beat past
+descriptor 7), so at most five passes. The mechanism itself sets no limit.
+
+What a pass carries
+~~~~~~~~~~~~~~~~~~~
+
+A later pass is a slot in the pipeline like a beat. It carries the beat's slot and sequence number, and its offset is
+the beat's offset with the lane of its first byte in bits [4:0]. Its run flag is 0, because it begins at the start of
+a descriptor and so starts a TLP. Entry select compares the whole offset, lane included, with the descriptor start
+offsets. It therefore finds the descriptor that begins at that lane and the next descriptor that is not empty, and the
+AGU cuts from the lane on as it does for a first pass. The first piece of a pass has the pass's lane, and the second
+piece starts at the lane after the first piece's last byte.
+
+The ingress sends three kinds of slot into stage 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - source
+     - staging write
+     - sequence number
+     - armed check and run flag
+     - queue entries taken
+   * - new beat
+     - pins, head or skid register
+     - yes
+     - the next number
+     - made at stage 2
+     - two, at acceptance
+   * - later pass
+     - pass register
+     - no
+     - the beat's
+     - armed, run flag 0
+     - two, when it is sent
+   * - resend
+     - send history
+     - no
+     - its own
+     - kept from its first send
+     - none
+
+Deciding on another pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In its first cycle (stage 6) the AGU also compares the end of the following region with the end of the beat and with
+the command length. When the first piece ends inside the beat and the second piece ends before both the beat end and
+the command end, the beat needs another pass, which starts at the second piece's end. The AGU then raises a cancel for
+one cycle, in the cycle in which the pass is at stage 6, together with the start lane of the next pass. It marks the
+current pass as not the last, and its pieces go on to the TLP builder as usual. PRP regions are whole pages and the
+region past descriptor 7 never ends, so neither ever asks for another pass.
+
+Cancel and resend
+~~~~~~~~~~~~~~~~~
+
+When the cancel comes, the slots sent in the five cycles after the pass are in stages 1 to 5, and they must not
+overtake the rest of the beat. The cancel clears their valid bits, and the AGU whose turn it is takes nothing. They
+make no pieces, no queue entries and no credit returns, and the ingress sends them again behind the next pass.
+
+For this the ingress keeps a send history of the last five cycles, one entry per cycle, with an empty entry for a cycle
+in which nothing was sent. An entry holds the slot's number, offset, sequence number, run flag and armed decision. In
+the cycle of a cancel the oldest entry is the pass that raised it. The history holds still only while a pass waits. A
+pass waits only after a cancel, and a cancel in the five cycles after this pass was sent would have cancelled it. At the
+end of the cycle of the cancel the ingress copies the oldest entry into the pass register, with the new start lane and
+run flag 0, and the slot in stage 1 enters the history as in every cycle. The pass goes into stage 1 as soon as it may
+(below). In each of the five cycles after that, the ingress sends the oldest history entry again, and every slot it
+sends enters the history. The cancelled slots thus leave in their original order and with their original spacing, and an
+empty entry gives an idle cycle.
+
+A resent slot keeps the run flag and the armed decision of its first send. It takes no new sequence number and does not
+write staging, because its data went into staging after its first send. A cancel never stops the staging write of a new
+beat in stage 1. Since the spacing is kept, its run flag still holds: the beat that followed the multi-pass beat now
+follows that beat's last pass, which is where a TLP left open by the beat continues.
+
+We cancel rather than stall the front end, because stages 2 to 4 are tied to the macro read. R loads in the one cycle
+after a read and R2 one cycle after R, so a slot held in stage 2 or 3 would lose its data. A cancel leaves the macro
+reads, R, R2, the slot of the newest load and the armed bits exactly as they would have been if the cancelled slots had
+gone on, so the hit test of a resent slot is as exact as that of any other (DR-1).
+
+Sending order and waits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After a cancel the ingress sends the pass, then the five history entries in the five following cycles, and only then
+new beats again. The pass is the only slot that can wait. It waits until the ingress holds two free queue entries for
+it and owes no idle cycle to a list write, and while it waits the send history holds still. Resends never wait and are
+never held for a list write. A list write accepted before a beat was already waited for at the beat's first send, so a
+write that is waiting at a resend was accepted after the beat, where the interface leaves the order free. A new beat is
+not sent while a pass or a resend is due, and ``fd_ready`` is low from the cycle after a cancel until the last resend
+has been sent, so that the queue entries returned in that time go to the pass. A new beat continues a run only from
+the slot sent in the cycle before it, as always, and after a cancel that slot is the last resend.
+
+An idle cycle asked for by the list-write unit is taken at once when no resend is due. Otherwise it is taken by the
+next pass, which then waits one cycle, or right after the last resend. It therefore comes at most five cycles later
+than without passes, and a beat can be held for a list write up to 25 cycles after the write was accepted, rather than
+20.
+
+Two cancels are at least six cycles apart. A cancel empties stages 1 to 5, so the next one can only come from a slot
+sent after it, and the first such slot is the new pass.
+
+Credits and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging entry and the two queue entries that a beat reserves at acceptance cover its first pass. Each later pass
+takes two more queue entries when it is sent, and returns the spare ones at stage 8 like a beat. A cancelled slot keeps
+what it reserved until its resend reaches stage 8. The beat's staging entry returns when the last entry of its last
+pass leaves the queue head.
+
+Record credits are not reserved for passes. Each entry that ends a TLP or counts bytes without writing them takes its
+record credit at the queue head, exactly as before, so the record FIFO cannot overflow whatever the number of passes.
+
+A waiting pass never waits on itself. A pass that is not the last ends both its pieces at descriptor ends, so every TLP
+in the queue ahead of the waiting pass is closed, the staging reads that those entries need are of beats already in
+staging, and the queue drains as soon as ``tl_ready`` and ``cr_ready`` allow. While ``tl_ready`` is low the queue
+fills, the pass waits with the send history held and ``fd_ready`` low, and new beats wait in the head and skid
+registers. A queue entry that leaves the queue head in cycle ``n`` is returned to the ingress in cycle ``n + 1``, so
+the pass can be in stage 1 in cycle ``n + 2`` after the second such entry.
+
+How the back end sees the passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TLP builder sees each pass as a beat with one or two pieces. The passes of a beat reach stage 8 in order, with
+nothing between them but the empty cycles of the cancelled slots. A pass that is not the last closes every TLP it
+touches, and the next pass starts with a new one. A TLP that starts in the last pass may go on into the next beat of
+the run, which follows the last pass directly. Only the last entry of the last pass is marked as the beat's last
+entry.
+
+The run flags of cancelled slots that had reached stage 3 by the cancel stay in the builder's lookahead for header
+lengths. They only ever follow a pass whose TLPs all end at a descriptor end inside its beat. That end caps the length
+of every TLP that reaches the beat before those flags could count, so they never change a header.
+
+The rotator takes one entry a cycle as before, turns it by its host address minus its lane and joins it with the window
+left open by the previous piece. A beat with ``n`` pieces therefore takes ``n`` rotator cycles. A piece of one byte is
+a TLP of one byte, unless it is the end of a TLP that began in the beat before.
+
+The staging read register keeps a beat until the last entry of its last pass leaves the queue head, so the later passes
+find the data where the first one left it, and no beat is read twice. The completion unit sees one departure for each
+TLP and each count-only entry in queue order, at most one a cycle, as before.
+
+A core reset drops the passes with all other traffic. It clears the pass register, the send history and the cancel.
+Pieces of earlier passes that have already been accepted on ``tl_`` stay written, and their command gets no record,
+because the reset clears its armed bit.
+
+A later pass or a resend reads R2 later than the beat's first pass did, so it can see a list write to its slot that
+was accepted after the beat. Every byte is still cut once, because each pass starts where the previous one ended, but
+the beat's bytes may then be mapped partly with the old list and partly with the new one.
+
+Example
+~~~~~~~
+
+An SGL command has descriptors of 512, 8, 512, 8 and 512 bytes, so descriptors 0 to 4 start at offsets 0, 512, 520,
+1032 and 1040. The beat at offset 512 has two pieces (8 bytes of descriptor 1 and 24 of descriptor 2) and one pass.
+The beat at offset 1024 has three pieces. It is in stage 1 in cycle ``t``, and descriptors 5 to 7 have length 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - stage 1
+     - lane
+     - regions from entry select
+     - pieces
+   * - 1
+     - cycle ``t``
+     - 0
+     - descriptor 2 (520 to 1032), descriptor 3 (1032 to 1040)
+     - lanes 0 to 7 end a TLP of descriptor 2, lanes 8 to 15 are the whole of descriptor 3; cancel in cycle
+       ``t + 5``
+   * - 2
+     - cycle ``t + 6``
+     - 16
+     - descriptor 4 (1040 to 1552), the region past descriptor 7
+     - lanes 16 to 31 start a TLP of descriptor 4, the last entry of the beat
+
+The beat at offset 1056, sent in cycle ``t + 1`` and cancelled, is sent again in cycle ``t + 7`` with its run flag,
+and its first piece continues the TLP of descriptor 4.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+Entry select at stage 5 is the longest path of the block. A pass starts at a lane other than 0, so the comparison of
+the slot's offset with the start offsets now has five more bits. To keep the path as it is, stage 4 compares the five
+low bits of each start offset with the lane and registers the result. Stage 5 combines it with the comparison of the
+upper 19 bits, in place of the zero test of the low bits that it made before. This is sound because R in a slot's
+stage 4 holds the same start offsets as R2 in its stage 5. Stage 4 also works out, for each descriptor, the next one
+that is not empty, and R2 keeps this table with the start offsets. The following region at stage 5 is then chosen
+by one AND-OR level after the descriptor select, instead of through the chain over empty descriptors, which shortens
+the path to ``mapped.next``. The path to ``mapped.here`` is unchanged. The decision on another pass is made in the
+AGU from the registered following region, and the cancel is a register, so neither adds to stage 5.
+
+The passes add about 850 cells, about half of them in the send history and the pass register of the ingress (about
+260 flip-flops with their multiplexers). The rest are the lane bits of stages 2 to 5, the successor table in R2, the
+low-bit comparison at stage 4, and in each AGU a comparator and the lane of the second piece. The starting
+utilization rises by about 0.3 points.
+
 Pipeline and latency
 --------------------
 
@@ -123,7 +330,7 @@ egress register at stage 13 is accepted at edge ``t + 13``.
      - work
    * - 1
      - ingress
-     - input register, run flag, sequence number
+     - input register, run flag, sequence number; or a later pass or a resend
    * - 2
      - map front, staging
      - armed check, hit test, context and list read on a miss, staging write
@@ -138,7 +345,7 @@ egress register at stage 13 is accepted at edge ``t + 13``.
      - entry select of the beat's region and the next
    * - 6, 7
      - AGU
-     - first and second piece
+     - first and second piece; at stage 6 the decision on another pass, and the cancel
    * - 8
      - TLP builder, staging
      - TLP start, end and split per piece, queue entry, staging read on a read cycle
@@ -159,10 +366,17 @@ An aligned 256-byte TLP needs the run flags of seven later beats. When its first
 at stage 3, past the stage-2 armed check, so its flag is final. A misaligned TLP that would need a ninth input beat
 is cut one beat early, which costs efficiency on misaligned transfers only.
 
-The pipeline up to stage 8 never stalls. The ingress accepts a beat only while it holds a staging entry and two
-egress-queue entries for it. The spare queue entry returns at stage 8, the others when their entries leave the
-queue, and the staging entry when the beat's last piece has left the rotator. With one beat a cycle, eight beats in
-stages 1 to 8 hold 16 queue entries, so the 32-entry queue leaves room for a short backlog without slowing the input
+A pass is at stage 6 five cycles after stage 1, so a beat's next pass enters stage 1 at the edge at which its current
+pass enters stage 7, six cycles after it. The beat's first TLP beat comes from its first pass and leaves 13 cycles
+after the beat was accepted, like that of any beat. The slots sent again behind it are delayed by six cycles for each
+later pass, as they would be by backpressure, and the workload has no such slots.
+
+The pipeline up to stage 8 never stalls. A cancel empties stages 1 to 5 instead, and only the ingress holds anything
+back: a pass that waits for queue entries, and new beats in the head and skid registers. The ingress accepts a beat
+only while it holds a staging entry and two egress-queue entries for it, and it sends a later pass only when it holds
+two more queue entries. The spare entries of a pass return at stage 8, the others when their entries leave the queue,
+and the staging entry when the last entry of the beat's last pass leaves the queue. With one beat a cycle, eight beats
+in stages 1 to 8 hold 16 queue entries, so the 32-entry queue leaves room for a short backlog without slowing the input
 (DR-6).
 
 Staging
@@ -172,7 +386,9 @@ Beat sequence number ``s`` (modulo 128) lives in staging macro ``s[0]`` at addre
 access a cycle. Writes and reads alternate cycles, and a beat that reaches stage 2 on a read cycle waits one cycle
 in its macro's write register. Each macro has its own read address. In a read cycle the beats at stages 8 and 9 are
 fetched, and they always lie in different macros, so the read register holds each beat's data at its stage 10 in
-both arrival phases (DR-2). Under backpressure reads follow the queue head instead.
+both arrival phases (DR-2). Under backpressure reads follow the queue head instead. A read register keeps its beat
+until the last entry of the beat's last pass leaves the queue head, and a register that holds a beat is not
+overwritten, so the later passes of a beat find its data in the register and the next beat of that macro waits.
 
 Completion and records
 ----------------------
@@ -185,8 +401,9 @@ record.
 
 The last entry of a TLP, or a count-only entry, leaves the queue head only with a record credit. A credit returns
 when its update posts no record (the count stays above zero, or an overrun), or when its record leaves on ``cr_``.
-Sixteen credits match the 16-entry FIFO, so no record is lost while ``cr_ready`` is low (DR-3). Because departures
-are counted at the east port and the egress is in order, a record never passes a write of its command.
+Sixteen credits match the 16-entry FIFO, so no record is lost while ``cr_ready`` is low (DR-3). Credits are taken per
+entry at the queue head, so a beat with several passes needs no credit in advance. Because departures are counted at
+the east port and the egress is in order, a record never passes a write of its command.
 
 Clocks and resets
 -----------------
@@ -234,10 +451,11 @@ Memories
      - 2
      - 1R1W, read-modify-write per departure
 
-Reads win over list writes. A write waits for a cycle in which its macros are not read, and after 16 cycles of
-waiting the ingress inserts one idle cycle for it. The Liberty views of the macros are typical only (0.7 V, 25 C),
-so every macro carries a 10% derate at every corner, and timing figures that depend on them are estimates. The
-models of ``fakeram7_64x256`` and ``fakeregfile_128x64`` are the project's own, with the LEF's pins.
+Reads win over list writes. A write waits for a cycle in which its macros are not read, and after 16 cycles of waiting
+the ingress inserts one idle cycle for it, up to five cycles later when it is sending cancelled slots again. The Liberty
+views of the macros are typical only (0.7 V, 25 C), so every macro carries a 10% derate at every corner, and timing
+figures that depend on them are estimates. The models of ``fakeram7_64x256`` and ``fakeregfile_128x64`` are the
+project's own, with the LEF's pins.
 
 Floorplan
 ---------
@@ -323,4 +541,6 @@ RTL freeze
 
 The RTL is frozen as of commit a1006e5, the last change that the clock-tree reports called for (the egress output
 entries and the registered run successor in the ingress). Any later change to rtl/ needs a reason from a timing or
-sign-off report, a review finding or a failing test, and its commit names that reason.
+sign-off report, a review finding or a failing test, and its commit names that reason. The passes for beats with more
+than two pieces are such a change, for review case S-3. The RTL is frozen again once they are in, and this section
+will then name that commit.
