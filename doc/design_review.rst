@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, with the requirements and the plan as
 their only inputs. Each finding below came with a failing case. The fix is in the plan and the specification, and
 the last column names the testbench run (``+test=NAME``), model or flow check that covers it. A second reading of
-the plan later added the cases S-1 to S-5.
+the plan later added the cases S-1 to S-5. The passes that fix S-3 changed the architecture, so their plan was reviewed
+the same way, with only the requirements and the specification as input, and that review added S3-R1 to S3-R12.
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +99,11 @@ the plan later added the cases S-1 to S-5.
      - SGL descriptors of 512, 8, 512, 8, 512 bytes: the beat at offset 1024 has three pieces, so its last 16 bytes
        are neither written nor counted and the command never completes.
      - high
-     - Not fixed as suggested, and still open. A beat keeps at most two pieces. Where a third would be needed,
-       the bytes from the second descriptor end on are counted but not written, and the command completes with
-       status ``SGL_SHORT``, so it never hangs. Valid short descriptors that end inside a beat after another
-       descriptor end are therefore refused. A short descriptor that leaves at most two pieces in every beat (512,
-       8, 512) is written normally.
-     - ``errors`` (500, 8, 512 completes with ``SGL_SHORT`` and 1008 bytes; 512, 8, 512 completes with ``OK``)
+     - A beat with more than two pieces goes through entry select and an AGU once more for every two further
+       pieces, and the slots sent behind it are cancelled and sent again behind each further pass. Status
+       ``SGL_SHORT``, which the interim fix gave such beats, is gone.
+     - ``passes`` (512, 8, 512, 8, 512; runs of 1-byte descriptors across a beat), ``sgl_random`` (lengths from 1
+       byte, every host byte checked)
    * - S-4
      - The reset synchronizer's asynchronous assertion reaches synchronous-reset registers untimed, so an APB write
        can be half captured.
@@ -116,3 +116,97 @@ the plan later added the cases S-1 to S-5.
      - high
      - A read address per staging macro; a read cycle fetches the beats at stages 8 and 9.
      - ``phases``, ``workload`` latency figure
+   * - S3-R1
+     - The cancel was said to act in the pass's stage-6 cycle and also to be a register. As a register it acts one
+       cycle later, when the beat sent after the pass is already at stage 6 and is the oldest history entry. With
+       512, 8, 512, 8, 512 bytes, offsets 1040 to 1055 are never cut and 1072 to 1087 are cut twice. Acting at
+       once needs a path from the AGUs to the ingress that has no budget.
+     - high
+     - The cancel is a register, loaded in the AGU's second cycle and high while the pass is at stage 7. It clears
+       stages 1 to 6, the send history is six entries deep, and the next pass enters stage 1 seven cycles after
+       the current one.
+     - ``passes`` (512, 8, 512, 8, 512 and runs of 1-byte descriptors, every host byte checked)
+   * - S3-R2
+     - ``fd_ready`` stays high in the cycle of the cancel and rises again while the head register still holds the
+       beat admitted then. In an unbroken input stream one beat then stays in the head register, later beats take
+       14 and 15 cycles, and at the third multi-pass beat an admitted beat finds the head and skid registers full.
+     - high
+     - ``fd_ready`` is low from the cycle after a cancel through the cycle in which the last resend is in stage 1,
+       and it is only high when the skid register will be empty. The beat admitted in the cycle of the cancel goes
+       out right after the last resend, and the next beat goes straight into stage 1.
+     - ``passes`` (latency of the beats behind and after multi-pass beats in an unbroken stream), ``workload``
+   * - S3-R3
+     - With ``tl_ready`` low and 30 of the 32 queue entries taken, a beat admitted at the end of the cancel cycle
+       and the pass both take the last two entries. The pass's pieces find the queue full at stage 8.
+     - high
+     - The pass's test sets two queue entries aside whenever ``fd_ready`` is high in that cycle.
+     - ``passes`` (``tl_ready`` low during multi-pass beats), queue overflow assertion in the RTL
+   * - S3-R4
+     - Descriptors of 4 bytes at host 0x1000, 8 at 0x10FC and 20: one entry holds the boundary at 0x1100 and also
+       ends its descriptor, so it ends two TLPs. The specification said it takes one record credit while two
+       departures each return one, so after 16 such entries a record is lost with ``cr_ready`` low. The case also
+       exists without passes.
+     - high
+     - The TLP builder already takes one credit for each TLP that an entry ends and one for a count-only entry,
+       two for such an entry, so the logic needed no change. The specification now says so.
+     - ``passes`` (short descriptors across 256-byte boundaries with ``cr_ready`` low), record credit assertion in
+       the RTL
+   * - S3-R5
+     - A word C shortens the command from 1552 to 1040 bytes between the passes of beat 1024. Pass 2 finds no byte
+       inside the command and makes no entry, so the beat's last entry never leaves the queue, its staging entry
+       and read register are never freed, and the queue stops.
+     - high
+     - A pass at or past the command length makes one count-only entry of zero bytes with ``BEYOND_LENGTH``, as
+       a beat past the length does, and it is the beat's last entry.
+     - ``passes`` (word C between two passes), ``races``
+   * - S3-R6
+     - A write to list line 3 between the passes of beat 1024 lets pass 1 write offsets 1032 to 1039 by the old
+       list and pass 2 write 1040 to 1055 by the new one, which matches neither order.
+     - medium
+     - The order stays free and is now stated exactly in the interface description. Each pass is mapped with the
+       list as it stands when the pass is sent, so the beat's bytes follow the old list up to a pass boundary and
+       the new one after it, never the reverse. A hold would have to cover every slot whose beat may still need a
+       pass.
+     - ``passes`` (list write between two passes, both lists accepted at pass boundaries)
+   * - S3-R7
+     - Beat 1184, in stage 1 when the cancel comes, has its history entry written before its armed check, so its
+       resend would keep an armed decision that was never made. The slot table put the run flag at stage 2.
+     - medium
+     - The stage-2 register takes the armed decision of every slot, valid or cancelled, and the decision enters
+       the slot's history entry one cycle after the entry. The slot table puts the run flag at stage 1.
+     - ``passes`` (armed and unarmed slots interleaved behind multi-pass beats)
+   * - S3-R8
+     - The place where a dropped beat returns its credits was not given. If it were stage 2, the beat's resend would
+       be dropped again and return them twice.
+     - medium
+     - A send that makes no queue entry returns its staging entry and queue entries at stage 8, which only a send
+       that is not cancelled reaches. A resend returns nothing when it is sent.
+     - ``passes`` (unarmed beats behind multi-pass beats), queue overflow assertion in the RTL
+   * - S3-R9
+     - The beat sent after beat 1024 takes 19 cycles to its first TLP beat, and with four passes the first resend
+       takes 31, while the requirement allows 13 without backpressure.
+     - medium
+     - The 13 cycles hold for a beat when none of the seven beats accepted before it needs more than one pass, and
+       each later pass of such a beat can add seven cycles. The specification gives this as the scope of the
+       latency target and the reason for it.
+     - ``passes`` and ``workload`` (latency reported for both kinds of beat)
+   * - S3-R10
+     - With eight 1-byte descriptors and a length of 32, pass 5 starts past descriptor 7, whose bytes had no stated
+       outcome, and the removal of ``SGL_SHORT`` was not written down.
+     - medium
+     - Bytes past descriptor 7 are counted but not written, with ``BEYOND_LIST``. The checks that the AGU still
+       makes are listed, and status 2 is unused.
+     - ``passes`` (eight 1-byte descriptors, 8 bytes written, ``BEYOND_LIST``), ``errors``
+   * - S3-R11
+     - Descriptors of 30, 1 and 100 bytes: the 1-byte piece at lane 31 starts a TLP that goes on into the next
+       beat, which the text ruled out.
+     - low
+     - The text names both exceptions, lane 0 continuing a TLP and lane 31 starting one.
+     - ``sgl_random`` (lengths from 1 byte, every TLP checked)
+   * - S3-R12
+     - A core reset between the first and last beat of a TLP: the text said that pieces already accepted stay
+       written and did not say what ``tl_valid`` does. The case is older than the passes.
+     - low
+     - ``tl_valid`` falls with the reset, only TLPs whose last beat was accepted count as written, and the
+       transaction layer discards a TLP cut short.
+     - ``resets`` (core reset during a multi-pass beat and inside a TLP)

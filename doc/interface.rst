@@ -154,6 +154,7 @@ in [123:120]. Descriptor ``i`` covers command offsets from ``start_i``, the sum 
 ``i-1``, up to ``start_i + length_i``. A length above ``2**24 - 1`` is taken as ``2**24 - 1``. The byte at offset
 ``o`` lies in the last descriptor whose start is at or below ``o`` and whose length is not zero, and lands at its
 address plus ``o - start_i``. Any length from one byte up is mapped in this way, wherever the descriptor ends.
+Bytes past descriptor 7 are counted but not written, with status ``BEYOND_LIST``.
 
 Mapping errors
 ~~~~~~~~~~~~~~
@@ -205,7 +206,7 @@ Runs
 A run is a sequence of beats of one slot with consecutive offsets (each 32 above the previous) accepted in
 consecutive cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not
 dropped. A run also ends where the engine holds a beat back for a list write, which happens only while a list write
-accepted within the last 25 cycles has not yet taken effect, so a TLP boundary there may fall at any beat end.
+accepted within the last 26 cycles has not yet taken effect, so a TLP boundary there may fall at any beat end.
 
 TLPs
 ----
@@ -228,8 +229,12 @@ On runs of 32-byte-aligned beats, with ``tl_ready`` held high, the engine takes 
 
 A beat whose bytes fall into ``n`` SGL regions (descriptors, or the bytes past descriptor 7) is mapped in ``n / 2``
 passes, rounded up. More than two regions in one beat take a descriptor shorter than 32 bytes, and at most nine fit
-into a beat. Each pass after the first delays every beat accepted after that beat by six cycles, and ``fd_ready`` can
-be low meanwhile. The TLPs, their order and the records are the same as if the beat had been mapped at once.
+into a beat. Each pass after the first holds ``fd_ready`` low for at least seven cycles. The TLPs, their order and the
+records are the same as if the beat had been mapped at once, for the runs as they were accepted.
+
+Without backpressure the first TLP beat of a beat leaves at most 13 cycles after the beat was accepted, unless one of
+the seven beats accepted before it is mapped in more than one pass. Each pass after the first of such a beat can then
+add seven cycles.
 
 Each TLP leaves as one beat for each 32-byte host window that it touches, in address order, with ``tl_sop`` on the
 first and ``tl_eop`` on the last. ``tl_strb`` marks the TLP's bytes in each beat, and lanes without a strobe bit
@@ -303,10 +308,13 @@ Requests that meet
      - the beat sees the write if the write was accepted in an earlier cycle; in the same cycle the order is free
    * - list write and a beat of the same slot accepted before it
      - the order is free while the beat is still inside the engine; a beat mapped in several passes may see the
-       write in its later passes only, and every byte of it is still counted once
+       write from one of its later passes on, so that its bytes follow the old list up to one descriptor end and the
+       new one after it; every byte is still counted once
+   * - word C that shortens the command while a beat of the slot is mapped in several passes
+     - a later pass that starts at or past the new length counts zero bytes, status ``BEYOND_LENGTH``
    * - list write and context or list reads
      - reads go first; a write waits for a cycle without a read, and after 16 cycles of waiting the ingress inserts
-       one idle cycle for it, at most five cycles later while it sends beats again behind a pass
+       one idle cycle for it, at most six cycles later while it sends beats again behind a pass
    * - two departures of one slot
      - counted one after the other in departure order, at most one a cycle; both always take effect
    * - word C and a count update of the same slot
@@ -381,8 +389,10 @@ pin falls and ends two edges after the pin rises. The clock must run while the r
 
 A core reset alone drops all traffic inside the engine, clears every armed bit, the registers and the counters, and
 holds ``fd_ready``, ``lf_ready``, ``tl_valid`` and ``cr_valid`` low while it lasts. Every port can move an item in the
-first cycle after it ends. Context words and list lines are not cleared, but no slot is armed, so they are unused
-until word C is written again.
+first cycle after it ends. A TLP whose last beat has not been accepted when the reset takes effect is cut short and
+never finished, so the transaction layer must discard it. Only TLPs whose last beat was accepted count as written.
+Context words and list lines are not cleared, but no slot is armed, so they are unused until word C is written
+again.
 
 An APB reset alone leaves core traffic running. An access in flight takes effect once or not at all, and the APB side
 starts its next request only after the core side has finished the last one. While the core is in reset, APB accesses

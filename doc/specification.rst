@@ -80,8 +80,9 @@ record and the core reset clear it. A beat of an unarmed slot is dropped at stag
 context macros and all eight list banks are read in the same cycle at address ``fd_slot``. Reading every bank removes
 the dependent context-then-bank read from the latency, and later beats of the same slot read no macro at all, which
 leaves the banks free for list writes. The macro outputs load the run register R at stage 3. R is copied into R2 at
-stage 4 with the SGL descriptor start offsets, and each beat selects its entries from R2 at stage 5. A beat therefore
-never sees data that the next beat's miss has just loaded (DR-1).
+stage 4 with the SGL descriptor start offsets, and stage 4 also compares the beat's offset with those offsets. Each
+beat selects its entries from R2 at stage 5. A beat therefore never sees data that the next beat's miss has just
+loaded (DR-1).
 
 Beats are dealt to the AGUs in turn. An AGU has one adder and one set of cut comparators, used for the first piece in
 its first cycle and for the second piece in its second. Two AGUs give one beat per cycle, and both deliver at the same
@@ -142,57 +143,68 @@ The ingress sends three kinds of slot into stage 1.
      - source
      - staging write
      - sequence number
-     - armed check and run flag
+     - run flag and armed decision
      - queue entries taken
    * - new beat
      - pins, head or skid register
      - yes
      - the next number
-     - made at stage 2
+     - run flag made at stage 1, armed bit read at stage 2
      - two, at acceptance
    * - later pass
-     - pass register
+     - oldest history entry in the cycle of the cancel, or the pass register
      - no
      - the beat's
-     - armed, run flag 0
+     - run flag 0, armed
      - two, when it is sent
    * - resend
-     - send history
+     - oldest history entry
      - no
      - its own
-     - kept from its first send
+     - both kept from its first send
      - none
 
 Deciding on another pass
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In its first cycle (stage 6) the AGU also compares the end of the following region with the end of the beat and with
-the command length. When the first piece ends inside the beat and the second piece ends before both the beat end and
-the command end, the beat needs another pass, which starts at the second piece's end. The AGU then raises a cancel for
-one cycle, in the cycle in which the pass is at stage 6, together with the start lane of the next pass. It marks the
-current pass as not the last, and its pieces go on to the TLP builder as usual. PRP regions are whole pages and the
-region past descriptor 7 never ends, so neither ever asks for another pass.
+In its second cycle the AGU cuts the second piece from the following region. When that region ends inside the beat
+and before the command end, the beat needs another pass, which starts at the region's end. The AGU then loads its
+cancel register with the start lane of the next pass. The cancel is therefore high for one cycle, the one in which the
+pass is at stage 7 and hands its pieces to the TLP builder. The pieces are marked as not belonging to the beat's last
+pass and otherwise go on as usual. PRP regions are whole pages and the region past descriptor 7 never ends, so
+neither ever asks for another pass.
+
+The cancel is a register because it has to cross the die. The AGUs sit in the north band and the ingress at the west
+edge, where the cancel steers the stage-1 register, the send history and ``fd_ready``. As a register it has the
+whole cycle for that wire.
 
 Cancel and resend
 ~~~~~~~~~~~~~~~~~
 
-When the cancel comes, the slots sent in the five cycles after the pass are in stages 1 to 5, and they must not
-overtake the rest of the beat. The cancel clears their valid bits, and the AGU whose turn it is takes nothing. They
-make no pieces, no queue entries and no credit returns, and the ingress sends them again behind the next pass.
+While the cancel is high, the slots sent in the six cycles after the pass are in stages 1 to 6, and they must not
+overtake the rest of the beat. The cancel clears their valid bits. At the end of that cycle stages 2 to 5 load no
+valid slot, the AGU whose turn it is takes nothing from stage 5, and the slot at stage 6 hands out no pieces and asks
+for no pass. The cancelled slots make no pieces, no queue entries and no credit returns, and the ingress sends them
+again behind the next pass.
 
-For this the ingress keeps a send history of the last five cycles, one entry per cycle, with an empty entry for a cycle
-in which nothing was sent. An entry holds the slot's number, offset, sequence number, run flag and armed decision. In
-the cycle of a cancel the oldest entry is the pass that raised it. The history holds still only while a pass waits. A
-pass waits only after a cancel, and a cancel in the five cycles after this pass was sent would have cancelled it. At the
-end of the cycle of the cancel the ingress copies the oldest entry into the pass register, with the new start lane and
-run flag 0, and the slot in stage 1 enters the history as in every cycle. The pass goes into stage 1 as soon as it may
-(below). In each of the five cycles after that, the ingress sends the oldest history entry again, and every slot it
-sends enters the history. The cancelled slots thus leave in their original order and with their original spacing, and an
-empty entry gives an idle cycle.
+For this the ingress keeps a send history of the last six cycles, one entry per cycle, with an empty entry for a cycle
+in which nothing was sent. An entry holds the slot's number, beat offset, sequence number, run flag and armed
+decision. The armed decision comes from stage 2 one cycle after the entry was written, and this holds for the slot
+that the cancel clears in stage 1 too, because the stage-2 register takes the decision whether the slot is valid or
+not. In the cycle of a cancel the oldest entry is the pass that raised it. At the end of that cycle the oldest entry
+leaves the history as the next pass, with the new start lane and run flag 0, and the slot in stage 1 enters the
+history as in every other cycle. The next pass goes into stage 1 at once if it may (below). Otherwise it waits in
+the pass register, and the history holds still until the pass has been sent. In each of the six cycles after the
+pass, the ingress sends the oldest history entry again, and every slot it sends enters the history. The cancelled
+slots thus leave in their original order and with their original spacing, and an empty entry gives an idle cycle.
+
+The oldest entry is always the pass that raised the cancel. The history holds still only while a pass waits, and
+then stages 1 to 6 are empty, so a slot at stage 7 was sent six history cycles earlier. Resends of resends work the
+same way, since a resent slot enters the history like any other.
 
 A resent slot keeps the run flag and the armed decision of its first send. It takes no new sequence number and does not
 write staging, because its data went into staging after its first send. A cancel never stops the staging write of a new
-beat in stage 1. Since the spacing is kept, its run flag still holds: the beat that followed the multi-pass beat now
+beat in stage 1. Since the spacing is kept, its run flag still holds. The beat that followed the multi-pass beat now
 follows that beat's last pass, which is where a TLP left open by the beat continues.
 
 We cancel rather than stall the front end, because stages 2 to 4 are tied to the macro read. R loads in the one cycle
@@ -203,33 +215,43 @@ gone on, so the hit test of a resent slot is as exact as that of any other (DR-1
 Sending order and waits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-After a cancel the ingress sends the pass, then the five history entries in the five following cycles, and only then
+After a cancel the ingress sends the pass, then the six history entries in the six following cycles, and only then
 new beats again. The pass is the only slot that can wait. It waits until the ingress holds two free queue entries for
-it and owes no idle cycle to a list write, and while it waits the send history holds still. Resends never wait and are
-never held for a list write. A list write accepted before a beat was already waited for at the beat's first send, so a
-write that is waiting at a resend was accepted after the beat, where the interface leaves the order free. A new beat is
-not sent while a pass or a resend is due, and ``fd_ready`` is low from the cycle after a cancel until the last resend
-has been sent, so that the queue entries returned in that time go to the pass. A new beat continues a run only from
-the slot sent in the cycle before it, as always, and after a cancel that slot is the last resend.
+it and owes no idle cycle to a list write. ``fd_ready`` can still be high in the cycle of the cancel, and a beat that
+it admits at the end of that cycle takes two queue entries at the same edge as the pass. The pass's test therefore
+sets two entries aside whenever ``fd_ready`` is high. Resends never wait and are never held for a list write. A list
+write accepted before a beat was already waited for at the beat's first send, so a write that is waiting at a resend
+was accepted after the beat, where the interface leaves the order free.
+
+``fd_ready`` is low from the cycle after a cancel through the cycle in which the last resend is in stage 1. As at any
+time, it is only high when the skid register will be empty. A beat admitted in the cycle of the cancel waits in the
+head or skid register and is sent right after the last resend, and the next beat accepted goes straight into stage 1
+again.
+A new beat continues a run only from the slot sent in the cycle before it, as always, and after a cancel that slot
+is the last resend.
 
 An idle cycle asked for by the list-write unit is taken at once when no resend is due. Otherwise it is taken by the
-next pass, which then waits one cycle, or right after the last resend. It therefore comes at most five cycles later
-than without passes, and a beat can be held for a list write up to 25 cycles after the write was accepted, rather than
-20.
+next pass, which then waits one cycle, or right after the last resend. It therefore comes at most six cycles later
+than without passes, and a beat can be held for a list write up to 26 cycles after the write was accepted, rather
+than 20.
 
-Two cancels are at least six cycles apart. A cancel empties stages 1 to 5, so the next one can only come from a slot
-sent after it, and the first such slot is the new pass.
+Two cancels are at least seven cycles apart. A cancel empties stages 1 to 6, so the next one can only come from a
+slot sent after it, and the first such slot is the new pass, which reaches stage 7 six cycles after it is sent. The
+last resend is sent six cycles after the pass, so a cancel never finds a resend still due.
 
 Credits and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The staging entry and the two queue entries that a beat reserves at acceptance cover its first pass. Each later pass
-takes two more queue entries when it is sent, and returns the spare ones at stage 8 like a beat. A cancelled slot keeps
-what it reserved until its resend reaches stage 8. The beat's staging entry returns when the last entry of its last
-pass leaves the queue head.
+takes two more queue entries when it is sent, and returns the spare ones at stage 8 like a beat. A cancelled slot
+keeps what it reserved, and only a send that is not cancelled gives anything back. A send that makes no queue entry
+(a dropped beat) returns its staging entry and its two queue entries at stage 8, and a resend returns nothing when
+it is sent. The beat's staging entry returns when the last entry of its last pass leaves the queue head.
 
-Record credits are not reserved for passes. Each entry that ends a TLP or counts bytes without writing them takes its
-record credit at the queue head, exactly as before, so the record FIFO cannot overflow whatever the number of passes.
+Record credits are not reserved for passes. An entry takes its record credits at the queue head, one for each TLP
+that it ends and one if it is count-only. An entry that holds a 256-byte boundary and also ends the TLP after it
+therefore takes two. Each departure gives its credit back when its update posts no record or when its record
+leaves, so the record FIFO cannot overflow whatever the number of passes.
 
 A waiting pass never waits on itself. A pass that is not the last ends both its pieces at descriptor ends, so every TLP
 in the queue ahead of the waiting pass is closed, the staging reads that those entries need are of beats already in
@@ -253,26 +275,43 @@ of every TLP that reaches the beat before those flags could count, so they never
 
 The rotator takes one entry a cycle as before, turns it by its host address minus its lane and joins it with the window
 left open by the previous piece. A beat with ``n`` pieces therefore takes ``n`` rotator cycles. A piece of one byte is
-a TLP of one byte, unless it is the end of a TLP that began in the beat before.
+a TLP of one byte, unless it is at lane 0 and continues a TLP from the beat before, or at lane 31 and starts a TLP
+that goes on into the next beat.
 
-The staging read register keeps a beat until the last entry of its last pass leaves the queue head, so the later passes
-find the data where the first one left it, and no beat is read twice. The completion unit sees one departure for each
-TLP and each count-only entry in queue order, at most one a cycle, as before.
+The staging read register keeps a beat until the last written entry of its last pass leaves the queue head, or the
+beat's last entry if that pass writes nothing. The later passes therefore find the data where the first one left it,
+and no beat is read twice. The completion unit sees one departure for each TLP and each count-only entry in queue
+order, at most one a cycle, as before.
 
-A core reset drops the passes with all other traffic. It clears the pass register, the send history and the cancel.
-Pieces of earlier passes that have already been accepted on ``tl_`` stay written, and their command gets no record,
-because the reset clears its armed bit.
+Checks and special cases
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-A later pass or a resend reads R2 later than the beat's first pass did, so it can see a list write to its slot that
-was accepted after the beat. Every byte is still cut once, because each pass starts where the previous one ended, but
-the beat's bytes may then be mapped partly with the old list and partly with the new one.
+The AGU still checks every region it cuts from. A descriptor type other than 0 gives ``SGL_TYPE``, bytes past
+descriptor 7 give ``BEYOND_LIST``, and a beat or pass that starts at or past the command length gives
+``BEYOND_LENGTH``. Such a piece is counted but not written. No status is left for short descriptors, and status 2 is
+no longer used.
+
+A later pass or a resend is mapped with the list as it stands when it is sent, so it can see a list write to its slot
+that was accepted after the beat. Every byte is still cut once, because each pass starts where the previous one
+ended. The beat's bytes then follow the old list up to the end of one pass and the new list from there on, and once a
+pass has seen the write, every later pass and resend sees it too. We leave this order free rather than hold such
+writes, because a hold would have to cover every slot whose beat might still need a pass.
+
+A word C that shortens the command between two passes can leave a later pass with no byte inside the command. That
+pass makes one count-only entry of zero bytes with status ``BEYOND_LENGTH``, as any beat at or past the command length
+does, and this entry is the beat's last. The beat's staging entry and read register are therefore freed as usual.
+
+A core reset drops the passes with all other traffic. It clears the pass register, the send history, the resend
+count and the cancel registers, and after it no slot is at stage 7 to raise a cancel. ``tl_valid`` falls with the
+reset, so a TLP of which only some beats were accepted is never finished. Only TLPs whose last beat was accepted
+count as written, and their command gets no record, because the reset clears its armed bit.
 
 Example
 ~~~~~~~
 
 An SGL command has descriptors of 512, 8, 512, 8 and 512 bytes, so descriptors 0 to 4 start at offsets 0, 512, 520,
-1032 and 1040. The beat at offset 512 has two pieces (8 bytes of descriptor 1 and 24 of descriptor 2) and one pass.
-The beat at offset 1024 has three pieces. It is in stage 1 in cycle ``t``, and descriptors 5 to 7 have length 0.
+1032 and 1040, and descriptors 5 to 7 have length 0. The beat at offset 512 has two pieces (8 bytes of descriptor 1
+and 24 of descriptor 2) and one pass. The beat at offset 1024 has three pieces. It is in stage 1 in cycle ``t``.
 
 .. list-table::
    :header-rows: 1
@@ -287,33 +326,32 @@ The beat at offset 1024 has three pieces. It is in stage 1 in cycle ``t``, and d
      - 0
      - descriptor 2 (520 to 1032), descriptor 3 (1032 to 1040)
      - lanes 0 to 7 end a TLP of descriptor 2, lanes 8 to 15 are the whole of descriptor 3; cancel in cycle
-       ``t + 5``
+       ``t + 6``
    * - 2
-     - cycle ``t + 6``
+     - cycle ``t + 7``
      - 16
      - descriptor 4 (1040 to 1552), the region past descriptor 7
      - lanes 16 to 31 start a TLP of descriptor 4, the last entry of the beat
 
-The beat at offset 1056, sent in cycle ``t + 1`` and cancelled, is sent again in cycle ``t + 7`` with its run flag,
-and its first piece continues the TLP of descriptor 4.
+The beat at offset 1056, sent in cycle ``t + 1`` and cancelled at stage 6, is sent again in cycle ``t + 8`` with its
+run flag, and its first piece continues the TLP of descriptor 4.
 
 Timing and size
 ~~~~~~~~~~~~~~~
 
-Entry select at stage 5 is the longest path of the block. A pass starts at a lane other than 0, so the comparison of
-the slot's offset with the start offsets now has five more bits. To keep the path as it is, stage 4 compares the five
-low bits of each start offset with the lane and registers the result. Stage 5 combines it with the comparison of the
-upper 19 bits, in place of the zero test of the low bits that it made before. This is sound because R in a slot's
-stage 4 holds the same start offsets as R2 in its stage 5. Stage 4 also works out, for each descriptor, the next one
-that is not empty, and R2 keeps this table with the start offsets. The following region at stage 5 is then chosen
-by one AND-OR level after the descriptor select, instead of through the chain over empty descriptors, which shortens
-the path to ``mapped.next``. The path to ``mapped.here`` is unchanged. The decision on another pass is made in the
-AGU from the registered following region, and the cancel is a register, so neither adds to stage 5.
+Entry select at stage 5 was the longest path of the block. From the start offsets in R2 it compared each with the
+beat's offset, decoded the descriptor and selected its region into the stage-5 register, and it missed setup by 17 ps
+at SS after routing and by 13.7 ps at placement. A pass starts at a lane other than 0, so the comparison would also
+have grown by five bits. Stage 4 now compares the slot's whole offset, lane included, with the start offsets that it
+adds up from R, and registers for each descriptor whether its start has been reached. Stage 5 decodes these eight
+flags into the beat's descriptor and the next one that is not empty and selects the two regions, with no comparison
+left in it. This is sound because R in a slot's stage 4 holds the same command as R2 in its stage 5. The comparison
+follows the additions of the start offsets at stage 4, which therefore becomes the longer of the two stages. The
+decision on another pass is made in the AGU's second cycle and the cancel is a register, so neither adds to stage 5.
 
-The passes add about 850 cells, about half of them in the send history and the pass register of the ingress (about
-260 flip-flops with their multiplexers). The rest are the lane bits of stages 2 to 5, the successor table in R2, the
-low-bit comparison at stage 4, and in each AGU a comparator and the lane of the second piece. The starting
-utilization rises by about 0.3 points.
+The passes add about 330 flip-flops. The send history and the pass register of the ingress take about 260 of them,
+with the stage-1 sources in front of them, and the rest are the lane bits of stages 1 to 4, the reached flags, and in
+each AGU the cancel and the lanes of its two pieces.
 
 Pipeline and latency
 --------------------
@@ -339,13 +377,16 @@ egress register at stage 13 is accepted at edge ``t + 13``.
      - run register R loaded from the macro outputs
    * - 4
      - map front
-     - R2 with the SGL start offsets, PRP page index
+     - R2 with the SGL start offsets, comparison of the slot's offset with them, PRP page index
    * - 5
      - map front
      - entry select of the beat's region and the next
-   * - 6, 7
+   * - 6
      - AGU
-     - first and second piece; at stage 6 the decision on another pass, and the cancel
+     - first piece
+   * - 7
+     - AGU
+     - second piece, decision on another pass into the cancel register
    * - 8
      - TLP builder, staging
      - TLP start, end and split per piece, queue entry, staging read on a read cycle
@@ -366,12 +407,18 @@ An aligned 256-byte TLP needs the run flags of seven later beats. When its first
 at stage 3, past the stage-2 armed check, so its flag is final. A misaligned TLP that would need a ninth input beat
 is cut one beat early, which costs efficiency on misaligned transfers only.
 
-A pass is at stage 6 five cycles after stage 1, so a beat's next pass enters stage 1 at the edge at which its current
-pass enters stage 7, six cycles after it. The beat's first TLP beat comes from its first pass and leaves 13 cycles
-after the beat was accepted, like that of any beat. The slots sent again behind it are delayed by six cycles for each
-later pass, as they would be by backpressure, and the workload has no such slots.
+The cancel is high while a pass is at stage 7, six cycles after stage 1, so a beat's next pass enters stage 1 seven
+cycles after its current one at the earliest. The beat's first TLP beat comes from its first pass and leaves 13
+cycles after the beat was accepted, like that of any beat. The slots sent again behind it, and the beat admitted in
+the cycle of the cancel, are delayed by seven cycles for each later pass.
 
-The pipeline up to stage 8 never stalls. A cancel empties stages 1 to 5 instead, and only the ingress holds anything
+We read the latency target with this scope. Its limit of 13 cycles holds for a beat when none of the seven beats
+accepted before it needs more than one pass, and each later pass of such a beat can add seven cycles otherwise. The
+requirement names backpressure as its only exception, but passes happen only for SGL descriptors shorter than 32
+bytes, which the sustained workload does not contain, and the only other way to meet the limit for every beat would
+be a third piece in every AGU. The testbench reports the latency of both kinds of beat.
+
+The pipeline up to stage 8 never stalls. A cancel empties stages 1 to 6 instead, and only the ingress holds anything
 back: a pass that waits for queue entries, and new beats in the head and skid registers. The ingress accepts a beat
 only while it holds a staging entry and two egress-queue entries for it, and it sends a later pass only when it holds
 two more queue entries. The spare entries of a pass return at stage 8, the others when their entries leave the queue,
@@ -387,8 +434,9 @@ access a cycle. Writes and reads alternate cycles, and a beat that reaches stage
 in its macro's write register. Each macro has its own read address. In a read cycle the beats at stages 8 and 9 are
 fetched, and they always lie in different macros, so the read register holds each beat's data at its stage 10 in
 both arrival phases (DR-2). Under backpressure reads follow the queue head instead. A read register keeps its beat
-until the last entry of the beat's last pass leaves the queue head, and a register that holds a beat is not
-overwritten, so the later passes of a beat find its data in the register and the next beat of that macro waits.
+until the last written entry of the beat's last pass leaves the queue head, or the beat's last entry if that pass
+writes nothing. A register that holds a beat is not overwritten, so the later passes of a beat find its data in the
+register and the next beat of that macro waits.
 
 Completion and records
 ----------------------
@@ -396,14 +444,15 @@ Completion and records
 Each slot's count word holds the remaining bytes [23:0], the bytes written to the host [47:24] and the status
 [51:48]. Word C enters the read-modify-write pipeline as an update that sets the remaining count to the length, in a
 cycle with no departure. An init that has waited 16 cycles stops the queue from releasing further departures until
-it has entered. An update that would go below zero leaves the count at zero, sets ``STATUS.overrun`` and posts no
-record.
+it has entered. An update that would go below zero closes the count at zero, posts the record and sets
+``STATUS.overrun``. An update of a count that is already zero sets ``STATUS.overrun`` and posts no record.
 
-The last entry of a TLP, or a count-only entry, leaves the queue head only with a record credit. A credit returns
-when its update posts no record (the count stays above zero, or an overrun), or when its record leaves on ``cr_``.
-Sixteen credits match the 16-entry FIFO, so no record is lost while ``cr_ready`` is low (DR-3). Credits are taken per
-entry at the queue head, so a beat with several passes needs no credit in advance. Because departures are counted at
-the east port and the egress is in order, a record never passes a write of its command.
+Every departure needs one record credit, and credits are taken at the queue head. An entry leaves the queue head only
+with one credit for each TLP that it ends and one if it is count-only, so an entry that holds a 256-byte boundary and
+also ends the TLP after it takes two. A credit returns when its update posts no record (the count stays above zero,
+or the count was already zero), or when its record leaves on ``cr_``. Sixteen credits match the 16-entry FIFO, so no
+record is lost while ``cr_ready`` is low (DR-3). A beat with several passes needs no credit in advance. Because
+departures are counted at the east port and the egress is in order, a record never passes a write of its command.
 
 Clocks and resets
 -----------------
@@ -422,7 +471,7 @@ Test
 
 Every register except the reset synchronizers is scanned, in 16 chains stitched by placement, each inside one clock
 domain. Clock gates are ICG cells behind ``rde_clock_gate`` on the wide registers (staging write registers, run
-register, egress queue, rotator), with the test enable tied to ``scan_enable``.
+register, egress queue, rotator, send history), with the test enable tied to ``scan_enable``.
 
 Memories
 --------
@@ -452,7 +501,7 @@ Memories
      - 1R1W, read-modify-write per departure
 
 Reads win over list writes. A write waits for a cycle in which its macros are not read, and after 16 cycles of waiting
-the ingress inserts one idle cycle for it, up to five cycles later when it is sending cancelled slots again. The Liberty
+the ingress inserts one idle cycle for it, up to six cycles later when it is sending cancelled slots again. The Liberty
 views of the macros are typical only (0.7 V, 25 C), so every macro carries a 10% derate at every corner, and timing
 figures that depend on them are estimates. The models of ``fakeram7_64x256`` and ``fakeregfile_128x64`` are the
 project's own, with the LEF's pins.
