@@ -6,7 +6,6 @@ from dataclasses import dataclass, field
 
 OK = 0
 SGL_TYPE = 1
-SGL_SHORT = 2
 PRP_ALIGN = 3
 BEYOND_LIST = 4
 BEYOND_LENGTH = 5
@@ -14,6 +13,8 @@ BEYOND_LENGTH = 5
 LENGTH_MAX = (1 << 24) - 1
 CLOSE_WINDOW = 4
 NO_END = 1 << 25
+LATENCY = 13
+PASS_DELAY = 7
 
 ID_VALUE = 0x52444501
 REG_ID = 0x000
@@ -171,6 +172,8 @@ class Engine:
         self.scratch = 0
         self.record_count = 0
         self.ambiguous = []
+        self.beat_passes = []
+        self.waiting_pass = None
 
     # list-fetch port
     def list_write(self, cycle, slot, index, data):
@@ -233,30 +236,30 @@ class Engine:
     def region(self, s, offset):
         return self.sgl_region(s, offset) if s.sgl else self.prp_region(s, offset)
 
-    def pieces(self, slot, offset, beat):
+    def pieces(self, slot, offset, beat, start=None):
+        """Pieces of the beat at offset, one per region, from byte start of the beat on."""
         s = self.slots[slot]
         end = min(offset + 32, s.length)
-        if offset >= s.length:
-            return [Piece(slot, offset, 0, 0, BEYOND_LENGTH, False, beat)]
-        first = self.region(s, offset)
+        begin = offset if start is None else start
+        if begin >= s.length:
+            return [Piece(slot, begin, 0, 0, BEYOND_LENGTH, False, beat)]
         result = []
-
-        def piece(region, begin, stop, status=None):
-            status = region.status if status is None else status
-            return Piece(slot, begin, stop - begin, region.base + (begin - region.start),
-                         status, begin == region.start, beat)
-
-        if first.end >= end:
-            return [piece(first, offset, end)]
-        result.append(piece(first, offset, first.end))
-        second = self.region(s, first.end)
-        if second.status == BEYOND_LIST:
-            result.append(piece(second, first.end, end))
-        elif second.end < end:
-            result.append(piece(second, first.end, end, SGL_SHORT))
-        else:
-            result.append(piece(second, first.end, end))
+        while begin < end:
+            region = self.region(s, begin)
+            stop = min(region.end, end)
+            result.append(Piece(slot, begin, stop - begin, region.base + (begin - region.start),
+                                region.status, begin == region.start, beat))
+            begin = stop
         return result
+
+    def pass_count(self, slot, offset):
+        """Passes through entry select and an AGU, two pieces each."""
+        return (len(self.pieces(slot, offset & ~31, 0)) + 1) // 2
+
+    def latency_limit(self, index):
+        """Cycles allowed from the acceptance of beat index to its first TLP beat without backpressure."""
+        earlier = self.beat_passes[max(0, index - 7):index]
+        return LATENCY + PASS_DELAY * sum(passes - 1 for passes in earlier)
 
     # counting
     def depart(self, slot, size, written, status, cycle):
@@ -309,8 +312,10 @@ class Engine:
         self.open.last_cycle = self.cycle
         self.open_end_offset = piece.offset + piece.size
 
-    def beat(self, cycle, slot, offset, data, held=False):
-        """A held beat is one that the engine kept back for a list write, which ends the run."""
+    def beat(self, cycle, slot, offset, data, held=False, passes=None):
+        """A held beat is one that the engine kept back for a list write, which ends the run. With passes given,
+        only that many passes are mapped now, and resume() maps the rest with the context as it then stands."""
+        self.resume()
         offset &= ~31 & 0xFFFFFF
         self.beat_count += 1
         index = self.beat_count - 1
@@ -327,13 +332,32 @@ class Engine:
         if not armed:
             self.status_flags |= STATUS_UNARMED
             self.previous = (cycle, slot, offset, True)
+            self.beat_passes.append(1)
             self.close()
             return
         self.previous = (cycle, slot, offset, False)
-        for number, piece in enumerate(self.pieces(slot, offset, index)):
+        pieces = self.pieces(slot, offset, index)
+        self.beat_passes.append((len(pieces) + 1) // 2)
+        if passes is not None and 2 * passes < len(pieces):
+            later = pieces[2 * passes]
+            self.waiting_pass = (slot, offset, index, data, later.offset)
+            pieces = pieces[:2 * passes]
+        self.map_pieces(s, pieces, data, 0)
+
+    def resume(self):
+        """Later passes of a beat, mapped with the context of now; each starts a TLP."""
+        if self.waiting_pass is None:
+            return
+        slot, offset, index, data, start = self.waiting_pass
+        self.waiting_pass = None
+        self.close()
+        self.map_pieces(self.slots[slot], self.pieces(slot, offset, index, start), data, 1)
+
+    def map_pieces(self, s, pieces, data, first_number):
+        for number, piece in enumerate(pieces, first_number):
             if piece.status != OK:
                 self.close()
-                self.depart(slot, piece.size, False, piece.status, cycle)
+                self.depart(piece.slot, piece.size, False, piece.status, self.cycle)
                 continue
             extend = (number == 0 and self.open is not None and not piece.region_start
                       and self.open.address + self.open.size == piece.address
@@ -351,6 +375,7 @@ class Engine:
                 self.close()
 
     def idle(self):
+        self.resume()
         self.close()
 
     # registers

@@ -164,8 +164,178 @@ def test_sgl_short_descriptor_meeting_second_end():
     arm_sgl(engine, 6, [descriptor(0x10000, 500), descriptor(0x20000, 8), descriptor(0x30000, 512)], 1020)
     send_run(engine, 6, 0, 32, 10)
     engine.idle()
-    assert [(r.status, r.size) for r in engine.records] == [(m.SGL_SHORT, 1008)]
-    assert not any(t.address == 0x20000 for t in engine.tlps)
+    check_invariants(engine)
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 1020)]
+    assert engine.beat_passes[15] == 2
+    assert (6, 0x20000, 8) in tlp_list(engine)
+    assert tlp_list(engine)[2:4] == [(6, 0x20000, 8), (6, 0x30000, 228)]
+
+
+def image_of(engine):
+    image = {}
+    for tlp in engine.tlps:
+        for i, value in enumerate(tlp.data):
+            assert tlp.address + i not in image
+            image[tlp.address + i] = value
+    return image
+
+
+def check_sgl_image(engine, lines, length, salt=0):
+    image = image_of(engine)
+    start = 0
+    expected = {}
+    for line in lines:
+        address, size = line & ((1 << 64) - 1), (line >> 64) & 0xFFFF_FFFF
+        for i in range(size):
+            if start + i < length:
+                expected[address + i] = beat_data((start + i) & ~31, salt)[(start + i) % 32]
+        start += size
+    assert image == expected
+
+
+def test_five_descriptors_512_8_512_8_512():
+    engine = m.Engine()
+    lines = [descriptor(0x10000, 512), descriptor(0x20000, 8), descriptor(0x30000, 512), descriptor(0x40000, 8),
+             descriptor(0x50000, 512)]
+    arm_sgl(engine, 6, lines, 1552)
+    send_run(engine, 6, 0, 49, 10)
+    engine.idle()
+    check_invariants(engine)
+    check_sgl_image(engine, lines, 1552)
+    assert [(r.slot, r.status, r.size) for r in engine.records] == [(6, m.OK, 1552)]
+    assert engine.beat_passes == [1] * 32 + [2] + [1] * 16
+    assert [p.size for p in engine.pieces(6, 1024, 0)] == [8, 8, 16]
+    sizes = [(t.address, t.size) for t in engine.tlps if 0x30000 <= t.address < 0x60000]
+    assert sizes == [(0x30000, 248), (0x300F8, 8), (0x30100, 248), (0x301F8, 8), (0x40000, 8), (0x50000, 240),
+                     (0x500F0, 16), (0x50100, 240), (0x501F0, 16)]
+    assert engine.tlps[[t.address for t in engine.tlps].index(0x50000)].sources[15:17] == [32, 33]
+
+
+def test_run_of_one_byte_descriptors_across_a_beat():
+    engine = m.Engine()
+    lines = ([descriptor(0x1_0000_0000, 20)] + [descriptor(0x2000 + 0x100 * i + 0x80, 1) for i in range(6)]
+             + [descriptor(0x9000, 300)])
+    arm_sgl(engine, 3, lines, 326)
+    send_run(engine, 3, 0, 11, 10)
+    engine.idle()
+    check_invariants(engine)
+    check_sgl_image(engine, lines, 326)
+    assert engine.beat_passes[0] == 4
+    assert [p.size for p in engine.pieces(3, 0, 0)] == [20, 1, 1, 1, 1, 1, 1, 6]
+    assert [(t.address, t.size) for t in engine.tlps[:8]] == (
+        [(0x1_0000_0000, 20)] + [(0x2000 + 0x100 * i + 0x80, 1) for i in range(6)] + [(0x9000, 230)])
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 326)]
+
+
+def test_eight_one_byte_descriptors_and_bytes_past_the_list():
+    engine = m.Engine()
+    lines = [descriptor(0x7000 + 3 * i, 1) for i in range(8)]
+    arm_sgl(engine, 4, lines, 32)
+    engine.beat(10, 4, 0, beat_data(0))
+    engine.idle()
+    assert engine.beat_passes == [5]
+    assert [t.size for t in engine.tlps] == [1] * 8
+    check_sgl_image(engine, lines, 32)
+    assert [(r.status, r.size) for r in engine.records] == [(m.BEYOND_LIST, 8)]
+
+
+def test_one_byte_piece_at_lane_31_starts_a_longer_tlp():
+    engine = m.Engine()
+    lines = [descriptor(0x1000, 30), descriptor(0x2000, 1), descriptor(0x3000, 100)]
+    arm_sgl(engine, 5, lines, 131)
+    send_run(engine, 5, 0, 5, 10)
+    engine.idle()
+    assert engine.beat_passes[:2] == [2, 1]
+    assert tlp_list(engine) == [(5, 0x1000, 30), (5, 0x2000, 1), (5, 0x3000, 100)]
+    check_sgl_image(engine, lines, 131)
+
+
+def test_one_byte_piece_at_lane_0_ends_a_tlp():
+    engine = m.Engine()
+    lines = [descriptor(0x1000, 33), descriptor(0x2000, 1), descriptor(0x3000, 1), descriptor(0x4000, 29)]
+    arm_sgl(engine, 5, lines, 64)
+    send_run(engine, 5, 0, 2, 10)
+    engine.idle()
+    assert engine.beat_passes == [1, 2]
+    assert tlp_list(engine) == [(5, 0x1000, 33), (5, 0x2000, 1), (5, 0x3000, 1), (5, 0x4000, 29)]
+    assert engine.tlps[0].sources == [0] * 32 + [1]
+
+
+def test_short_descriptors_at_a_256_byte_host_boundary():
+    engine = m.Engine()
+    lines = [descriptor(0x1000, 4), descriptor(0x10FC, 8), descriptor(0x20F8, 12), descriptor(0x3000, 40)]
+    arm_sgl(engine, 8, lines, 64)
+    send_run(engine, 8, 0, 2, 10)
+    engine.idle()
+    check_invariants(engine)
+    assert engine.beat_passes == [2, 1]
+    assert tlp_list(engine) == [(8, 0x1000, 4), (8, 0x10FC, 4), (8, 0x1100, 4), (8, 0x20F8, 8), (8, 0x2100, 4),
+                                (8, 0x3000, 40)]
+    check_sgl_image(engine, lines, 64)
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 64)]
+
+
+def test_short_descriptors_at_a_page_end():
+    engine = m.Engine()
+    lines = [descriptor(0x4FF8, 8), descriptor(0x5FFD, 6), descriptor(0x6FF0, 16), descriptor(0x8000, 2),
+             descriptor(0x9000, 64)]
+    arm_sgl(engine, 9, lines, 96)
+    send_run(engine, 9, 0, 3, 10)
+    engine.idle()
+    check_invariants(engine)
+    assert engine.beat_passes == [2, 1, 1]
+    assert tlp_list(engine) == [(9, 0x4FF8, 8), (9, 0x5FFD, 3), (9, 0x6000, 3), (9, 0x6FF0, 16), (9, 0x8000, 2),
+                                (9, 0x9000, 64)]
+    check_sgl_image(engine, lines, 96)
+
+
+def test_latency_limit_behind_beats_with_passes():
+    engine = m.Engine()
+    lines = [descriptor(0x1000, 8), descriptor(0x2000, 8), descriptor(0x3000, 8), descriptor(0x4000, 8 + 32 * 20)]
+    arm_sgl(engine, 1, lines, 32 * 22)
+    arm_prp(engine, 2, 4096, 0x20000)
+    send_run(engine, 1, 0, 1, 10)
+    send_run(engine, 2, 0, 8, 11)
+    send_run(engine, 1, 32, 3, 19)
+    engine.idle()
+    assert engine.beat_passes[:2] == [2, 1]
+    assert [engine.latency_limit(i) for i in range(10)] == [13] + [20] * 7 + [13, 13]
+
+
+def test_word_c_shortening_the_command_between_passes():
+    engine = m.Engine()
+    lines = [descriptor(0x10000, 512), descriptor(0x20000, 8), descriptor(0x30000, 512), descriptor(0x40000, 8),
+             descriptor(0x50000, 512)]
+    arm_sgl(engine, 6, lines, 1552)
+    send_run(engine, 6, 0, 32, 10)
+    engine.beat(42, 6, 1024, beat_data(1024), passes=1)
+    engine.list_write(43, 6, 9, word_c(1040, sgl=True))
+    engine.idle()
+    assert not any(t.address == 0x50000 for t in engine.tlps)
+    assert engine.tlps[-1].address == 0x40000
+    assert engine.departures[-1] == (6, 0, False, m.BEYOND_LENGTH)
+    assert engine.slots[6].remaining == 1040
+    assert engine.slots[6].status == m.BEYOND_LENGTH
+    send_run(engine, 6, 0, 32, 60)
+    send_run(engine, 6, 1024, 1, 100)
+    engine.idle()
+    assert [(r.status, r.size) for r in engine.records] == [(m.BEYOND_LENGTH, 1040)]
+
+
+def test_list_write_seen_from_a_later_pass_on():
+    engine = m.Engine()
+    lines = [descriptor(0x10000, 512), descriptor(0x20000, 8), descriptor(0x30000, 512), descriptor(0x40000, 8),
+             descriptor(0x50000, 512)]
+    arm_sgl(engine, 6, lines, 1552)
+    send_run(engine, 6, 0, 32, 10)
+    engine.beat(42, 6, 1024, beat_data(1024), passes=1)
+    engine.list_write(43, 6, 4, descriptor(0x60000, 512))
+    send_run(engine, 6, 1056, 16, 60)
+    engine.idle()
+    assert (6, 0x40000, 8) in tlp_list(engine)
+    assert (6, 0x60000, 16) in tlp_list(engine)
+    assert not any(0x50000 <= t.address < 0x60000 for t in engine.tlps)
+    assert [(r.status, r.size) for r in engine.records] == [(m.OK, 1552)]
 
 
 def test_header_three_and_four_double_words():
