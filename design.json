@@ -63,7 +63,7 @@
       "+test=workload +seed=1",
       "+test=prp_random +seed=2",
       "+test=sgl_random +seed=3",
-      "+test=misaligned +seed=4",
+      "+test=passes +seed=4",
       "+test=backpressure +seed=5",
       "+test=interleave +seed=6",
       "+test=errors +seed=7",

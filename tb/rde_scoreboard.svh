@@ -2,7 +2,6 @@
 
 localparam int ST_OK = 0;
 localparam int ST_SGL_TYPE = 1;
-localparam int ST_SGL_SHORT = 2;
 localparam int ST_PRP_ALIGN = 3;
 localparam int ST_BEYOND_LIST = 4;
 localparam int ST_BEYOND_LENGTH = 5;
@@ -35,11 +34,21 @@ typedef struct packed {
 } record_t;
 
 // A written piece: contiguous host bytes of one beat, waiting for the TLP that carries it
+// A piece of a later pass may be mapped with a list write or word C accepted after its beat. It then carries the
+// other outcome, a second address (ALT_ADDRESS) or no write at all (ALT_ABSENT), until a header decides.
+localparam int ALT_NONE = 0;
+localparam int ALT_ADDRESS = 1;
+localparam int ALT_ABSENT = 2;
+
 typedef struct packed {
   logic [7:0]   slot;
   logic [63:0]  address;
   logic [5:0]   size;
   logic [4:0]   lane;
+  logic [23:0]  offset;
+  logic [3:0]   pass;
+  logic [1:0]   alt;
+  logic [63:0]  alt_address;
   logic [255:0] data;
   logic [31:0]  beat;
   logic [63:0]  cycle;
@@ -52,6 +61,20 @@ typedef struct packed {
 east_t   sb_east[$];
 record_t sb_records[$];
 piece_t  sb_pieces[$];
+
+// Host bytes of a slot that a piece wrote by the old list, for the image check
+typedef struct packed {
+  logic [7:0]  slot;
+  logic [23:0] start;
+  logic [23:0] stop;
+  logic [63:0] address;
+} old_mapping_t;
+
+old_mapping_t sb_old_mappings[$];
+int           sb_beat_passes[int];
+int           sb_alt_taken = 0;
+int           sb_alt_left = 0;
+int           sb_extra_passes = 0;
 
 // Slot context and count
 logic [127:0] sb_line[256][8];
@@ -98,7 +121,7 @@ string        sb_output_error = "";
 string        sb_break_note = "";
 
 // A run continuation near a list write may be broken by the engine, which holds the beat for the write
-localparam longint HOLD_WINDOW = 21;
+localparam longint HOLD_WINDOW = 27;
 
 // Region of a command offset: command offsets [start, stop) land at base + (offset - start)
 function automatic void sb_region(input int slot, input longint offset, output longint start,
@@ -259,6 +282,10 @@ function automatic void sb_piece(input int slot, input int number, input bit run
   piece.address = address;
   piece.size = 6'(size);
   piece.lane = 5'(begin_offset & 31);
+  piece.offset = 24'(begin_offset);
+  piece.pass = 4'(number / 2);
+  piece.alt = 2'(ALT_NONE);
+  piece.alt_address = '0;
   piece.data = data;
   piece.beat = 32'(beat);
   piece.cycle = 64'(cycle);
@@ -291,9 +318,12 @@ function automatic void sb_beat(input longint cycle, input int slot, input longi
   longint stop1;
   logic [63:0] base1;
   int status1;
+  int number;
+  longint begin_offset;
   offset = offset_in & ~longint'(31);
   beat = sb_beat_count;
   sb_beat_count++;
+  sb_beat_passes[beat] = 1;
   run = sb_previous_valid && sb_previous_cycle == cycle - 1 && sb_previous_slot == 8'(slot)
         && sb_previous_offset + 32 == offset && !sb_previous_dropped;
   armed = sb_armed[slot] || (sb_closed[slot] && cycle - sb_close_cycle[slot] <= CLOSE_WINDOW);
@@ -318,19 +348,20 @@ function automatic void sb_beat(input longint cycle, input int slot, input longi
   end
   stop = offset + 32;
   if (stop > sb_length[slot]) stop = sb_length[slot];
-  sb_region(slot, offset, start1, stop1, base1, status1);
-  if (stop1 >= stop) begin
-    sb_piece(slot, 0, run, offset, stop, start1, stop1, base1, status1, data, beat, cycle);
-  end else begin
-    longint start2;
-    longint stop2;
-    logic [63:0] base2;
-    int status2;
-    sb_piece(slot, 0, run, offset, stop1, start1, stop1, base1, status1, data, beat, cycle);
-    sb_region(slot, stop1, start2, stop2, base2, status2);
-    if (status2 != ST_BEYOND_LIST && stop2 < stop) status2 = ST_SGL_SHORT;
-    sb_piece(slot, 1, run, stop1, stop, start2, stop2, base2, status2, data, beat, cycle);
+
+  // One piece for each region, two to a pass
+  number = 0;
+  begin_offset = offset;
+  while (begin_offset < stop) begin
+    longint piece_stop;
+    sb_region(slot, begin_offset, start1, stop1, base1, status1);
+    piece_stop = (stop1 < stop) ? stop1 : stop;
+    sb_piece(slot, number, run, begin_offset, piece_stop, start1, stop1, base1, status1, data, beat, cycle);
+    begin_offset = piece_stop;
+    number++;
   end
+  sb_beat_passes[beat] = (number + 1) / 2;
+  sb_extra_passes += (number - 1) / 2;
   sb_tail_open = sb_last_written;
 endfunction
 
@@ -362,6 +393,112 @@ function automatic void sb_header_extent(input logic [127:0] header, output logi
   size = longint'(last - address) + 1;
 endfunction
 
+// Later-pass pieces at the head with two possible outcomes, decided by the header of the TLP that follows
+function automatic void sb_resolve(input logic [127:0] header);
+  logic [63:0] seen_address;
+  longint seen_size;
+  sb_header_extent(header, seen_address, seen_size);
+  while (sb_pieces.size() > 0 && sb_consumed == 0 && sb_pieces[0].alt != 2'(ALT_NONE)) begin
+    piece_t head;
+    head = sb_pieces[0];
+    if (head.alt == 2'(ALT_ADDRESS) && seen_address == head.alt_address) begin
+      // Once a pass has seen the write, every later pass of the beat sees it too
+      for (int i = 0; i < sb_pieces.size(); i++) begin
+        if (sb_pieces[i].slot == head.slot && sb_pieces[i].beat == head.beat && sb_pieces[i].alt == 2'(ALT_ADDRESS)) begin
+          sb_pieces[i].address = sb_pieces[i].alt_address;
+          sb_pieces[i].alt = 2'(ALT_NONE);
+        end
+      end
+      sb_alt_taken++;
+    end else if (head.alt == 2'(ALT_ADDRESS)) begin
+      old_mapping_t mapping;
+      mapping.slot = head.slot;
+      mapping.start = head.offset;
+      mapping.stop = head.offset + 24'(head.size);
+      mapping.address = head.address;
+      sb_old_mappings.push_back(mapping);
+      sb_pieces[0].alt = 2'(ALT_NONE);
+    end else if (seen_address == head.address) begin
+      sb_pieces[0].alt = 2'(ALT_NONE);
+      sb_count(int'(head.slot), longint'(head.size), 1, ST_OK, longint'(head.cycle));
+    end else begin
+      void'(sb_pieces.pop_front());
+      sb_count(int'(head.slot), 0, 0, ST_BEYOND_LENGTH, longint'(head.cycle));
+      sb_alt_taken++;
+    end
+    sb_alt_left--;
+  end
+endfunction
+
+// A list write or word C to a slot while a later pass of one of its beats may still be mapped
+function automatic void sb_write_between_passes(input longint cycle, input int slot, input int index,
+                                                input logic [127:0] old_line);
+  int beat;
+  beat = -1;
+  foreach (sb_pieces[i]) begin
+    if (int'(sb_pieces[i].slot) == slot && sb_pieces[i].pass != 0) beat = int'(sb_pieces[i].beat);
+  end
+  if (beat < 0 || index == 8 || index > 9) return;
+  foreach (sb_pieces[i]) begin
+    if (sb_pieces[i].alt != 2'(ALT_NONE)) begin
+      sb_stimulus_error = $sformatf("list write of slot %0d meets later passes that another write left open", slot);
+      return;
+    end
+  end
+  if (index < 8) begin
+    longint start;
+    longint stop;
+    logic [63:0] base;
+    int status;
+    if (old_line[127:64] != sb_line[slot][index][127:64]) begin
+      sb_stimulus_error = $sformatf("list write of slot %0d between passes changes a length or type", slot);
+      return;
+    end
+
+    // Only the later passes of the one beat may follow the new list
+    for (int i = (sb_consumed != 0) ? 1 : 0; i < sb_pieces.size(); i++) begin
+      if (int'(sb_pieces[i].slot) == slot) begin
+        sb_region(slot, longint'(sb_pieces[i].offset), start, stop, base, status);
+        if (base + 64'(longint'(sb_pieces[i].offset) - start) != sb_pieces[i].address) begin
+          if (sb_pieces[i].pass == 0 || int'(sb_pieces[i].beat) != beat) begin
+            sb_stimulus_error = $sformatf("list write of slot %0d moves bytes of a beat without a later pass", slot);
+            return;
+          end
+          sb_pieces[i].alt = 2'(ALT_ADDRESS);
+          sb_pieces[i].alt_address = base + 64'(longint'(sb_pieces[i].offset) - start);
+          sb_alt_left++;
+        end
+      end
+    end
+    return;
+  end
+
+  // Word C sets the count at once, so every piece of the beat counts against the new command
+  foreach (sb_pieces[i]) begin
+    if (int'(sb_pieces[i].slot) == slot && int'(sb_pieces[i].beat) != beat) begin
+      sb_stimulus_error = $sformatf("word C of slot %0d while beats other than the one with passes are inside", slot);
+      return;
+    end
+  end
+  if (sb_pieces[0].slot == 8'(slot) && sb_consumed != 0) begin
+    sb_stimulus_error = $sformatf("word C of slot %0d after part of its beat with passes has left", slot);
+    return;
+  end
+  for (int i = 0; i < sb_pieces.size(); i++) begin
+    if (int'(sb_pieces[i].slot) == slot) begin
+      if (longint'(sb_pieces[i].offset) >= sb_length[slot] && sb_pieces[i].pass != 0) begin
+        sb_pieces[i].alt = 2'(ALT_ABSENT);
+        sb_alt_left++;
+      end else if (sb_pieces[i].pass == 0
+                   || longint'(sb_pieces[i].offset) + longint'(sb_pieces[i].size) <= sb_length[slot]) begin
+        sb_count(slot, longint'(sb_pieces[i].size), 1, ST_OK, cycle);
+      end else begin
+        sb_stimulus_error = $sformatf("word C of slot %0d ends the command inside a piece in flight", slot);
+      end
+    end
+  end
+endfunction
+
 // The TLP that starts at the head of the piece stream, cut where the header says if the rules allow that
 function automatic void sb_assemble(input logic [127:0] header, input bit take_longest);
   logic [63:0] start_address;
@@ -381,6 +518,7 @@ function automatic void sb_assemble(input logic [127:0] header, input bit take_l
   bit full;
   bit took_break;
   logic [7:0] slot;
+  if (!take_longest) sb_resolve(header);
   if (sb_pieces.size() == 0) begin
     sb_output_error = "TLP with no mapped bytes waiting";
     return;
@@ -519,6 +657,8 @@ endfunction
 
 function automatic void sb_list_write(input longint cycle, input int slot, input int index,
                                       input logic [127:0] data);
+  logic [127:0] old_line;
+  old_line = (index < 8) ? sb_line[slot][index] : '0;
   if (sb_previous_valid && sb_previous_cycle == cycle && sb_previous_slot == 8'(slot)) begin
     sb_stimulus_error = $sformatf("list write and beat of slot %0d in one cycle, whose order is free", slot);
   end
@@ -547,9 +687,15 @@ function automatic void sb_list_write(input longint cycle, input int slot, input
       sb_remaining[slot] = longint'(data[23:0]);
       sb_written[slot] = 0;
       sb_status[slot] = ST_OK;
+      for (int i = sb_old_mappings.size() - 1; i >= 0; i--) begin
+        if (int'(sb_old_mappings[i].slot) == slot) sb_old_mappings.delete(i);
+      end
     end
   end else begin
     sb_flags[2] = 1'b1;
+  end
+  if (index < 8 || (index == 9 && data[23:0] != 0 && data[26:24] <= 3'd4)) begin
+    sb_write_between_passes(cycle, slot, index, old_line);
   end
 endfunction
 
@@ -558,6 +704,9 @@ function automatic void sb_reset();
   sb_east.delete();
   sb_records.delete();
   sb_pieces.delete();
+  sb_old_mappings.delete();
+  sb_alt_left = 0;
+  sb_beat_passes.delete();
   sb_consumed = 0;
   sb_piece_serial = 0;
   sb_pieces_done = 0;

@@ -133,6 +133,11 @@ module rde_tb;
   longint cycle = 0;
   longint sb_length_planned[256];
 
+  // Loop bounds of the command builders. They are variables so that Verilator does not unroll the loops at each of
+  // the many places where it inlines the builders, which made the bench take many minutes to compile.
+  int list_lines = 8;
+  int prp_pages = 17;
+
   task automatic finish_fail(input string reason);
     if (!finished) begin
       finished = 1;
@@ -337,6 +342,8 @@ module rde_tb;
   bit     expect_ready = 0;
   int     fd_stall_cycles = 0;
   longint max_latency = 0;
+  longint max_latency_plain = 0;
+  longint max_latency_behind = 0;
   bit     latency_check = 0;
   bit     requester_known = 1;
   int     latency_bound = 13;
@@ -395,12 +402,21 @@ module rde_tb;
       id = int'(k == 0 ? expected.first_source : expected.last_source);
       if (beat_accept.exists(id) && !beat_first_east.exists(id)) begin
         longint latency;
+        int extra;
         beat_first_east[id] = cycle;
         latency = cycle - beat_accept[id];
         if (latency > max_latency) max_latency = latency;
-        if (latency_check && latency > longint'(latency_bound)) begin
+
+        // Each later pass of one of the seven beats ahead may add seven cycles
+        extra = 0;
+        for (int b = id - 7; b < id; b++) begin
+          if (sb_beat_passes.exists(b)) extra += sb_beat_passes[b] - 1;
+        end
+        if (extra == 0 && latency > max_latency_plain) max_latency_plain = latency;
+        if (extra != 0 && latency > max_latency_behind) max_latency_behind = latency;
+        if (latency_check && latency > longint'(latency_bound + 7 * extra)) begin
           fail($sformatf("beat %0d accepted at cycle %0d first left at cycle %0d: latency %0d above %0d", id,
-                         beat_accept[id], cycle, latency, latency_bound));
+                         beat_accept[id], cycle, latency, latency_bound + 7 * extra));
         end
       end
     end
@@ -419,6 +435,13 @@ module rde_tb;
     for (longint o = 0; o < sb_length[slot]; o++) begin
       logic [63:0] address;
       sb_region(slot, o, start, stop, base, status);
+      foreach (sb_old_mappings[k]) begin
+        if (int'(sb_old_mappings[k].slot) == slot && o >= longint'(sb_old_mappings[k].start)
+            && o < longint'(sb_old_mappings[k].stop)) begin
+          start = longint'(sb_old_mappings[k].start);
+          base = sb_old_mappings[k].address;
+        end
+      end
       if (status == ST_OK) begin
         address = base + 64'(o - start);
         if (!image.exists(longint'(address))) begin
@@ -712,13 +735,13 @@ module rde_tb;
     page = longint'(4096) << code;
     pages = (in_page + length + page - 1) / page;
     prp1 = host_alloc(page, page, high) + 64'(in_page);
-    for (int p = 1; p < 17; p++) begin
+    for (int p = 1; p < prp_pages; p++) begin
       entry[p] = (p < pages) ? host_alloc(page, page, high ^ ($urandom_range(7) == 0)) : 64'(p) << 40;
       if (p == misaligned_page) entry[p] = entry[p] + 64'(8 << $urandom_range(4));
     end
     entry[0] = '0;
     prp2 = (pages <= 2) ? entry[1] : host_alloc(64, 64, high);
-    for (int i = 0; i < 8; i++) void'(push_lf(slot, i, {entry[2 * i + 2], entry[2 * i + 1]}, (i == 0) ? gap : 0));
+    for (int i = 0; i < list_lines; i++) void'(push_lf(slot, i, {entry[2 * i + 2], entry[2 * i + 1]}, (i == 0) ? gap : 0));
     void'(push_lf(slot, 8, {prp2, prp1}));
     cmd_tag[slot] = next_tag + 1000;
     cmd_word_c[slot] = push_lf(slot, 9, word_c(length, code, 0));
@@ -727,16 +750,24 @@ module rde_tb;
   endfunction
 
   // SGL command from descriptor lengths and types; the addresses come from the allocator
+  // A descriptor shorter than 32 bytes is put across or against a 256-byte or page boundary edge_percent of the time.
   function automatic int make_sgl(input int slot, input longint lengths[8], input int kinds[8], input int count,
                                   input longint length, input int misalign, input bit high, input int gap = 0,
-                                  input int align = 32);
-    for (int i = 0; i < 8; i++) begin
+                                  input int align = 32, input int edge_percent = 0);
+    for (int i = 0; i < list_lines; i++) begin
       logic [127:0] line;
       line = '0;
       if (i < count) begin
         logic [63:0] address;
         address = host_alloc(lengths[i] + 64, align, high ^ ($urandom_range(3) == 0));
         if (misalign > 0) address = address + 64'($urandom_range(misalign - 1));
+        if (edge_percent > 0 && lengths[i] > 0 && lengths[i] < 32
+            && $urandom_range(99) < 32'(edge_percent)) begin
+          longint boundary;
+          boundary = ($urandom_range(1) == 1) ? 4096 : 256;
+          address = host_alloc(lengths[i] + 2 * boundary, boundary, high ^ ($urandom_range(3) == 0)) + 64'(boundary);
+          address = address - 64'($urandom_range(32'(lengths[i])));
+        end
         line[63:0] = address;
         line[95:64] = 32'(lengths[i]);
         line[127:124] = 4'(kinds[i]);
@@ -864,8 +895,10 @@ module rde_tb;
     return slot;
   endfunction
 
+  // With short_percent above zero a descriptor is shorter than 32 bytes that often, a quarter of those one byte
+  // long, and empty now and then.
   function automatic int random_sgl(input int max_descriptor, input int misalign, input bit any_high,
-                                    input int gap = 0);
+                                    input int gap = 0, input int short_percent = 0);
     int slot;
     int count;
     longint lengths[8];
@@ -875,14 +908,25 @@ module rde_tb;
     slot = take_slot();
     count = int'($urandom_range(8, 1));
     sum = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < list_lines; i++) begin
       lengths[i] = 0;
       kinds[i] = 0;
       if (i < count) begin
         lengths[i] = longint'($urandom_range(max_descriptor, 32));
         if (misalign == 0) lengths[i] = (lengths[i] + 31) & ~longint'(31);
+        if (short_percent > 0 && $urandom_range(99) < 32'(short_percent)) begin
+          case ($urandom_range(7))
+            0, 1: lengths[i] = 1;
+            2: lengths[i] = (i == 0) ? 2 : 0;
+            default: lengths[i] = longint'($urandom_range(31, 2));
+          endcase
+        end
         sum += lengths[i];
       end
+    end
+    if (sum == 0) begin
+      lengths[0] = 1;
+      sum = 1;
     end
     if (misalign > 0 && $urandom_range(2) == 0) begin
       lengths[count - 1] = longint'($urandom_range(31, 1));
@@ -890,9 +934,12 @@ module rde_tb;
       for (int i = 0; i < count; i++) sum += lengths[i];
     end
     length = sum;
-    if (misalign > 0 && $urandom_range(1) == 0) length = sum - longint'($urandom_range(32'(lengths[count - 1] - 1)));
+    if (misalign > 0 && $urandom_range(1) == 0 && lengths[count - 1] > 1) begin
+      length = sum - longint'($urandom_range(32'(lengths[count - 1] - 1)));
+    end
     sb_length_planned[slot] = length;
-    void'(make_sgl(slot, lengths, kinds, count, length, misalign, any_high && ($urandom_range(1) == 1), gap));
+    void'(make_sgl(slot, lengths, kinds, count, length, misalign, any_high && ($urandom_range(1) == 1), gap, 32,
+                   short_percent / 2));
     return slot;
   endfunction
 
@@ -934,7 +981,6 @@ module rde_tb;
       "workload": test_workload();
       "prp_random": test_prp_random();
       "sgl_random": test_sgl_random();
-      "misaligned": test_misaligned();
       "backpressure": test_backpressure();
       "interleave": test_interleave();
       "errors": test_errors();
@@ -943,6 +989,7 @@ module rde_tb;
       "resets": test_resets();
       "boundaries": test_boundaries();
       "phases": test_phases();
+      "passes": test_passes();
       default: fail({"unknown test ", test_name});
     endcase
     drain();

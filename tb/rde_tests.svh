@@ -52,7 +52,7 @@ function automatic int prp_command(input longint length, input int code, input l
                                    input logic [63:0] prp2, input logic [63:0] entries[16]);
   int slot;
   slot = take_slot();
-  for (int i = 0; i < 8; i++) void'(push_lf(slot, i, {entries[2 * i + 1], entries[2 * i]}));
+  for (int i = 0; i < list_lines; i++) void'(push_lf(slot, i, {entries[2 * i + 1], entries[2 * i]}));
   void'(push_lf(slot, 8, {prp2, prp1}));
   cmd_tag[slot] = next_tag + 1000;
   cmd_word_c[slot] = push_lf(slot, 9, word_c(length, code, 0));
@@ -65,7 +65,7 @@ function automatic int sgl_command(input logic [63:0] addresses[8], input longin
                                    input longint length);
   int slot;
   slot = take_slot();
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < list_lines; i++) begin
     logic [127:0] line;
     line = '0;
     line[63:0] = addresses[i];
@@ -82,12 +82,12 @@ function automatic int sgl_command(input logic [63:0] addresses[8], input longin
 endfunction
 
 function automatic void no_entries(output logic [63:0] entries[16]);
-  for (int i = 0; i < 16; i++) entries[i] = 64'h0000_0F00_0000_0000 + 64'(i) * 64'h10_0000;
+  for (int i = 0; i < 2 * list_lines; i++) entries[i] = 64'h0000_0F00_0000_0000 + 64'(i) * 64'h10_0000;
 endfunction
 
 function automatic void zero_descriptors(output logic [63:0] addresses[8], output longint lengths[8],
                                          output int kinds[8]);
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < list_lines; i++) begin
     addresses[i] = '0;
     lengths[i] = 0;
     kinds[i] = 0;
@@ -151,7 +151,7 @@ task automatic test_workload();
 endtask
 
 task automatic test_prp_random();
-  limit_cycles = 60000;
+  limit_cycles = 90000;
   tl_mode = 1;
   tl_percent = 85;
   cr_mode = 1;
@@ -168,26 +168,11 @@ task automatic test_prp_random();
     plan_command(slot, 12, 1);
   end
   send_plan(6, 20, 3);
-endtask
+  drain();
 
-task automatic test_sgl_random();
-  limit_cycles = 60000;
-  tl_mode = 1;
-  tl_percent = 85;
-  cr_mode = 1;
-  cr_percent = 80;
-  for (int i = 0; i < 40; i++) begin
-    int slot;
-    slot = random_sgl(700, ($urandom_range(1) == 1) ? 32 : 0, 1);
-    plan_command(slot, 12, 1);
-  end
-  send_plan(6, 20, 3);
-endtask
-
-task automatic test_misaligned();
-  limit_cycles = 60000;
-  tl_mode = 1;
+  // Every page size, first pages that end within 1500 bytes, long chunks
   tl_percent = 92;
+  cr_mode = 0;
   for (int i = 0; i < 16; i++) begin
     int slot;
     int code;
@@ -205,9 +190,37 @@ task automatic test_misaligned();
     void'(make_prp(slot, length, code, in_page, $urandom_range(1) == 1));
     plan_command(slot, 24, $urandom_range(1) == 1);
   end
+  send_plan(3, 10, 2);
+endtask
+
+// Random descriptor lists, half of them with descriptors from one byte up, some across host boundaries
+task automatic test_sgl_random();
+  limit_cycles = 120000;
+  tl_mode = 1;
+  tl_percent = 85;
+  cr_mode = 1;
+  cr_percent = 80;
+  for (int i = 0; i < 40; i++) begin
+    int slot;
+    slot = random_sgl(700, ($urandom_range(1) == 1) ? 32 : 0, 1);
+    plan_command(slot, 12, 1);
+  end
+  send_plan(6, 20, 3);
+  drain();
+  for (int i = 0; i < 60; i++) begin
+    int slot;
+    slot = random_sgl((i % 3 == 0) ? 100 : 500, ($urandom_range(1) == 1) ? 32 : 0, 1, 0, (i % 4 == 3) ? 90 : 50);
+    plan_command(slot, 12, 1);
+  end
+  send_plan(6, 20, 3);
+  drain();
+
+  // Misaligned descriptors in long chunks
+  tl_percent = 92;
+  cr_mode = 0;
   for (int i = 0; i < 16; i++) begin
     int slot;
-    slot = random_sgl(600, 32, 1);
+    slot = random_sgl(600, 32, 1, 0, (i % 2 == 0) ? 40 : 0);
     plan_command(slot, 24, $urandom_range(1) == 1);
   end
   send_plan(3, 10, 2);
@@ -226,7 +239,7 @@ task automatic test_backpressure();
   for (int i = 0; i < 24; i++) begin
     int slot;
     if ($urandom_range(1) == 1) slot = random_prp(2000, 1, 1, 1);
-    else slot = random_sgl(400, 32, 1);
+    else slot = random_sgl(400, 32, 1, 0, (i % 4 == 1) ? 60 : 0);
     plan_command(slot, 3, 1);
   end
   send_plan(8, 5, 2);
@@ -496,7 +509,7 @@ task automatic test_errors();
   send_plan(1, 0, 0);
   drain();
 
-  // Short descriptors: one beat meeting a second descriptor end, and one that does not
+  // Short descriptors: one beat meeting a second descriptor end, which takes a second pass, and one that does not
   zero_descriptors(addresses, lengths, kinds);
   addresses[0] = 64'h0000_0000_2600_0000;
   lengths[0] = 512;
@@ -511,7 +524,6 @@ task automatic test_errors();
   addresses[1] = 64'h0000_0000_2640_0000;
   addresses[2] = 64'h0000_0000_2650_0000;
   b = sgl_command(addresses, lengths, kinds, 1020);
-  cmd_check[b] = 0;
   wait_lists();
   between_edges();
   send_all(a);
@@ -948,6 +960,46 @@ task automatic test_resets();
   drain();
   check_registers("after core reset in traffic");
 
+  // Core reset while a beat is mapped in four passes
+  // The pin falls from the beat's acceptance to after its last resend, in steps of three cycles, so the reset meets
+  // each pass, a waiting pass and the resends behind it.
+  for (int d = 0; d < 12; d++) begin
+    logic [63:0] addresses[8];
+    longint lengths[8];
+    int kinds[8];
+    int slot;
+    int other;
+    int serial;
+    int waited;
+    zero_descriptors(addresses, lengths, kinds);
+    for (int i = 0; i < 7; i++) begin
+      addresses[i] = 64'h0000_0000_3100_00FC + 64'(d) * 64'h1_0000 + 64'(i) * 64'h100;
+      lengths[i] = 4;
+    end
+    addresses[7] = 64'h0000_0001_3100_8000 + 64'(d) * 64'h1_0000;
+    lengths[7] = 2000;
+    slot = sgl_command(addresses, lengths, kinds, 2028);
+    other = take_slot();
+    sb_length_planned[other] = 1024;
+    void'(make_prp(other, 1024, 0, 0, d % 2 == 1));
+    tl_mode = (d % 3 == 2) ? 1 : 0;
+    cr_mode = 0;
+    wait_lists();
+    between_edges();
+    serial = push_fd(slot, 0, cmd_tag[slot]);
+    send_run(slot, 32, 8);
+    send_run(other, 0, 8);
+    waited = 0;
+    while (!fd_accepted.exists(serial) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    clocks(3 * d);
+    core_reset_in_traffic(20, slot);
+    drain();
+    check_registers("after a core reset during passes");
+  end
+
   // APB reset alone in mid-traffic and mid-access; core traffic goes on
   apb_write(REG_REQUESTER_ID, 32'h0000_1111);
   slots.delete();
@@ -1205,4 +1257,312 @@ task automatic test_phases();
   drain();
   $display("phases: largest latency %0d cycles", max_latency);
   latency_check = 0;
+endtask
+
+// SGL command from descriptor lengths alone, with addresses from the allocator
+function automatic int short_command(input longint lengths[8], input longint length, input bit high,
+                                     input int misalign = 32, input int edge_percent = 50);
+  int slot;
+  int kinds[8];
+  int count;
+  slot = take_slot();
+  count = 0;
+  for (int i = 0; i < list_lines; i++) begin
+    kinds[i] = 0;
+    if (lengths[i] != 0) count = i + 1;
+  end
+  sb_length_planned[slot] = length;
+  void'(make_sgl(slot, lengths, kinds, count, length, misalign, high, 0, 32, edge_percent));
+  return slot;
+endfunction
+
+function automatic void set_lengths(output longint lengths[8], input longint l0, input longint l1, input longint l2,
+                                    input longint l3, input longint l4 = 0, input longint l5 = 0,
+                                    input longint l6 = 0, input longint l7 = 0);
+  lengths[0] = l0;
+  lengths[1] = l1;
+  lengths[2] = l2;
+  lengths[3] = l3;
+  lengths[4] = l4;
+  lengths[5] = l5;
+  lengths[6] = l6;
+  lengths[7] = l7;
+endfunction
+
+task automatic wait_alternatives(input int limit = 4000);
+  int waited;
+  waited = 0;
+  while (sb_alt_left > 0 && waited < limit) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (waited >= limit) fail("a later pass with two possible outcomes was never decided by a header");
+endtask
+
+// Beats with more than two pieces, mapped in passes
+task automatic test_passes();
+  logic [63:0] addresses[8];
+  longint lengths[8];
+  int kinds[8];
+  int slot;
+  int aux;
+  int serial;
+  int tag;
+  int position;
+  int slots[$];
+  int others[$];
+  longint remaining;
+  int stall_start;
+  int extra_start;
+  limit_cycles = 150000;
+  tl_mode = 0;
+  cr_mode = 0;
+
+  // 512, 8, 512, 8, 512 as one run, as single beats, and with another slot's run behind beat 1024
+  set_lengths(lengths, 512, 8, 512, 8, 512);
+  slots.push_back(short_command(lengths, 1552, 0, 0, 0));
+  slots.push_back(short_command(lengths, 1552, 1));
+  slots.push_back(short_command(lengths, 1552, 0));
+  aux = take_slot();
+  sb_length_planned[aux] = 256;
+  void'(make_prp(aux, 256, 0, 0, 1));
+  wait_lists();
+  between_edges();
+  send_all(slots[0]);
+  for (int b = 0; b < 49; b++) send_run(slots[1], 32 * b, 1, 1);
+  send_run(slots[2], 0, 33);
+  send_run(aux, 0, 8);
+  send_run(slots[2], 1056, 16);
+  drain();
+
+  // Runs of 1-byte and other short descriptors across beats, interleaved between slots
+  slots.delete();
+  set_lengths(lengths, 20, 1, 1, 1, 1, 1, 1, 300);
+  slots.push_back(short_command(lengths, 326, 0));
+  set_lengths(lengths, 1, 1, 1, 1, 1, 1, 1, 1);
+  slots.push_back(short_command(lengths, 8, 1));
+  slots.push_back(short_command(lengths, 32, 0));
+  set_lengths(lengths, 30, 1, 100, 0);
+  slots.push_back(short_command(lengths, 131, 1));
+  set_lengths(lengths, 33, 1, 1, 29);
+  slots.push_back(short_command(lengths, 64, 0));
+  set_lengths(lengths, 28, 1, 1, 1, 1, 1, 1, 1);
+  slots.push_back(short_command(lengths, 35, 1));
+  set_lengths(lengths, 5, 0, 3, 0, 0, 7, 1, 90);
+  slots.push_back(short_command(lengths, 106, 0));
+  set_lengths(lengths, 30, 1, 1, 0);
+  slots.push_back(short_command(lengths, 32, 1));
+  set_lengths(lengths, 3, 3, 3, 3, 3, 3, 3, 200);
+  slots.push_back(short_command(lengths, 221, 0));
+  set_lengths(lengths, 2, 30, 2, 30, 2, 30, 2, 30);
+  slots.push_back(short_command(lengths, 128, 1));
+  foreach (slots[i]) plan_command(slots[i], 3, 1);
+  wait_lists();
+  between_edges();
+  send_plan(4, 10, 2);
+  drain();
+
+  // The same commands again, each as one run straight behind the one before
+  foreach (slots[i]) begin
+    void'(push_lf(slots[i], 9, word_c(sb_length_planned[slots[i]], 0, 1)));
+    cmd_check[slots[i]] = 1;
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i]);
+  drain();
+
+  // Entries that end two TLPs, a 256-byte or page boundary inside a short descriptor, while cr_ready is low
+  slots.delete();
+  zero_descriptors(addresses, lengths, kinds);
+  cr_mode = 3;
+  for (int i = 0; i < 20; i++) begin
+    logic [63:0] base;
+    base = 64'h0000_0000_5000_0000 + 64'(i) * 64'h1_0000 + ((i % 2 == 1) ? 64'h0000_0001_0000_0000 : 64'h0);
+    addresses[0] = base;
+    lengths[0] = 4;
+    addresses[1] = base + 64'h10FC;
+    lengths[1] = 8;
+    addresses[2] = base + 64'h3FF0;
+    lengths[2] = 20;
+    if (i % 4 == 3) begin
+      addresses[0] = base + 64'h0FFA;
+      lengths[0] = 6;
+      addresses[1] = base + 64'h2000;
+      lengths[1] = 2;
+      addresses[2] = base + 64'h2FE8;
+      lengths[2] = 24;
+    end
+    slots.push_back(sgl_command(addresses, lengths, kinds, 32));
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i]);
+  wait_inputs();
+  clocks(400);
+  if (!cr_valid) fail("no record offered while cr_ready was low");
+  cr_mode = 1;
+  cr_percent = 30;
+  drain();
+
+  // Later passes while tl_ready is held low, then under random and long backpressure
+  for (int round = 0; round < 3; round++) begin
+    slots.delete();
+    for (int i = 0; i < 4; i++) begin
+      slot = take_slot();
+      sb_length_planned[slot] = 1024;
+      void'(make_prp(slot, 1024, 0, 0, i % 2 == 0));
+      plan_command(slot, 8, 0);
+    end
+    for (int i = 0; i < 10; i++) begin
+      slot = random_sgl(200, 32, 1, 0, 80);
+      plan_command(slot, 4, 1);
+    end
+    wait_lists();
+    tl_mode = 3;
+    cr_mode = (round == 2) ? 2 : 0;
+    between_edges();
+    send_plan(4, 10, 2);
+    clocks(300 + 100 * round);
+    tl_mode = (round == 1) ? 2 : 1;
+    tl_percent = 40;
+    drain();
+  end
+  tl_mode = 0;
+  cr_mode = 0;
+
+  // Word C that shortens the command between the passes of beat 1024
+  // Pass 2 then counts zero bytes with BEYOND_LENGTH, or it was mapped before the word and is written. The header of
+  // the next TLP tells which, and the beats that close the command follow from it.
+  set_lengths(lengths, 512, 8, 512, 8, 512);
+  slot = short_command(lengths, 1552, 0, 0, 0);
+  aux = take_slot();
+  sb_length_planned[aux] = 64;
+  void'(make_prp(aux, 64, 0, 0, 1));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 32);
+  drain();
+  between_edges();
+  serial = push_fd(slot, 1024, cmd_tag[slot]);
+  void'(push_lf(slot, 9, word_c(1040, 0, 1), 0, serial));
+  wait_inputs();
+  clocks(60);
+  between_edges();
+  send_run(aux, 0, 2);
+  wait_alternatives();
+  remaining = sb_remaining[slot];
+  $display("passes: word C between passes leaves %0d bytes, pass 2 %s", remaining,
+           (remaining == 1024) ? "counted zero bytes" : "was written by the old length");
+  between_edges();
+  send_run(slot, 0, int'(remaining / 32));
+  if (remaining % 32 == 16) send_run(slot, 1024, 1, 1);
+  else if (remaining % 32 != 0) fail($sformatf("word C between passes leaves %0d bytes", remaining));
+  drain();
+
+  // A list write that moves descriptor 4 one cycle after beat 1024, and four cycles after it behind another run
+  for (int k = 0; k < 2; k++) begin
+    logic [127:0] line;
+    set_lengths(lengths, 512, 8, 512, 8, 512);
+    slot = short_command(lengths, 1552, k == 1, 32, 0);
+    aux = take_slot();
+    sb_length_planned[aux] = 96;
+    void'(make_prp(aux, 96, 0, 0, k == 0));
+    wait_lists();
+    line = sb_line[slot][4];
+    line[63:0] = host_alloc(600, 32, k == 0) + 64'(k * 5);
+    between_edges();
+    send_run(slot, 0, 32);
+    serial = push_fd(slot, 1024, cmd_tag[slot]);
+    if (k == 1) begin
+      send_run(aux, 0, 3);
+      serial = fd_serial - 1;
+    end
+    tag = push_lf(slot, 4, line, 0, serial);
+    void'(push_fd(slot, 1056, cmd_tag[slot], 0, tag, 40));
+    send_run(slot, 1088, 15);
+    if (k == 0) send_run(aux, 0, 3, 2);
+    drain();
+  end
+  $display("passes: %0d of 3 later passes took the other outcome", sb_alt_taken);
+
+  // Unarmed and armed slots behind beats in four passes
+  slots.delete();
+  set_lengths(lengths, 1, 1, 1, 1, 1, 1, 1, 1);
+  for (int i = 0; i < 24; i++) slots.push_back(short_command(lengths, 8, i % 2 == 1));
+  aux = take_slot();
+  sb_length_planned[aux] = 4096;
+  void'(make_prp(aux, 4096, 0, 0, 0));
+  slot = take_slot();
+  wait_lists();
+  tl_mode = 1;
+  tl_percent = 80;
+  between_edges();
+  position = 0;
+  foreach (slots[i]) begin
+    void'(push_fd(slots[i], 0, cmd_tag[slots[i]]));
+    for (int j = 0; j < 7; j++) begin
+      if ((i + j) % 2 == 0) begin
+        void'(push_fd(slot, 32 * j, 91));
+      end else begin
+        void'(push_fd(aux, 32 * position, cmd_tag[aux]));
+        position++;
+      end
+    end
+  end
+  send_run(aux, 32 * position, 128 - position);
+  drain();
+  tl_mode = 0;
+
+  // Unbroken stream mixing aligned runs and beats in passes, with the latency of every beat checked
+  slots.delete();
+  others.delete();
+  for (int i = 0; i < 4; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = 4096;
+    void'(make_prp(slot, 4096, 0, 0, i % 2 == 0));
+    slots.push_back(slot);
+  end
+  // Every descriptor starts at the host lane of its first byte, so no TLP takes an extra output beat
+  zero_descriptors(addresses, lengths, kinds);
+  set_lengths(lengths, 8, 8, 8, 4, 4068);
+  for (int i = 0; i < 12; i++) begin
+    logic [63:0] base;
+    base = 64'h0000_0000_6000_0000 + 64'(i) * 64'h1_0000 + ((i % 2 == 1) ? 64'h0000_0002_0000_0000 : 64'h0);
+    addresses[0] = base;
+    addresses[1] = base + 64'h108;
+    addresses[2] = base + 64'h210;
+    addresses[3] = base + 64'h318;
+    addresses[4] = base + 64'h41C;
+    others.push_back(sgl_command(addresses, lengths, kinds, 4096));
+  end
+  wait_lists();
+  clocks(30);
+  stall_start = fd_stall_cycles;
+  extra_start = sb_extra_passes;
+  max_latency_plain = 0;
+  max_latency_behind = 0;
+  latency_check = 1;
+  between_edges();
+  for (int r = 0; r < 8; r++) begin
+    send_run(slots[r % 4], 512 * (r / 4), 16);
+    void'(push_fd(others[r], 0, cmd_tag[others[r]]));
+    if (r % 2 == 1) void'(push_fd(others[8 + r / 2], 0, cmd_tag[others[8 + r / 2]]));
+    send_run(others[r], 32, 3);
+  end
+  foreach (slots[i]) send_run(slots[i], 1024, 96);
+  foreach (others[i]) begin
+    if (i < 8) send_run(others[i], 128, 124);
+    else send_run(others[i], 32, 127);
+  end
+  drain();
+  latency_check = 0;
+  $display("passes: %0d later passes, fd_ready low for %0d cycles with fd_valid high", sb_extra_passes - extra_start,
+           fd_stall_cycles - stall_start);
+  if (fd_stall_cycles - stall_start < 7 * (sb_extra_passes - extra_start)) begin
+    fail($sformatf("fd_ready low for %0d cycles over %0d later passes, under seven cycles each",
+                   fd_stall_cycles - stall_start, sb_extra_passes - extra_start));
+  end
+  $display("FIGURE latency_plain_cycles %0d", max_latency_plain);
+  $display("FIGURE latency_behind_passes_cycles %0d", max_latency_behind);
 endtask
