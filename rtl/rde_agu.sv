@@ -1,17 +1,22 @@
-// Address generation: cuts one beat into at most two pieces over two cycles (stages 6 and 7)
+// Address generation: cuts one pass of a beat into at most two pieces over two cycles (stages 6 and 7)
 //
-// In its first cycle the unit cuts the piece that holds the beat's first byte from the region that entry select
-// found, and keeps the following region. When that piece ends inside the beat, the second cycle cuts the rest of
-// the beat from the following region with the same comparators. A piece that fails a check is marked count-only
-// with a status, so its bytes still count toward completion without being written.
+// In its first cycle the unit cuts the piece that holds the pass's first byte from the region that entry select
+// found, and keeps the following region. When that piece ends inside the beat, the second cycle cuts the next piece
+// from the following region with the same comparators. If that region also ends inside the beat, before the command
+// end, the beat needs another pass from there, and the unit raises the cancel for one cycle with the pass's start
+// lane. A piece that fails a check is marked count-only with a status, so its bytes still count toward completion
+// without being written.
 module rde_agu
   import rde_pkg::*;
 (
-  input  logic    clk,
-  input  logic    rst_n,
-  input  logic    take,
-  input  mapped_t mapped,
-  output cut_t    cut
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       take,
+  input  logic       cancel,
+  input  mapped_t    mapped,
+  output cut_t       cut,
+  output logic       cancel_request,
+  output logic [4:0] cancel_lane
 );
 
   localparam int STOP_W = OFFSET_W + 1;
@@ -20,13 +25,14 @@ module rde_agu
   logic second_cycle;
   logic out_valid;
 
+  // A cancel during the second cycle means the beat is at stage 6 and is sent again later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_cycle <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       second_cycle <= take;
-      out_valid <= second_cycle;
+      out_valid <= second_cycle && !cancel;
     end
   end
 
@@ -35,6 +41,7 @@ module rde_agu
   logic                run;
   logic [SLOT_W-1:0]   slot;
   logic [SEQ_W-1:0]    seq;
+  logic [4:0]          first_lane;
   region_t             saved_next;
   logic [OFFSET_W-1:0] saved_length;
   logic [BEAT_W-1:0]   saved_beat;
@@ -154,6 +161,7 @@ module rde_agu
       run <= mapped.run;
       slot <= mapped.slot;
       seq <= mapped.seq;
+      first_lane <= mapped.offset[4:0];
       saved_next <= mapped.next;
       saved_length <= mapped.length;
       saved_beat <= mapped.offset[OFFSET_W-1:5];
@@ -168,7 +176,7 @@ module rde_agu
     end
   end
 
-  // Second cycle; a region that also ends inside the beat would need a third piece, so the rest is not written
+  // Second cycle
   logic       second_skip;
   logic [3:0] second_status;
   logic [5:0] second_bytes;
@@ -176,10 +184,25 @@ module rde_agu
 
   always_ff @(posedge clk) begin
     if (second_cycle && need_second) begin
-      second_skip <= cut_inside || skip;
-      second_status <= cut_inside ? ST_SGL_SHORT : status;
-      second_bytes <= room;
-      second_limit <= cut_inside ? 10'(room) : limit;
+      second_skip <= skip;
+      second_status <= status;
+      second_bytes <= bytes;
+      second_limit <= limit;
+    end
+  end
+
+  // A second region that ends inside the beat leaves bytes for another pass, which starts at the region's end
+  logic another_pass;
+
+  assign another_pass = second_cycle && need_second && cut_inside && !cancel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_request <= 1'b0;
+      cancel_lane <= '0;
+    end else begin
+      cancel_request <= another_pass;
+      cancel_lane <= another_pass ? region.stop[4:0] : 5'd0;
     end
   end
 
@@ -190,6 +213,7 @@ module rde_agu
       cut.valid = 1'b1;
       cut.drop = drop;
       cut.run = run;
+      cut.more = cancel_request;
       cut.slot = slot;
       cut.seq = seq;
     end
@@ -197,6 +221,7 @@ module rde_agu
       cut.first.valid = 1'b1;
       cut.first.count_only = first_skip;
       cut.first.status = first_status;
+      cut.first.lane = first_lane;
       cut.first.bytes = first_bytes;
       cut.first.address = first_address;
       cut.first.limit = first_limit;
@@ -205,7 +230,7 @@ module rde_agu
       cut.second.valid = 1'b1;
       cut.second.count_only = second_skip;
       cut.second.status = second_status;
-      cut.second.lane = first_bytes[4:0];
+      cut.second.lane = saved_next.start[4:0];
       cut.second.bytes = second_bytes;
       cut.second.address = saved_next.base;
       cut.second.limit = second_limit;

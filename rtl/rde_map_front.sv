@@ -2,8 +2,9 @@
 //
 // A beat that misses the newest load reads all eleven macros at its slot, and the read data lands in the run
 // register R. R is copied into R2 one cycle later together with the SGL start offsets, and every beat
-// selects its host regions from R2, so a miss by the next beat never overwrites the data of the beat ahead. List
-// writes use the macros in cycles without a read.
+// selects its host regions from R2, so a miss by the next beat never overwrites the data of the beat ahead. Each
+// slot's offset is compared with the start offsets while they are summed from R, one stage ahead of the select. List
+// writes use the macros in cycles without a read, and a cancel clears the valid bits of stages 2 to 5.
 module rde_map_front
   import rde_pkg::*;
 #(
@@ -14,6 +15,7 @@ module rde_map_front
   input  logic              test_enable,
 
   input  beat_t             beat,
+  input  logic              cancel,
 
   input  logic              wr_valid,
   input  logic [SLOT_W-1:0] wr_slot,
@@ -27,6 +29,7 @@ module rde_map_front
   output mapped_t           mapped,
   output logic [1:0]        agu_turn,
   output logic              lookahead_run,
+  output logic              armed_decision,
   output logic              unarmed
 );
 
@@ -48,6 +51,7 @@ module rde_map_front
   // Stage 2: armed check, hit test, macro access
 
   logic [255:0] armed;
+  logic         slot_armed;
   logic         beat_armed;
   logic         load_valid;
   logic [7:0]   load_slot;
@@ -55,8 +59,10 @@ module rde_map_front
   logic         write;
 
   // A beat of an unarmed slot reads too: its data is never used, and keeping the armed bits out of the read
-  // enable keeps them off the macro address path and out of a loop through the write port
-  assign beat_armed = armed[beat.slot];
+  // enable keeps them off the macro address path and out of a loop through the write port. A later pass or a resend
+  // keeps the decision of the beat's first send.
+  assign slot_armed = armed[beat.slot];
+  assign beat_armed = beat.fresh ? slot_armed : beat.armed;
   assign read = beat.valid && !(load_valid && load_slot == beat.slot);
   assign write = wr_valid && !read;
   assign wr_done = write;
@@ -93,7 +99,7 @@ module rde_map_front
   end
 
   always_ff @(posedge clk) begin
-    unarmed <= beat.valid && !beat_armed;
+    unarmed <= beat.valid && beat.fresh && !slot_armed;
   end
 
   // Context store (words A, B, C) and list cache (one bank per line)
@@ -143,13 +149,14 @@ module rde_map_front
   logic              s2_run;
   logic [SLOT_W-1:0] s2_slot;
   logic [BEAT_W-1:0] s2_beat;
+  logic [4:0]        s2_lane;
   logic [SEQ_W-1:0]  s2_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= beat.valid;
+      s2_valid <= beat.valid && !cancel;
     end
   end
 
@@ -160,8 +167,12 @@ module rde_map_front
     s2_run <= beat.run && beat_armed && !s2_drop;
     s2_slot <= beat.slot;
     s2_beat <= beat.offset[OFFSET_W-1:5];
+    s2_lane <= beat.offset[4:0];
     s2_seq <= beat.seq;
   end
+
+  // The ingress writes this into the slot's send history one cycle after the slot, cancelled or not
+  assign armed_decision = !s2_drop;
 
   // Stage 3: run register R, with the descriptor lengths added in pairs
 
@@ -171,13 +182,14 @@ module rde_map_front
   logic              s3_run;
   logic [SLOT_W-1:0] s3_slot;
   logic [BEAT_W-1:0] s3_beat;
+  logic [4:0]        s3_lane;
   logic [SEQ_W-1:0]  s3_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid <= s2_valid && !cancel;
     end
   end
 
@@ -187,6 +199,7 @@ module rde_map_front
     s3_run <= s2_run;
     s3_slot <= s2_slot;
     s3_beat <= s2_beat;
+    s3_lane <= s2_lane;
     s3_seq <= s2_seq;
   end
 
@@ -280,6 +293,20 @@ module rde_map_front
     end
   end
 
+  // Descriptors whose start the slot's first byte has reached. R here holds the command that R2 holds at the slot's
+  // stage 5, so the select there needs no comparison. A start of 2**24 or more is never reached.
+  logic [OFFSET_W-1:0] s3_offset;
+  logic [8:1]          run_reached;
+
+  assign s3_offset = {s3_beat, s3_lane};
+
+  always_comb begin
+    for (int i = 1; i <= 8; i++) begin
+      run_reached[i] = !run_over[i] && run_sum_to[i][SUM_W-1:OFFSET_W] == '0
+                    && s3_offset >= run_sum_to[i][OFFSET_W-1:0];
+    end
+  end
+
   // R2 follows R one cycle later; it only changes after R was loaded
   logic              copy_clk;
   command_t          copy;
@@ -311,15 +338,17 @@ module rde_map_front
   logic              s4_run;
   logic [SLOT_W-1:0] s4_slot;
   logic [BEAT_W-1:0] s4_beat;
+  logic [4:0]        s4_lane;
   logic [SEQ_W-1:0]  s4_seq;
   logic [STOP_W-1:0] s4_sum;
   logic [4:0]        s4_page;
+  logic [8:1]        s4_reached;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid;
+      s4_valid <= s3_valid && !cancel;
     end
   end
 
@@ -328,15 +357,17 @@ module rde_map_front
     s4_run <= s3_run;
     s4_slot <= s3_slot;
     s4_beat <= s3_beat;
+    s4_lane <= s3_lane;
     s4_seq <= s3_seq;
     s4_sum <= run_sum;
     s4_page <= run_page;
+    s4_reached <= run_reached;
   end
 
   // Stage 5: entry select from R2
 
   logic [OFFSET_W-1:0] s4_offset;
-  assign s4_offset = {s4_beat, 5'd0};
+  assign s4_offset = {s4_beat, s4_lane};
 
   // PRP page geometry
   logic [STOP_W-1:0] copy_mask;
@@ -451,29 +482,25 @@ module rde_map_front
   always_comb begin
     reached[0] = 1'b1;
     reached[9] = 1'b0;
-    for (int i = 1; i <= 8; i++) begin
-      reached[i] = !copy_far[i] && s4_offset >= copy_sum_to[i][OFFSET_W-1:0];
-    end
+    reached[8:1] = s4_reached;
     for (int i = 0; i < 9; i++) begin
       descriptor[i] = reached[i] && !reached[i+1];
     end
   end
 
-  // The following region skips zero-length descriptors too
+  // The following region is the first descriptor not reached that is not empty, or else everything past descriptor
+  // 7. Every descriptor before it is reached or empty.
   logic [8:0] following;
-  logic       skipping;
+  logic       empty_between;
 
   always_comb begin
     following = '0;
-    following[8] = descriptor[8];
-    for (int d = 0; d < 8; d++) begin
-      skipping = descriptor[d];
-      for (int k = d + 1; k < 8; k++) begin
-        following[k] = following[k] || (skipping && !copy_empty[k]);
-        skipping = skipping && copy_empty[k];
-      end
-      following[8] = following[8] || skipping;
+    empty_between = 1'b1;
+    for (int k = 1; k < 8; k++) begin
+      following[k] = empty_between && !reached[k] && !copy_empty[k];
+      empty_between = empty_between && (reached[k] || copy_empty[k]);
     end
+    following[8] = empty_between;
   end
 
   region_t sgl_here;
@@ -497,7 +524,7 @@ module rde_map_front
     if (!rst_n) begin
       mapped.valid <= 1'b0;
     end else begin
-      mapped.valid <= s4_valid;
+      mapped.valid <= s4_valid && !cancel;
     end
   end
 

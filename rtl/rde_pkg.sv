@@ -11,7 +11,6 @@ package rde_pkg;
   // Completion status codes
   localparam logic [3:0] ST_OK = 4'd0;
   localparam logic [3:0] ST_SGL_TYPE = 4'd1;
-  localparam logic [3:0] ST_SGL_SHORT = 4'd2;
   localparam logic [3:0] ST_PRP_ALIGN = 4'd3;
   localparam logic [3:0] ST_BEYOND_LIST = 4'd4;
   localparam logic [3:0] ST_BEYOND_LENGTH = 4'd5;
@@ -27,10 +26,13 @@ package rde_pkg;
     logic [OFFSET_W:0] stop;
   } region_t;
 
-  // Beat leaving the ingress register (stage 1)
+  // Slot leaving the ingress register (stage 1). A new beat is fresh; a later pass or a resend carries its armed
+  // decision, and a later pass its start lane in offset[4:0].
   typedef struct packed {
     logic valid;
+    logic fresh;
     logic run;
+    logic armed;
     logic [SLOT_W-1:0] slot;
     logic [OFFSET_W-1:0] offset;
     logic [SEQ_W-1:0] seq;
@@ -62,11 +64,12 @@ package rde_pkg;
     logic [9:0] limit;
   } piece_t;
 
-  // Beat leaving the AGUs (stage 7, into the TLP builder at stage 8)
+  // Beat leaving the AGUs (stage 7, into the TLP builder at stage 8); more marks a pass that is not the beat's last
   typedef struct packed {
     logic valid;
     logic drop;
     logic run;
+    logic more;
     logic [SLOT_W-1:0] slot;
     logic [SEQ_W-1:0] seq;
     piece_t first;

@@ -188,8 +188,8 @@ module rde_tlp_build
     first_entry.sop = first_written && first_start;
     first_entry.eop = first_written && first_end;
     first_entry.split = first_written && first_split;
-    first_entry.last_beat = !cut.second.valid;
-    first_entry.last_data = first_written && !second_written;
+    first_entry.last_beat = !cut.second.valid && !cut.more;
+    first_entry.last_data = first_written && !second_written && !cut.more;
 
     second_entry.seq = cut.seq;
     second_entry.slot = cut.slot;
@@ -201,8 +201,8 @@ module rde_tlp_build
     second_entry.sop = second_written;
     second_entry.eop = second_written && second_end;
     second_entry.split = second_written && second_split;
-    second_entry.last_beat = 1'b1;
-    second_entry.last_data = second_written;
+    second_entry.last_beat = !cut.more;
+    second_entry.last_data = second_written && !cut.more;
   end
 
   assign starts[0] = sop_start(cut.first.limit, cut.first.lane, first_to_boundary);
@@ -472,7 +472,8 @@ module rde_tlp_build
   assign entry_sop_length = bypass ? lengths[0] : head_sop_length;
   assign entry_split_length = bypass ? lengths[1] : head_split_length;
 
-  assign release_valid = pop && window[0].last_data;
+  // A beat's last pass may write nothing, and then its last entry frees the read register
+  assign release_valid = pop && (window[0].last_data || window[0].last_beat);
   assign release_seq = window[0].seq;
 
   always_ff @(posedge clk) begin

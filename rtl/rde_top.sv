@@ -86,12 +86,16 @@ module rde_top
   logic [2:0]   queue_credit_return;
   logic [1:0]   staging_credit_return;
   logic         beat_accepted;
+  logic         cancel;
+  logic [4:0]   cancel_lane;
+  logic         armed_decision;
 
   rde_ingress #(
     .AGU_COUNT (AGU_COUNT)
   ) u_ingress (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .test_enable           (scan_enable),
     .fd_valid              (fd_valid),
     .fd_ready              (fd_ready),
     .fd_data               (fd_data),
@@ -100,6 +104,9 @@ module rde_top
     .hold_valid            (hold_valid),
     .hold_slot             (hold_slot),
     .bubble                (bubble),
+    .cancel                (cancel),
+    .cancel_lane           (cancel_lane),
+    .armed_decision        (armed_decision),
     .queue_credit_return   (queue_credit_return),
     .staging_credit_return (staging_credit_return),
     .beat                  (beat),
@@ -152,43 +159,54 @@ module rde_top
   rde_map_front #(
     .AGU_COUNT (AGU_COUNT)
   ) u_map_front (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_enable),
-    .beat          (beat),
-    .wr_valid      (wr_valid),
-    .wr_slot       (wr_slot),
-    .wr_index      (wr_index),
-    .wr_data       (wr_data),
-    .wr_done       (wr_done),
-    .disarm_valid  (disarm_valid),
-    .disarm_slot   (disarm_slot),
-    .mapped        (mapped),
-    .agu_turn      (agu_turn),
-    .lookahead_run (lookahead_run),
-    .unarmed       (unarmed)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_enable),
+    .beat           (beat),
+    .cancel         (cancel),
+    .wr_valid       (wr_valid),
+    .wr_slot        (wr_slot),
+    .wr_index       (wr_index),
+    .wr_data        (wr_data),
+    .wr_done        (wr_done),
+    .disarm_valid   (disarm_valid),
+    .disarm_slot    (disarm_slot),
+    .mapped         (mapped),
+    .agu_turn       (agu_turn),
+    .lookahead_run  (lookahead_run),
+    .armed_decision (armed_decision),
+    .unarmed        (unarmed)
   );
 
-  // Address generation, dealt in turn
-  cut_t agu_cut [AGU_COUNT];
-  cut_t cut;
+  // Address generation, dealt in turn. A unit that finds a beat needing another pass cancels stages 1 to 6.
+  cut_t                 agu_cut [AGU_COUNT];
+  logic [AGU_COUNT-1:0] agu_cancel;
+  logic [4:0]           agu_cancel_lane [AGU_COUNT];
+  cut_t                 cut;
 
   for (genvar index = 0; index < AGU_COUNT; index++) begin : g_agu
     rde_agu u_agu (
-      .clk    (clk),
-      .rst_n  (core_rst_n),
-      .take   (mapped.valid && agu_turn == 2'(index)),
-      .mapped (mapped),
-      .cut    (agu_cut[index])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .take           (mapped.valid && !cancel && agu_turn == 2'(index)),
+      .cancel         (cancel),
+      .mapped         (mapped),
+      .cut            (agu_cut[index]),
+      .cancel_request (agu_cancel[index]),
+      .cancel_lane    (agu_cancel_lane[index])
     );
   end
 
   always_comb begin
     cut = '0;
+    cancel_lane = '0;
     for (int index = 0; index < AGU_COUNT; index++) begin
       cut = cut | agu_cut[index];
+      cancel_lane = cancel_lane | agu_cancel_lane[index];
     end
   end
+
+  assign cancel = agu_cancel != '0;
 
   // Completion
   departure_t departure;
@@ -282,7 +300,7 @@ module rde_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (scan_enable),
-    .beat_valid    (beat.valid),
+    .beat_valid    (beat.fresh),
     .beat_seq      (beat.seq),
     .beat_data     (beat_data),
     .read_valid    (read_valid),
