@@ -186,9 +186,9 @@ the same way, with only the requirements and the specification as input, and tha
      - The beat sent after beat 1024 takes 19 cycles to its first TLP beat, and with four passes the first resend
        takes 31, while the requirement allows 13 without backpressure.
      - medium
-     - The 13 cycles hold for a beat when none of the seven beats accepted before it needs more than one pass, and
-       each later pass of such a beat can add seven cycles. The specification gives this as the scope of the
-       latency target and the reason for it.
+     - The 13 cycles are met as before on aligned runs, and passes change nothing for a beat when none of the seven
+       beats accepted before it needs more than one pass. Each later pass of such a beat can add seven cycles. The
+       specification gives this as the scope of the latency target and the reason for it.
      - ``passes`` and ``workload`` (latency reported for both kinds of beat)
    * - S3-R10
      - With eight 1-byte descriptors and a length of 32, pass 5 starts past descriptor 7, whose bytes had no stated

@@ -225,16 +225,17 @@ the end of the TLP ahead of it, and ends at the first of these:
 Aligned 256-byte blocks of a run therefore leave as 256-byte TLPs. A misaligned TLP that would need a ninth beat is
 cut one beat early.
 
-On runs of 32-byte-aligned beats, with ``tl_ready`` held high, the engine takes and sends one beat per cycle.
+On runs of 32-byte-aligned beats, with ``tl_ready`` held high, the engine takes and sends one beat per cycle. On
+such runs into aligned host buffers, with ``tl_ready`` and ``cr_ready`` held high, the first TLP beat of each beat
+leaves 13 cycles after the beat was accepted.
 
 A beat whose bytes fall into ``n`` SGL regions (descriptors, or the bytes past descriptor 7) is mapped in ``n / 2``
 passes, rounded up. More than two regions in one beat take a descriptor shorter than 32 bytes, and at most nine fit
 into a beat. Each pass after the first holds ``fd_ready`` low for at least seven cycles. The TLPs, their order and the
 records are the same as if the beat had been mapped at once, for the runs as they were accepted.
 
-Without backpressure the first TLP beat of a beat leaves at most 13 cycles after the beat was accepted, unless one of
-the seven beats accepted before it is mapped in more than one pass. Each pass after the first of such a beat can then
-add seven cycles.
+Each pass after the first can add seven cycles to the time from acceptance to the first TLP beat of each of the
+seven beats accepted after that beat.
 
 Each TLP leaves as one beat for each 32-byte host window that it touches, in address order, with ``tl_sop`` on the
 first and ``tl_eop`` on the last. ``tl_strb`` marks the TLP's bytes in each beat, and lanes without a strobe bit

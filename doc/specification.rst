@@ -349,9 +349,13 @@ left in it. This is sound because R in a slot's stage 4 holds the same command a
 follows the additions of the start offsets at stage 4, which therefore becomes the longer of the two stages. The
 decision on another pass is made in the AGU's second cycle and the cancel is a register, so neither adds to stage 5.
 
-The passes add about 330 flip-flops. The send history and the pass register of the ingress take about 260 of them,
-with the stage-1 sources in front of them, and the rest are the lane bits of stages 1 to 4, the reached flags, and in
-each AGU the cancel and the lanes of its two pieces.
+The run flag of a new beat compares it with the slot in stage 1 through a successor test without a carry chain,
+because synthesis takes the pins to be as early as a register and would otherwise ripple an incrementer behind them.
+
+With the passes synthesis gives 45,531 cells against 44,474 before, and 381 of the added cells are flip-flops. The
+send history and the pass register of the ingress take about 260 of these, and the rest are the stage-1 register, the
+lane bits of stages 2 to 4, the reached flags, and in each AGU the cancel and the lane of its first piece. The starting utilization rises
+from 51.9% to 52.3%, inside the floorplan's tolerance of half a point.
 
 Pipeline and latency
 --------------------
@@ -412,11 +416,13 @@ cycles after its current one at the earliest. The beat's first TLP beat comes fr
 cycles after the beat was accepted, like that of any beat. The slots sent again behind it, and the beat admitted in
 the cycle of the cancel, are delayed by seven cycles for each later pass.
 
-We read the latency target with this scope. Its limit of 13 cycles holds for a beat when none of the seven beats
-accepted before it needs more than one pass, and each later pass of such a beat can add seven cycles otherwise. The
-requirement names backpressure as its only exception, but passes happen only for SGL descriptors shorter than 32
-bytes, which the sustained workload does not contain, and the only other way to meet the limit for every beat would
-be a third piece in every AGU. The testbench reports the latency of both kinds of beat.
+We read the latency target with this scope. The rotator takes one piece a cycle, so a beat already waits behind the
+extra pieces and output beats of the beats ahead of it, and the 13 cycles are met on aligned runs, as the sustained
+workload measures them. Passes change nothing for a beat when none of the seven beats accepted before it needs more
+than one pass, and each later pass of such a beat can add seven cycles otherwise. The requirement names backpressure
+as its only exception, but passes happen only for SGL descriptors shorter than 32 bytes, which the sustained
+workload does not contain, and the only other way to hold the limit behind such beats would be an AGU that cuts
+every piece of a beat at once. The testbench reports the latency of both kinds of beat.
 
 The pipeline up to stage 8 never stalls. A cancel empties stages 1 to 6 instead, and only the ingress holds anything
 back: a pass that waits for queue entries, and new beats in the head and skid registers. The ingress accepts a beat

@@ -113,8 +113,7 @@ module rde_ingress
   logic [BEAT_W-1:0] send_beat;
   logic [4:0]        send_lane;
   logic [SEQ_W-1:0]  send_seq;
-  logic [BEAT_W-1:0] send_successor;
-  logic [SEQ_W-1:0]  next_seq;
+  logic [SEQ_W-1:0]  head_seq;
 
   // Passes and resends
   sent_t [HISTORY-1:0] history;
@@ -163,14 +162,29 @@ module rde_ingress
 
   // A run continues only from the slot in stage 1 this cycle, and only if the two were also accepted back to back,
   // since a backlog behind a held beat closes the gaps between acceptances. After a pass that slot is the last
-  // resend. The successor is kept in a register, so that a beat at the pins only meets a comparator.
+  // resend.
+  //
+  // The successor test has no carry chain, because synthesis sees the pins as early as a register and would
+  // otherwise ripple an incrementer behind them. x is y + 1 exactly when the bits that differ run from bit 0
+  // upwards, y is 1 below the highest of them and 0 there, and no wrap is counted.
+  function automatic logic is_successor(input logic [BEAT_W-1:0] x, input logic [BEAT_W-1:0] y);
+    logic [BEAT_W:0] differ;
+    logic            result;
+    differ = {1'b0, x ^ y};
+    result = differ[0];
+    for (int i = 0; i < BEAT_W; i++) begin
+      result = result && (differ[i] || !differ[i+1]) && (!differ[i] || y[i] == differ[i+1]);
+    end
+    return result;
+  endfunction
+
   logic head_continues;
   logic skid_continues;
   logic pins_continue;
 
-  assign head_continues = head_follows && head_slot == send_slot && head_beat == send_successor;
-  assign skid_continues = skid_follows && skid_slot == send_slot && skid_beat == send_successor;
-  assign pins_continue = beat_accepted && fd_slot == send_slot && fd_offset[OFFSET_W-1:5] == send_successor;
+  assign head_continues = head_follows && head_slot == send_slot && is_successor(head_beat, send_beat);
+  assign skid_continues = skid_follows && skid_slot == send_slot && is_successor(skid_beat, send_beat);
+  assign pins_continue = beat_accepted && fd_slot == send_slot && is_successor(fd_offset[OFFSET_W-1:5], send_beat);
   assign run_next = send_valid && (!head_free ? head_continues : skid_full ? skid_continues : pins_continue);
 
   // Slot into stage 1 next cycle: the next pass, the oldest history entry, or a new beat
@@ -213,7 +227,7 @@ module rde_ingress
       send_slot_next = next_slot;
       send_beat_next = next_beat;
       send_lane_next = 5'd0;
-      send_seq_next = next_seq;
+      send_seq_next = head_seq + SEQ_W'(head_valid);
     end
   end
 
@@ -223,13 +237,13 @@ module rde_ingress
       skid_full <= 1'b0;
       head_valid <= 1'b0;
       send_valid <= 1'b0;
-      next_seq <= '0;
+      head_seq <= '0;
     end else begin
       head_full <= head_full_next;
       skid_full <= skid_full_next;
       head_valid <= valid_next;
       send_valid <= send_valid_next;
-      next_seq <= next_seq + SEQ_W'(valid_next);
+      head_seq <= head_seq + SEQ_W'(head_valid);
     end
   end
 
@@ -240,7 +254,6 @@ module rde_ingress
     send_beat <= send_beat_next;
     send_lane <= send_lane_next;
     send_seq <= send_seq_next;
-    send_successor <= send_beat_next + BEAT_W'(1);
   end
 
   always_ff @(posedge clk) begin
