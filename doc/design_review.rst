@@ -94,7 +94,7 @@ the same way, with only the requirements and the specification as input, and tha
        bytes 0x1100 to 0x1107 belong to no TLP.
      - high
      - A piece that contains a 256-byte boundary ends one TLP there and starts the next.
-     - ``boundaries``, ``misaligned``
+     - ``boundaries``, ``prp_random`` (every page size, first pages ending inside a beat)
    * - S-3
      - SGL descriptors of 512, 8, 512, 8, 512 bytes: the beat at offset 1024 has three pieces, so its last 16 bytes
        are neither written nor counted and the command never completes.

@@ -404,7 +404,8 @@ function automatic void sb_resolve(input logic [127:0] header);
     if (head.alt == 2'(ALT_ADDRESS) && seen_address == head.alt_address) begin
       // Once a pass has seen the write, every later pass of the beat sees it too
       for (int i = 0; i < sb_pieces.size(); i++) begin
-        if (sb_pieces[i].slot == head.slot && sb_pieces[i].beat == head.beat && sb_pieces[i].alt == 2'(ALT_ADDRESS)) begin
+        if (sb_pieces[i].slot == head.slot && sb_pieces[i].beat == head.beat
+            && sb_pieces[i].alt == 2'(ALT_ADDRESS)) begin
           sb_pieces[i].address = sb_pieces[i].alt_address;
           sb_pieces[i].alt = 2'(ALT_NONE);
         end

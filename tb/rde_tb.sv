@@ -741,7 +741,9 @@ module rde_tb;
     end
     entry[0] = '0;
     prp2 = (pages <= 2) ? entry[1] : host_alloc(64, 64, high);
-    for (int i = 0; i < list_lines; i++) void'(push_lf(slot, i, {entry[2 * i + 2], entry[2 * i + 1]}, (i == 0) ? gap : 0));
+    for (int i = 0; i < list_lines; i++) begin
+      void'(push_lf(slot, i, {entry[2 * i + 2], entry[2 * i + 1]}, (i == 0) ? gap : 0));
+    end
     void'(push_lf(slot, 8, {prp2, prp1}));
     cmd_tag[slot] = next_tag + 1000;
     cmd_word_c[slot] = push_lf(slot, 9, word_c(length, code, 0));

@@ -1452,8 +1452,8 @@ task automatic test_passes();
   send_run(aux, 0, 2);
   wait_alternatives();
   remaining = sb_remaining[slot];
-  $display("passes: word C between passes leaves %0d bytes, pass 2 %s", remaining,
-           (remaining == 1024) ? "counted zero bytes" : "was written by the old length");
+  if (remaining == 1024) $display("passes: pass 2 behind word C counted zero bytes");
+  else $display("passes: pass 2 behind word C was written by the old length");
   between_edges();
   send_run(slot, 0, int'(remaining / 32));
   if (remaining % 32 == 16) send_run(slot, 1024, 1, 1);
