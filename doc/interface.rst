@@ -193,9 +193,15 @@ A beat carries 32 bytes of one command starting at ``fd_offset``. Bytes at offse
 dropped. Beats may arrive in any order and interleaved between slots.
 
 * A beat of a slot that is not armed is dropped and not counted, and sets ``STATUS.unarmed``.
-* A beat sees every list-fetch write to its slot that was accepted in an earlier cycle. For a beat and a write of
-  the same slot accepted in the same cycle the order is free. The engine holds the beat inside until such a write
-  has taken effect.
+* A beat sees every list-fetch write to its slot that was accepted in an earlier cycle. The engine holds the beat
+  inside until such a write has taken effect.
+* For a beat and a write of the same slot accepted in the same cycle the order is free. The beat is mapped either
+  wholly with the slot's list and context before the write or wholly with those after it (for a beat in several
+  passes this holds for its first pass, and the table below gives the later ones), and every byte is counted once.
+  The engine takes both orders. It maps the beat before the write when the beat goes straight into the pipeline,
+  and after it when the beat waits at the ingress or is sent again behind a beat in several passes. A word C that arms
+  a slot in the cycle of a beat of that slot thus either drops the beat as a beat of an unarmed slot, with
+  ``STATUS.unarmed`` set, or maps and counts it for the new command.
 * A duplicate beat is written and counted again. An update larger than the remaining count closes the command at
   zero, posts its record and sets ``STATUS.overrun``. An update of a count that is already zero sets
   ``STATUS.overrun`` and posts no second record.
@@ -211,10 +217,10 @@ accepted within the last 26 cycles has not yet taken effect, so a TLP boundary t
 TLPs
 ----
 
-The engine writes each mapped byte once, in a memory write TLP, and sends TLPs in the order their first bytes'
-beats were accepted. Within a beat, bytes leave in offset order. A TLP covers one contiguous host address range. It
-starts at the first byte of a run, at the first byte of a page or descriptor, at a 256-byte host boundary, or after
-the end of the TLP ahead of it, and ends at the first of these:
+The engine writes each mapped byte once, in a memory write TLP, and sends TLPs in the order their first bytes' beats
+were accepted. A TLP holds bytes of one command only. Within a beat, bytes leave in offset order. A TLP covers one
+contiguous host address range. It starts at the first byte of a run, at the first byte of a page or descriptor, at a
+256-byte host boundary, or after the end of the TLP ahead of it, and ends at the first of these:
 
 * the end of its page or descriptor,
 * the end of the command,
@@ -236,6 +242,14 @@ records are the same as if the beat had been mapped at once, for the runs as the
 
 Each pass after the first can add seven cycles to the time from acceptance to the first TLP beat of each of the
 seven beats accepted after that beat.
+
+The engine does not compare the host buffers of different commands. Buffers of commands in flight together may
+overlap, and each command's bytes are written where its own list maps them. TLPs of different commands never join,
+even where their host ranges meet in consecutive cycles, and they leave in the order their beats were accepted.
+Where two commands write the same host byte, the TLP of the beat accepted later leaves later, so host memory ends
+with that command's byte. For example, when commands in slots 4 and 5 both map offset 0 to host address
+``0x8000`` and their beats are accepted in that order, ``0x8000`` ends with slot 5's byte. Each record counts
+its own command's bytes only.
 
 Each TLP leaves as one beat for each 32-byte host window that it touches, in address order, with ``tl_sop`` on the
 first and ``tl_eop`` on the last. ``tl_strb`` marks the TLP's bytes in each beat, and lanes without a strobe bit
@@ -294,8 +308,22 @@ and clears the slot's armed bit. The record is posted after the last beat of eve
 accepted on ``tl_``. Records leave in the order in which their commands' counts closed, and none is lost while
 ``cr_ready`` is low.
 
-A slot may be armed again once its record has been accepted. A word C that arrives while beats of the slot's earlier
-command are still inside the engine sets the count at once, and those beats then count against the new command.
+A slot may be armed again once its record has been accepted. Beats of the earlier command can still be inside the
+engine then: duplicates, and beats past its length, that were accepted before its count closed. Each of them counts
+against the count in force when it departs. One that departs before the word C is accepted finds the earlier count
+at zero, so its bytes set ``STATUS.overrun`` and its status reaches no record. Word C takes effect at most 26 cycles
+after it was accepted, and one that departs after that counts toward the new command. Its bytes then count in the
+new command's remaining count and ``cr_bytes``, and its status becomes the new command's status if that is still
+``OK``. Its bytes are written to the host address that they were mapped to, which is the earlier command's unless
+the beat was still waiting at the ingress when the word C was accepted. For a departure in between the order is free.
+For example, a duplicate of the last beat of a 64-byte command that waits behind ``tl_ready`` low while the slot is
+armed again for 96 bytes leaves its 32 bytes at the earlier command's address, and the new command then closes after
+two of its own beats, with ``cr_bytes`` 96.
+
+A word C for a slot whose count has not closed yet is outside normal use, and the order of the word C and the
+earlier command's departures is then free. The earlier command may post its record or not, and its bytes may count
+toward the new command. When the earlier count closes after the word C, the slot can be disarmed again, and beats of
+the new command are then dropped as unarmed.
 
 Requests that meet
 ------------------
@@ -306,7 +334,8 @@ Requests that meet
    * - case
      - outcome
    * - list write and a beat of the same slot
-     - the beat sees the write if the write was accepted in an earlier cycle; in the same cycle the order is free
+     - the beat sees the write if the write was accepted in an earlier cycle; in the same cycle the order is free,
+       and the beat is mapped wholly before or wholly after the write (see Flash data and slots)
    * - list write and a beat of the same slot accepted before it
      - the order is free while the beat is still inside the engine; a beat mapped in several passes may see the
        write from one of its later passes on, so that its bytes follow the old list up to one descriptor end and the
@@ -315,11 +344,14 @@ Requests that meet
      - a later pass that starts at or past the new length counts zero bytes, status ``BEYOND_LENGTH``
    * - list write and context or list reads
      - reads go first; a write waits for a cycle without a read, and after 16 cycles of waiting the ingress inserts
-       one idle cycle for it, at most six cycles later while it sends beats again behind a pass
+       one idle cycle for it, at most six cycles later while it sends beats again behind a pass; ``lf_ready`` is
+       therefore low for at most 25 cycles after it accepted a list line or words A and B
    * - two departures of one slot
      - counted one after the other in departure order, at most one a cycle; both always take effect
    * - word C and a count update of the same slot
-     - word C takes effect first if it was accepted before the update's beat, otherwise the order is free
+     - word C takes effect first if it was accepted before the update's beat; for a beat accepted before the word C,
+       the update counts toward the new command if it departs more than 26 cycles after the word C was accepted,
+       toward the earlier one if it departs before, and the order is free in between
    * - APB access while the core is in reset
      - completes with ``pslverr`` high and no effect
    * - beat of a slot that is not armed
@@ -329,14 +361,24 @@ Requests that meet
    * - duplicate beat
      - written and counted again; an update past zero sets ``STATUS.overrun``, and only the first closes the command
    * - beat past the length that departs after its command's record
-     - the order is free; its status reaches no record
+     - the order is free; its status reaches no record, unless the slot has been armed again by then (see
+       Completion)
+   * - word C for a slot whose count has not closed
+     - outside normal use; the order is free, and the new command can be disarmed by the earlier one's close
+   * - commands in flight together whose host buffers overlap
+     - written independently; TLPs never join across commands, and a host byte ends with the command whose beat
+       was accepted last
 
 Registers
 ---------
 
 APB accesses complete with ``pready`` high after the request has crossed into the core clock domain and back. An
-address that is not in the table reads zero, ignores writes and completes with ``pslverr`` high. Byte strobes are not
-supported and every access is 32 bits wide.
+access takes effect once, at the third or fourth rising edge of ``clk`` after the rising edge of ``pclk`` at which
+``psel`` and ``penable`` are first seen high, and a read returns the value that the register held just before that
+edge. An address that is not in the table reads zero, ignores writes and completes with ``pslverr`` high. Byte
+strobes are not supported and every access is 32 bits wide. ``prdata`` and ``pslverr`` change only at the rising
+edge of ``pclk`` that raises ``pready``, and hold their values between accesses, except that an APB reset clears
+``pslverr``.
 
 .. list-table::
    :header-rows: 1
