@@ -102,6 +102,9 @@ module rde_tb;
   localparam logic [11:0] REG_RECORDS = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
 
+  // lf_ready is low for at most 25 cycles after it accepted a list line or words A and B
+  localparam longint LIST_WAIT_LIMIT = 26;
+
   // Clocks
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -342,6 +345,8 @@ module rde_tb;
   bit     expect_ready = 0;
   int     fd_stall_cycles = 0;
   longint max_latency = 0;
+  longint lf_wait_start = -1;
+  longint lf_wait_longest = 0;
   longint max_latency_plain = 0;
   longint max_latency_behind = 0;
   bit     latency_check = 0;
@@ -536,6 +541,16 @@ module rde_tb;
         sb_list_write(cycle, int'(lf_slot), int'(lf_index), lf_data);
       end
 
+      // A list line or word A and B write is taken within a bound, whatever the reads
+      if (lf_wait_start >= 0 && lf_ready === 1'b1) begin
+        if (cycle - lf_wait_start > lf_wait_longest) lf_wait_longest = cycle - lf_wait_start;
+        lf_wait_start = -1;
+      end else if (lf_wait_start >= 0 && cycle - lf_wait_start > LIST_WAIT_LIMIT) begin
+        fail($sformatf("list write accepted at cycle %0d still not taken after %0d cycles", lf_wait_start,
+                       LIST_WAIT_LIMIT));
+      end
+      if (lf_taken && lf_index <= 4'd8) lf_wait_start = cycle;
+
       // Outputs; a record must follow its command's TLPs by at least one edge
       if (cr_valid && !record_pending) begin
         record_pending = 1;
@@ -560,10 +575,25 @@ module rde_tb;
         record_pending = 0;
         beat_accept.delete();
         beat_first_east.delete();
+        lf_wait_start = -1;
         for (int s = 0; s < 256; s++) cmd_check[s] = 0;
       end
     end
     if (cycle > limit_cycles) fail("watchdog: run too long");
+  end
+
+  // prdata and pslverr change only at the edge that raises pready
+  logic [32:0] apb_response = '0;
+  logic [3:0]  apb_reset_history = '0;
+
+  always @(posedge pclk) begin
+    apb_reset_history = {apb_reset_history[2:0], presetn};
+    if (checking && !finished && apb_reset_history == 4'hF && pready !== 1'b1
+        && {pslverr, prdata} !== apb_response) begin
+      fail($sformatf("APB response changed without pready: pslverr %b prdata %h, held pslverr %b prdata %h",
+                     pslverr, prdata, apb_response[32], apb_response[31:0]));
+    end
+    apb_response = {pslverr, prdata};
   end
 
   // Waits
@@ -1000,6 +1030,7 @@ module rde_tb;
       finished = 1;
       $display("beats %0d, TLPs %0d, records %0d, cycles %0d, fd stall cycles %0d, runs cut at held beats %0d",
                sb_beat_count, tlps_seen, records_seen, cycle, fd_stall_cycles, sb_breaks_taken);
+      $display("longest list write wait %0d cycles", lf_wait_longest);
       $display("BENCH PASS");
       $finish;
     end

@@ -307,7 +307,10 @@ task automatic test_interleave();
   int slots[$];
   longint start_cycle;
   int start_east;
+  int serial;
+  int idle_slot;
   limit_cycles = 40000;
+  idle_slot = take_slot();
   for (int i = 0; i < 16; i++) begin
     int slot;
     slot = take_slot();
@@ -317,11 +320,19 @@ task automatic test_interleave();
   end
   wait_lists();
   between_edges();
-  for (int b = 0; b < 32; b++) foreach (slots[i]) void'(push_fd(slots[i], 32 * b, cmd_tag[slots[i]]));
+  for (int b = 0; b < 32; b++) begin
+    foreach (slots[i]) serial = push_fd(slots[i], 32 * b, cmd_tag[slots[i]]);
+
+    // List writes of an idle slot while every beat reads the macros; each waits for its idle cycle
+    if (b % 4 == 1) begin
+      void'(push_lf(idle_slot, (b % 8 == 1) ? 8 : b / 4, {host_alloc(64, 64, b % 8 == 1), 64'(b)}, 0, serial));
+    end
+  end
   start_cycle = cycle;
   start_east = east_seen;
   drain();
-  $display("interleave: %0d single-beat TLPs in %0d cycles", east_seen - start_east, last_east_cycle - start_cycle);
+  $display("interleave: %0d single-beat TLPs in %0d cycles, list writes waited up to %0d cycles",
+           east_seen - start_east, last_east_cycle - start_cycle, lf_wait_longest);
 
   // Misaligned buffers, two windows a beat
   slots.delete();
@@ -817,6 +828,33 @@ task automatic test_apb();
   apb_expect(REG_STATUS, 32'h2, "status after clearing bad_write");
   apb_write(REG_STATUS, 32'hFFFF_FFFF);
   apb_expect(REG_STATUS, 32'h0, "status after clearing all");
+
+  // A write takes effect once, three or four cycles of clk after the pclk edge that starts it
+  // A beat of an unarmed slot accepted ten cycles after that edge, well before pready, sets STATUS.unarmed again
+  // after the clear, so the flag must read as set. A write repeated while the request is high clears it again.
+  for (int i = 0; i < 4; i++) begin
+    void'(push_fd(200 + i, 0, 5));
+    drain();
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        apb(REG_STATUS, 1, 32'h1, rdata, error);
+        if (error !== 1'b0) fail("clearing STATUS.unarmed completed with pslverr");
+      end
+      begin
+        @(posedge pclk iff (psel && penable));
+        repeat (4) @(posedge clk);
+        sb_flags[0] = 1'b0;
+        repeat (4 + i) @(posedge clk);
+        #(period_ns / 4.0);
+        void'(push_fd(204 + i, 0, 6));
+      end
+    join
+    drain();
+    apb_expect(REG_STATUS, 32'h1, "status after a beat of an unarmed slot during its clear");
+    apb_write(REG_STATUS, 32'h1);
+  end
 
   // Counters are read-only
   apb_write(REG_BEATS, 32'h1234);
@@ -1485,6 +1523,39 @@ task automatic test_passes();
     drain();
   end
   $display("passes: %0d of 3 later passes took the other outcome", sb_alt_taken);
+
+  // A beat in the skid register behind a beat held for a list write, while a beat ahead needs a second pass
+  // The held beat goes into the pipeline just as the AGU cancels, and its successor was accepted after a gap, so after
+  // the resends the successor must still start its own TLP. The distance to the beat in passes and the gap are swept
+  // so that some step meets the cancel.
+  slots.delete();
+  set_lengths(lengths, 8, 8, 8, 488);
+  for (int i = 0; i < 16; i++) slots.push_back(short_command(lengths, 512, i % 2 == 1, 0, 0));
+  aux = take_slot();
+  sb_length_planned[aux] = 4096;
+  void'(make_prp(aux, 4096, 0, 0, 1));
+  slot = take_slot();
+  sb_length_planned[slot] = 4096;
+  void'(make_prp(slot, 4096, 0, 0, 0));
+  wait_lists();
+  position = 0;
+  for (int i = 0; i < 16; i++) begin
+    between_edges();
+    serial = push_fd(slots[i], 0, cmd_tag[slots[i]]);
+    for (int j = 0; j < i / 2; j++) begin
+      serial = push_fd(aux, 32 * position, cmd_tag[aux]);
+      position++;
+    end
+    tag = push_lf(slot, 7, sb_line[slot][7], 0, serial);
+    void'(push_fd(slot, 256 * i, cmd_tag[slot], 0, tag, 1));
+    void'(push_fd(slot, 256 * i + 32, cmd_tag[slot], 1 + i % 2));
+    wait_inputs();
+    clocks(40);
+  end
+  foreach (slots[i]) send_run(slots[i], 32, 15);
+  send_run(aux, 32 * position, 128 - position);
+  for (int i = 0; i < 16; i++) send_run(slot, 256 * i + 64, 6);
+  drain();
 
   // Unarmed and armed slots behind beats in four passes
   slots.delete();
