@@ -34,11 +34,15 @@ typedef struct packed {
 } record_t;
 
 // A written piece: contiguous host bytes of one beat, waiting for the TLP that carries it
-// A piece of a later pass may be mapped with a list write or word C accepted after its beat. It then carries the
-// other outcome, a second address (ALT_ADDRESS) or no write at all (ALT_ABSENT), until a header decides.
+// A piece of a later pass may be mapped with a list write or word C accepted after its beat, and any piece of a beat
+// accepted in the cycle of a list write of its slot may be. It then carries the other outcome, a second address
+// (ALT_ADDRESS) or no write at all (ALT_ABSENT), until a header decides. A beat of an unarmed slot accepted with the
+// word C that arms it is mapped and counted as if it saw the word, and dropped as unarmed if the header says so
+// (ALT_UNARMED).
 localparam int ALT_NONE = 0;
 localparam int ALT_ADDRESS = 1;
 localparam int ALT_ABSENT = 2;
+localparam int ALT_UNARMED = 3;
 
 typedef struct packed {
   logic [7:0]   slot;
@@ -71,6 +75,30 @@ typedef struct packed {
 } old_mapping_t;
 
 old_mapping_t sb_old_mappings[$];
+
+// Departures counted against a closed count. Each leaves later, and one that is still inside when a word C of its
+// slot takes effect counts against the new command instead, so their overrun flag waits until they have left.
+typedef struct packed {
+  logic [7:0]  slot;
+  logic [23:0] size;
+  logic        written;
+  logic [3:0]  status;
+  logic [31:0] serial;
+  logic [63:0] cycle;
+} late_t;
+
+// A departure moved to a new command must leave well after its word C, whose effect takes up to 26 cycles
+typedef struct packed {
+  logic [7:0]  slot;
+  logic [31:0] serial;
+  logic [63:0] word_c_cycle;
+} moved_t;
+
+localparam longint WORD_C_EFFECT = 26;
+
+late_t        sb_late[$];
+moved_t       sb_moved[$];
+longint       sb_last_departure = 0;
 int           sb_beat_passes[int];
 int           sb_alt_taken = 0;
 int           sb_alt_left = 0;
@@ -100,6 +128,7 @@ logic [63:0]  sb_last_end_address = '0;
 bit           sb_last_closed_count = 0;
 longint       sb_last_list_write = -1000;
 int           sb_breaks_taken = 0;
+int           sb_same_cycle_beat = -1;
 
 // Previous accepted beat
 bit           sb_previous_valid = 0;
@@ -107,6 +136,8 @@ longint       sb_previous_cycle = 0;
 logic [7:0]   sb_previous_slot = '0;
 longint       sb_previous_offset = 0;
 bit           sb_previous_dropped = 0;
+logic [255:0] sb_previous_data = '0;
+bit           sb_previous_set_unarmed = 0;
 
 // Counters and registers
 int           sb_beat_count = 0;
@@ -229,13 +260,18 @@ endfunction
 // Count of one departure in stream order; written pieces count when they leave in their TLP, which keeps
 // the same order, so the records do not depend on where the TLPs are cut
 function automatic void sb_count(input int slot, input longint size, input bit written, input int status,
-                                 input longint cycle);
+                                 input longint cycle, input int serial = -1);
   sb_last_closed_count = 0;
   if (sb_remaining[slot] == 0) begin
-    if (size != 0) begin
-      sb_flags[1] = 1'b1;
-      sb_overruns++;
-    end
+    late_t late;
+    if (size != 0) sb_overruns++;
+    late.slot = 8'(slot);
+    late.size = 24'(size);
+    late.written = written;
+    late.status = 4'(status);
+    late.serial = 32'((serial >= 0) ? serial : sb_piece_serial);
+    late.cycle = 64'(cycle);
+    sb_late.push_back(late);
     return;
   end
   if (size > sb_remaining[slot]) begin
@@ -258,6 +294,59 @@ function automatic void sb_count(input int slot, input longint size, input bit w
     sb_closed[slot] = 1;
     sb_close_cycle[slot] = cycle;
     sb_last_closed_count = 1;
+  end
+endfunction
+
+// Late departures of one slot (or of all slots, at -1) that have left set the overrun flag. With a word C of their
+// slot, those still inside count against the new command. A count-only departure has left once every piece ahead
+// of it has, and the engine has been quiet since.
+function automatic void sb_settle(input int slot, input longint cycle, input bit word_c);
+  late_t list[$];
+  list = sb_late;
+  sb_late.delete();
+  foreach (list[i]) begin
+    bit still_inside;
+    bit left;
+    if (slot >= 0 && int'(list[i].slot) != slot) begin
+      sb_late.push_back(list[i]);
+      continue;
+    end
+    if (list[i].written) begin
+      still_inside = int'(list[i].serial) >= sb_pieces_done;
+      left = !still_inside;
+    end else begin
+      still_inside = int'(list[i].serial) > sb_pieces_done;
+      left = !still_inside && cycle - sb_last_departure > 30 && cycle - longint'(list[i].cycle) > 30;
+    end
+    if (word_c && still_inside) begin
+      moved_t moved;
+      moved.slot = list[i].slot;
+      moved.serial = list[i].written ? list[i].serial : list[i].serial - 1;
+      moved.word_c_cycle = 64'(cycle);
+      if (list[i].written || list[i].serial != 0) sb_moved.push_back(moved);
+      sb_count(slot, longint'(list[i].size), list[i].written, int'(list[i].status), cycle);
+    end else if (left) begin
+      if (list[i].size != 0) sb_flags[1] = 1'b1;
+    end else if (word_c) begin
+      sb_stimulus_error = $sformatf("word C of slot %0d while a departure of its earlier command may be leaving",
+                                    slot);
+    end else begin
+      sb_late.push_back(list[i]);
+    end
+  end
+endfunction
+
+// Called when a TLP's last beat leaves with the pieces before serial done
+function automatic void sb_departed(input longint cycle, input int done);
+  sb_last_departure = cycle;
+  for (int i = sb_moved.size() - 1; i >= 0; i--) begin
+    if (int'(sb_moved[i].serial) < done) begin
+      if (cycle - longint'(sb_moved[i].word_c_cycle) <= WORD_C_EFFECT) begin
+        sb_stimulus_error = $sformatf("a departure of slot %0d counted for its new command left %0d cycles after %s",
+                                      sb_moved[i].slot, cycle - longint'(sb_moved[i].word_c_cycle), "the word C");
+      end
+      sb_moved.delete(i);
+    end
   end
 endfunction
 
@@ -302,9 +391,40 @@ function automatic void sb_piece(input int slot, input int number, input bit run
   end
   sb_pieces.push_back(piece);
   sb_piece_serial++;
-  sb_count(slot, size, 1, ST_OK, cycle);
+  sb_count(slot, size, 1, ST_OK, cycle, int'(piece.serial));
   sb_last_written = 1;
   sb_last_end_address = address + 64'(size);
+endfunction
+
+// Pieces of an armed beat, one for each region, two to a pass
+function automatic void sb_map_beat(input longint cycle, input int slot, input longint offset, input bit run,
+                                    input logic [255:0] data, input int beat);
+  longint stop;
+  longint start1;
+  longint stop1;
+  logic [63:0] base1;
+  int status1;
+  int number;
+  longint begin_offset;
+  if (offset >= sb_length[slot]) begin
+    sb_count(slot, 0, 0, ST_BEYOND_LENGTH, cycle);
+    sb_last_written = 0;
+    return;
+  end
+  stop = offset + 32;
+  if (stop > sb_length[slot]) stop = sb_length[slot];
+  number = 0;
+  begin_offset = offset;
+  while (begin_offset < stop) begin
+    longint piece_stop;
+    sb_region(slot, begin_offset, start1, stop1, base1, status1);
+    piece_stop = (stop1 < stop) ? stop1 : stop;
+    sb_piece(slot, number, run, begin_offset, piece_stop, start1, stop1, base1, status1, data, beat, cycle);
+    begin_offset = piece_stop;
+    number++;
+  end
+  sb_beat_passes[beat] = (number + 1) / 2;
+  sb_extra_passes += (number - 1) / 2;
 endfunction
 
 function automatic void sb_beat(input longint cycle, input int slot, input longint offset_in,
@@ -313,13 +433,6 @@ function automatic void sb_beat(input longint cycle, input int slot, input longi
   bit run;
   bit armed;
   int beat;
-  longint stop;
-  longint start1;
-  longint stop1;
-  logic [63:0] base1;
-  int status1;
-  int number;
-  longint begin_offset;
   offset = offset_in & ~longint'(31);
   beat = sb_beat_count;
   sb_beat_count++;
@@ -335,33 +448,15 @@ function automatic void sb_beat(input longint cycle, input int slot, input longi
   sb_previous_slot = 8'(slot);
   sb_previous_offset = offset;
   sb_previous_dropped = !armed;
+  sb_previous_data = data;
+  sb_previous_set_unarmed = !armed && !sb_flags[0];
   sb_tail_open = 0;
   if (!armed) begin
     sb_flags[0] = 1'b1;
     sb_last_written = 0;
     return;
   end
-  if (offset >= sb_length[slot]) begin
-    sb_count(slot, 0, 0, ST_BEYOND_LENGTH, cycle);
-    sb_last_written = 0;
-    return;
-  end
-  stop = offset + 32;
-  if (stop > sb_length[slot]) stop = sb_length[slot];
-
-  // One piece for each region, two to a pass
-  number = 0;
-  begin_offset = offset;
-  while (begin_offset < stop) begin
-    longint piece_stop;
-    sb_region(slot, begin_offset, start1, stop1, base1, status1);
-    piece_stop = (stop1 < stop) ? stop1 : stop;
-    sb_piece(slot, number, run, begin_offset, piece_stop, start1, stop1, base1, status1, data, beat, cycle);
-    begin_offset = piece_stop;
-    number++;
-  end
-  sb_beat_passes[beat] = (number + 1) / 2;
-  sb_extra_passes += (number - 1) / 2;
+  sb_map_beat(cycle, slot, offset, run, data, beat);
   sb_tail_open = sb_last_written;
 endfunction
 
@@ -401,6 +496,28 @@ function automatic void sb_resolve(input logic [127:0] header);
   while (sb_pieces.size() > 0 && sb_consumed == 0 && sb_pieces[0].alt != 2'(ALT_NONE)) begin
     piece_t head;
     head = sb_pieces[0];
+    if (head.alt == 2'(ALT_UNARMED)) begin
+      // Every piece of the beat takes the same outcome
+      bit seen;
+      seen = seen_address == head.address;
+      for (int i = sb_pieces.size() - 1; i >= 0; i--) begin
+        if (sb_pieces[i].beat == head.beat && sb_pieces[i].alt == 2'(ALT_UNARMED)) begin
+          sb_alt_left--;
+          if (seen) begin
+            sb_pieces[i].alt = 2'(ALT_NONE);
+          end else begin
+            sb_remaining[sb_pieces[i].slot] += longint'(sb_pieces[i].size);
+            sb_written[sb_pieces[i].slot] -= longint'(sb_pieces[i].size);
+            sb_pieces.delete(i);
+          end
+        end
+      end
+      if (!seen) begin
+        sb_flags[0] = 1'b1;
+        sb_alt_taken++;
+      end
+      continue;
+    end
     if (head.alt == 2'(ALT_ADDRESS) && seen_address == head.alt_address) begin
       // Once a pass has seen the write, every later pass of the beat sees it too
       for (int i = 0; i < sb_pieces.size(); i++) begin
@@ -421,7 +538,7 @@ function automatic void sb_resolve(input logic [127:0] header);
       sb_pieces[0].alt = 2'(ALT_NONE);
     end else if (seen_address == head.address) begin
       sb_pieces[0].alt = 2'(ALT_NONE);
-      sb_count(int'(head.slot), longint'(head.size), 1, ST_OK, longint'(head.cycle));
+      sb_count(int'(head.slot), longint'(head.size), 1, ST_OK, longint'(head.cycle), int'(head.serial));
     end else begin
       void'(sb_pieces.pop_front());
       sb_count(int'(head.slot), 0, 0, ST_BEYOND_LENGTH, longint'(head.cycle));
@@ -437,7 +554,10 @@ function automatic void sb_write_between_passes(input longint cycle, input int s
   int beat;
   beat = -1;
   foreach (sb_pieces[i]) begin
-    if (int'(sb_pieces[i].slot) == slot && sb_pieces[i].pass != 0) beat = int'(sb_pieces[i].beat);
+    if (int'(sb_pieces[i].slot) == slot && sb_pieces[i].pass != 0
+        && int'(sb_pieces[i].beat) != sb_same_cycle_beat) begin
+      beat = int'(sb_pieces[i].beat);
+    end
   end
   if (beat < 0 || index == 8 || index > 9) return;
   foreach (sb_pieces[i]) begin
@@ -458,7 +578,7 @@ function automatic void sb_write_between_passes(input longint cycle, input int s
 
     // Only the later passes of the one beat may follow the new list
     for (int i = (sb_consumed != 0) ? 1 : 0; i < sb_pieces.size(); i++) begin
-      if (int'(sb_pieces[i].slot) == slot) begin
+      if (int'(sb_pieces[i].slot) == slot && int'(sb_pieces[i].beat) != sb_same_cycle_beat) begin
         sb_region(slot, longint'(sb_pieces[i].offset), start, stop, base, status);
         if (base + 64'(longint'(sb_pieces[i].offset) - start) != sb_pieces[i].address) begin
           if (sb_pieces[i].pass == 0 || int'(sb_pieces[i].beat) != beat) begin
@@ -492,7 +612,7 @@ function automatic void sb_write_between_passes(input longint cycle, input int s
         sb_alt_left++;
       end else if (sb_pieces[i].pass == 0
                    || longint'(sb_pieces[i].offset) + longint'(sb_pieces[i].size) <= sb_length[slot]) begin
-        sb_count(slot, longint'(sb_pieces[i].size), 1, ST_OK, cycle);
+        sb_count(slot, longint'(sb_pieces[i].size), 1, ST_OK, cycle, int'(sb_pieces[i].serial));
       end else begin
         sb_stimulus_error = $sformatf("word C of slot %0d ends the command inside a piece in flight", slot);
       end
@@ -604,6 +724,17 @@ function automatic void sb_assemble(input logic [127:0] header, input bit take_l
     while (left > 0) begin
       longint available;
       available = longint'(sb_pieces[0].size) - longint'(sb_consumed);
+      if (sb_pieces[0].alt == 2'(ALT_ADDRESS)) begin
+        // Joined to the TLP ahead at its old address
+        old_mapping_t mapping;
+        mapping.slot = sb_pieces[0].slot;
+        mapping.start = sb_pieces[0].offset;
+        mapping.stop = sb_pieces[0].offset + 24'(sb_pieces[0].size);
+        mapping.address = sb_pieces[0].address;
+        sb_old_mappings.push_back(mapping);
+        sb_pieces[0].alt = 2'(ALT_NONE);
+        sb_alt_left--;
+      end
       if (available <= left) begin
         left -= available;
         sb_consumed = 0;
@@ -656,12 +787,44 @@ function automatic void sb_assemble(input logic [127:0] header, input bit take_l
   end
 endfunction
 
+// Regions of the beat at offset, as text, to compare the cuts before and after a list write
+function automatic string sb_cuts(input int slot, input longint offset);
+  longint stop;
+  longint begin_offset;
+  string text;
+  if (offset >= sb_length[slot]) return "past the length";
+  stop = offset + 32;
+  if (stop > sb_length[slot]) stop = sb_length[slot];
+  text = "";
+  begin_offset = offset;
+  while (begin_offset < stop) begin
+    longint start1;
+    longint stop1;
+    logic [63:0] base1;
+    int status1;
+    sb_region(slot, begin_offset, start1, stop1, base1, status1);
+    text = {text, $sformatf(" %0d-%0d:%0d", start1, stop1, status1)};
+    begin_offset = (stop1 < stop) ? stop1 : stop;
+  end
+  return text;
+endfunction
+
 function automatic void sb_list_write(input longint cycle, input int slot, input int index,
                                       input logic [127:0] data);
   logic [127:0] old_line;
+  string cuts;
+  bit good_word_c;
   old_line = (index < 8) ? sb_line[slot][index] : '0;
+  good_word_c = index == 9 && data[23:0] != 0 && data[26:24] <= 3'd4;
+
+  // A beat of the slot accepted in this cycle may be mapped before or after the write
+  sb_same_cycle_beat = -1;
   if (sb_previous_valid && sb_previous_cycle == cycle && sb_previous_slot == 8'(slot)) begin
-    sb_stimulus_error = $sformatf("list write and beat of slot %0d in one cycle, whose order is free", slot);
+    sb_same_cycle_beat = sb_beat_count - 1;
+    if (good_word_c && !sb_previous_dropped) begin
+      sb_stimulus_error = $sformatf("word C and a beat of slot %0d, which is armed, in one cycle", slot);
+    end
+    if (index <= 8 && !sb_previous_dropped) cuts = sb_cuts(slot, sb_previous_offset);
   end
 
   // Beats accepted just before the write may still be held for it
@@ -677,7 +840,7 @@ function automatic void sb_list_write(input longint cycle, input int slot, input
     sb_word_a[slot] = data[63:0];
     sb_word_b[slot] = data[127:64];
   end else if (index == 9) begin
-    if (data[23:0] == 0 || data[26:24] > 3'd4) begin
+    if (!good_word_c) begin
       sb_flags[2] = 1'b1;
     end else begin
       sb_length[slot] = longint'(data[23:0]);
@@ -691,13 +854,53 @@ function automatic void sb_list_write(input longint cycle, input int slot, input
       for (int i = sb_old_mappings.size() - 1; i >= 0; i--) begin
         if (int'(sb_old_mappings[i].slot) == slot) sb_old_mappings.delete(i);
       end
+      sb_settle(slot, cycle, 1);
     end
   end else begin
     sb_flags[2] = 1'b1;
   end
-  if (index < 8 || (index == 9 && data[23:0] != 0 && data[26:24] <= 3'd4)) begin
+  if (index < 8 || good_word_c) begin
     sb_write_between_passes(cycle, slot, index, old_line);
   end
+
+  // The beat of this cycle with the write seen: a second address for each piece, or mapped after the arming
+  if (sb_same_cycle_beat >= 0 && index <= 8 && !sb_previous_dropped) begin
+    if (sb_cuts(slot, sb_previous_offset) != cuts) begin
+      sb_stimulus_error = $sformatf("list write of slot %0d changes the cuts of the beat of its cycle", slot);
+    end
+    for (int i = 0; i < sb_pieces.size(); i++) begin
+      if (int'(sb_pieces[i].beat) == sb_same_cycle_beat && sb_pieces[i].alt == 2'(ALT_NONE)) begin
+        longint start;
+        longint stop;
+        logic [63:0] base;
+        int status;
+        sb_region(slot, longint'(sb_pieces[i].offset), start, stop, base, status);
+        if (base + 64'(longint'(sb_pieces[i].offset) - start) != sb_pieces[i].address) begin
+          sb_pieces[i].alt = 2'(ALT_ADDRESS);
+          sb_pieces[i].alt_address = base + 64'(longint'(sb_pieces[i].offset) - start);
+          sb_alt_left++;
+        end
+      end
+    end
+  end
+  if (sb_same_cycle_beat >= 0 && good_word_c && sb_previous_dropped) begin
+    int mapped;
+    if (sb_previous_set_unarmed) sb_flags[0] = 1'b0;
+    sb_map_beat(cycle, slot, sb_previous_offset, 0, sb_previous_data, sb_same_cycle_beat);
+    sb_tail_open = sb_last_written;
+    mapped = 0;
+    for (int i = 0; i < sb_pieces.size(); i++) begin
+      if (int'(sb_pieces[i].beat) == sb_same_cycle_beat) begin
+        sb_pieces[i].alt = 2'(ALT_UNARMED);
+        sb_alt_left++;
+        mapped++;
+      end
+    end
+    if (mapped == 0 || sb_remaining[slot] == 0 || sb_status[slot] != ST_OK) begin
+      sb_stimulus_error = $sformatf("beat of slot %0d in the cycle of its word C is not plainly written", slot);
+    end
+  end
+  sb_same_cycle_beat = -1;
 endfunction
 
 // Core reset: traffic inside is dropped, armed bits and registers cleared, context kept
@@ -706,6 +909,8 @@ function automatic void sb_reset();
   sb_records.delete();
   sb_pieces.delete();
   sb_old_mappings.delete();
+  sb_late.delete();
+  sb_moved.delete();
   sb_alt_left = 0;
   sb_beat_passes.delete();
   sb_consumed = 0;

@@ -206,6 +206,7 @@ module rde_tb;
   int tl_percent = 70;
   int cr_percent = 70;
   int tl_stretch = 0;
+  int tl_stop_slot = -1;
   int cr_stretch = 0;
   bit tl_stretch_low = 0;
   bit cr_stretch_low = 0;
@@ -337,6 +338,7 @@ module rde_tb;
   longint beat_accept[int];
   longint beat_first_east[int];
   logic [7:0] image[longint];
+  int     image_tag[longint];
   bit     record_pending = 0;
   bit     hold_tl = 0;
   bit     hold_cr = 0;
@@ -397,7 +399,10 @@ module rde_tb;
       return;
     end
     for (int j = 0; j < 32; j++) begin
-      if (expected.strb[j]) image[longint'(expected.window) + j] = tl_data[8 * j +: 8];
+      if (expected.strb[j]) begin
+        image[longint'(expected.window) + j] = tl_data[8 * j +: 8];
+        image_tag[longint'(expected.window) + j] = cmd_tag[expected.slot];
+      end
     end
     east_seen++;
     if (first_east_cycle < 0) first_east_cycle = cycle;
@@ -429,6 +434,11 @@ module rde_tb;
     if (expected.eop) begin
       tlps_seen++;
       sb_pieces_done = int'(expected.pieces_done);
+      sb_departed(cycle, sb_pieces_done);
+      if (tl_stop_slot == int'(expected.slot)) begin
+        tl_mode = 3;
+        tl_stop_slot = -1;
+      end
     end
   endfunction
 
@@ -449,6 +459,9 @@ module rde_tb;
       end
       if (status == ST_OK) begin
         address = base + 64'(o - start);
+
+        // Another command whose buffer overlaps may have written the byte since
+        if (image_tag.exists(longint'(address)) && image_tag[longint'(address)] != cmd_tag[slot]) continue;
         if (!image.exists(longint'(address))) begin
           fail($sformatf("slot %0d: byte at offset %0d never written to host address %h", slot, o, address));
           return;
@@ -689,7 +702,10 @@ module rde_tb;
     if (apb_aborted) return;
     if (error !== expect_error) fail($sformatf("APB write to %h: pslverr %b, expected %b", address, error, expect_error));
     if (address == REG_REQUESTER_ID && !expect_error) sb_requester_id = wdata[15:0];
-    if (address == REG_STATUS && !expect_error) sb_flags = sb_flags & ~wdata[2:0];
+    if (address == REG_STATUS && !expect_error) begin
+      sb_settle(-1, cycle, 0);
+      sb_flags = sb_flags & ~wdata[2:0];
+    end
     if (address == REG_SCRATCH && !expect_error) sb_scratch = wdata;
   endtask
 
@@ -708,6 +724,7 @@ module rde_tb;
 
   // Registers against the scoreboard, with the engine idle
   task automatic check_registers(input string what);
+    sb_settle(-1, cycle, 0);
     apb_expect(REG_ID, 32'h5244_4501, what);
     apb_expect(REG_REQUESTER_ID, {16'h0, sb_requester_id}, what);
     apb_expect(REG_STATUS, {29'h0, sb_flags}, what);

@@ -372,6 +372,70 @@ task automatic test_interleave();
   wait_lists();
   between_edges();
   send_plan(12, 0, 0);
+  drain();
+
+  overlapping_buffers();
+endtask
+
+// Concurrent commands whose host buffers overlap
+// Two commands share one buffer and a third starts 32 bytes into it, so TLPs of different commands meet at one host
+// address, or at contiguous ones in consecutive cycles. Every TLP must keep to its own command, and every host byte
+// must end with the byte of the beat accepted last.
+task automatic overlapping_buffers();
+  logic [63:0] entries[16];
+  logic [63:0] base;
+  logic [63:0] start[3];
+  logic [7:0]  expected[longint];
+  int          slots[3];
+  int          order_slot[$];
+  longint      order_offset[$];
+  no_entries(entries);
+  base = host_alloc(4096, 4096, 1);
+  start[0] = base;
+  start[1] = base;
+  start[2] = base + 64'd32;
+  for (int i = 0; i < 3; i++) slots[i] = prp_command(1024 - 32 * (i / 2), 0, start[i], 64'h0, entries);
+  wait_lists();
+  between_edges();
+
+  // Single beats in turn, then runs of eight beats in turn. In every other step the second command takes the offset
+  // after the first one's, one cycle later and at the next host address.
+  for (int b = 0; b < 16; b++) begin
+    for (int i = 0; i < 3; i++) begin
+      longint offset;
+      offset = 32 * longint'((i == 1) ? b ^ 1 : b);
+      void'(push_fd(slots[i], offset, cmd_tag[slots[i]]));
+      order_slot.push_back(i);
+      order_offset.push_back(offset);
+    end
+  end
+  for (int r = 2; r < 4; r++) begin
+    for (int i = 0; i < 3; i++) begin
+      int count;
+      count = (i == 2 && r == 3) ? 7 : 8;
+      send_run(slots[i], 256 * r, count, (i == 0) ? 1 : 0);
+      for (int b = 0; b < count; b++) begin
+        order_slot.push_back(i);
+        order_offset.push_back(256 * r + 32 * b);
+      end
+    end
+  end
+  drain();
+
+  // Host memory after all three
+  foreach (order_slot[k]) begin
+    for (int j = 0; j < 32; j++) begin
+      expected[longint'(start[order_slot[k]]) + order_offset[k] + j] = data_byte(cmd_tag[slots[order_slot[k]]],
+                                                                                  order_offset[k] + j);
+    end
+  end
+  foreach (expected[address]) begin
+    if (!image.exists(address) || image[address] !== expected[address]) begin
+      fail($sformatf("overlapping buffers: host address %h holds %02h, the beat accepted last carries %02h", address,
+                     image.exists(address) ? image[address] : 8'hxx, expected[address]));
+      break;
+    end
+  end
 endtask
 
 task automatic test_errors();
@@ -780,6 +844,172 @@ task automatic test_races();
     position++;
   end
   drain();
+
+  same_cycle_writes();
+  armed_again_with_beats_inside();
+endtask
+
+// Up to seven beats of another slot with a beat in two passes ahead of them, the last one's serial returned
+function automatic int beats_ahead(input int pass_slot, input int filler, input int count, inout int position);
+  int serial;
+  serial = push_fd(pass_slot, 0, cmd_tag[pass_slot]);
+  for (int j = 0; j < count; j++) begin
+    serial = push_fd(filler, 32 * longint'(position), cmd_tag[filler]);
+    position++;
+  end
+  return serial;
+endfunction
+
+// List writes and beats of one slot accepted in the same cycle
+// The order is free. A beat mapped before the write keeps the old descriptor address and one mapped after takes the
+// new one, and the header of its TLP tells which. We meet the write with the engine idle and at each distance behind
+// a beat that needs a second pass, so that the engine may take either order. A word C that arms a slot in the cycle
+// of its first beat either drops the beat as unarmed or counts it; we send the beat again in the first case.
+task automatic same_cycle_writes();
+  logic [63:0] addresses[8];
+  longint lengths[8];
+  int kinds[8];
+  int passes[$];
+  int fresh[$];
+  int lists[2];
+  int slot;
+  int filler;
+  int position;
+  int next_pass;
+  int serial;
+  int tag;
+  int met;
+  int seen;
+  int dropped;
+  for (int k = 0; k < 2; k++) begin
+    zero_descriptors(addresses, lengths, kinds);
+    for (int i = 0; i < 8; i++) begin
+      addresses[i] = host_alloc(512, 32, (i + k) % 2 == 1);
+      lengths[i] = 512;
+    end
+    lists[k] = sgl_command(addresses, lengths, kinds, 4096);
+  end
+  set_lengths(lengths, 8, 8, 8, 488);
+  for (int i = 0; i < 22; i++) passes.push_back(short_command(lengths, 512, i % 2 == 1, 0, 0));
+  filler = take_slot();
+  sb_length_planned[filler] = 4096;
+  void'(make_prp(filler, 4096, 0, 0, 1));
+  for (int i = 0; i < 9; i++) begin
+    fresh.push_back(take_slot());
+    void'(push_lf(fresh[i], 8, {64'h0, host_alloc(4096, 4096, i % 2 == 0)}));
+  end
+  wait_lists();
+
+  // List lines, each rewritten once
+  position = 0;
+  next_pass = 0;
+  met = 0;
+  seen = sb_alt_taken;
+  for (int i = 0; i < 16; i++) begin
+    logic [127:0] line;
+    slot = lists[i / 8];
+    serial = -1;
+    between_edges();
+    if (i % 8 != 0) begin
+      serial = beats_ahead(passes[next_pass], filler, i % 8 - 1, position);
+      next_pass++;
+    end
+    line = sb_line[slot][i % 8];
+    line[63:0] = host_alloc(512, 32, i % 3 == 0);
+    tag = push_lf(slot, i % 8, line, 0, serial);
+    serial = push_fd(slot, 512 * (i % 8), cmd_tag[slot]);
+    wait_inputs();
+    if (fd_accepted[serial] == lf_accepted[tag]) met++;
+    clocks(40);
+  end
+  for (int k = 0; k < 2; k++) begin
+    for (int d = 0; d < 8; d++) send_run(lists[k], 512 * d + 32, 15);
+  end
+  drain();
+  $display("races: %0d of 16 list writes met their beat in one cycle, %0d beats saw the write", met,
+           sb_alt_taken - seen);
+  if (met == 0) fail("no list write met its beat in one cycle");
+
+  // Word C
+  met = 0;
+  dropped = 0;
+  for (int i = 0; i < 9; i++) begin
+    serial = -1;
+    between_edges();
+    if (i != 0) begin
+      serial = beats_ahead(passes[next_pass], filler, i - 1, position);
+      next_pass++;
+    end
+    cmd_tag[fresh[i]] = next_tag + 5000;
+    cmd_check[fresh[i]] = 1;
+    sb_length_planned[fresh[i]] = 64;
+    tag = push_lf(fresh[i], 9, word_c(64, 0, 0), 0, serial);
+    cmd_word_c[fresh[i]] = tag;
+    serial = push_fd(fresh[i], 0, cmd_tag[fresh[i]]);
+    void'(push_fd(filler, 32 * longint'(position), cmd_tag[filler], 3));
+    position++;
+    wait_inputs();
+    wait_alternatives();
+    if (fd_accepted[serial] == lf_accepted[tag]) met++;
+    between_edges();
+    if (sb_remaining[fresh[i]] == 64) begin
+      dropped++;
+      void'(push_fd(fresh[i], 0, cmd_tag[fresh[i]]));
+    end
+    void'(push_fd(fresh[i], 32, cmd_tag[fresh[i]], 1));
+    wait_inputs();
+    clocks(40);
+  end
+  foreach (passes[i]) if (i < next_pass) send_run(passes[i], 32, 15);
+  send_run(filler, 32 * longint'(position), 128 - position);
+  drain();
+  $display("races: %0d of 9 word C writes met the first beat in one cycle, %0d beats were dropped as unarmed", met,
+           dropped);
+  if (met == 0) fail("no word C met its first beat in one cycle");
+endtask
+
+// Word C of a slot whose earlier command still has a beat inside
+// The earlier command closes with a duplicate of its last beat, or with a beat past its length behind another slot's
+// TLP, still inside, because tl_ready is held low from the end of its last TLP. Its record leaves, the slot is armed
+// again, and the port opens only once the word C has taken effect, so the waiting beat counts toward the new command.
+// Its bytes close the new command 32 bytes early, or its status becomes the new command's.
+task automatic armed_again_with_beats_inside();
+  for (int k = 0; k < 2; k++) begin
+    int slot;
+    int other;
+    int word;
+    slot = take_slot();
+    sb_length_planned[slot] = 64;
+    void'(make_prp(slot, 64, 0, 0, k == 1));
+    other = take_slot();
+    sb_length_planned[other] = 32;
+    void'(make_prp(other, 32, 0, 0, k == 0));
+    wait_lists();
+    tl_mode = 0;
+    tl_stop_slot = slot;
+    between_edges();
+    send_run(slot, 0, 2);
+    if (k == 0) begin
+      send_run(slot, 32, 1);
+    end else begin
+      send_run(other, 0, 1);
+      send_run(slot, 64, 1);
+    end
+    wait_inputs();
+    wait_record(slot);
+    if (tl_mode != 3) fail("tl_ready was not held behind the earlier command");
+    sb_length_planned[slot] = 96;
+    word = make_prp(slot, 96, 0, 0, k == 0);
+    if (k == 0) cmd_check[slot] = 0;
+    wait_accepted(word);
+    clocks(40);
+    if (k == 0 && sb_remaining[slot] != 64) fail("the duplicate inside did not count toward the new command");
+    if (k == 1 && sb_status[slot] != ST_BEYOND_LENGTH) fail("the beat past the length did not set the new status");
+    tl_mode = 0;
+    between_edges();
+    send_run(slot, 0, (k == 0) ? 2 : 3, 2);
+    drain();
+  end
 endtask
 
 task automatic test_apb();
@@ -845,6 +1075,7 @@ task automatic test_apb();
       begin
         @(posedge pclk iff (psel && penable));
         repeat (4) @(posedge clk);
+        sb_settle(-1, cycle, 0);
         sb_flags[0] = 1'b0;
         repeat (4 + i) @(posedge clk);
         #(period_ns / 4.0);
