@@ -154,7 +154,9 @@ class Slot:
 
 class Engine:
     """Ports in, ports out. Calls must come in acceptance order. A beat and a list write of one slot in the same
-    cycle may meet in either order, and the model takes the beat first."""
+    cycle may meet in either order, and the model takes the beat first. Departures are counted in acceptance order,
+    so a word C comes after every departure of the beats accepted before it; a beat of the earlier command that
+    departs after the word C has taken effect is left to the testbench."""
 
     def __init__(self):
         self.slots = [Slot() for _ in range(256)]

@@ -466,3 +466,72 @@ def test_registers():
     engine.list_write(2, 1, 9, word_c(64, code=5))
     assert engine.apb_read(m.REG_STATUS)[0] == m.STATUS_BAD_WRITE
     assert not engine.slots[1].armed
+
+
+def host_image(engine):
+    image = {}
+    for tlp in engine.tlps:
+        for i, value in enumerate(tlp.data):
+            image[tlp.address + i] = value
+    return image
+
+
+def test_overlapping_buffers_of_concurrent_commands():
+    engine = m.Engine()
+    starts = {4: 0x8000, 5: 0x8000, 6: 0x8020}
+    for slot, start in starts.items():
+        arm_prp(engine, slot, 128, start)
+    cycle = 10
+    order = []
+    # Slot 5 takes the offset after slot 4's in every other step, one cycle later and at the next host address
+    for i in range(4):
+        for slot in starts:
+            offset = 32 * (i ^ 1) if slot == 5 else 32 * i
+            engine.beat(cycle, slot, offset, beat_data(offset, slot))
+            order.append((slot, offset))
+            cycle += 1
+    engine.idle()
+    assert tlp_list(engine) == [(slot, starts[slot] + offset, 32) for slot, offset in order]
+    expected = {}
+    for slot, offset in order:
+        for j, value in enumerate(beat_data(offset, slot)):
+            expected[starts[slot] + offset + j] = value
+    assert host_image(engine) == expected
+    assert [(r.slot, r.size) for r in engine.records] == [(4, 128), (5, 128), (6, 128)]
+
+
+def test_runs_of_two_commands_into_one_buffer():
+    engine = m.Engine()
+    arm_prp(engine, 4, 256, 0x8000)
+    arm_prp(engine, 5, 256, 0x8000)
+    cycle = send_run(engine, 4, 0, 8, 10, salt=4)
+    send_run(engine, 5, 0, 8, cycle, salt=5)
+    engine.idle()
+    assert tlp_list(engine) == [(4, 0x8000, 256), (5, 0x8000, 256)]
+    assert host_image(engine) == {0x8000 + i: v for i, v in enumerate(b"".join(beat_data(32 * k, 5) for k in range(8)))}
+    assert [(r.slot, r.size) for r in engine.records] == [(4, 256), (5, 256)]
+
+
+def test_same_cycle_list_write_meets_the_beat_first():
+    case = {"events": [
+        {"kind": "list", "cycle": 0, "slot": 3, "index": 0, "data": hex(descriptor(0x9000, 512))},
+        {"kind": "list", "cycle": 1, "slot": 3, "index": 9, "data": hex(word_c(512, sgl=True))},
+        {"kind": "list", "cycle": 10, "slot": 3, "index": 0, "data": hex(descriptor(0xA000, 512))},
+        {"kind": "beat", "cycle": 10, "slot": 3, "offset": 0},
+        {"kind": "beat", "cycle": 12, "slot": 3, "offset": 32},
+    ]}
+    engine = m.run_case(case)
+    assert [t.address for t in engine.tlps] == [0x9000, 0xA020]
+
+
+def test_same_cycle_word_c_drops_the_beat_as_unarmed():
+    case = {"events": [
+        {"kind": "list", "cycle": 0, "slot": 3, "index": 8, "data": "0x9000"},
+        {"kind": "list", "cycle": 10, "slot": 3, "index": 9, "data": hex(word_c(64))},
+        {"kind": "beat", "cycle": 10, "slot": 3, "offset": 0},
+        {"kind": "beat", "cycle": 12, "slot": 3, "offset": 32},
+    ]}
+    engine = m.run_case(case)
+    assert engine.status_flags == m.STATUS_UNARMED
+    assert tlp_list(engine) == [(3, 0x9020, 32)]
+    assert engine.records == []
