@@ -118,9 +118,21 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 61,127
      - 58.7% of the core
      - `first routed run and sign-off <2026-12-21-first-routed-run-and-signoff.rst>`_
+   * - mutant survivors and the settled cases
+     - 553f567
+     - RTL bench, coverage and mutants (29 of 30 and 20 of 20 caught)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `surviving mutants <2026-12-21-mutant-survivors.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
-inputs in `the own-checks record <2026-12-20-own-checks.rst>`_, and the synthesis run for the RTL comparison in
-`the read-port record <2026-12-20-rtl-comparison-and-read-ports.rst>`_. runs/signoff.csv holds the figures that
+inputs in `the own-checks record <2026-12-20-own-checks.rst>`_, the synthesis run for the RTL comparison in
+`the read-port record <2026-12-20-rtl-comparison-and-read-ports.rst>`_, and the tests for the last mutant survivors
+in `the survivor record <2026-12-21-mutant-survivors.rst>`_. runs/signoff.csv holds the figures that
 ``signoff run --record`` wrote on the last full sign-off.

@@ -31,8 +31,8 @@ estimate, because their Liberty views are typical only and their power is the sp
 | power | | 99.9 mW on the workload run | `signoff run`, power |
 | DRC and LVS | clean | 0 markers beyond the stock block's; LVS 7 of 7 | `signoff run`, drc and lvs |
 | clock skew | 100 ps over all `clk` sinks (our target) | 128.5 ps at SS, 118.1 ps at FF | `scripts/clock_skew.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `signoff run`, mutants |
-| coverage | 90% of lines and of branches | 99.4% and 98.8% | `signoff run`, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 100%; the one survivor is equivalent | `signoff run --only design,bench,mutants,coverage` at commit 553f567 (run record *Surviving mutants and the cases the bench avoided*) |
+| coverage | 90% of lines and of branches | 99.4% and 98.9% | same |
 
 ## Status
 
