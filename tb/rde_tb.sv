@@ -102,6 +102,9 @@ module rde_tb;
   localparam logic [11:0] REG_RECORDS = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
 
+  // lf_ready is low for at most 25 cycles after it accepted a list line or words A and B
+  localparam longint LIST_WAIT_LIMIT = 26;
+
   // Clocks
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -132,6 +135,11 @@ module rde_tb;
   bit     finished = 0;
   longint cycle = 0;
   longint sb_length_planned[256];
+
+  // Loop bounds of the command builders. They are variables so that Verilator does not unroll the loops at each of
+  // the many places where it inlines the builders, which made the bench take many minutes to compile.
+  int list_lines = 8;
+  int prp_pages = 17;
 
   task automatic finish_fail(input string reason);
     if (!finished) begin
@@ -198,6 +206,7 @@ module rde_tb;
   int tl_percent = 70;
   int cr_percent = 70;
   int tl_stretch = 0;
+  int tl_stop_slot = -1;
   int cr_stretch = 0;
   bit tl_stretch_low = 0;
   bit cr_stretch_low = 0;
@@ -329,6 +338,7 @@ module rde_tb;
   longint beat_accept[int];
   longint beat_first_east[int];
   logic [7:0] image[longint];
+  int     image_tag[longint];
   bit     record_pending = 0;
   bit     hold_tl = 0;
   bit     hold_cr = 0;
@@ -337,6 +347,10 @@ module rde_tb;
   bit     expect_ready = 0;
   int     fd_stall_cycles = 0;
   longint max_latency = 0;
+  longint lf_wait_start = -1;
+  longint lf_wait_longest = 0;
+  longint max_latency_plain = 0;
+  longint max_latency_behind = 0;
   bit     latency_check = 0;
   bit     requester_known = 1;
   int     latency_bound = 13;
@@ -385,7 +399,10 @@ module rde_tb;
       return;
     end
     for (int j = 0; j < 32; j++) begin
-      if (expected.strb[j]) image[longint'(expected.window) + j] = tl_data[8 * j +: 8];
+      if (expected.strb[j]) begin
+        image[longint'(expected.window) + j] = tl_data[8 * j +: 8];
+        image_tag[longint'(expected.window) + j] = cmd_tag[expected.slot];
+      end
     end
     east_seen++;
     if (first_east_cycle < 0) first_east_cycle = cycle;
@@ -395,12 +412,21 @@ module rde_tb;
       id = int'(k == 0 ? expected.first_source : expected.last_source);
       if (beat_accept.exists(id) && !beat_first_east.exists(id)) begin
         longint latency;
+        int extra;
         beat_first_east[id] = cycle;
         latency = cycle - beat_accept[id];
         if (latency > max_latency) max_latency = latency;
-        if (latency_check && latency > longint'(latency_bound)) begin
+
+        // Each later pass of one of the seven beats ahead may add seven cycles
+        extra = 0;
+        for (int b = id - 7; b < id; b++) begin
+          if (sb_beat_passes.exists(b)) extra += sb_beat_passes[b] - 1;
+        end
+        if (extra == 0 && latency > max_latency_plain) max_latency_plain = latency;
+        if (extra != 0 && latency > max_latency_behind) max_latency_behind = latency;
+        if (latency_check && latency > longint'(latency_bound + 7 * extra)) begin
           fail($sformatf("beat %0d accepted at cycle %0d first left at cycle %0d: latency %0d above %0d", id,
-                         beat_accept[id], cycle, latency, latency_bound));
+                         beat_accept[id], cycle, latency, latency_bound + 7 * extra));
         end
       end
     end
@@ -408,6 +434,11 @@ module rde_tb;
     if (expected.eop) begin
       tlps_seen++;
       sb_pieces_done = int'(expected.pieces_done);
+      sb_departed(cycle, sb_pieces_done);
+      if (tl_stop_slot == int'(expected.slot)) begin
+        tl_mode = 3;
+        tl_stop_slot = -1;
+      end
     end
   endfunction
 
@@ -419,8 +450,18 @@ module rde_tb;
     for (longint o = 0; o < sb_length[slot]; o++) begin
       logic [63:0] address;
       sb_region(slot, o, start, stop, base, status);
+      foreach (sb_old_mappings[k]) begin
+        if (int'(sb_old_mappings[k].slot) == slot && o >= longint'(sb_old_mappings[k].start)
+            && o < longint'(sb_old_mappings[k].stop)) begin
+          start = longint'(sb_old_mappings[k].start);
+          base = sb_old_mappings[k].address;
+        end
+      end
       if (status == ST_OK) begin
         address = base + 64'(o - start);
+
+        // Another command whose buffer overlaps may have written the byte since
+        if (image_tag.exists(longint'(address)) && image_tag[longint'(address)] != cmd_tag[slot]) continue;
         if (!image.exists(longint'(address))) begin
           fail($sformatf("slot %0d: byte at offset %0d never written to host address %h", slot, o, address));
           return;
@@ -513,6 +554,16 @@ module rde_tb;
         sb_list_write(cycle, int'(lf_slot), int'(lf_index), lf_data);
       end
 
+      // A list line or word A and B write is taken within a bound, whatever the reads
+      if (lf_wait_start >= 0 && lf_ready === 1'b1) begin
+        if (cycle - lf_wait_start > lf_wait_longest) lf_wait_longest = cycle - lf_wait_start;
+        lf_wait_start = -1;
+      end else if (lf_wait_start >= 0 && cycle - lf_wait_start > LIST_WAIT_LIMIT) begin
+        fail($sformatf("list write accepted at cycle %0d still not taken after %0d cycles", lf_wait_start,
+                       LIST_WAIT_LIMIT));
+      end
+      if (lf_taken && lf_index <= 4'd8) lf_wait_start = cycle;
+
       // Outputs; a record must follow its command's TLPs by at least one edge
       if (cr_valid && !record_pending) begin
         record_pending = 1;
@@ -537,10 +588,25 @@ module rde_tb;
         record_pending = 0;
         beat_accept.delete();
         beat_first_east.delete();
+        lf_wait_start = -1;
         for (int s = 0; s < 256; s++) cmd_check[s] = 0;
       end
     end
     if (cycle > limit_cycles) fail("watchdog: run too long");
+  end
+
+  // prdata and pslverr change only at the edge that raises pready
+  logic [32:0] apb_response = '0;
+  logic [3:0]  apb_reset_history = '0;
+
+  always @(posedge pclk) begin
+    apb_reset_history = {apb_reset_history[2:0], presetn};
+    if (checking && !finished && apb_reset_history == 4'hF && pready !== 1'b1
+        && {pslverr, prdata} !== apb_response) begin
+      fail($sformatf("APB response changed without pready: pslverr %b prdata %h, held pslverr %b prdata %h",
+                     pslverr, prdata, apb_response[32], apb_response[31:0]));
+    end
+    apb_response = {pslverr, prdata};
   end
 
   // Waits
@@ -636,7 +702,10 @@ module rde_tb;
     if (apb_aborted) return;
     if (error !== expect_error) fail($sformatf("APB write to %h: pslverr %b, expected %b", address, error, expect_error));
     if (address == REG_REQUESTER_ID && !expect_error) sb_requester_id = wdata[15:0];
-    if (address == REG_STATUS && !expect_error) sb_flags = sb_flags & ~wdata[2:0];
+    if (address == REG_STATUS && !expect_error) begin
+      sb_settle(-1, cycle, 0);
+      sb_flags = sb_flags & ~wdata[2:0];
+    end
     if (address == REG_SCRATCH && !expect_error) sb_scratch = wdata;
   endtask
 
@@ -655,6 +724,7 @@ module rde_tb;
 
   // Registers against the scoreboard, with the engine idle
   task automatic check_registers(input string what);
+    sb_settle(-1, cycle, 0);
     apb_expect(REG_ID, 32'h5244_4501, what);
     apb_expect(REG_REQUESTER_ID, {16'h0, sb_requester_id}, what);
     apb_expect(REG_STATUS, {29'h0, sb_flags}, what);
@@ -712,13 +782,15 @@ module rde_tb;
     page = longint'(4096) << code;
     pages = (in_page + length + page - 1) / page;
     prp1 = host_alloc(page, page, high) + 64'(in_page);
-    for (int p = 1; p < 17; p++) begin
+    for (int p = 1; p < prp_pages; p++) begin
       entry[p] = (p < pages) ? host_alloc(page, page, high ^ ($urandom_range(7) == 0)) : 64'(p) << 40;
       if (p == misaligned_page) entry[p] = entry[p] + 64'(8 << $urandom_range(4));
     end
     entry[0] = '0;
     prp2 = (pages <= 2) ? entry[1] : host_alloc(64, 64, high);
-    for (int i = 0; i < 8; i++) void'(push_lf(slot, i, {entry[2 * i + 2], entry[2 * i + 1]}, (i == 0) ? gap : 0));
+    for (int i = 0; i < list_lines; i++) begin
+      void'(push_lf(slot, i, {entry[2 * i + 2], entry[2 * i + 1]}, (i == 0) ? gap : 0));
+    end
     void'(push_lf(slot, 8, {prp2, prp1}));
     cmd_tag[slot] = next_tag + 1000;
     cmd_word_c[slot] = push_lf(slot, 9, word_c(length, code, 0));
@@ -727,16 +799,24 @@ module rde_tb;
   endfunction
 
   // SGL command from descriptor lengths and types; the addresses come from the allocator
+  // A descriptor shorter than 32 bytes is put across or against a 256-byte or page boundary edge_percent of the time.
   function automatic int make_sgl(input int slot, input longint lengths[8], input int kinds[8], input int count,
                                   input longint length, input int misalign, input bit high, input int gap = 0,
-                                  input int align = 32);
-    for (int i = 0; i < 8; i++) begin
+                                  input int align = 32, input int edge_percent = 0);
+    for (int i = 0; i < list_lines; i++) begin
       logic [127:0] line;
       line = '0;
       if (i < count) begin
         logic [63:0] address;
         address = host_alloc(lengths[i] + 64, align, high ^ ($urandom_range(3) == 0));
         if (misalign > 0) address = address + 64'($urandom_range(misalign - 1));
+        if (edge_percent > 0 && lengths[i] > 0 && lengths[i] < 32
+            && $urandom_range(99) < 32'(edge_percent)) begin
+          longint boundary;
+          boundary = ($urandom_range(1) == 1) ? 4096 : 256;
+          address = host_alloc(lengths[i] + 2 * boundary, boundary, high ^ ($urandom_range(3) == 0)) + 64'(boundary);
+          address = address - 64'($urandom_range(32'(lengths[i])));
+        end
         line[63:0] = address;
         line[95:64] = 32'(lengths[i]);
         line[127:124] = 4'(kinds[i]);
@@ -864,8 +944,10 @@ module rde_tb;
     return slot;
   endfunction
 
+  // With short_percent above zero a descriptor is shorter than 32 bytes that often, a quarter of those one byte
+  // long, and empty now and then.
   function automatic int random_sgl(input int max_descriptor, input int misalign, input bit any_high,
-                                    input int gap = 0);
+                                    input int gap = 0, input int short_percent = 0);
     int slot;
     int count;
     longint lengths[8];
@@ -875,14 +957,25 @@ module rde_tb;
     slot = take_slot();
     count = int'($urandom_range(8, 1));
     sum = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < list_lines; i++) begin
       lengths[i] = 0;
       kinds[i] = 0;
       if (i < count) begin
         lengths[i] = longint'($urandom_range(max_descriptor, 32));
         if (misalign == 0) lengths[i] = (lengths[i] + 31) & ~longint'(31);
+        if (short_percent > 0 && $urandom_range(99) < 32'(short_percent)) begin
+          case ($urandom_range(7))
+            0, 1: lengths[i] = 1;
+            2: lengths[i] = (i == 0) ? 2 : 0;
+            default: lengths[i] = longint'($urandom_range(31, 2));
+          endcase
+        end
         sum += lengths[i];
       end
+    end
+    if (sum == 0) begin
+      lengths[0] = 1;
+      sum = 1;
     end
     if (misalign > 0 && $urandom_range(2) == 0) begin
       lengths[count - 1] = longint'($urandom_range(31, 1));
@@ -890,9 +983,12 @@ module rde_tb;
       for (int i = 0; i < count; i++) sum += lengths[i];
     end
     length = sum;
-    if (misalign > 0 && $urandom_range(1) == 0) length = sum - longint'($urandom_range(32'(lengths[count - 1] - 1)));
+    if (misalign > 0 && $urandom_range(1) == 0 && lengths[count - 1] > 1) begin
+      length = sum - longint'($urandom_range(32'(lengths[count - 1] - 1)));
+    end
     sb_length_planned[slot] = length;
-    void'(make_sgl(slot, lengths, kinds, count, length, misalign, any_high && ($urandom_range(1) == 1), gap));
+    void'(make_sgl(slot, lengths, kinds, count, length, misalign, any_high && ($urandom_range(1) == 1), gap, 32,
+                   short_percent / 2));
     return slot;
   endfunction
 
@@ -934,7 +1030,6 @@ module rde_tb;
       "workload": test_workload();
       "prp_random": test_prp_random();
       "sgl_random": test_sgl_random();
-      "misaligned": test_misaligned();
       "backpressure": test_backpressure();
       "interleave": test_interleave();
       "errors": test_errors();
@@ -943,6 +1038,7 @@ module rde_tb;
       "resets": test_resets();
       "boundaries": test_boundaries();
       "phases": test_phases();
+      "passes": test_passes();
       default: fail({"unknown test ", test_name});
     endcase
     drain();
@@ -951,6 +1047,7 @@ module rde_tb;
       finished = 1;
       $display("beats %0d, TLPs %0d, records %0d, cycles %0d, fd stall cycles %0d, runs cut at held beats %0d",
                sb_beat_count, tlps_seen, records_seen, cycle, fd_stall_cycles, sb_breaks_taken);
+      $display("longest list write wait %0d cycles", lf_wait_longest);
       $display("BENCH PASS");
       $finish;
     end

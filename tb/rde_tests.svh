@@ -52,7 +52,7 @@ function automatic int prp_command(input longint length, input int code, input l
                                    input logic [63:0] prp2, input logic [63:0] entries[16]);
   int slot;
   slot = take_slot();
-  for (int i = 0; i < 8; i++) void'(push_lf(slot, i, {entries[2 * i + 1], entries[2 * i]}));
+  for (int i = 0; i < list_lines; i++) void'(push_lf(slot, i, {entries[2 * i + 1], entries[2 * i]}));
   void'(push_lf(slot, 8, {prp2, prp1}));
   cmd_tag[slot] = next_tag + 1000;
   cmd_word_c[slot] = push_lf(slot, 9, word_c(length, code, 0));
@@ -65,7 +65,7 @@ function automatic int sgl_command(input logic [63:0] addresses[8], input longin
                                    input longint length);
   int slot;
   slot = take_slot();
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < list_lines; i++) begin
     logic [127:0] line;
     line = '0;
     line[63:0] = addresses[i];
@@ -82,12 +82,12 @@ function automatic int sgl_command(input logic [63:0] addresses[8], input longin
 endfunction
 
 function automatic void no_entries(output logic [63:0] entries[16]);
-  for (int i = 0; i < 16; i++) entries[i] = 64'h0000_0F00_0000_0000 + 64'(i) * 64'h10_0000;
+  for (int i = 0; i < 2 * list_lines; i++) entries[i] = 64'h0000_0F00_0000_0000 + 64'(i) * 64'h10_0000;
 endfunction
 
 function automatic void zero_descriptors(output logic [63:0] addresses[8], output longint lengths[8],
                                          output int kinds[8]);
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < list_lines; i++) begin
     addresses[i] = '0;
     lengths[i] = 0;
     kinds[i] = 0;
@@ -151,7 +151,7 @@ task automatic test_workload();
 endtask
 
 task automatic test_prp_random();
-  limit_cycles = 60000;
+  limit_cycles = 90000;
   tl_mode = 1;
   tl_percent = 85;
   cr_mode = 1;
@@ -168,26 +168,11 @@ task automatic test_prp_random();
     plan_command(slot, 12, 1);
   end
   send_plan(6, 20, 3);
-endtask
+  drain();
 
-task automatic test_sgl_random();
-  limit_cycles = 60000;
-  tl_mode = 1;
-  tl_percent = 85;
-  cr_mode = 1;
-  cr_percent = 80;
-  for (int i = 0; i < 40; i++) begin
-    int slot;
-    slot = random_sgl(700, ($urandom_range(1) == 1) ? 32 : 0, 1);
-    plan_command(slot, 12, 1);
-  end
-  send_plan(6, 20, 3);
-endtask
-
-task automatic test_misaligned();
-  limit_cycles = 60000;
-  tl_mode = 1;
+  // Every page size, first pages that end within 1500 bytes, long chunks
   tl_percent = 92;
+  cr_mode = 0;
   for (int i = 0; i < 16; i++) begin
     int slot;
     int code;
@@ -205,9 +190,37 @@ task automatic test_misaligned();
     void'(make_prp(slot, length, code, in_page, $urandom_range(1) == 1));
     plan_command(slot, 24, $urandom_range(1) == 1);
   end
+  send_plan(3, 10, 2);
+endtask
+
+// Random descriptor lists, half of them with descriptors from one byte up, some across host boundaries
+task automatic test_sgl_random();
+  limit_cycles = 120000;
+  tl_mode = 1;
+  tl_percent = 85;
+  cr_mode = 1;
+  cr_percent = 80;
+  for (int i = 0; i < 40; i++) begin
+    int slot;
+    slot = random_sgl(700, ($urandom_range(1) == 1) ? 32 : 0, 1);
+    plan_command(slot, 12, 1);
+  end
+  send_plan(6, 20, 3);
+  drain();
+  for (int i = 0; i < 60; i++) begin
+    int slot;
+    slot = random_sgl((i % 3 == 0) ? 100 : 500, ($urandom_range(1) == 1) ? 32 : 0, 1, 0, (i % 4 == 3) ? 90 : 50);
+    plan_command(slot, 12, 1);
+  end
+  send_plan(6, 20, 3);
+  drain();
+
+  // Misaligned descriptors in long chunks
+  tl_percent = 92;
+  cr_mode = 0;
   for (int i = 0; i < 16; i++) begin
     int slot;
-    slot = random_sgl(600, 32, 1);
+    slot = random_sgl(600, 32, 1, 0, (i % 2 == 0) ? 40 : 0);
     plan_command(slot, 24, $urandom_range(1) == 1);
   end
   send_plan(3, 10, 2);
@@ -226,7 +239,7 @@ task automatic test_backpressure();
   for (int i = 0; i < 24; i++) begin
     int slot;
     if ($urandom_range(1) == 1) slot = random_prp(2000, 1, 1, 1);
-    else slot = random_sgl(400, 32, 1);
+    else slot = random_sgl(400, 32, 1, 0, (i % 4 == 1) ? 60 : 0);
     plan_command(slot, 3, 1);
   end
   send_plan(8, 5, 2);
@@ -294,7 +307,10 @@ task automatic test_interleave();
   int slots[$];
   longint start_cycle;
   int start_east;
+  int serial;
+  int idle_slot;
   limit_cycles = 40000;
+  idle_slot = take_slot();
   for (int i = 0; i < 16; i++) begin
     int slot;
     slot = take_slot();
@@ -304,11 +320,19 @@ task automatic test_interleave();
   end
   wait_lists();
   between_edges();
-  for (int b = 0; b < 32; b++) foreach (slots[i]) void'(push_fd(slots[i], 32 * b, cmd_tag[slots[i]]));
+  for (int b = 0; b < 32; b++) begin
+    foreach (slots[i]) serial = push_fd(slots[i], 32 * b, cmd_tag[slots[i]]);
+
+    // List writes of an idle slot while every beat reads the macros; each waits for its idle cycle
+    if (b % 4 == 1) begin
+      void'(push_lf(idle_slot, (b % 8 == 1) ? 8 : b / 4, {host_alloc(64, 64, b % 8 == 1), 64'(b)}, 0, serial));
+    end
+  end
   start_cycle = cycle;
   start_east = east_seen;
   drain();
-  $display("interleave: %0d single-beat TLPs in %0d cycles", east_seen - start_east, last_east_cycle - start_cycle);
+  $display("interleave: %0d single-beat TLPs in %0d cycles, list writes waited up to %0d cycles",
+           east_seen - start_east, last_east_cycle - start_cycle, lf_wait_longest);
 
   // Misaligned buffers, two windows a beat
   slots.delete();
@@ -348,6 +372,70 @@ task automatic test_interleave();
   wait_lists();
   between_edges();
   send_plan(12, 0, 0);
+  drain();
+
+  overlapping_buffers();
+endtask
+
+// Concurrent commands whose host buffers overlap
+// Two commands share one buffer and a third starts 32 bytes into it, so TLPs of different commands meet at one host
+// address, or at contiguous ones in consecutive cycles. Every TLP must keep to its own command, and every host byte
+// must end with the byte of the beat accepted last.
+task automatic overlapping_buffers();
+  logic [63:0] entries[16];
+  logic [63:0] base;
+  logic [63:0] start[3];
+  logic [7:0]  expected[longint];
+  int          slots[3];
+  int          order_slot[$];
+  longint      order_offset[$];
+  no_entries(entries);
+  base = host_alloc(4096, 4096, 1);
+  start[0] = base;
+  start[1] = base;
+  start[2] = base + 64'd32;
+  for (int i = 0; i < 3; i++) slots[i] = prp_command(1024 - 32 * (i / 2), 0, start[i], 64'h0, entries);
+  wait_lists();
+  between_edges();
+
+  // Single beats in turn, then runs of eight beats in turn. In every other step the second command takes the offset
+  // after the first one's, one cycle later and at the next host address.
+  for (int b = 0; b < 16; b++) begin
+    for (int i = 0; i < 3; i++) begin
+      longint offset;
+      offset = 32 * longint'((i == 1) ? b ^ 1 : b);
+      void'(push_fd(slots[i], offset, cmd_tag[slots[i]]));
+      order_slot.push_back(i);
+      order_offset.push_back(offset);
+    end
+  end
+  for (int r = 2; r < 4; r++) begin
+    for (int i = 0; i < 3; i++) begin
+      int count;
+      count = (i == 2 && r == 3) ? 7 : 8;
+      send_run(slots[i], 256 * r, count, (i == 0) ? 1 : 0);
+      for (int b = 0; b < count; b++) begin
+        order_slot.push_back(i);
+        order_offset.push_back(256 * r + 32 * b);
+      end
+    end
+  end
+  drain();
+
+  // Host memory after all three
+  foreach (order_slot[k]) begin
+    for (int j = 0; j < 32; j++) begin
+      expected[longint'(start[order_slot[k]]) + order_offset[k] + j] = data_byte(cmd_tag[slots[order_slot[k]]],
+                                                                                  order_offset[k] + j);
+    end
+  end
+  foreach (expected[address]) begin
+    if (!image.exists(address) || image[address] !== expected[address]) begin
+      fail($sformatf("overlapping buffers: host address %h holds %02h, the beat accepted last carries %02h", address,
+                     image.exists(address) ? image[address] : 8'hxx, expected[address]));
+      break;
+    end
+  end
 endtask
 
 task automatic test_errors();
@@ -496,7 +584,7 @@ task automatic test_errors();
   send_plan(1, 0, 0);
   drain();
 
-  // Short descriptors: one beat meeting a second descriptor end, and one that does not
+  // Short descriptors: one beat meeting a second descriptor end, which takes a second pass, and one that does not
   zero_descriptors(addresses, lengths, kinds);
   addresses[0] = 64'h0000_0000_2600_0000;
   lengths[0] = 512;
@@ -511,7 +599,6 @@ task automatic test_errors();
   addresses[1] = 64'h0000_0000_2640_0000;
   addresses[2] = 64'h0000_0000_2650_0000;
   b = sgl_command(addresses, lengths, kinds, 1020);
-  cmd_check[b] = 0;
   wait_lists();
   between_edges();
   send_all(a);
@@ -757,6 +844,172 @@ task automatic test_races();
     position++;
   end
   drain();
+
+  same_cycle_writes();
+  armed_again_with_beats_inside();
+endtask
+
+// Up to seven beats of another slot with a beat in two passes ahead of them, the last one's serial returned
+function automatic int beats_ahead(input int pass_slot, input int filler, input int count, inout int position);
+  int serial;
+  serial = push_fd(pass_slot, 0, cmd_tag[pass_slot]);
+  for (int j = 0; j < count; j++) begin
+    serial = push_fd(filler, 32 * longint'(position), cmd_tag[filler]);
+    position++;
+  end
+  return serial;
+endfunction
+
+// List writes and beats of one slot accepted in the same cycle
+// The order is free. A beat mapped before the write keeps the old descriptor address and one mapped after takes the
+// new one, and the header of its TLP tells which. We meet the write with the engine idle and at each distance behind
+// a beat that needs a second pass, so that the engine may take either order. A word C that arms a slot in the cycle
+// of its first beat either drops the beat as unarmed or counts it; we send the beat again in the first case.
+task automatic same_cycle_writes();
+  logic [63:0] addresses[8];
+  longint lengths[8];
+  int kinds[8];
+  int passes[$];
+  int fresh[$];
+  int lists[2];
+  int slot;
+  int filler;
+  int position;
+  int next_pass;
+  int serial;
+  int tag;
+  int met;
+  int seen;
+  int dropped;
+  for (int k = 0; k < 2; k++) begin
+    zero_descriptors(addresses, lengths, kinds);
+    for (int i = 0; i < 8; i++) begin
+      addresses[i] = host_alloc(512, 32, (i + k) % 2 == 1);
+      lengths[i] = 512;
+    end
+    lists[k] = sgl_command(addresses, lengths, kinds, 4096);
+  end
+  set_lengths(lengths, 8, 8, 8, 488);
+  for (int i = 0; i < 22; i++) passes.push_back(short_command(lengths, 512, i % 2 == 1, 0, 0));
+  filler = take_slot();
+  sb_length_planned[filler] = 4096;
+  void'(make_prp(filler, 4096, 0, 0, 1));
+  for (int i = 0; i < 9; i++) begin
+    fresh.push_back(take_slot());
+    void'(push_lf(fresh[i], 8, {64'h0, host_alloc(4096, 4096, i % 2 == 0)}));
+  end
+  wait_lists();
+
+  // List lines, each rewritten once
+  position = 0;
+  next_pass = 0;
+  met = 0;
+  seen = sb_alt_taken;
+  for (int i = 0; i < 16; i++) begin
+    logic [127:0] line;
+    slot = lists[i / 8];
+    serial = -1;
+    between_edges();
+    if (i % 8 != 0) begin
+      serial = beats_ahead(passes[next_pass], filler, i % 8 - 1, position);
+      next_pass++;
+    end
+    line = sb_line[slot][i % 8];
+    line[63:0] = host_alloc(512, 32, i % 3 == 0);
+    tag = push_lf(slot, i % 8, line, 0, serial);
+    serial = push_fd(slot, 512 * (i % 8), cmd_tag[slot]);
+    wait_inputs();
+    if (fd_accepted[serial] == lf_accepted[tag]) met++;
+    clocks(40);
+  end
+  for (int k = 0; k < 2; k++) begin
+    for (int d = 0; d < 8; d++) send_run(lists[k], 512 * d + 32, 15);
+  end
+  drain();
+  $display("races: %0d of 16 list writes met their beat in one cycle, %0d beats saw the write", met,
+           sb_alt_taken - seen);
+  if (met == 0) fail("no list write met its beat in one cycle");
+
+  // Word C
+  met = 0;
+  dropped = 0;
+  for (int i = 0; i < 9; i++) begin
+    serial = -1;
+    between_edges();
+    if (i != 0) begin
+      serial = beats_ahead(passes[next_pass], filler, i - 1, position);
+      next_pass++;
+    end
+    cmd_tag[fresh[i]] = next_tag + 5000;
+    cmd_check[fresh[i]] = 1;
+    sb_length_planned[fresh[i]] = 64;
+    tag = push_lf(fresh[i], 9, word_c(64, 0, 0), 0, serial);
+    cmd_word_c[fresh[i]] = tag;
+    serial = push_fd(fresh[i], 0, cmd_tag[fresh[i]]);
+    void'(push_fd(filler, 32 * longint'(position), cmd_tag[filler], 3));
+    position++;
+    wait_inputs();
+    wait_alternatives();
+    if (fd_accepted[serial] == lf_accepted[tag]) met++;
+    between_edges();
+    if (sb_remaining[fresh[i]] == 64) begin
+      dropped++;
+      void'(push_fd(fresh[i], 0, cmd_tag[fresh[i]]));
+    end
+    void'(push_fd(fresh[i], 32, cmd_tag[fresh[i]], 1));
+    wait_inputs();
+    clocks(40);
+  end
+  foreach (passes[i]) if (i < next_pass) send_run(passes[i], 32, 15);
+  send_run(filler, 32 * longint'(position), 128 - position);
+  drain();
+  $display("races: %0d of 9 word C writes met the first beat in one cycle, %0d beats were dropped as unarmed", met,
+           dropped);
+  if (met == 0) fail("no word C met its first beat in one cycle");
+endtask
+
+// Word C of a slot whose earlier command still has a beat inside
+// The earlier command closes with a duplicate of its last beat, or with a beat past its length behind another slot's
+// TLP, still inside, because tl_ready is held low from the end of its last TLP. Its record leaves, the slot is armed
+// again, and the port opens only once the word C has taken effect, so the waiting beat counts toward the new command.
+// Its bytes close the new command 32 bytes early, or its status becomes the new command's.
+task automatic armed_again_with_beats_inside();
+  for (int k = 0; k < 2; k++) begin
+    int slot;
+    int other;
+    int word;
+    slot = take_slot();
+    sb_length_planned[slot] = 64;
+    void'(make_prp(slot, 64, 0, 0, k == 1));
+    other = take_slot();
+    sb_length_planned[other] = 32;
+    void'(make_prp(other, 32, 0, 0, k == 0));
+    wait_lists();
+    tl_mode = 0;
+    tl_stop_slot = slot;
+    between_edges();
+    send_run(slot, 0, 2);
+    if (k == 0) begin
+      send_run(slot, 32, 1);
+    end else begin
+      send_run(other, 0, 1);
+      send_run(slot, 64, 1);
+    end
+    wait_inputs();
+    wait_record(slot);
+    if (tl_mode != 3) fail("tl_ready was not held behind the earlier command");
+    sb_length_planned[slot] = 96;
+    word = make_prp(slot, 96, 0, 0, k == 0);
+    if (k == 0) cmd_check[slot] = 0;
+    wait_accepted(word);
+    clocks(40);
+    if (k == 0 && sb_remaining[slot] != 64) fail("the duplicate inside did not count toward the new command");
+    if (k == 1 && sb_status[slot] != ST_BEYOND_LENGTH) fail("the beat past the length did not set the new status");
+    tl_mode = 0;
+    between_edges();
+    send_run(slot, 0, (k == 0) ? 2 : 3, 2);
+    drain();
+  end
 endtask
 
 task automatic test_apb();
@@ -805,6 +1058,34 @@ task automatic test_apb();
   apb_expect(REG_STATUS, 32'h2, "status after clearing bad_write");
   apb_write(REG_STATUS, 32'hFFFF_FFFF);
   apb_expect(REG_STATUS, 32'h0, "status after clearing all");
+
+  // A write takes effect once, three or four cycles of clk after the pclk edge that starts it
+  // A beat of an unarmed slot accepted ten cycles after that edge, well before pready, sets STATUS.unarmed again
+  // after the clear, so the flag must read as set. A write repeated while the request is high clears it again.
+  for (int i = 0; i < 4; i++) begin
+    void'(push_fd(200 + i, 0, 5));
+    drain();
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        apb(REG_STATUS, 1, 32'h1, rdata, error);
+        if (error !== 1'b0) fail("clearing STATUS.unarmed completed with pslverr");
+      end
+      begin
+        @(posedge pclk iff (psel && penable));
+        repeat (4) @(posedge clk);
+        sb_settle(-1, cycle, 0);
+        sb_flags[0] = 1'b0;
+        repeat (4 + i) @(posedge clk);
+        #(period_ns / 4.0);
+        void'(push_fd(204 + i, 0, 6));
+      end
+    join
+    drain();
+    apb_expect(REG_STATUS, 32'h1, "status after a beat of an unarmed slot during its clear");
+    apb_write(REG_STATUS, 32'h1);
+  end
 
   // Counters are read-only
   apb_write(REG_BEATS, 32'h1234);
@@ -947,6 +1228,46 @@ task automatic test_resets();
   core_reset_in_traffic(20, armed_slot);
   drain();
   check_registers("after core reset in traffic");
+
+  // Core reset while a beat is mapped in four passes
+  // The pin falls from the beat's acceptance to after its last resend, in steps of three cycles, so the reset meets
+  // each pass, a waiting pass and the resends behind it.
+  for (int d = 0; d < 12; d++) begin
+    logic [63:0] addresses[8];
+    longint lengths[8];
+    int kinds[8];
+    int slot;
+    int other;
+    int serial;
+    int waited;
+    zero_descriptors(addresses, lengths, kinds);
+    for (int i = 0; i < 7; i++) begin
+      addresses[i] = 64'h0000_0000_3100_00FC + 64'(d) * 64'h1_0000 + 64'(i) * 64'h100;
+      lengths[i] = 4;
+    end
+    addresses[7] = 64'h0000_0001_3100_8000 + 64'(d) * 64'h1_0000;
+    lengths[7] = 2000;
+    slot = sgl_command(addresses, lengths, kinds, 2028);
+    other = take_slot();
+    sb_length_planned[other] = 1024;
+    void'(make_prp(other, 1024, 0, 0, d % 2 == 1));
+    tl_mode = (d % 3 == 2) ? 1 : 0;
+    cr_mode = 0;
+    wait_lists();
+    between_edges();
+    serial = push_fd(slot, 0, cmd_tag[slot]);
+    send_run(slot, 32, 8);
+    send_run(other, 0, 8);
+    waited = 0;
+    while (!fd_accepted.exists(serial) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    clocks(3 * d);
+    core_reset_in_traffic(20, slot);
+    drain();
+    check_registers("after a core reset during passes");
+  end
 
   // APB reset alone in mid-traffic and mid-access; core traffic goes on
   apb_write(REG_REQUESTER_ID, 32'h0000_1111);
@@ -1205,4 +1526,345 @@ task automatic test_phases();
   drain();
   $display("phases: largest latency %0d cycles", max_latency);
   latency_check = 0;
+endtask
+
+// SGL command from descriptor lengths alone, with addresses from the allocator
+function automatic int short_command(input longint lengths[8], input longint length, input bit high,
+                                     input int misalign = 32, input int edge_percent = 50);
+  int slot;
+  int kinds[8];
+  int count;
+  slot = take_slot();
+  count = 0;
+  for (int i = 0; i < list_lines; i++) begin
+    kinds[i] = 0;
+    if (lengths[i] != 0) count = i + 1;
+  end
+  sb_length_planned[slot] = length;
+  void'(make_sgl(slot, lengths, kinds, count, length, misalign, high, 0, 32, edge_percent));
+  return slot;
+endfunction
+
+function automatic void set_lengths(output longint lengths[8], input longint l0, input longint l1, input longint l2,
+                                    input longint l3, input longint l4 = 0, input longint l5 = 0,
+                                    input longint l6 = 0, input longint l7 = 0);
+  lengths[0] = l0;
+  lengths[1] = l1;
+  lengths[2] = l2;
+  lengths[3] = l3;
+  lengths[4] = l4;
+  lengths[5] = l5;
+  lengths[6] = l6;
+  lengths[7] = l7;
+endfunction
+
+task automatic wait_alternatives(input int limit = 4000);
+  int waited;
+  waited = 0;
+  while (sb_alt_left > 0 && waited < limit) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (waited >= limit) fail("a later pass with two possible outcomes was never decided by a header");
+endtask
+
+// Beats with more than two pieces, mapped in passes
+task automatic test_passes();
+  logic [63:0] addresses[8];
+  longint lengths[8];
+  int kinds[8];
+  int slot;
+  int aux;
+  int serial;
+  int tag;
+  int position;
+  int slots[$];
+  int others[$];
+  longint remaining;
+  int stall_start;
+  int extra_start;
+  limit_cycles = 150000;
+  tl_mode = 0;
+  cr_mode = 0;
+
+  // 512, 8, 512, 8, 512 as one run, as single beats, and with another slot's run behind beat 1024
+  set_lengths(lengths, 512, 8, 512, 8, 512);
+  slots.push_back(short_command(lengths, 1552, 0, 0, 0));
+  slots.push_back(short_command(lengths, 1552, 1));
+  slots.push_back(short_command(lengths, 1552, 0));
+  aux = take_slot();
+  sb_length_planned[aux] = 256;
+  void'(make_prp(aux, 256, 0, 0, 1));
+  wait_lists();
+  between_edges();
+  send_all(slots[0]);
+  for (int b = 0; b < 49; b++) send_run(slots[1], 32 * b, 1, 1);
+  send_run(slots[2], 0, 33);
+  send_run(aux, 0, 8);
+  send_run(slots[2], 1056, 16);
+  drain();
+
+  // Runs of 1-byte and other short descriptors across beats, interleaved between slots
+  slots.delete();
+  set_lengths(lengths, 20, 1, 1, 1, 1, 1, 1, 300);
+  slots.push_back(short_command(lengths, 326, 0));
+  set_lengths(lengths, 1, 1, 1, 1, 1, 1, 1, 1);
+  slots.push_back(short_command(lengths, 8, 1));
+  slots.push_back(short_command(lengths, 32, 0));
+  set_lengths(lengths, 30, 1, 100, 0);
+  slots.push_back(short_command(lengths, 131, 1));
+  set_lengths(lengths, 33, 1, 1, 29);
+  slots.push_back(short_command(lengths, 64, 0));
+  set_lengths(lengths, 28, 1, 1, 1, 1, 1, 1, 1);
+  slots.push_back(short_command(lengths, 35, 1));
+  set_lengths(lengths, 5, 0, 3, 0, 0, 7, 1, 90);
+  slots.push_back(short_command(lengths, 106, 0));
+  set_lengths(lengths, 30, 1, 1, 0);
+  slots.push_back(short_command(lengths, 32, 1));
+  set_lengths(lengths, 3, 3, 3, 3, 3, 3, 3, 200);
+  slots.push_back(short_command(lengths, 221, 0));
+  set_lengths(lengths, 2, 30, 2, 30, 2, 30, 2, 30);
+  slots.push_back(short_command(lengths, 128, 1));
+  foreach (slots[i]) plan_command(slots[i], 3, 1);
+  wait_lists();
+  between_edges();
+  send_plan(4, 10, 2);
+  drain();
+
+  // The same commands again, each as one run straight behind the one before
+  foreach (slots[i]) begin
+    void'(push_lf(slots[i], 9, word_c(sb_length_planned[slots[i]], 0, 1)));
+    cmd_check[slots[i]] = 1;
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i]);
+  drain();
+
+  // Entries that end two TLPs, a 256-byte or page boundary inside a short descriptor, while cr_ready is low
+  slots.delete();
+  zero_descriptors(addresses, lengths, kinds);
+  cr_mode = 3;
+  for (int i = 0; i < 20; i++) begin
+    logic [63:0] base;
+    base = 64'h0000_0000_5000_0000 + 64'(i) * 64'h1_0000 + ((i % 2 == 1) ? 64'h0000_0001_0000_0000 : 64'h0);
+    addresses[0] = base;
+    lengths[0] = 4;
+    addresses[1] = base + 64'h10FC;
+    lengths[1] = 8;
+    addresses[2] = base + 64'h3FF0;
+    lengths[2] = 20;
+    if (i % 4 == 3) begin
+      addresses[0] = base + 64'h0FFA;
+      lengths[0] = 6;
+      addresses[1] = base + 64'h2000;
+      lengths[1] = 2;
+      addresses[2] = base + 64'h2FE8;
+      lengths[2] = 24;
+    end
+    slots.push_back(sgl_command(addresses, lengths, kinds, 32));
+  end
+  wait_lists();
+  between_edges();
+  foreach (slots[i]) send_all(slots[i]);
+  wait_inputs();
+  clocks(400);
+  if (!cr_valid) fail("no record offered while cr_ready was low");
+  cr_mode = 1;
+  cr_percent = 30;
+  drain();
+
+  // Later passes while tl_ready is held low, then under random and long backpressure
+  for (int round = 0; round < 3; round++) begin
+    slots.delete();
+    for (int i = 0; i < 4; i++) begin
+      slot = take_slot();
+      sb_length_planned[slot] = 1024;
+      void'(make_prp(slot, 1024, 0, 0, i % 2 == 0));
+      plan_command(slot, 8, 0);
+    end
+    for (int i = 0; i < 10; i++) begin
+      slot = random_sgl(200, 32, 1, 0, 80);
+      plan_command(slot, 4, 1);
+    end
+    wait_lists();
+    tl_mode = 3;
+    cr_mode = (round == 2) ? 2 : 0;
+    between_edges();
+    send_plan(4, 10, 2);
+    clocks(300 + 100 * round);
+    tl_mode = (round == 1) ? 2 : 1;
+    tl_percent = 40;
+    drain();
+  end
+  tl_mode = 0;
+  cr_mode = 0;
+
+  // Word C that shortens the command between the passes of beat 1024
+  // Pass 2 then counts zero bytes with BEYOND_LENGTH, or it was mapped before the word and is written. The header of
+  // the next TLP tells which, and the beats that close the command follow from it.
+  set_lengths(lengths, 512, 8, 512, 8, 512);
+  slot = short_command(lengths, 1552, 0, 0, 0);
+  aux = take_slot();
+  sb_length_planned[aux] = 64;
+  void'(make_prp(aux, 64, 0, 0, 1));
+  wait_lists();
+  between_edges();
+  send_run(slot, 0, 32);
+  drain();
+  between_edges();
+  serial = push_fd(slot, 1024, cmd_tag[slot]);
+  void'(push_lf(slot, 9, word_c(1040, 0, 1), 0, serial));
+  wait_inputs();
+  clocks(60);
+  between_edges();
+  send_run(aux, 0, 2);
+  wait_alternatives();
+  remaining = sb_remaining[slot];
+  if (remaining == 1024) $display("passes: pass 2 behind word C counted zero bytes");
+  else $display("passes: pass 2 behind word C was written by the old length");
+  between_edges();
+  send_run(slot, 0, int'(remaining / 32));
+  if (remaining % 32 == 16) send_run(slot, 1024, 1, 1);
+  else if (remaining % 32 != 0) fail($sformatf("word C between passes leaves %0d bytes", remaining));
+  drain();
+
+  // A list write that moves descriptor 4 one cycle after beat 1024, and four cycles after it behind another run
+  for (int k = 0; k < 2; k++) begin
+    logic [127:0] line;
+    set_lengths(lengths, 512, 8, 512, 8, 512);
+    slot = short_command(lengths, 1552, k == 1, 32, 0);
+    aux = take_slot();
+    sb_length_planned[aux] = 96;
+    void'(make_prp(aux, 96, 0, 0, k == 0));
+    wait_lists();
+    line = sb_line[slot][4];
+    line[63:0] = host_alloc(600, 32, k == 0) + 64'(k * 5);
+    between_edges();
+    send_run(slot, 0, 32);
+    serial = push_fd(slot, 1024, cmd_tag[slot]);
+    if (k == 1) begin
+      send_run(aux, 0, 3);
+      serial = fd_serial - 1;
+    end
+    tag = push_lf(slot, 4, line, 0, serial);
+    void'(push_fd(slot, 1056, cmd_tag[slot], 0, tag, 40));
+    send_run(slot, 1088, 15);
+    if (k == 0) send_run(aux, 0, 3, 2);
+    drain();
+  end
+  $display("passes: %0d of 3 later passes took the other outcome", sb_alt_taken);
+
+  // A beat in the skid register behind a beat held for a list write, while a beat ahead needs a second pass
+  // The held beat goes into the pipeline just as the AGU cancels, and its successor was accepted after a gap, so after
+  // the resends the successor must still start its own TLP. The distance to the beat in passes and the gap are swept
+  // so that some step meets the cancel.
+  slots.delete();
+  set_lengths(lengths, 8, 8, 8, 488);
+  for (int i = 0; i < 16; i++) slots.push_back(short_command(lengths, 512, i % 2 == 1, 0, 0));
+  aux = take_slot();
+  sb_length_planned[aux] = 4096;
+  void'(make_prp(aux, 4096, 0, 0, 1));
+  slot = take_slot();
+  sb_length_planned[slot] = 4096;
+  void'(make_prp(slot, 4096, 0, 0, 0));
+  wait_lists();
+  position = 0;
+  for (int i = 0; i < 16; i++) begin
+    between_edges();
+    serial = push_fd(slots[i], 0, cmd_tag[slots[i]]);
+    for (int j = 0; j < i / 2; j++) begin
+      serial = push_fd(aux, 32 * position, cmd_tag[aux]);
+      position++;
+    end
+    tag = push_lf(slot, 7, sb_line[slot][7], 0, serial);
+    void'(push_fd(slot, 256 * i, cmd_tag[slot], 0, tag, 1));
+    void'(push_fd(slot, 256 * i + 32, cmd_tag[slot], 1 + i % 2));
+    wait_inputs();
+    clocks(40);
+  end
+  foreach (slots[i]) send_run(slots[i], 32, 15);
+  send_run(aux, 32 * position, 128 - position);
+  for (int i = 0; i < 16; i++) send_run(slot, 256 * i + 64, 6);
+  drain();
+
+  // Unarmed and armed slots behind beats in four passes
+  slots.delete();
+  set_lengths(lengths, 1, 1, 1, 1, 1, 1, 1, 1);
+  for (int i = 0; i < 24; i++) slots.push_back(short_command(lengths, 8, i % 2 == 1));
+  aux = take_slot();
+  sb_length_planned[aux] = 4096;
+  void'(make_prp(aux, 4096, 0, 0, 0));
+  slot = take_slot();
+  wait_lists();
+  tl_mode = 1;
+  tl_percent = 80;
+  between_edges();
+  position = 0;
+  foreach (slots[i]) begin
+    void'(push_fd(slots[i], 0, cmd_tag[slots[i]]));
+    for (int j = 0; j < 7; j++) begin
+      if ((i + j) % 2 == 0) begin
+        void'(push_fd(slot, 32 * j, 91));
+      end else begin
+        void'(push_fd(aux, 32 * position, cmd_tag[aux]));
+        position++;
+      end
+    end
+  end
+  send_run(aux, 32 * position, 128 - position);
+  drain();
+  tl_mode = 0;
+
+  // Unbroken stream mixing aligned runs and beats in passes, with the latency of every beat checked
+  slots.delete();
+  others.delete();
+  for (int i = 0; i < 4; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = 4096;
+    void'(make_prp(slot, 4096, 0, 0, i % 2 == 0));
+    slots.push_back(slot);
+  end
+  // Every descriptor starts at the host lane of its first byte, so no TLP takes an extra output beat
+  zero_descriptors(addresses, lengths, kinds);
+  set_lengths(lengths, 8, 8, 8, 4, 4068);
+  for (int i = 0; i < 12; i++) begin
+    logic [63:0] base;
+    base = 64'h0000_0000_6000_0000 + 64'(i) * 64'h1_0000 + ((i % 2 == 1) ? 64'h0000_0002_0000_0000 : 64'h0);
+    addresses[0] = base;
+    addresses[1] = base + 64'h108;
+    addresses[2] = base + 64'h210;
+    addresses[3] = base + 64'h318;
+    addresses[4] = base + 64'h41C;
+    others.push_back(sgl_command(addresses, lengths, kinds, 4096));
+  end
+  wait_lists();
+  clocks(30);
+  stall_start = fd_stall_cycles;
+  extra_start = sb_extra_passes;
+  max_latency_plain = 0;
+  max_latency_behind = 0;
+  latency_check = 1;
+  between_edges();
+  for (int r = 0; r < 8; r++) begin
+    send_run(slots[r % 4], 512 * (r / 4), 16);
+    void'(push_fd(others[r], 0, cmd_tag[others[r]]));
+    if (r % 2 == 1) void'(push_fd(others[8 + r / 2], 0, cmd_tag[others[8 + r / 2]]));
+    send_run(others[r], 32, 3);
+  end
+  foreach (slots[i]) send_run(slots[i], 1024, 96);
+  foreach (others[i]) begin
+    if (i < 8) send_run(others[i], 128, 124);
+    else send_run(others[i], 32, 127);
+  end
+  drain();
+  latency_check = 0;
+  $display("passes: %0d later passes, fd_ready low for %0d cycles with fd_valid high", sb_extra_passes - extra_start,
+           fd_stall_cycles - stall_start);
+  if (fd_stall_cycles - stall_start < 7 * (sb_extra_passes - extra_start)) begin
+    fail($sformatf("fd_ready low for %0d cycles over %0d later passes, under seven cycles each",
+                   fd_stall_cycles - stall_start, sb_extra_passes - extra_start));
+  end
+  $display("FIGURE latency_plain_cycles %0d", max_latency_plain);
+  $display("FIGURE latency_behind_passes_cycles %0d", max_latency_behind);
 endtask
