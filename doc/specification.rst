@@ -710,8 +710,8 @@ skew and 1000 ps of insertion. ``scripts/clock_skew.sh`` measures all of these a
 RTL freeze
 ----------
 
-The RTL is frozen as of commit a1006e5, the last change that the clock-tree reports called for (the egress output
-entries and the registered run successor in the ingress). Any later change to rtl/ needs a reason from a timing or
-sign-off report, a review finding or a failing test, and its commit names that reason. The passes for beats with more
-than two pieces are such a change, for review case S-3. The RTL is frozen again once they are in, and this section
-will then name that commit.
+The RTL was first frozen at commit a1006e5, the last change that the clock-tree reports called for (the egress output
+entries and the registered run successor in the ingress). The passes for beats with more than two pieces came after
+it, for review case S-3 and the review findings S3-R1 to S3-R12, and the RTL is frozen again as of commit 3e42258.
+Any later change to rtl/ needs a reason from a timing or sign-off report, a review finding or a failing test, and its
+commit names that reason.

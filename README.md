@@ -43,8 +43,9 @@ repair at both corners, detailed routing, fill and the hand-off views. Our own c
 and scan targets, scan shift through all 16 chains, clock skew and insertion delay) are written and each has been
 seen to fail on a bad input.
 
-The RTL is frozen as of commit a1006e5 (doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from
-a report, a review finding or a failing test.
+The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
+S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
+failing test.
 
 Open, each with its row in signoff/pending:
 
@@ -55,8 +56,6 @@ Open, each with its row in signoff/pending:
 - one M4 spacing marker is left by the router beside a context macro;
 - the static IR drop is 12.4% on VDD and 10.6% on VSS, worst at the completion macros, against 3%;
 - clock skew over all `clk` sinks is 128.5 ps against our 100 ps target;
-- SGL descriptors shorter than 32 bytes that would give a beat a third piece are refused with status `SGL_SHORT`
-  (design review, case S-3);
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
 
