@@ -107,7 +107,9 @@ report_figures "cts before repair"
 # egress entries came 40 ps before the mean, and they are port registers with a 50 ps budget,
 # while the run registers came up to 60 ps after it and started the worst setup path. Gates
 # whose registers come early get delay buffers in front of their clock pin, and gates whose
-# registers come late take their clock from one level further up the tree.
+# registers come late take their clock from one level further up the tree. A delay that could
+# take the gate's latest register past the insertion ceiling is left out: on the second run a
+# delayed gate of the run copy set the insertion delay to 530 ps.
 proc gated_registers {gate} {
     set registers {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -140,6 +142,10 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+proc latest_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
 proc buffer_input_net {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -165,7 +171,8 @@ foreach gate $gates {
     set steps 0
     while {$steps < $::env(CTS_GATE_STEPS)} {
         set offset [expr {[mean_arrival $registers] - $target}]
-        if {$offset < -$::env(CTS_GATE_OFFSET_PS)} {
+        if {$offset < -$::env(CTS_GATE_OFFSET_PS)
+            && [latest_arrival $registers] - $offset < $::env(CTS_INSERTION_MAX_PS)} {
             incr delays
             insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_CELL) -load_pins [get_pins [$gate getName]/CLK] \
                 -location [lmap value [$gate getLocation] {expr {$value / 1000.0}}] \

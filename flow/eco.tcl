@@ -66,9 +66,11 @@ foreach inst $locked {
 # Nets with new pins or a moved or resized cell, for the record
 set after [layout_snapshot]
 set changed {}
+set cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        incr cells
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} {
                 dict set changed [[$iterm getNet] getName] 1
@@ -82,7 +84,7 @@ foreach net [$block getNets] {
         dict set changed [$net getName] 1
     }
 }
-puts "eco: [dict size $changed] nets changed, [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or moved"
+puts "eco: [dict size $changed] nets changed, $cells cells new, resized or moved"
 
 # On a routed database the detailed router took the existing wires for obstacles: its pin access
 # failed on untouched flops (DRT-1231), and its first pass counted 762,000 markers. So every net

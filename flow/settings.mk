@@ -91,6 +91,8 @@ export CTS_MAX_DISPLACEMENT = 100 20
 export CTS_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CTS_GATE_OFFSET_PS = 15
 export CTS_GATE_STEPS = 4
+# 20 ps under the insertion limit of the specification
+export CTS_INSERTION_MAX_PS = 480
 export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global routing
