@@ -170,10 +170,10 @@ first error status met in departure order.
      - cause
    * - 0
      - ``OK``
-     - every byte was written
+     - every byte was written, except bit-bucket bytes in ``rde_eco``
    * - 1
      - ``SGL_TYPE``
-     - the byte's descriptor has a type other than 0 (data block)
+     - the byte's descriptor has a type other than 0 (data block), or other than 0 and 1 in ``rde_eco``
    * - 3
      - ``PRP_ALIGN``
      - the byte's page is a list entry or PRP2 whose address is not a multiple of the page size
@@ -446,3 +446,51 @@ Scan
 
 ``test_mode`` high replaces each synchronized reset with its pin for scan capture. ``scan_enable`` high shifts the 16
 chains from ``scan_in`` to ``scan_out`` and opens every clock gate. Both must be low in functional operation.
+
+Bit buckets (``rde_eco``)
+-------------------------
+
+The ECO variant ``rde_eco`` has the same ports, registers and behaviour as the frozen design ``rde``, except for SGL
+descriptors of type 1, the SGL Bit Bucket descriptor of the NVM Express Base Specification, Revision 2.0c, section
+4.1.2 (Scatter Gather List). This section gives what differs. PRP commands are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type in [127:124]
+     - ``rde``
+     - ``rde_eco``
+   * - 0 (data block)
+     - written
+     - written
+   * - 1 (bit bucket)
+     - counted, not written, status ``SGL_TYPE``
+     - counted, not written, status ``OK``
+   * - 2 to 15
+     - counted, not written, status ``SGL_TYPE``
+     - counted, not written, status ``SGL_TYPE``
+
+A bit bucket covers command offsets from its start up to its start plus its length, as any descriptor does, and its
+address and subtype fields are ignored. Its length counts toward the start of every later descriptor. A byte in a
+bucket is counted toward completion once, when its beat's pieces reach the egress stage, and is never written. No
+TLP carries a byte at an offset that a bucket covers, and no TLP touches the host addresses that the bucket's address
+field names, unless a data block maps bytes there.
+
+The bytes on either side of a bucket follow the rules for TLPs above. The bucket's start is the end of the descriptor
+before it, so a TLP of that descriptor ends there, and the first byte after the bucket is the first byte of a
+descriptor, so a new TLP starts there even within one beat or one run. A TLP never spans a bucket, even when the data
+blocks on both sides are contiguous in host memory. A bucket is never cut at a 256-byte host boundary or a page
+boundary, and the data blocks around it are cut at their own 256-byte boundaries as usual. A bucket shorter than 32
+bytes inside a beat is one of the beat's regions for the passes, so a beat with ``n`` regions, buckets included,
+takes ``n / 2`` passes, rounded up.
+
+Buckets leave the command's status alone. The record's status is the first error status met in departure order, as
+in ``rde``, and ``OK`` when there is none. ``cr_bytes`` counts the bytes written to the host in TLPs, so it leaves out
+every bucket byte. For example, an SGL command of 96 bytes with a 40-byte data block at ``0x1000``, an 8-byte bucket
+and a 48-byte data block at ``0x2000`` sends a TLP of 40 bytes at ``0x1000`` and one of 48 bytes at ``0x2000``, and
+posts a record with status ``OK`` and ``cr_bytes`` 88. A command that is all bucket sends no TLP and posts a record
+with status ``OK`` and ``cr_bytes`` 0.
+
+A bucket byte counts when its count-only entry reaches the egress stage, which takes a cycle with ``tl_valid`` low,
+and the record still comes after the last beat of every TLP of the command. The latency of a beat's first TLP beat and
+the beat rate on runs of data blocks are those of ``rde``.

@@ -715,3 +715,90 @@ entries and the registered run successor in the ingress). The passes for beats w
 it, for review case S-3 and the review findings S3-R1 to S3-R12, and the RTL is frozen again as of commit 3e42258.
 Any later change to rtl/ needs a reason from a timing or sign-off report, a review finding or a failing test, and its
 commit names that reason.
+
+Bit-bucket ECO (``rde_eco``)
+----------------------------
+
+After first sign-off the engine gains SGL Bit Bucket descriptors. They go in as an ECO on the signed-off database,
+and the result is the variant ``rde_eco``. The frozen design ``rde`` keeps its RTL, testbench and flow scripts, so
+make still rebuilds its database exactly. The ECO's changes to the RTL and the testbench are patches in ``eco/`` that
+make applies to a copy. Everything in this specification holds for ``rde_eco`` as well, except what this section
+says. It describes ``rde_eco`` against ``rde``.
+
+Descriptor type
+~~~~~~~~~~~~~~~
+
+The NVM Express Base Specification, Revision 2.0c, section 4.1.2 (Scatter Gather List), defines the SGL descriptor
+type 1h as the SGL Bit Bucket descriptor. In a transfer from controller to host it covers data that the controller
+discards. Its length field gives the number of bytes, and its address field is reserved. The type sits in bits
+[127:124] of a list line, which the mapping front end passes on as the region's ``kind``. In ``rde`` a region of kind 1
+is an error region with status ``SGL_TYPE``, as every kind other than 0 is.
+
+What the AGU does
+~~~~~~~~~~~~~~~~~
+
+In ``rde_eco`` the AGU's region check marks a region of kind 1 count-only with status ``OK``. Its checks are taken in
+this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - ``rde``
+     - ``rde_eco``
+   * - past page 16 or descriptor 7
+     - count-only, ``BEYOND_LIST``
+     - count-only, ``BEYOND_LIST``
+   * - kind 1
+     - count-only, ``SGL_TYPE``
+     - count-only, ``OK``
+   * - kind 2 to 15
+     - count-only, ``SGL_TYPE``
+     - count-only, ``SGL_TYPE``
+   * - PRP page whose entry is not page-aligned
+     - count-only, ``PRP_ALIGN``
+     - count-only, ``PRP_ALIGN``
+   * - any other
+     - written
+     - written
+
+A piece that starts at or past the command length still gives ``BEYOND_LENGTH`` with zero bytes. PRP regions always
+have kind 0, so PRP commands behave as in ``rde``. Nothing outside the AGU changes. The count-only mark and the status
+already travel with every piece, and the TLP builder, the rotator, the egress stage and the completion unit already
+handle a count-only piece whose status is ``OK`` as they handle an error piece, except that the status leaves the
+command's status alone.
+
+Pieces and boundaries
+~~~~~~~~~~~~~~~~~~~~~
+
+A bit bucket is a region like any descriptor. It begins at its start offset, the sum of the lengths before it, and
+ends where the next descriptor begins, so it cuts a beat's pieces exactly where a data block would. A bucket inside
+one beat is one piece of that beat, and a bucket that spans several beats gives one count-only piece in each beat that
+it touches. A bucket shorter than 32 bytes inside a beat is one of the beat's regions and counts toward its passes
+like a short data block. For example, a beat with 8 bytes of data, an 8-byte bucket and 16 bytes of data has three
+pieces and two passes.
+
+The bucket's address field takes no part in mapping. A count-only piece has no host range, so it is never split at a
+256-byte host boundary, starts no TLP and ends none. The data pieces on either side of it are cut as beside an error
+piece. The piece before the bucket ends its TLP at the descriptor end, and the piece after it begins a descriptor, so
+it starts a new TLP. Each data block is still cut at its own 256-byte host boundaries, which also keeps every TLP inside
+a 4 KiB page. SGL mode has no memory pages, so a bucket whose address field would cross a page or a 256-byte boundary
+is treated as any other bucket. Two buckets in a row are two count-only pieces, one for each descriptor.
+
+Counting and records
+~~~~~~~~~~~~~~~~~~~~
+
+A bucket piece enters the egress queue as a count-only entry. It counts its bytes against the command's remaining
+count when it reaches the egress stage, where it takes one cycle with ``tl_valid`` low, and it leaves the status as it
+was. The written-byte count, and so ``cr_bytes`` in the record, counts only bytes that left in TLPs. A command without
+errors therefore completes with status ``OK`` and ``cr_bytes`` equal to its length less the bytes of its buckets. A
+command that is all bucket posts one record with status ``OK`` and ``cr_bytes`` 0, and no TLP. The record still waits
+for the last beat of every TLP of the command, as in ``rde``.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+The change replaces one comparison of the kind with zero by two comparisons in the AGU's status logic, in parallel
+with the other checks and away from the cut comparators. The AGU depth, the latency and the beat rate on runs of data
+blocks are as in ``rde``. A beat that holds a bucket piece costs the egress stage one cycle for that piece, exactly as
+an error piece does, so runs through buckets leave fewer beats on the east port than they take on the west port.
