@@ -10,6 +10,10 @@ PRP_ALIGN = 3
 BEYOND_LIST = 4
 BEYOND_LENGTH = 5
 
+# Marks a bit-bucket region of the ECO variant; never a record status
+BIT_BUCKET = 16
+KIND_BIT_BUCKET = 1
+
 LENGTH_MAX = (1 << 24) - 1
 CLOSE_WINDOW = 4
 NO_END = 1 << 25
@@ -156,9 +160,11 @@ class Engine:
     """Ports in, ports out. Calls must come in acceptance order. A beat and a list write of one slot in the same
     cycle may meet in either order, and the model takes the beat first. Departures are counted in acceptance order,
     so a word C comes after every departure of the beats accepted before it; a beat of the earlier command that
-    departs after the word C has taken effect is left to the testbench."""
+    departs after the word C has taken effect is left to the testbench. With bit_bucket set the engine is the ECO
+    variant rde_eco, in which an SGL descriptor of type 1 is counted but not written, without an error."""
 
-    def __init__(self):
+    def __init__(self, bit_bucket=False):
+        self.bit_bucket = bit_bucket
         self.slots = [Slot() for _ in range(256)]
         self.tlps = []
         self.records = []
@@ -233,7 +239,11 @@ class Engine:
             return Region(offset, NO_END, 0, BEYOND_LIST)
         begin, length, line = found
         kind = (line >> 124) & 0xF
-        return Region(begin, begin + length, line & ((1 << 64) - 1), SGL_TYPE if kind else OK)
+        if kind == KIND_BIT_BUCKET and self.bit_bucket:
+            status = BIT_BUCKET
+        else:
+            status = SGL_TYPE if kind else OK
+        return Region(begin, begin + length, line & ((1 << 64) - 1), status)
 
     def region(self, s, offset):
         return self.sgl_region(s, offset) if s.sgl else self.prp_region(s, offset)
@@ -359,7 +369,8 @@ class Engine:
         for number, piece in enumerate(pieces, first_number):
             if piece.status != OK:
                 self.close()
-                self.depart(piece.slot, piece.size, False, piece.status, self.cycle)
+                status = OK if piece.status == BIT_BUCKET else piece.status
+                self.depart(piece.slot, piece.size, False, status, self.cycle)
                 continue
             extend = (number == 0 and self.open is not None and not piece.region_start
                       and self.open.address + self.open.size == piece.address
@@ -412,9 +423,9 @@ class Engine:
                 yield tlp, beat
 
 
-def run_case(case):
+def run_case(case, bit_bucket=False):
     """Runs a case given as a dictionary (see tests/cases) and returns the engine."""
-    engine = Engine()
+    engine = Engine(bit_bucket or case.get("variant") == "rde_eco")
     if "requester_id" in case:
         engine.apb_write(REG_REQUESTER_ID, case["requester_id"])
     events = []
@@ -434,19 +445,19 @@ def run_case(case):
 
 def reset_engine(engine):
     """Core reset: traffic and counts are dropped, the context words and list lines stay."""
-    fresh = Engine()
+    fresh = Engine(engine.bit_bucket)
     for old, new in zip(engine.slots, fresh.slots):
         new.word_a, new.word_b, new.lines = old.word_a, old.word_b, list(old.lines)
         new.length, new.code, new.sgl = old.length, old.code, old.sgl
     return fresh
 
 
-def check_trace(lines):
+def check_trace(lines, bit_bucket=False):
     """Replays the ports of a testbench trace (lines 'T FD', 'T LF', 'T TL', 'T CR', 'T RESET') through
     the model and returns a list of differences between the model and the observed outputs."""
     lines = list(lines)
     breaks = {(int(f[2]), int(f[3])) for f in (line.split() for line in lines) if f[:2] == ["T", "BREAK"]}
-    engine = Engine()
+    engine = Engine(bit_bucket)
     east = []
     next_east = 0
     next_record = 0
@@ -510,16 +521,18 @@ def check_trace(lines):
 
 
 def main(argv):
+    bit_bucket = "--eco" in argv
+    argv = [arg for arg in argv if arg != "--eco"]
     if len(argv) > 2 and argv[1] == "--trace":
         with open(argv[2]) as handle:
-            problems = check_trace(handle)
+            problems = check_trace(handle, bit_bucket)
         for problem in problems:
             print(problem)
         print("TRACE MATCHES THE MODEL" if not problems else f"{len(problems)} differences")
         return 1 if problems else 0
     for path in argv[1:]:
         with open(path) as handle:
-            engine = run_case(json.load(handle))
+            engine = run_case(json.load(handle), bit_bucket)
         for tlp in engine.tlps:
             f = tlp.header_fields()
             print(f"TLP slot {tlp.slot} address {tlp.address:#x} bytes {tlp.size} length_dw {f['length']}"

@@ -186,8 +186,9 @@ def check_sgl_image(engine, lines, length, salt=0):
     expected = {}
     for line in lines:
         address, size = line & ((1 << 64) - 1), (line >> 64) & 0xFFFF_FFFF
+        written = not (engine.bit_bucket and line >> 124 == m.KIND_BIT_BUCKET)
         for i in range(size):
-            if start + i < length:
+            if written and start + i < length:
                 expected[address + i] = beat_data((start + i) & ~31, salt)[(start + i) % 32]
         start += size
     assert image == expected
@@ -535,3 +536,141 @@ def test_same_cycle_word_c_drops_the_beat_as_unarmed():
     assert engine.status_flags == m.STATUS_UNARMED
     assert tlp_list(engine) == [(3, 0x9020, 32)]
     assert engine.records == []
+
+
+# Bit buckets, ECO variant rde_eco
+
+def bucket(length, address=0):
+    return descriptor(address, length, kind=m.KIND_BIT_BUCKET)
+
+
+def run_eco(lines, length, slot=7, order=None):
+    engine = m.Engine(bit_bucket=True)
+    arm_sgl(engine, slot, lines, length)
+    beats = list(range(0, length, 32))
+    if order is None:
+        send_run(engine, slot, 0, len(beats), 10)
+    else:
+        for i, index in enumerate(order):
+            engine.beat(10 + 2 * i, slot, beats[index], beat_data(beats[index]))
+    engine.idle()
+    check_invariants(engine)
+    check_sgl_image(engine, lines, length)
+    return engine
+
+
+def records(engine):
+    return [(r.slot, r.status, r.size) for r in engine.records]
+
+
+def test_bit_bucket_at_start_middle_and_end():
+    engine = run_eco([bucket(100), descriptor(0x10080, 200)], 300)
+    assert tlp_list(engine) == [(7, 0x10080, 128), (7, 0x10100, 72)]
+    assert records(engine) == [(7, m.OK, 200)]
+
+    engine = run_eco([descriptor(0x10000, 100), bucket(50), descriptor(0x20000, 150)], 300)
+    assert tlp_list(engine) == [(7, 0x10000, 100), (7, 0x20000, 150)]
+    assert records(engine) == [(7, m.OK, 250)]
+
+    engine = run_eco([descriptor(0x10000, 200), bucket(100)], 300)
+    assert tlp_list(engine) == [(7, 0x10000, 200)]
+    assert records(engine) == [(7, m.OK, 200)]
+
+
+def test_bit_bucket_is_an_sgl_type_error_in_the_frozen_design():
+    lines = [descriptor(0x10000, 100), bucket(50), descriptor(0x20000, 150)]
+    engine = m.Engine()
+    arm_sgl(engine, 7, lines, 300)
+    send_run(engine, 7, 0, 10, 10)
+    engine.idle()
+    assert tlp_list(engine) == [(7, 0x10000, 100), (7, 0x20000, 150)]
+    assert records(engine) == [(7, m.SGL_TYPE, 250)]
+
+
+def test_eight_byte_bit_bucket_between_two_data_blocks_in_one_beat():
+    # The data blocks meet in host memory, and still the bucket keeps them in two TLPs
+    lines = [descriptor(0x1000, 40), bucket(8, 0x1028), descriptor(0x1028, 48)]
+    engine = run_eco(lines, 96)
+    assert [p.size for p in engine.pieces(7, 32, 0)] == [8, 8, 16]
+    assert engine.beat_passes == [1, 2, 1]
+    assert tlp_list(engine) == [(7, 0x1000, 40), (7, 0x1028, 48)]
+    assert records(engine) == [(7, m.OK, 88)]
+    assert engine.departures == [(7, 40, True, m.OK), (7, 8, False, m.OK), (7, 48, True, m.OK)]
+
+
+def test_several_bit_buckets_in_one_beat():
+    lines = [descriptor(0x3000, 4), bucket(3), descriptor(0x3100, 5), bucket(1), bucket(6), descriptor(0x3200, 13)]
+    engine = run_eco(lines, 32)
+    assert engine.beat_passes == [3]
+    assert tlp_list(engine) == [(7, 0x3000, 4), (7, 0x3100, 5), (7, 0x3200, 13)]
+    assert [(size, written) for _, size, written, _ in engine.departures] == [
+        (4, True), (3, False), (5, True), (1, False), (6, False), (13, True)]
+    assert records(engine) == [(7, m.OK, 22)]
+
+
+def test_command_that_is_all_bit_bucket():
+    engine = run_eco([bucket(1000, 0x8000)], 1000)
+    assert engine.tlps == []
+    assert records(engine) == [(7, m.OK, 0)]
+    assert len(engine.departures) == 32
+
+    engine = run_eco([bucket(500), bucket(500)], 1000)
+    assert engine.tlps == []
+    assert records(engine) == [(7, m.OK, 0)]
+    assert engine.beat_passes[15] == 1
+    assert [size for _, size, _, _ in engine.departures[15:17]] == [20, 12]
+
+
+def test_bit_buckets_across_page_and_256_byte_host_boundaries():
+    # The bucket addresses would cross a page and a 256-byte boundary, and are never used
+    lines = [descriptor(0x10F0, 40), bucket(24, 0x1FF0), descriptor(0x2FE0, 64), bucket(300, 0x40F8),
+             descriptor(0x5000, 100)]
+    engine = run_eco(lines, 528)
+    assert tlp_list(engine) == [(7, 0x10F0, 16), (7, 0x1100, 24), (7, 0x2FE0, 32), (7, 0x3000, 32),
+                                (7, 0x5000, 100)]
+    assert records(engine) == [(7, m.OK, 204)]
+
+
+def test_bit_bucket_beside_an_error_keeps_the_error_status():
+    lines = [descriptor(0x1000, 64), bucket(64), descriptor(0x2000, 64, kind=3), descriptor(0x3000, 64)]
+    engine = run_eco(lines[:2] + lines[3:], 192)
+    assert records(engine) == [(7, m.OK, 128)]
+    engine = m.Engine(bit_bucket=True)
+    arm_sgl(engine, 7, lines, 256)
+    send_run(engine, 7, 0, 8, 10)
+    engine.idle()
+    assert tlp_list(engine) == [(7, 0x1000, 64), (7, 0x3000, 64)]
+    assert records(engine) == [(7, m.SGL_TYPE, 128)]
+
+
+def test_prp_commands_are_the_same_in_both_variants():
+    results = []
+    for bit_bucket in (False, True):
+        engine = m.Engine(bit_bucket)
+        arm_prp(engine, 3, 3 * 4096, 0x4010, lines=[entries(0x8000, 0x9000)])
+        send_run(engine, 3, 0, 384, 10)
+        engine.idle()
+        results.append((tlp_list(engine), records(engine)))
+    assert results[0] == results[1]
+
+
+def test_random_lists_of_data_blocks_and_bit_buckets():
+    import random
+    generator = random.Random(9)
+    for _ in range(200):
+        lines = []
+        length = 0
+        for index in range(generator.randint(1, 8)):
+            size = generator.choice([1, 3, 8, 24, 32, 40, 100, 300])
+            if generator.random() < 0.4:
+                lines.append(bucket(size, generator.randrange(1 << 20)))
+            else:
+                lines.append(descriptor(0x100000 * (index + 1) + generator.randrange(4096), size))
+            length += size
+        beats = (length + 31) // 32
+        order = list(range(beats))
+        if generator.random() < 0.5:
+            generator.shuffle(order)
+        engine = run_eco(lines, length, order=order)
+        buckets = sum(line >> 64 & 0xFFFF_FFFF for line in lines if line >> 124 == m.KIND_BIT_BUCKET)
+        assert records(engine) == [(7, m.OK, length - buckets)]
