@@ -43,6 +43,7 @@ signoff: views final-report final-picture
 
 include flow/flow.mk
 include murphi/model.mk
+include eco/eco.mk
 
 clean:
 	rm -rf build/flow build/signoff build/tb

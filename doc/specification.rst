@@ -802,3 +802,45 @@ The change replaces one comparison of the kind with zero by two comparisons in t
 with the other checks and away from the cut comparators. The AGU depth, the latency and the beat rate on runs of data
 blocks are as in ``rde``. A beat that holds a bucket piece costs the egress stage one cycle for that piece, exactly as
 an error piece does, so runs through buckets leave fewer beats on the east port than they take on the west port.
+
+Patch and size
+~~~~~~~~~~~~~~
+
+The change is one patch of ``rtl/rde_agu.sv`` in ``eco/rtl.patch``. ``make eco-sources`` copies ``rtl/`` and
+``tb/`` to ``build/eco/`` and applies every patch in ``eco/``, and ``make eco-synth`` synthesizes the copy with the
+frozen synthesis script and settings. The fragment ``eco/eco.mk`` exports nothing and uses no name that a frozen stage
+takes into its stamp, so the frozen stages, their inputs and their databases stay as they are.
+
+Only bit 0 of the AGU's status changes. It is the frozen bit gated with ``kind != 1``, and a Yosys equivalence proof
+of the patched AGU against the frozen one with that one gate added holds for every register. In each of the three AGUs
+the ECO therefore needs a four-input compare of the region's kind and one gate in front of the status bit, which is
+2 to 6 cells depending on whether the kind has to be selected again from the two regions. A full synthesis moves far
+more cells than that, because ABC maps the changed cone afresh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis at commit ea5bd60
+     - ``rde``
+     - ``rde_eco``
+     - difference
+   * - one AGU alone, cells
+     - 2,409
+     - 2,475
+     - +66
+   * - one AGU alone, flip-flops
+     - 301
+     - 301
+     - 0
+   * - whole block, cells
+     - 45,343
+     - 45,490
+     - +147
+   * - whole block, cell area (um2)
+     - 23,774.6
+     - 23,785.3
+     - +10.7
+
+The ECO on the routed database should therefore keep the frozen AGU netlist and add only the gated status bit, about
+6 to 18 cells over the three AGUs with about 12 to 24 nets to reroute, rather than bring in a fresh synthesis of the
+AGU.
