@@ -806,9 +806,11 @@ an error piece does, so runs through buckets leave fewer beats on the east port 
 Patch and size
 ~~~~~~~~~~~~~~
 
-The change is one patch of ``rtl/rde_agu.sv`` in ``eco/rtl.patch``. ``make eco-sources`` copies ``rtl/`` and
-``tb/`` to ``build/eco/`` and applies every patch in ``eco/``, and ``make eco-synth`` synthesizes the copy with the
-frozen synthesis script and settings. The fragment ``eco/eco.mk`` exports nothing and uses no name that a frozen stage
+The change is one patch of ``rtl/rde_agu.sv`` in ``eco/rtl.patch``, and the testbench gains its bit-bucket cases
+through ``eco/tb.patch``. ``make eco-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco/`` and applies every patch in
+``eco/``. ``make eco-synth`` synthesizes the copy with the frozen synthesis script and settings, and ``make eco-bench``
+runs the patched testbench on the patched RTL, through a design description and a bench configuration that
+``eco/design.py`` writes into ``build/eco/`` from the frozen ones. The fragment ``eco/eco.mk`` exports nothing and uses no name that a frozen stage
 takes into its stamp, so the frozen stages, their inputs and their databases stay as they are.
 
 Only bit 0 of the AGU's status changes. It is the frozen bit gated with ``kind != 1``, and a Yosys equivalence proof

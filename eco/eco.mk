@@ -7,7 +7,7 @@ VARIANT_PATCHES := $(sort $(wildcard eco/*.patch))
 VARIANT_RTL := $(addprefix $(VARIANT_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 AGU_RTL := rtl/rde_pkg.sv rtl/rde_agu.sv
 
-.PHONY: eco-sources eco-synth eco-agu-size
+.PHONY: eco-sources eco-synth eco-agu-size eco-bench
 
 eco-sources: $(VARIANT_DIR)/patched.stamp
 
@@ -31,3 +31,9 @@ eco-agu-size: $(VARIANT_DIR)/patched.stamp
 	BUILD=$(VARIANT_DIR)/agu_frozen SYNTH_TOP=rde_agu RTL_FILES="$(AGU_RTL)" $(YOSYS) -c flow/synth.tcl > $(VARIANT_DIR)/agu_frozen/synth.log
 	BUILD=$(VARIANT_DIR)/agu_eco SYNTH_TOP=rde_agu RTL_FILES="$(addprefix $(VARIANT_DIR)/,$(AGU_RTL))" $(YOSYS) -c flow/synth.tcl > $(VARIANT_DIR)/agu_eco/synth.log
 	grep -H "cells$$" $(VARIANT_DIR)/agu_frozen/synth_stat.txt $(VARIANT_DIR)/agu_eco/synth_stat.txt
+
+# The bench of the patched testbench on the patched RTL
+eco-bench: $(VARIANT_DIR)/patched.stamp
+	$(PYTHON) eco/design.py $(VARIANT_DIR)
+	$(SIGNOFF) validate $(VARIANT_DIR)/bench.toml
+	$(SIGNOFF) run $(VARIANT_DIR)/bench.toml --only design,bench -j 3 --out $(VARIANT_DIR)/signoff

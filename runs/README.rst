@@ -152,9 +152,9 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not run
      - not run
      - `surviving mutants <2026-12-21-mutant-survivors.rst>`_
-   * - bit-bucket ECO, synthesis of the patched RTL
+   * - bit-bucket ECO, synthesis and bench of the patched RTL
      - ea5bd60
-     - synthesis
+     - synthesis, RTL bench (12 of 12 runs pass)
      - not run
      - not run
      - not run
@@ -162,7 +162,7 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not run
      - 45,490 (``rde`` 45,343)
      - 23,785 (``rde`` 23,775)
-     - `bit-bucket ECO synthesis <2026-12-21-bit-bucket-eco-synthesis.rst>`_
+     - `bit-bucket ECO synthesis and bench <2026-12-21-bit-bucket-eco-synthesis.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
