@@ -70,5 +70,12 @@ them:
 The workload's figures on the patched RTL are those of the frozen design, 1000 beats per 1000 cycles and a latency of
 13 cycles.
 
-Not run: coverage and mutants of the patched RTL, gate-level simulation of the patched netlist, the trace of the
-patched bench through the model, the ECO stage on the routed database, and any timing of the patched netlist.
+We also ran each of the twelve runs again from the bench that ``make eco-bench`` built, with ``+trace``, and replayed
+the port trace through the model as ``python3 model/rde_model.py --eco --trace FILE``. Ten runs match the model,
+``sgl_random`` among them with 8,986 port events. The frozen model, without ``--eco``, stops at 21 differences in the
+``sgl_random`` trace, all of them records with status 1 where the engine posted 0. The ``passes`` and ``races`` runs
+give 21 and 19 differences, and the frozen model gives exactly the same ones on those traces, so they do not come from
+the bit buckets. We did not look further into them here.
+
+Not run: coverage and mutants of the patched RTL, gate-level simulation of the patched netlist, the ECO stage on the
+routed database, and any timing of the patched netlist.
