@@ -163,6 +163,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 45,490 (``rde`` 45,343)
      - 23,785 (``rde`` 23,775)
      - `bit-bucket ECO synthesis and bench <2026-12-21-bit-bucket-eco-synthesis.rst>`_
+   * - second routed run, with the repair stage after routing
+     - 25c6f10 (RTL of a1006e5)
+     - routed twice, repaired, signed off (SIGNOFF FAIL, 20 passed)
+     - -0.24
+     - -0.24
+     - -8.1 at FF
+     - 0
+     - thousands of markers after the second route
+     - 59,734
+     - 48,124 um2 die
+     - `second routed run <2026-12-21-second-routed-run-and-repair.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

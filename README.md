@@ -4,33 +4,34 @@ Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. It
 256 outstanding read commands as 256-bit beats, maps every byte through the command's PRP or SGL buffer description,
 and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, with a completion record for each
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
-SystemVerilog with our own OpenROAD stages. The design is **not signed off**. It has been routed to GDS with its
-hand-off views, and the full `signoff run` ends SIGNOFF OPEN: 22 checks pass and 6 are open, each listed in
-signoff/pending (setup by 17 ps and hold by 10 ps, port-register skew, slew, one router marker, static IR drop and the
-RTL comparison).
+SystemVerilog with our own OpenROAD stages. The design is **not signed off**. Its last full run (run record *Second
+routed run*, flow of 25c6f10, RTL of a1006e5) ended SIGNOFF FAIL with 20 checks passed: slew, port skew, static
+drop and the RTL comparison now pass, setup misses by 0.24 ps and hold by 8 ps, and the repair stage's second detailed
+route left thousands of markers that the sign-off's routing, DRC and LVS checks report. The RTL has since gained the
+passes of review case S-3 (frozen again at 3e42258), which have not been routed yet.
 
 ![routed layout](runs/rde_final.png)
 
 ## Targets
 
-Measured by `make signoff` on the design of commit 546a6ea with the flow of commit a7ff0b3 (run record *First routed
-run and the first full sign-off* in runs/) unless the row says otherwise. Every figure that involves the macros is an
-estimate, because their Liberty views are typical only and their power is the specification's 2 mW budget.
+Measured by `make signoff` on the flow of commit 25c6f10 with the RTL of a1006e5 (run record *Second routed run* in
+runs/) unless the row says otherwise. Every figure that involves the macros is an estimate, because their Liberty
+views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -17.0 ps, 12 endpoints (-60.4 ps in all) | `signoff run`, slack |
-| hold | met at SS and FF | -9.8 ps at FF, 6 macro inputs | same |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -0.24 ps, 1 endpoint | `signoff run`, slack |
+| hold | met at SS and FF | -8.1 ps at FF, 3 scan inputs; -3.8 ps at TT | same |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 | `signoff run`, bench, workload run |
 | latency | at most 13 cycles | 13 | `signoff run`, bench, workload and phases runs |
 | starting utilization | 52% | 51.9% (outline held since 52.0%) | `scripts/check_floorplan.py` |
 | outline | about 3:2 | 263.3 x 175.5 um core (1.50) | same |
-| SLVT share | at most 35% of cells | 2.1% of 61,127 | same, on the routed database |
-| static IR drop | at most 3% per rail | 12.4% VDD, 10.6% VSS | `signoff run`, ir |
+| SLVT share | at most 35% of cells | 2.0% of 59,734 | `scripts/check_floorplan.py`, on the routed database |
+| static IR drop | at most 3% per rail | 0.94% VDD, 1.27% VSS | `signoff run`, ir |
 | size | about 47,000 cells | 44,447 logic cells, 61,127 placed with buffers and taps | `signoff run`, size and placement |
-| power | | 99.9 mW on the workload run | `signoff run`, power |
-| DRC and LVS | clean | 0 markers beyond the stock block's; LVS 7 of 7 | `signoff run`, drc and lvs |
-| clock skew | 100 ps over all `clk` sinks (our target) | 128.5 ps at SS, 118.1 ps at FF | `scripts/clock_skew.sh` |
+| power | | 99.8 mW on the workload run | `signoff run`, power |
+| DRC and LVS | clean | thousands of markers and 17 wires missing from the GDS after the repair stage's second route | `signoff run`, drc, lvs and routing |
+| clock skew | 100 ps over the `clk` registers; macros 0 to 100 ps ahead of their registers (our targets) | 112.2 ps at SS, 101.6 ps at FF; macros 7.7 to 40.6 ps ahead at SS, one 5.4 ps behind at FF | `scripts/clock_skew.sh` |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 100%; the one survivor is equivalent | `signoff run --only design,bench,mutants,coverage` at commit 553f567 (run record *Surviving mutants and the cases the bench avoided*) |
 | coverage | 90% of lines and of branches | 99.4% and 98.9% | same |
 
@@ -49,13 +50,15 @@ failing test.
 
 Open, each with its row in signoff/pending:
 
-- setup misses by 17 ps on the stage-5 entry select ahead of the first AGU, and hold by 10 ps at six list macro
-  inputs; no repair round has run on the routed, extracted design yet;
-- 191 pins are over the 320 ps slew limit at SS;
-- the egress entry registers are clocked 60 ps ahead of the mean arrival, against 50 ps for port registers;
-- one M4 spacing marker is left by the router beside a context macro;
-- the static IR drop is 12.4% on VDD and 10.6% on VSS, worst at the completion macros, against 3%;
-- clock skew over all `clk` sinks is 128.5 ps against our 100 ps target;
+- the repair stage's second detailed route (the stage routes every net again, because an incremental route failed
+  on this database) left thousands of markers in the sign-off's routing and DRC checks and 17 wires missing from the
+  GDS, though the router counted none; cause not analysed;
+- setup misses by 0.24 ps on the stage-5 entry select and hold by 8.1 ps at three scan inputs at FF, after the repair
+  stage;
+- register skew is 112.2 ps at SS against our 100 ps, the insertion delay 507.5 ps against 500 ps, and one macro
+  clock pin comes 5.4 ps after its registers at FF;
+- the passes of review case S-3 are not routed yet; a trial at 4 threads reached -62 ps after the clock tree on the
+  list-macro read into the run register sums;
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
 
