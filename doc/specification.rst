@@ -688,7 +688,15 @@ egress entries, which are port registers, came 40 ps before the mean and the run
 the worst setup path ran from a late run register to an early AGU register. After the tree is built, a gate whose
 registers come more than 15 ps before the mean arrival of all registers gets a delay buffer in front of its clock pin,
 and one whose registers come more than 15 ps after it takes its clock from one level further up the tree, up to four
-steps a gate.
+steps a gate. A delay that would take the gate's latest register past 480 ps of insertion is left out, and a gate
+moves up only onto a buffer that drives fewer than 16 loads.
+
+Moving a gate up can take a macro's advance away from the registers that read it: on the first trial of the passes
+RTL, a run gate moved up captured list-macro data 99 ps before the macro's own clock edge. After the gates, each macro
+buffer is therefore checked against the earlier of two means, that of the registers that read the macro's outputs
+and that of its 16 nearest registers. A macro less than 20 ps ahead of it takes its buffer's clock from one level
+further up, and a macro more than 100 ps ahead of its neighbours gets a delay buffer in front of its own, up to four
+steps a macro.
 
 The tree builder and the placement estimates take every clock wire to have the resistance of M5. Routed freely, 53%
 of the clock wire went onto M2 and M3, and the arrivals after routing differed from the estimates by -47 to +34 ps,

@@ -159,6 +159,12 @@ proc buffer_input_net {net} {
     return NULL
 }
 
+# Loads on a net, its driver aside. The second run moved gates up onto buffers that then drove
+# up to 21 loads, over the fanout limit of the constraints.
+proc sink_count {net} {
+    return [expr {[$net getITermCount] - 1}]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [mean_arrival [all_registers -clock_pins -clock clk -edge_triggered]]
@@ -181,7 +187,7 @@ foreach gate $gates {
         } elseif {$offset > $::env(CTS_GATE_OFFSET_PS)} {
             set net [$clock_pin getNet]
             set parent [buffer_input_net $net]
-            if {$parent eq "NULL"} break
+            if {$parent eq "NULL" || [sink_count $parent] >= $::env(CTS_MAX_FANOUT)} break
             $clock_pin disconnect
             $clock_pin connect $parent
             if {[$net getITermCount] == 1} {
@@ -197,6 +203,87 @@ foreach gate $gates {
     }
     puts [format "cts: %s, %d registers, %+.1f ps from the mean of %.1f ps after %d steps" \
         [$gate getName] [llength $registers] [expr {[mean_arrival $registers] - $target}] $target $steps]
+}
+
+# Each macro clock pin comes ahead of the registers that read its outputs and of its neighbours
+# by design (specification, clocks). Moving a late gate up can take that away: on the first
+# trial of the passes RTL, a run gate moved up captured list-macro data 99 ps before the
+# macro's own clock edge, and setup missed by 62 ps after the tree. A macro that comes less
+# than CTS_MACRO_ADVANCE_PS ahead of the earlier of the two means takes its twin buffer's
+# input from one level further up; one more than 100 ps ahead of its neighbours gets a delay
+# buffer in front of the twin.
+set macro_registers {}
+foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+        lappend macro_registers [$inst getLocation] $pin
+    }
+}
+proc nearest_registers {x y count} {
+    set ranked {}
+    foreach {location pin} $::macro_registers {
+        lappend ranked [list [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}] $pin]
+    }
+    return [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+proc macro_advance {clock_pin neighbours readers} {
+    set reference [mean_arrival $neighbours]
+    if {[llength $readers]} {
+        set reference [expr {min($reference, [mean_arrival $readers])}]
+    }
+    return [expr {$reference - [get_property $clock_pin arrival_max_rise]}]
+}
+set twin_delays 0
+foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    set clock_pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found x y
+    set neighbours [nearest_registers $x $y 16]
+    set outputs [get_pins -quiet -of_objects [get_cells [$macro getName]] -filter "direction == output"]
+    set readers {}
+    foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
+        set inst [[sta::sta_to_db_pin $endpoint] getInst]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        lappend readers {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter is_clock]
+    }
+    set readers [lsort -unique $readers]
+    foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set twin [$pin getInst]
+        }
+    }
+    foreach pin [$twin getITerms] {
+        if {[$pin isInputSignal]} {
+            set twin_input $pin
+        }
+    }
+    set steps 0
+    while {$steps < $::env(CTS_GATE_STEPS)} {
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {[macro_advance $clock_pin $neighbours $readers] < $::env(CTS_MACRO_ADVANCE_PS)} {
+            set net [$twin_input getNet]
+            set parent [buffer_input_net $net]
+            if {$parent eq "NULL" || [sink_count $parent] >= $::env(CTS_MAX_FANOUT)} break
+            $twin_input disconnect
+            $twin_input connect $parent
+            if {[$net getITermCount] == 1} {
+                odb::dbInst_destroy [[$net get1stITerm] getInst]
+                odb::dbNet_destroy $net
+            }
+        } elseif {$arrival < [mean_arrival $neighbours] - 100} {
+            incr twin_delays
+            insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_CELL) -load_pins [get_pins [$twin getName]/A] \
+                -location [lmap value [$twin getLocation] {expr {$value / 1000.0}}] \
+                -buffer_name twin_delay_$twin_delays -net_name twin_delay_net_$twin_delays
+            [$twin_input getNet] setSigType CLOCK
+        } else {
+            break
+        }
+        incr steps
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s clock %.1f ps ahead of its readers and neighbours (%d readers) after %d steps" \
+        [$macro getName] [macro_advance $clock_pin $neighbours $readers] [llength $readers] $steps]
 }
 detailed_placement
 

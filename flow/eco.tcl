@@ -1,28 +1,22 @@
-# Repair on the routed, extracted design, then detailed routing again
+# Repair on the routed, extracted design, then detailed routing of the nets it touched
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
 source flow/figures.tcl
+source flow/eco_route.tcl
 set block [ord::get_db_block]
 
-# Extracted parasitics for both corners. ASAP7 has one set of extraction rules.
-define_process_corner -ext_model_index 0 extracted
-proc read_extracted {spef} {
-    extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
-# As in the final report, the constraints come between two reads, so that the port budgets
-# pick their reference registers on the extracted tree
+# The parasitics come from the extract stage, since extraction in this session would rewrite the
+# wires that this stage keeps. As in the final report, the constraints come between two reads,
+# so that the port budgets pick their reference registers on the extracted tree.
 remove_fillers
-read_extracted $::env(BUILD)/eco.before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc flow/rde_flow.sdc
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/eco.before.spef
+    read_spef -corner $corner $::env(STAGE_SPEF)
 }
 report_figures "eco before repair"
 
@@ -66,11 +60,11 @@ foreach inst $locked {
 # Nets with new pins or a moved or resized cell, for the record
 set after [layout_snapshot]
 set changed {}
-set cells 0
+set cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        incr cells
+        lappend cells $name
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} {
                 dict set changed [[$iterm getNet] getName] 1
@@ -84,24 +78,10 @@ foreach net [$block getNets] {
         dict set changed [$net getName] 1
     }
 }
-puts "eco: [dict size $changed] nets changed, $cells cells new, resized or moved"
+puts "eco: [dict size $changed] nets changed, [llength $cells] cells new, resized or moved: [lrange $cells 0 9] ..."
 
-# On a routed database the detailed router took the existing wires for obstacles: its pin access
-# failed on untouched flops (DRT-1231), and its first pass counted 762,000 markers. So every net
-# loses its wires and is routed again along its global route, which the incremental global route
-# has updated for the changed nets.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file $::env(BUILD)/eco.congestion.rpt
-
-# Routing and fill
-set_thread_count $::env(DRT_THREADS)
-set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_LAYERS_CLOCK) -]
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::env(BUILD)/eco.drc.rpt -verbose 1
-check_antennas -report_file $::env(BUILD)/eco.antenna.rpt
+# Only the changed nets lose their wires; every other net keeps the first route
+route_changed_nets [dict keys $changed] eco
 filler_placement $::env(DRT_FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -109,15 +89,7 @@ if {![design_is_routed -verbose]} {
     error "eco: nets left unrouted"
 }
 
-# Timing of the result on its own extraction
-read_extracted $::env(BUILD)/eco.after.spef
-report_figures "eco"
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(BUILD)/eco.timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(BUILD)/eco.timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD)/eco.timing.rpt
-
+# The database is written before the extraction for the timing report, which rewrites its wires
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
 set physical {}
@@ -129,3 +101,18 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical [file rootname $::env(STAGE_OUTPUT)].v
+
+# Timing of the result on its own extraction
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+write_spef $::env(BUILD)/eco.after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/eco.after.spef
+}
+report_figures "eco"
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(BUILD)/eco.timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(BUILD)/eco.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD)/eco.timing.rpt
+

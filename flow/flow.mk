@@ -123,8 +123,14 @@ $(BUILD)/6_route.odb: $(BUILD)/5_grt.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) drt --after grt --inputs flow/drt.tcl --vars DRT_ ROUTING_LAYERS FLOW_THREADS $(LIBRARY_VARS) \
 	  --outputs $@ -- $(OPENROAD_TCL) flow/drt.tcl
 
-$(BUILD)/final.odb: $(BUILD)/6_route.odb FORCE
-	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) eco --after drt --inputs flow/eco.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
+# Extraction in a session of its own: it rewrites the wires of the database that it reads
+$(BUILD)/6_route.spef: $(BUILD)/6_route.odb FORCE
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract --after drt --inputs flow/extract.tcl --vars VIEW_RCX_RULES FLOW_THREADS \
+	  --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
+
+$(BUILD)/final.odb: $(BUILD)/6_route.spef FORCE
+	@STAGE_INPUT=$(BUILD)/6_route.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ $(STAMP) eco --after extract \
+	  --inputs flow/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
 

@@ -93,6 +93,11 @@ export CTS_GATE_OFFSET_PS = 15
 export CTS_GATE_STEPS = 4
 # 20 ps under the insertion limit of the specification
 export CTS_INSERTION_MAX_PS = 480
+# Gates and macro twins move up the tree only onto a buffer under the fanout limit of the constraints
+export CTS_MAX_FANOUT = 16
+# Each macro clock pin comes at least this far ahead of the mean of its readers and of its
+# 16 nearest registers, whichever is earlier (specification, clocks)
+export CTS_MACRO_ADVANCE_PS = 20
 export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global routing
@@ -105,20 +110,23 @@ export GRT_ANTENNA_ITERATIONS = 3
 
 # Detailed routing and fill. The router runs alone, so it takes most of the cores.
 export DRT_THREADS = 14
+# The repair stage after it keeps these wires on every net it leaves alone, so the first
+# route runs to the end as well
 export DRT_END_ITERATION = 64
-# The first route serves only the extraction for the repair after it, and the repaired
-# design is routed again to the end, so the first stops once the markers are few
-export DRT_FIRST_END_ITERATION = 8
 # Each threshold voltage has its own implant layer, so each needs its own fillers
 export DRT_FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-# Repair after routing, on the extracted design. The margins cover the rerouting of the nets
-# that the repair touches.
+# Repair after routing, on the extracted design. The margins cover the routing of the nets
+# that the repair touches, which it judges on their global routes. Hold at FF missed by 8.1 ps
+# on scan inputs after a repair with 5 ps (run record *Second routed run*).
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 3
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+# Rounds of the incremental detailed route: each round after the first also reroutes the nets
+# whose pins the router could not reach past the kept wires (DRT-1231)
+export ECO_ROUTE_ROUNDS = 4
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
