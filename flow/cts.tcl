@@ -233,20 +233,43 @@ proc macro_advance {clock_pin neighbours readers} {
     }
     return [expr {$reference - [get_property $clock_pin arrival_max_rise]}]
 }
+# Registers that the macro's outputs reach through logic, found in the database
+set register_cells {}
+foreach cell [all_registers -cells] {
+    dict set register_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc macro_readers {macro} {
+    set readers {}
+    set seen {}
+    set nets [lmap iterm [$macro getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[dict exists $::register_cells [$inst getName]]} {
+                dict set readers [$inst getName] 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $readers]
+}
 set twin_delays 0
 foreach iterm $macro_pins {
     set macro [$iterm getInst]
     set clock_pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found x y
     set neighbours [nearest_registers $x $y 16]
-    set outputs [get_pins -quiet -of_objects [get_cells [$macro getName]] -filter "direction == output"]
-    set readers {}
-    foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
-        set inst [[sta::sta_to_db_pin $endpoint] getInst]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        lappend readers {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter is_clock]
-    }
-    set readers [lsort -unique $readers]
+    set readers [lmap name [macro_readers $macro] {get_pins -quiet $name/CLK}]
     foreach pin [[$iterm getNet] getITerms] {
         if {[$pin isOutputSignal]} {
             set twin [$pin getInst]
