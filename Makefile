@@ -34,11 +34,11 @@ check-floorplan: $(BUILD)/3_place.odb
 scan-shift: route
 	NETLIST=$(BUILD)/final.v sh scripts/scan_shift.sh
 
-clock-skew: spef
+clock-skew: rde-views
 	bash scripts/clock_skew.sh -odb $(BUILD)/final.odb
 
 # Full sign-off from a clean checkout: the flow to GDS and the hand-off views, our own checks and the command
-signoff: views final-report final-picture
+signoff: rde-views final-report final-picture
 	BUILD=$(BUILD) bash scripts/signoff.sh
 
 include flow/flow.mk

@@ -7,7 +7,7 @@ VARIANT_PATCHES := $(sort $(wildcard eco/*.patch))
 VARIANT_RTL := $(addprefix $(VARIANT_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 AGU_RTL := rtl/rde_pkg.sv rtl/rde_agu.sv
 
-.PHONY: eco-sources eco-synth eco-agu-size eco-bench
+.PHONY: eco-sources eco-synth eco-agu-size eco-bench eco-views
 
 eco-sources: $(VARIANT_DIR)/patched.stamp
 
@@ -37,3 +37,6 @@ eco-bench: $(VARIANT_DIR)/patched.stamp
 	$(PYTHON) eco/design.py $(VARIANT_DIR)
 	$(SIGNOFF) validate $(VARIANT_DIR)/bench.toml
 	$(SIGNOFF) run $(VARIANT_DIR)/bench.toml --only design,bench -j 3 --out $(VARIANT_DIR)/signoff
+
+# Hand-off views of the ECO's routed database, with the rules of the frozen design's views
+$(eval $(call view_rules,eco-views,$(VARIANT_DIR)/flow))

@@ -91,23 +91,16 @@ flow-ci: $(BUILD)/3_2_stitch.odb FORCE
 	  --vars $(TIMING_VARS) --fail-on $(SDC_WARNINGS) \
 	  -- 'for sdc in flow/rde_flow.sdc constraints/rde_func.sdc constraints/rde_shift.sdc; do CHECK_SDC=$$sdc $(OPENROAD_TCL) flow/ci_checks.tcl || exit 1; done'
 
-# Clock tree, routing, stream and hand-off views
+# Clock tree, routing, stream and reports
 CORNER_INPUTS = flow/corners.tcl flow/figures.tcl flow/rde_flow.sdc constraints/rde_func.sdc
-VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(SYNTH_TOP)_$(corner).lib)
-VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef)
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(SYNTH_TOP)_$(corner).spef)
 
-.PHONY: cts grt drt route gds lef liberty netlist spef sdc views final-report final-picture
+.PHONY: cts grt drt route gds final-report final-picture
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 drt: $(BUILD)/6_route.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-lef: $(BUILD)/$(SYNTH_TOP).lef
-liberty: $(VIEW_LIBERTY)
-spef: $(VIEW_SPEF)
-netlist: $(BUILD)/final.odb
-sdc: $(BUILD)/final.timing.rpt
-views: gds lef liberty netlist spef sdc
 final-report: $(BUILD)/final.timing.rpt
 final-picture: $(BUILD)/final.png
 
@@ -138,20 +131,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb FORCE
 	@$(STAMP) gds --after eco --inputs flow/gds.py --vars GDS_ SYNTH_TOP $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
 
-$(BUILD)/$(SYNTH_TOP).lef: $(BUILD)/final.odb FORCE
-	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) abstract --after eco --inputs flow/abstract.tcl --vars FLOW_THREADS --outputs $@ \
-	  -- $(OPENROAD_TCL) flow/abstract.tcl
-
-# One session for each corner: with both loaded, the fast view would take the slow clock-to-output
-$(BUILD)/$(SYNTH_TOP)_%.lib $(BUILD)/final_%.spef: $(BUILD)/final.odb FORCE
-	@STAGE_INPUT=$< VIEW_CORNER=$* $(STAMP) views-$* --after eco --inputs flow/views.tcl $(CORNER_INPUTS) --vars VIEW_ SYNTH_TOP $(TIMING_VARS) \
-	  --outputs $(BUILD)/$(SYNTH_TOP)_$*.lib $(BUILD)/final_$*.spef --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/views.tcl
-
 $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	@STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$@ $(STAMP) final-report --after $(addprefix views-,$(VIEW_CORNERS)) \
-	  --inputs flow/final_report.tcl $(CORNER_INPUTS) --vars $(TIMING_VARS) --outputs $@ $(BUILD)/final.sdc \
+	  --inputs flow/final_report.tcl $(CORNER_INPUTS) --vars SYNTH_TOP $(TIMING_VARS) --outputs $@ \
 	  --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/final_report.tcl
 
 $(BUILD)/final.png: $(BUILD)/final.odb FORCE
 	@$(STAMP) final-picture --after eco --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $@
+
+include flow/views.mk

@@ -6,7 +6,7 @@ set database build/flow/final.odb
 if {[info exists ::env(STAGE_INPUT)]} {
     set database $::env(STAGE_INPUT)
 }
-set parasitics [file dirname $database]/final_$corner.spef
+set parasitics [file dirname $database]/views/rde_top_$corner.spef
 if {[info exists ::env(SKEW_PARASITICS)]} {
     set parasitics $::env(SKEW_PARASITICS)
 }

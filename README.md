@@ -79,7 +79,9 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
 | `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing on the extracted design with the second, final detailed routing (`flow/eco.tcl`) |
-| `make views final-report` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC, and the routed timing report |
+| `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; doc/integration.rst lists them |
+| `make final-report` | the routed timing report |
+| `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
 
