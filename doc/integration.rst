@@ -1,8 +1,63 @@
 Integration notes
 =================
 
-Atikokan-RDE is delivered as a flat hard block (``rde_top``) for the controller's top level. This page lists what the
-top must provide and what it can rely on. Port behaviour and registers are in the interface description.
+Atikokan-RDE is delivered as a flat hard block, ``rde_top``, for the controller's top level. The frozen design
+``rde`` and its ECO variant ``rde_eco`` have the same outline, pins, supplies and constraints, so either set of views
+drops into the same place. This page gives what the top needs to place and time the block, and which run makes each
+view. Port behaviour and registers are in the interface description.
+
+Outline and pins
+----------------
+
+The die is 267.624 x 179.82 um, with a core of 263.304 x 175.5 um inside a margin of 2.16 um on every side. The
+origin of the abstract is the lower-left corner of the die.
+
+Every signal pin sits on the die edge, on a routing track of its layer, with the tracks on either side left free for
+the wire that leaves it. A pin is as wide as its layer's minimum wire and long enough for the layer's minimum area.
+The two layers of an edge alternate from one pin to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - pins
+   * - west
+     - ``fd_data`` on the southern half, the other ``fd_`` ports on the northern half
+     - M4, M6
+     - 290
+   * - east
+     - ``tl_`` outputs in bit order, with ``tl_ready`` at the middle of the edge
+     - M4, M6
+     - 420
+   * - north
+     - ``lf_`` from the west corner over the context store and list cache, then ``cr_`` to the east corner
+     - M5, M7
+     - 180
+   * - south
+     - APB, ``pclk``, ``presetn``, ``scan_in[0]`` and ``scan_out[0]`` at the south-west, ``clk`` and ``rst_n`` at the
+       middle, ``scan_enable``, ``test_mode`` and the other scan ports east of the middle
+     - M5, M7
+     - 119
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so the top routes no wire across the block and
+reaches each pin from outside the die edge. The exact pin shapes are in the LEF view.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the M9 straps of the block's M8 and M9 mesh,
+1.6 um wide and running south to north from y = 2.151 um to 177.669 um. Each net has one every 10.8 um. The west edges
+of the ``VSS`` straps run from x = 5.36 um to 264.56 um (25 straps) and those of the ``VDD`` straps from x = 8.56 um
+to 256.96 um (24 straps). M8 and M9 belong to the block, so the top's grid sits above M9 and comes down onto every
+strap through V9, from pad-layer straps or bumps that cross them. The block's sign-off feeds every M9 strap along its
+whole length as an ideal source, so the top's grid must reach every strap, and the top's drop counts up to the
+straps.
+
+The static IR drop limit of 3% per rail applies to the sum of the top's drop and the block's own. The top may take
+what the block leaves of it, which the table at the end of this page gives for the closing run. The block's power on
+the sustained workload at TT is in the same table.
 
 Clocks and resets
 -----------------
@@ -13,67 +68,211 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 1.0 GHz core clock, from the south edge near the middle; the block's own tree starts at the pin
+     - 1.0 GHz core clock on the south edge at the middle; the block's own tree starts at the pin
    * - ``pclk``
-     - 100 MHz APB clock, unrelated to ``clk``
+     - 100 MHz APB clock, unrelated to ``clk``, on the south edge at the south-west
    * - ``rst_n``
      - asynchronous to ``clk``; must stay low for at least three ``clk`` cycles with the clock running
    * - ``presetn``
      - asynchronous to ``pclk``; must stay low for at least three ``pclk`` cycles with the clock running
 
-Each reset is sampled by two flip-flops in its own domain, so it acts two edges after the pin changes. The two
-resets may be used alone or together.
+The block's constraints take 30 ps of setup and 10 ps of hold uncertainty on both clocks, and they time the block at
+SS (0.63 V, 100 C) and FF with 5% on-chip variation on cells and wires. The ``clk`` tree is designed for at most
+500 ps of insertion delay and 100 ps of skew over its registers. The top has to deliver ``clk`` at the block's pin that
+much earlier than at its own registers, so that both sets of registers are clocked together. Both Liberty views give
+the insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and the table at the end
+of this page gives the closing run's figures.
 
-Port timing
------------
+Each reset is sampled by two flip-flops in its own domain, so it acts two edges after the pin changes. The two resets
+may be used alone or together. The constraints bound the path from each reset pin to its synchronizer by one core
+cycle and give it no hold relation, so the top can drive a reset from any clock or none.
 
-Budgets are set against the mean clock arrival at the block's registers, with a ``BUFx2_ASAP7_75t_R`` driver and a
-10 fF load on each port.
+Port budgets
+------------
+
+The table gives the maximum input and output delay of each port group, and every minimum is 0 ps. Each budget counts
+from the mean clock arrival at the block's registers. The top's registers that talk to a port therefore have to be
+clocked at that arrival, which is what the early clock at the block's pin gives. The block is signed off with a
+``BUFx2_ASAP7_75t_R`` driver on each input and 10 fF on each output.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - ports
      - edge
      - clock
-     - input and output delay (func)
+     - functional mode
+     - shift mode
    * - ``fd_``
      - west
      - ``clk``
      - 450 ps
+     - 5 ns
    * - ``tl_``
      - east
      - ``clk``
      - 650 ps
+     - 5 ns
    * - ``lf_``, ``cr_``
      - north
      - ``clk``
      - 400 ps
+     - 5 ns
    * - APB
      - south
      - ``pclk``
      - 5 ns
-   * - ``scan_``, ``test_``
+     - 5 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
      - south
-     - ``clk``, ``pclk``
-     - 5 ns in shift mode
+     - ``pclk``
+     - hold only
+     - 5 ns
+   * - ``scan_in[1]`` to ``[15]``, ``scan_out[1]`` to ``[15]``
+     - south
+     - ``clk``
+     - hold only
+     - 5 ns
 
+In the functional mode the scan ports are timed for hold alone, because their paths only matter while
+``scan_enable`` is high. ``scan_enable`` and ``test_mode`` are static in both modes and are held by case analysis.
 The transaction layer samples the ``tl_`` outputs unregistered and returns ``tl_ready`` late. Inside the block
-``tl_ready`` drives only the head pointer and the two entry flags of the egress stage. The ``tl_`` outputs come
-from the two output entries through one multiplexer, whose select is a register.
+``tl_ready`` drives only the head pointer and the two entry flags of the egress stage, and the ``tl_`` outputs come
+from the two output entries through one multiplexer whose select is a register.
 
-Test
-----
+The Liberty views model the functional mode. Their arcs count from the ``clk`` and ``pclk`` pins and so contain the
+block's insertion delay, and they already carry the block's 5% on-chip variation, so the top must not derate the
+``rde_top`` cell again. The views leave out the drivers that the block's constraints put on the inputs, because
+write_timing_model would add the clock driver's delay to every arc.
 
-Scan shift runs at 100 MHz on both clocks with ``scan_enable`` high. ``test_mode`` high makes the reset pins reach
-the registers directly for capture. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one
-clock domain. The reset synchronizer flip-flops are not scanned.
+A clock-to-output arc in either view is the late arrival at the output at that corner, also in the FF view. The
+earliest arrival can be well below it, most of all on the ``tl_`` outputs, where the multiplexer's select and its data
+come from different registers. A hold check of the top against the FF view is therefore optimistic at the block's
+outputs by up to the margin in the table at the end of this page. The top should time hold at those outputs flat,
+with the block's netlist and SPEF, or keep that margin.
 
-Power
------
+Scan and test
+-------------
 
-The supplies ``VDD`` and ``VSS`` are M9 straps of the block's M8 and M9 mesh, which the top's grid must strap over.
-The straps are 1.6 um wide, and each net has one every 10.8 um. Signal routing uses M2 to M7, so the top may route
-over the block on M8 and M9 only between the supply straps. The static IR drop limit of 3% per rail applies to the
-sum of the top's drop and the block's own, so the top must leave the block its share. The block's own drop, fed at
-its pins, is at most 1% at 99.9 mW, so the top may take up to 2%.
+Scan shift runs at 100 MHz on both clocks with ``scan_enable`` high, which also opens every clock gate. ``test_mode``
+high makes the reset pins reach the registers directly for capture. Both must be low in functional operation. There
+are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. Chain 0 holds the ``pclk``
+registers, and chains 1 to 15 share the ``clk`` registers about equally. The reset synchronizer flip-flops are not
+scanned. The scan flops have only an inverted output, so a chain inverts the data when it has an odd number of
+inverting stages. ``make scan-shift`` traces the chains of the routed netlist and writes each chain's length and
+inversion to build/scan_shift/chains.txt, and the table below gives them for the closing run. The hand-off has no test
+patterns.
+
+Memories
+--------
+
+The block holds 15 SRAM macros: three ``fakeram_256x64``, eight ``fakeram_256x128``, two ``fakeram7_64x256`` and two
+``fakeregfile_128x64``. Their Liberty views are typical only (0.7 V, 25 C), so the block uses them at both corners
+with a 10% derate, and every figure of the block that involves a macro is an estimate. This covers the setup and hold
+slack of the paths into and out of the macros, the clock tree's balance against the macro clock pins, the power and
+the IR drop, for which each macro is budgeted at 2 mW more than its Liberty power. No timing path runs between a port
+and a macro, so the port arcs of the block's Liberty views rest on the standard cells alone.
+
+The macros have a LEF and no layout. In the GDS view they are empty cells under their own names, which the top
+replaces with the real memories' layouts before DRC and LVS. With real memories the block has to be timed again,
+because its internal figures rest on the models.
+
+Views and the runs that make them
+---------------------------------
+
+``make views`` builds both view sets, ``make rde-views`` the set of ``rde`` and ``make eco-views`` the set of
+``rde_eco``. Each comes from the routed database of its own build and from nothing else: build/flow/final.odb, which
+``make route`` ends with, and build/eco/flow/final.odb, which ``make eco-flow`` ends with. The views go into the folder
+``views`` beside that database, that is build/flow/views and build/eco/flow/views, under the same names in both.
+Each text view begins with a comment naming the make target, the script and the database that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - layout
+     - ``rde_top.gds``
+     - flow/gds.py, from a DEF that flow/view_layout.tcl writes from the database
+   * - abstract
+     - ``rde_top.lef``
+     - flow/view_layout.tcl, ``write_abstract_lef -bloat_occupied_layers``
+   * - netlist
+     - ``rde_top.v``
+     - flow/view_layout.tcl, ``write_verilog`` without tap and filler cells
+   * - parasitics
+     - ``rde_top_slow.spef``, ``rde_top_fast.spef``
+     - flow/view_timing.tcl, one session for each corner; ASAP7 has one set of extraction rules, so both files hold
+       the same parasitics
+   * - timing
+     - ``rde_top_slow.lib``, ``rde_top_fast.lib``
+     - flow/view_timing.tcl, ``write_timing_model`` in a session that loads that corner alone, on the functional
+       constraints without their input drivers
+   * - constraints
+     - ``rde_top_func.sdc``, ``rde_top_shift.sdc``
+     - flow/view_sdc.tcl, ``write_sdc`` from a session with both corners and both SPEF files loaded, after it has read
+       constraints/rde_func.sdc or constraints/rde_shift.sdc
+
+The view constraints are the mode's own constraints as OpenSTA holds them after reading them on the routed block.
+Every port budget then refers to the register whose clock arrival lies nearest the mean at both SS and FF, by name,
+so the file sources nothing and uses no variable. They read back in OpenSTA on the view netlist without a warning.
+
+``scripts/check_views.sh`` compares a view set with its database: the LEF outline and pins against the database, the
+ports of the netlist and of both Liberty views, the clock arcs of ``clk`` and ``pclk``, fast against slow
+clock-to-output, each clock-to-output arc against the late arrival that OpenSTA computes on the view netlist and SPEF,
+and the readback of both SDC views at both corners. It is our own check of the hand-off, not part of the sign-off.
+
+Figures of the closing run
+--------------------------
+
+These figures come from the closing run of each design, and each names its run record in runs/ and its commit. They
+are filled in from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rde``
+     - ``rde_eco``
+     - source
+   * - run record and commit
+     - *to be filled in*
+     - *to be filled in*
+     -
+   * - ``clk`` insertion delay, min to max at SS and at FF
+     - *to be filled in*
+     - *to be filled in*
+     - Liberty views, ``scripts/clock_skew.sh``
+   * - ``clk`` register skew at SS and at FF
+     - *to be filled in*
+     - *to be filled in*
+     - ``scripts/clock_skew.sh``
+   * - clock-to-output at 10 fF, SS and FF
+     - *to be filled in*
+     - *to be filled in*
+     - Liberty views, ``scripts/check_views.sh``
+   * - earliest output arrival below the FF view (hold margin at the outputs)
+     - *to be filled in*
+     - *to be filled in*
+     - ``scripts/check_views.sh``
+   * - largest setup and hold at the inputs, SS and FF
+     - *to be filled in*
+     - *to be filled in*
+     - Liberty views, ``scripts/check_views.sh``
+   * - worst setup and hold slack by mode and corner
+     - *to be filled in*
+     - *to be filled in*
+     - ``signoff run``, slack
+   * - block's own IR drop, ``VDD`` and ``VSS``, and the top's share of 3%
+     - *to be filled in*
+     - *to be filled in*
+     - ``signoff run``, ir
+   * - power on the sustained workload at TT
+     - *to be filled in*
+     - *to be filled in*
+     - ``signoff run``, power
+   * - scan chain lengths and inversions
+     - *to be filled in*
+     - *to be filled in*
+     - build/scan_shift/chains.txt
