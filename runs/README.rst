@@ -174,6 +174,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 59,734
      - 48,124 um2 die
      - `second routed run <2026-12-21-second-routed-run-and-repair.rst>`_
+   * - hand-off views on the second routed database
+     - 7ace431 (database of 25c6f10)
+     - views of ``rde`` and our view check (CHECK-VIEWS PASS); readback of the view SDC on the view netlist
+     - -0.2
+     - -0.2
+     - -8.1 at FF
+     - not run
+     - not run
+     - not run
+     - 48,124 um2 die
+     - `hand-off views <2026-12-21-hand-off-views.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
