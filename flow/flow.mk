@@ -100,7 +100,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 drt: $(BUILD)/6_route.odb
 route: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/views/$(SYNTH_TOP).gds
 final-report: $(BUILD)/final.timing.rpt
 final-picture: $(BUILD)/final.png
 
@@ -126,10 +126,6 @@ $(BUILD)/final.odb: $(BUILD)/6_route.spef FORCE
 	  --inputs flow/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
-
-$(BUILD)/final.gds: $(BUILD)/final.odb FORCE
-	@$(STAMP) gds --after eco --inputs flow/gds.py --vars GDS_ SYNTH_TOP $(LIBRARY_VARS) --outputs $@ \
-	  -- $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
 
 $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	@STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$@ $(STAMP) final-report --after $(addprefix views-,$(VIEW_CORNERS)) \

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/rde.synth.v"
 odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/views/rde_top.gds"
 
 # Behavioural models with the LEF pins; the kit ships none or an OR-writing one
 [[macro]]
