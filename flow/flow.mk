@@ -95,7 +95,7 @@ flow-ci: $(BUILD)/3_2_stitch.odb FORCE
 CORNER_INPUTS = flow/corners.tcl flow/figures.tcl flow/rde_flow.sdc constraints/rde_func.sdc
 VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(SYNTH_TOP)_$(corner).spef)
 
-.PHONY: cts grt drt route gds final-report final-picture
+.PHONY: cts grt drt route gds final-report final-picture final-units
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 drt: $(BUILD)/6_route.odb
@@ -103,6 +103,7 @@ route: $(BUILD)/final.odb
 gds: $(BUILD)/views/$(SYNTH_TOP).gds
 final-report: $(BUILD)/final.timing.rpt
 final-picture: $(BUILD)/final.png
+final-units: $(BUILD)/final_units.png
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) cts --after dplace --inputs flow/cts.tcl $(CORNER_INPUTS) --vars CTS_ REPAIR_ $(TIMING_VARS) \
@@ -135,5 +136,10 @@ $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 $(BUILD)/final.png: $(BUILD)/final.odb FORCE
 	@$(STAMP) final-picture --after eco --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $@
+
+# Cells coloured by unit, with a table of cells per unit in the log
+$(BUILD)/final_units.png: $(BUILD)/final.odb FORCE
+	@$(STAMP) final-units --after eco --inputs flow/unit_picture.py --vars $(LIBRARY_VARS) --outputs $@ \
+	  -- $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/final.def $@
 
 include flow/views.mk
