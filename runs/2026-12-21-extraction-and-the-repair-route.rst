@@ -38,9 +38,10 @@ The net's wire in final.def runs on M3 at that x, so the checker saw an M3 segme
 order of every net's wire in the database, and the wires it leaves behind are no longer the router's. The repair
 stage extracted at its start, which spoiled the first route's wires before it removed them all, and extracted again
 at its end, before it wrote its database. The second extraction put the damage into final.odb and, through
-final.def, into the GDS. The same damage at the start explains why an incremental route on the extracted database
-had counted 762,000 markers in its first pass and stopped on pins that the repair had not touched (DRT-1231), in the
-run record *Second routed run*.
+final.def, into the GDS. The same damage at the start is the likely cause of the 762,000 markers in the first pass of
+an incremental route on the extracted database, and of its stop on pins that the repair had not touched (DRT-1231),
+in the run record *Second routed run*. That route was not run again on an unextracted database, but the trial below
+met neither.
 
 Fix
 ---
@@ -68,8 +69,13 @@ closing run's clock tree and global route.
    * - pin access
      - no stop (no DRT-1231)
    * - detailed route, markers after each pass
-     - 4,046, 768, FILL
+     - 4,046, 768, 678, then 186 at 90% of the fourth pass
    * - detailed route, time
-     - FILL
+     - 24 minutes for the first pass, which visits the whole die, and 7 to 27 minutes for each later one
+
+The trial was stopped in its fourth pass to free the memory (33 GB) for the closing run's first route, so its result
+was not checked by sign-off. It showed what it was run for: the router found access to every pin among the kept wires,
+and its markers fell pass by pass. Its first pass costs as much as a full route's, since the router visits the whole
+die, so the stage saves the later passes rather than the first.
 
 Not checked here: sign-off's routing, drc and lvs checks on the trial's result. The closing run takes them.
