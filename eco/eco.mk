@@ -1,13 +1,19 @@
-# ECO variant rde_eco: patched copies of the frozen RTL and testbench
+# ECO variant rde_eco: patched copies of the frozen RTL and testbench, and its stages on the frozen database
 #
 # Nothing here is exported, and no name here begins with a prefix that a frozen stage takes into its
 # stamp (ECO_, SYNTH_, RTL_FILES and the others in flow/flow.mk), so every frozen stage keeps its database.
 VARIANT_DIR := build/eco
+VARIANT_FLOW := $(VARIANT_DIR)/flow
 VARIANT_PATCHES := $(sort $(wildcard eco/*.patch))
 VARIANT_RTL := $(addprefix $(VARIANT_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 AGU_RTL := rtl/rde_pkg.sv rtl/rde_agu.sv
+VARIANT_STAMP = $(PYTHON) flow/stamp.py --build $(VARIANT_FLOW)
 
-.PHONY: eco-sources eco-synth eco-agu-size eco-bench
+# The frozen routed database and the synthesis it came from
+VARIANT_START ?= $(BUILD)/final.odb
+VARIANT_FROZEN_SYNTH ?= $(BUILD)/rde.synth.v
+
+.PHONY: eco-sources eco-synth eco-agu-size eco-bench eco-design eco-patch eco-flow
 
 eco-sources: $(VARIANT_DIR)/patched.stamp
 
@@ -21,9 +27,11 @@ $(VARIANT_DIR)/patched.stamp: $(VARIANT_PATCHES) $(wildcard rtl/*.sv) $(wildcard
 # Synthesis of the patched RTL with the frozen script and settings
 eco-synth: $(VARIANT_DIR)/synth/rde.synth.v
 
-$(VARIANT_DIR)/synth/rde.synth.v: $(VARIANT_DIR)/patched.stamp flow/synth.tcl flow/settings.mk
-	mkdir -p $(VARIANT_DIR)/synth
-	BUILD=$(VARIANT_DIR)/synth RTL_FILES="$(VARIANT_RTL)" $(YOSYS) -c flow/synth.tcl > $(VARIANT_DIR)/synth/synth.log
+$(VARIANT_DIR)/synth/rde.synth.v: $(VARIANT_DIR)/patched.stamp FORCE
+	@mkdir -p $(VARIANT_DIR)/synth
+	@BUILD=$(VARIANT_DIR)/synth RTL_FILES="$(VARIANT_RTL)" $(VARIANT_STAMP) variant-synth \
+	  --inputs flow/synth.tcl $(VARIANT_RTL) --vars SYNTH_ RTL_FILES $(LIBRARY_VARS) --outputs $@ \
+	  -- $(YOSYS) -c flow/synth.tcl
 
 # One AGU alone, frozen and patched, for the size of the change
 eco-agu-size: $(VARIANT_DIR)/patched.stamp
@@ -32,8 +40,44 @@ eco-agu-size: $(VARIANT_DIR)/patched.stamp
 	BUILD=$(VARIANT_DIR)/agu_eco SYNTH_TOP=rde_agu RTL_FILES="$(addprefix $(VARIANT_DIR)/,$(AGU_RTL))" $(YOSYS) -c flow/synth.tcl > $(VARIANT_DIR)/agu_eco/synth.log
 	grep -H "cells$$" $(VARIANT_DIR)/agu_frozen/synth_stat.txt $(VARIANT_DIR)/agu_eco/synth_stat.txt
 
-# The bench of the patched testbench on the patched RTL
-eco-bench: $(VARIANT_DIR)/patched.stamp
+# Design description and bench configuration of the variant, beside its patched sources
+eco-design: $(VARIANT_DIR)/design.json
+
+$(VARIANT_DIR)/design.json: $(VARIANT_DIR)/patched.stamp eco/design.py design.json signoff/rde.toml
 	$(PYTHON) eco/design.py $(VARIANT_DIR)
+
+# The bench of the patched testbench on the patched RTL
+eco-bench: $(VARIANT_DIR)/design.json
 	$(SIGNOFF) validate $(VARIANT_DIR)/bench.toml
 	$(SIGNOFF) run $(VARIANT_DIR)/bench.toml --only design,bench -j 3 --out $(VARIANT_DIR)/signoff
+
+# The changed registers and their logic, proved against both syntheses and the start database
+eco-patch: $(VARIANT_FLOW)/patch.txt
+
+$(VARIANT_FLOW)/patch.txt: $(VARIANT_START) $(VARIANT_FROZEN_SYNTH) $(VARIANT_DIR)/synth/rde.synth.v FORCE
+	@$(VARIANT_STAMP) variant-patch --after variant-synth \
+	  --inputs eco/patch.py eco/logic.py signoff/rde.toml $(VARIANT_START) $(VARIANT_FROZEN_SYNTH) \
+	  --vars $(LIBRARY_VARS) --outputs $@ $(VARIANT_FLOW)/patch.rpt \
+	  -- $(OPENROAD_PYTHON) eco/patch.py $(VARIANT_FROZEN_SYNTH) $(VARIANT_DIR)/synth/rde.synth.v $(VARIANT_START) \
+	  signoff/rde.toml $(VARIANT_FLOW)
+
+# Parasitics of the start database, in a session of its own
+$(VARIANT_FLOW)/start.spef: $(VARIANT_START) FORCE
+	@STAGE_INPUT=$(VARIANT_START) STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-extract \
+	  --inputs flow/extract.tcl $(VARIANT_START) --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ \
+	  -- $(OPENROAD_TCL) flow/extract.tcl
+
+# Patch, placement, repair, incremental route, fill, and the timing of the result
+$(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
+	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
+	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
+	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) \
+	  --vars ECO_ DRT_ VIEW_RCX_RULES CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  --outputs $@ $(VARIANT_FLOW)/final.def $(VARIANT_FLOW)/final.v $(VARIANT_FLOW)/final.timing.rpt \
+	  --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) eco/eco.tcl
+
+$(VARIANT_FLOW)/final.gds: $(VARIANT_FLOW)/final.odb FORCE
+	@$(VARIANT_STAMP) variant-gds --after variant-eco --inputs flow/gds.py --vars GDS_ SYNTH_TOP $(LIBRARY_VARS) \
+	  --outputs $@ -- $(PYTHON_EXE) flow/gds.py $(VARIANT_FLOW)/final.def $@
+
+eco-flow: $(VARIANT_FLOW)/final.gds $(VARIANT_DIR)/design.json

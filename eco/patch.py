@@ -41,7 +41,7 @@ start = logic.Logic(logic.read_block(block), cells)
 missing = sorted(set(patched.endpoints) ^ set(frozen.endpoints))
 if missing:
     sys.exit(f"patch: the syntheses differ in their registers, macros or ports: {' '.join(missing[:10])}")
-changed = sorted(logic.prove(folder, "changed", cells, frozen, patched,
+changed = sorted(logic.prove(f"{folder}/proofs", "changed", cells, frozen, patched,
                              {key: (frozen.endpoints[key], patched.endpoints[key]) for key in patched.endpoints}))
 note(f"patch: {len(changed)} of {len(patched.endpoints)} register, macro and output inputs changed")
 for key in changed:
@@ -66,20 +66,35 @@ if differing:
     sys.exit(f"patch: the start database differs from the synthesis at {len(differing)} endpoints: "
              f"{' '.join(differing[:10])}")
 
-# Candidate cut points: nets of the start database by signature. A net driven by a register, port or macro comes
-# first, then one driven by logic, and a buffered copy last.
-def rank(net):
+# Candidate cut points: nets of the start database by signature. Of several nets with the same function, the
+# patch takes a leaf of its buffer tree, the one whose driver is nearest to the register it changes. The root of
+# a buffered net is often on a critical path, and a new load there cost 50 ps of setup on the placed design.
+places = {}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    places[logic.plain(inst.getName())] = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+for bterm in block.getBTerms():
+    box = bterm.getBBox()
+    places[f"port:{logic.plain(bterm.getName())}"] = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def driver_place(net):
     driver = start.driver[net]
-    if driver[0] == "source":
-        return 0
-    cell = cells[start.netlist.instances[driver[1]][0]]
-    passing = len(cell.inputs) == 1 and cell.functions[driver[2]].strip("() ") in cell.inputs
-    return 2 if passing else 1
+    name = driver[1] if driver[0] == "cell" or driver[1].startswith("port:") else driver[1].rsplit("/", 1)[0]
+    return places[name]
+
+
+def distance(net, anchor):
+    x, y = driver_place(net)
+    return abs(x - anchor[0]) + abs(y - anchor[1])
 
 
 def constant(net):
     driver = start.driver[net]
     return driver[0] == "cell" and cells[start.netlist.instances[driver[1]][0]].functions[driver[2]].strip("() ") in "01"
+
+
+trunks = set()
 
 
 def signatures():
@@ -92,8 +107,12 @@ def signatures():
     for net, value in start.values.items():
         if net in start.driver and (value not in (0, logic.MASK) or constant(net)):
             found[value].append(net)
-    for nets in found.values():
-        nets.sort(key=lambda net: (rank(net), net))
+    trunks.clear()
+    for net, value in start.values.items():
+        for name, _ in start.loads.get(net, []):
+            master, pins = start.netlist.instances[name]
+            if any(start.values.get(pins[pin]) == value for pin in cells[master].outputs if pin in pins):
+                trunks.add(net)
     return found
 
 
@@ -104,14 +123,15 @@ def cone_cut(refused):
     choices = {}
     copied = []
     visited = set()
-    stack = [patched.endpoints[key] for key in changed]
+    stack = [(patched.endpoints[key], places[key.rsplit("/", 1)[0]]) for key in changed]
     while stack:
-        net = stack.pop()
+        net, anchor = stack.pop()
         if net in visited:
             continue
         visited.add(net)
-        choices[net] = [candidate for candidate in candidates.get(patched.values.get(net), [])
-                        if (net, candidate) not in refused][:16]
+        choices[net] = sorted((candidate for candidate in candidates.get(patched.values.get(net), [])
+                               if (net, candidate) not in refused),
+                              key=lambda candidate: (candidate in trunks, distance(candidate, anchor), candidate))[:16]
         if choices[net]:
             cut[net] = choices[net][0]
             continue
@@ -119,7 +139,7 @@ def cone_cut(refused):
         if driver is None or driver[0] != "cell":
             sys.exit(f"patch: {net} of the patched synthesis has no counterpart in the start database")
         copied.append((driver[1], net))
-        stack += patched.inputs_of(driver[1])
+        stack += [(input_net, anchor) for input_net in patched.inputs_of(driver[1])]
     return cut, choices, copied
 
 
@@ -134,7 +154,7 @@ for round in range(1, 4):
     if not rare:
         break
     probed.update(rare)
-    constant_nets = logic.find_witnesses(folder, f"witness{round}", cells, patched, rare)
+    constant_nets = logic.find_witnesses(f"{folder}/proofs", f"witness{round}", cells, patched, rare)
     note(f"patch: {len(rare)} conditions of the copied logic never changed under random stimulus, "
          f"{len(rare) - len(constant_nets)} of them get a witness")
     candidates = signatures()
@@ -161,7 +181,7 @@ for attempt in range(1, 6):
 
     outputs = {f"cut:{index}:{net}": (net, candidate) for net in cut for index, candidate in enumerate(choices[net])}
     outputs.update({key: (patched.endpoints[key], database_net(patched.endpoints[key])) for key in changed})
-    wrong = logic.prove(folder, "patch", cells, patched, start, outputs, extra)
+    wrong = logic.prove(f"{folder}/proofs", "patch", cells, patched, start, outputs, extra)
     for key in wrong:
         if key.startswith("cut:"):
             index, net = key[4:].split(":", 1)
@@ -180,7 +200,7 @@ else:
 # The whole patched database against the patched synthesis
 reconnected = {key: database_net(patched.endpoints[key]) for key in changed}
 outputs = {key: (patched.endpoints[key], reconnected.get(key, start.endpoints[key])) for key in compared}
-wrong = logic.prove(folder, "whole", cells, patched, start, outputs, extra)
+wrong = logic.prove(f"{folder}/proofs", "whole", cells, patched, start, outputs, extra)
 if wrong:
     sys.exit(f"patch: the patched database differs from the patched synthesis at {' '.join(sorted(wrong)[:10])}")
 note(f"patch: the patched database equals the patched synthesis at all {len(outputs)} endpoints")
