@@ -851,6 +851,36 @@ more cells than that, because ABC maps the changed cone afresh:
      - 23,785.3
      - +10.7
 
-The ECO on the routed database should therefore keep the frozen AGU netlist and add only the gated status bit, about
-6 to 18 cells over the three AGUs with about 12 to 24 nets to reroute, rather than bring in a fresh synthesis of the
-AGU.
+The ECO on the routed database therefore keeps the frozen AGU netlist and brings in only the logic of the registers
+whose next state changed, rather than a fresh synthesis of the AGU.
+
+ECO stage
+~~~~~~~~~
+
+``make eco-flow`` builds ``rde_eco`` from the frozen routed database ``build/flow/final.odb`` into
+``build/eco/flow/``, with a content stamp for each stage as in the frozen flow. No tool computes a functional patch,
+so ``eco/patch.py`` derives one in three steps:
+
+#. It proves the frozen and the patched synthesis equal register by register. Yosys writes a miter of their
+   combinational parts, cut at registers, ports and macros, and ABC proves each output. Six register inputs
+   differ, bit 0 of ``first_status`` and ``second_status`` in each AGU.
+#. It copies the input cone of each changed register from the patched synthesis, and cuts the copy wherever the start
+   database already has a net of the same function. Candidate nets come from signatures under random stimulus, and
+   each cut point is proved before it is used. The registers keep their names and only their ``D`` pin is
+   reconnected. Gates of the start database that then drive nothing are removed.
+#. It proves the patched database equal to the patched synthesis at every register, macro and output, the scan
+   outputs aside.
+
+The frozen database has no net for the status bit itself. Synthesis merged it with the length check and the
+register's enable, and compared the kind separately for each of the two regions that the first cycle selects
+between. The copy therefore reaches back to the kind and length comparisons, and on the placed database of the
+closing run it adds 47 cells and removes 9, with 78 cut points and 133 nets changed. That is the size of the change
+that the goals of ``rde_eco`` start from.
+
+``eco/eco.tcl`` then applies the patch to the routed database. Each new cell starts at the mean place of the cells
+it connects to, in its own AGU, and is legalized while every unchanged cell is locked. The frozen flow places no spare
+cells, so the ECO uses new ones, and at the block's utilization they legalized within about 1 um of those places.
+Repair of slew, capacitance, setup and hold follows at the margins of the frozen repair stage, on parasitics that
+a session of its own extracted from the start database. Only nets with new pins or with a new, resized or moved cell
+lose their wires and are routed again. Fill, extraction for the timing report and the stream follow as in the frozen
+flow.
