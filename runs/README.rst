@@ -174,6 +174,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 59,734
      - 48,124 um2 die
      - `second routed run <2026-12-21-second-routed-run-and-repair.rst>`_
+   * - bit-bucket ECO stage, patch on the closing run's placed database
+     - b32a592 (RTL of 3e42258)
+     - logic patch proved and placed; repair and incremental route only on an older routed database, which ran out of
+       memory in the detailed route
+     - -15.6 (-7.5 before the patch)
+     - -261.6
+     - -16.6 (ideal)
+     - not run
+     - not run
+     - 50,996 (+47, -9)
+     - 263.3 x 175.5 core
+     - `bit-bucket ECO stage <2026-12-21-bit-bucket-eco-stage.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

@@ -90,9 +90,9 @@ start = "build/flow/final.odb"
 keep = ["pins", "outline"]
 reason = "the bit-bucket ECO changes only logic inside the AGUs, placed and routed on the frozen database"
 
-# Size of the change, estimated from the cone difference before the run: 47 new cells in the patch and up to
-# 13 repair buffers; 133 nets with new pins or new cells on the placed database, with room for the nets whose
-# pins the router reaches only after rerouting them
+# Size of the change, from the cone difference on the placed database before any routed run: 47 new cells and
+# 133 nets with new pins or cells, with room for buffers on the new nets and for nets that the router reroutes to
+# reach their pins (run record *Bit-bucket ECO stage on the frozen database*)
 [[goal]]
 figure = "cells_added"
 max = 60
