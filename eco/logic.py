@@ -490,8 +490,8 @@ def prove(folder, name, cells, gold, gate, outputs, extra_gate=()):
         handle.write("\n".join(lines) + "\n")
 
     log = f"{folder}/{name}.log"
-    script = (f"read_verilog {folder}/{name}.cells.v {folder}/{name}.gold.v {folder}/{name}.gate.v {folder}/{name}.miter.v; "
-              f"hierarchy -check -top miter; flatten; techmap; opt_clean; aigmap; "
+    sources = " ".join(f"{folder}/{name}.{part}.v" for part in ("cells", "gold", "gate", "miter"))
+    script = (f"read_verilog {sources}; hierarchy -check -top miter; flatten; techmap; opt_clean; aigmap; "
               f"write_aiger -map {folder}/{name}.map {folder}/{name}.aig")
     abc = os.environ.get("YOSYS_ABC", "yosys-abc")
     with open(log, "w") as sink:

@@ -91,7 +91,9 @@ def distance(net, anchor):
 
 def constant(net):
     driver = start.driver[net]
-    return driver[0] == "cell" and cells[start.netlist.instances[driver[1]][0]].functions[driver[2]].strip("() ") in "01"
+    if driver[0] != "cell":
+        return False
+    return cells[start.netlist.instances[driver[1]][0]].functions[driver[2]].strip("() ") in ("0", "1")
 
 
 trunks = set()
@@ -147,14 +149,14 @@ def cone_cut(refused):
 # the start database
 candidates = signatures()
 probed = set()
-for round in range(1, 4):
+for step in range(1, 4):
     cut, choices, copied = cone_cut(set())
     visited = set(cut) | {output for _, output in copied}
     rare = sorted(net for net in visited if patched.values[net] in (0, logic.MASK) and net not in probed)
     if not rare:
         break
     probed.update(rare)
-    constant_nets = logic.find_witnesses(f"{folder}/proofs", f"witness{round}", cells, patched, rare)
+    constant_nets = logic.find_witnesses(f"{folder}/proofs", f"witness{step}", cells, patched, rare)
     note(f"patch: {len(rare)} conditions of the copied logic never changed under random stimulus, "
          f"{len(rare) - len(constant_nets)} of them get a witness")
     candidates = signatures()

@@ -85,7 +85,13 @@ clocks:
 The worst setup path after the patch is ``g_agu[1].u_agu.first_limit[7]``, whose select tree ``fanout18309``
 (``BUFx3``, 19 loads) took a new load. The repair of the stage is meant for such paths, and did not run here.
 ``signoff run --only frozen`` on this result against ``3_place.odb`` gave cells_added 47, cells_removed 9,
-cells_resized 0 and cells_moved 0. With ``placement`` kept, it fails only on the 9 removed gates.
+cells_resized 0 and cells_moved 0. With ``placement`` kept, it fails only on the 9 removed gates. ``signoff run --only
+equiv`` proved the patched placed database equal to the patched synthesis:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 32 s
+            note: compared only with scan_enable = 0, test_mode = 0
 
 Routed database
 ---------------
