@@ -42,9 +42,10 @@ from nets of its old cone (``old & !(a & b ...)``, grown from the proofs' counte
 ``second_status`` proved, with 5 literals and 3 cells each, but those for ``first_status`` did not converge within 16
 counterexamples, and the mix came to 51 cells, so the stage copies cones.
 
-The first version took the driver of each cut point nearest to its register, which was often the root of a buffer
+The first version cut at the net of a logic gate rather than at a buffered copy, which made it the root of a buffer
 tree. A new load there cost 52 ps of setup on the placed design (``g_agu[0].u_agu.first_limit[7]``, through
-``_44289_``, an ``INVx1``). The patch now takes a leaf of the tree, and the loss before repair is 8 ps.
+``_44289_``, an ``INVx1``). The patch now takes the leaf of the tree whose driver is nearest to the register, and the
+loss before repair is 8 ps.
 
 Checks seen to fail
 -------------------
