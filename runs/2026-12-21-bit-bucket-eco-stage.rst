@@ -83,7 +83,9 @@ clocks:
      -
      - 15.9 um in all, 0.8 um at most
 
-The worst setup path after the patch is ``g_agu[1].u_agu.first_limit[7]``, whose select tree ``fanout18309``
+The frozen flow places no spare cells, so the patch uses new cells. Each starts at the mean place of the cells it
+connects to, which put all 47 in the AGU region, and at the block's utilization they legalized within 0.8 um of
+those places without moving any other cell. The worst setup path after the patch is ``g_agu[1].u_agu.first_limit[7]``, whose select tree ``fanout18309``
 (``BUFx3``, 19 loads) took a new load. The repair of the stage is meant for such paths, and did not run here.
 ``signoff run --only frozen`` on this result against ``3_place.odb`` gave cells_added 47, cells_removed 9,
 cells_resized 0 and cells_moved 0. With ``placement`` kept, it fails only on the 9 removed gates. ``signoff run --only
