@@ -11,7 +11,7 @@ Changed logic
 -------------
 
 ``make eco-patch`` proved the frozen and the patched synthesis equal register by register. The miter of their
-combinational parts has 30,427 outputs, one for each register, macro and output input. ABC's fraiging left six, and
+combinational parts has 30,427 outputs, one for each input of a register or macro and each output port. ABC's fraiging left six, and
 each of them has a counterexample:
 
 ::
@@ -39,8 +39,8 @@ the status bit. Its register input merges the bit with the length check and the 
 with zero separately for each of the two regions that the first cycle selects between, so the copy has to reach back
 to the kind and length comparisons. We also tried to keep each old register input and gate it with a new term built
 from nets of its old cone (``old & !(a & b ...)``, grown from the proofs' counterexamples). The terms for
-``second_status`` proved, with 5 literals and 3 cells each, but those for ``first_status`` did not converge within 16
-counterexamples, and the mix came to 51 cells, so the stage copies cones.
+``second_status`` proved, with 5 literals and 3 cells each, but those for ``first_status`` did not converge within 24
+counterexamples and six products, and the mix came to 51 cells, so the stage copies cones.
 
 The first version cut at the net of a logic gate rather than at a buffered copy, which made it the root of a buffer
 tree. A new load there cost 52 ps of setup on the placed design (``g_agu[0].u_agu.first_limit[7]``, through
