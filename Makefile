@@ -38,7 +38,7 @@ clock-skew: rde-views
 	bash scripts/clock_skew.sh -odb $(BUILD)/final.odb
 
 # Full sign-off from a clean checkout: the flow to GDS and the hand-off views, our own checks and the command
-signoff: rde-views final-report final-picture final-units
+signoff: rde-views final-report final-picture final-units eco-flow eco-views
 	BUILD=$(BUILD) bash scripts/signoff.sh
 
 include flow/flow.mk

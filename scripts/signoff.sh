@@ -40,5 +40,11 @@ wait $signoff_pid
 status=$?
 cat "$build/signoff.out"
 
+# The ECO variant, built from the frozen design's final database
+echo "=== signoff run, rde_eco"
+signoff run signoff/rde_eco.toml --record > "$build/signoff_eco.out" 2>&1
+eco_status=$?
+cat "$build/signoff_eco.out"
+
 echo "own checks: ${#checks[@]} run, $failed failed, $open open"
-[ $status -eq 0 ] && [ $failed -eq 0 ]
+[ $status -eq 0 ] && [ $eco_status -eq 0 ] && [ $failed -eq 0 ]
