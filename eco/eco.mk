@@ -67,12 +67,14 @@ $(VARIANT_FLOW)/start.spef: $(VARIANT_START) FORCE
 	  --inputs flow/extract.tcl $(VARIANT_START) --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ \
 	  -- $(OPENROAD_TCL) flow/extract.tcl
 
-# Patch, placement, repair, incremental route, fill, and the timing of the result
+# Patch, placement, repair, incremental route, fill, and the timing of the result. The repair
+# takes only what misses outright.
+VARIANT_MARGINS = VARIANT_SLEW_MARGIN=0 VARIANT_CAP_MARGIN=0 VARIANT_SETUP_MARGIN=0 VARIANT_HOLD_MARGIN=0
 $(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
-	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
+	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
 	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) \
-	  --vars ECO_ DRT_ VIEW_RCX_RULES CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ ECO_ DRT_ VIEW_RCX_RULES CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/final.def $(VARIANT_FLOW)/final.v $(VARIANT_FLOW)/final.timing.rpt \
 	  --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) eco/eco.tcl
 

@@ -129,11 +129,13 @@ legalize_changed $before
 report_figures "variant patched"
 
 # Slew and capacitance, then setup and hold at their corners. The global routes of the routed
-# nets stand in for their wires while the repair estimates new ones.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+# nets stand in for their wires while the repair estimates new ones. The frozen design closed
+# with the margins of its own repair stage, so this repair takes only what misses outright, and
+# the change stays the patch's size.
+repair_design -slew_margin $::env(VARIANT_SLEW_MARGIN) -cap_margin $::env(VARIANT_CAP_MARGIN) \
     -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 unset_dont_use $::env(CTS_HOLD_CELLS)
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+repair_timing -setup -hold -setup_margin $::env(VARIANT_SETUP_MARGIN) -hold_margin $::env(VARIANT_HOLD_MARGIN) \
     -max_utilization $::env(REPAIR_MAX_UTILIZATION) -verbose
 legalize_changed $before
 
