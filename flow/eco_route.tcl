@@ -1,10 +1,11 @@
-# Incremental routing of the nets that an ECO changed, on a routed database whose session ran
-# global_route -start_incremental before the changes. Only the named nets lose their wires:
-# every other net keeps its route, and the detailed router takes those wires as they are.
+# Routing of the nets that an ECO changed, on a routed database whose session ran
+# global_route -start_incremental before the changes. With ECO_ROUTE_ALL at 0 only the named
+# nets lose their wires, and the detailed router takes every other wire as it is. With 1 every
+# signal net loses its wires and is routed again along its global route.
 #
-# The router can stop in pin access (DRT-1231) on a pin whose access the kept wires block. The
-# nets named in its message then lose their wires too, and the route runs again, at most
-# ECO_ROUTE_ROUNDS times. Whatever the router cannot name fails the stage.
+# The router can stop in pin access (DRT-1231) on a pin that the kept wires leave no access to.
+# Its Tcl error names no pin, so the pins come from the stage's log. Every net of a named pin's
+# cell then loses its wires too, and the route runs again, at most ECO_ROUTE_ROUNDS times.
 
 proc eco_net_of {block word} {
     # A word of the router's message may be a net, an instance pin (inst/pin) or an instance
@@ -47,7 +48,10 @@ proc route_changed_nets {names prefix} {
             lappend nets $net
         }
     }
-    puts "$prefix: [eco_destroy_wires $nets] of [llength $names] changed nets lose their wires"
+    if {$::env(ECO_ROUTE_ALL)} {
+        set nets [$block getNets]
+    }
+    puts "$prefix: [eco_destroy_wires $nets] nets lose their wires, for [llength $names] changed nets"
     global_route -end_incremental -congestion_report_file $::env(BUILD)/$prefix.congestion.rpt
 
     set_thread_count $::env(DRT_THREADS)
@@ -63,12 +67,17 @@ proc route_changed_nets {names prefix} {
             error "$prefix: detailed route, round $round: $message"
         }
         set blocked {}
-        foreach word [split $message " \t\n"] {
-            lappend blocked {*}[eco_net_of $block $word]
+        set log [open $::env(STAGE_LOG)]
+        set lines [split [read $log] "\n"]
+        close $log
+        foreach line $lines {
+            if {[regexp {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> instance]} {
+                lappend blocked {*}[eco_net_of $block $instance]
+            }
         }
         set blocked [lsort -unique $blocked]
         if {![llength $blocked]} {
-            error "$prefix: detailed route, round $round: no net named in: $message"
+            error "$prefix: detailed route, round $round: $message, and the log names no pin"
         }
         puts "$prefix: round $round stopped in pin access; [eco_destroy_wires $blocked] more nets lose their wires:\
             [lmap net $blocked {$net getName}]"

@@ -124,9 +124,14 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 10
-# Rounds of the incremental detailed route: each round after the first also reroutes the nets
+# Rounds of the detailed route: each round after the first also reroutes the nets of the cells
 # whose pins the router could not reach past the kept wires (DRT-1231)
 export ECO_ROUTE_ROUNDS = 4
+# The repair stage routes every signal net again along its global route. Routing only the 830
+# changed nets among the kept wires stopped in its third pass on the closing run, on a scan input
+# that the repair had not touched (DRT-1231), and a second round would have cost as much as
+# routing every net (run record *Closing run*).
+export ECO_ROUTE_ALL = 1
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -55,7 +55,8 @@ def main():
     print(f"{args.stage}: running, log in {log}", flush=True)
     start = time.time()
     with open(log, "w") as sink:
-        result = subprocess.run(["bash", "-o", "pipefail", "-c", " ".join(command)], stdout=sink, stderr=subprocess.STDOUT)
+        result = subprocess.run(["bash", "-o", "pipefail", "-c", " ".join(command)], stdout=sink, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, STAGE_LOG=os.path.abspath(log)))
     elapsed = time.time() - start
     with open(os.path.join(args.build, "times.txt"), "a") as times:
         times.write(f"{args.stage} {elapsed:.0f} s exit {result.returncode}\n")
