@@ -146,6 +146,10 @@ proc latest_arrival {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
 
+proc earliest_arrival {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
 proc buffer_input_net {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -209,9 +213,13 @@ foreach gate $gates {
 # by design (specification, clocks). Moving a late gate up can take that away: on the first
 # trial of the passes RTL, a run gate moved up captured list-macro data 99 ps before the
 # macro's own clock edge, and setup missed by 62 ps after the tree. A macro that comes less
-# than CTS_MACRO_ADVANCE_PS ahead of the earlier of the two means takes its twin buffer's
-# input from one level further up; one more than 100 ps ahead of its neighbours gets a delay
-# buffer in front of the twin.
+# than CTS_MACRO_ADVANCE_PS ahead of its earliest reader or of its neighbours' mean takes its
+# twin buffer's input from one level further up; one more than 100 ps ahead of its neighbours
+# gets a delay buffer in front of the twin, never as the last step, so that a delay that
+# comes too close to a reader is taken back by the next step. The readers' mean was the
+# reference on the closing run's first attempt and hid its earliest reader: a list macro
+# delayed to 415 ps launched into a run_pair register clocked at 380 ps, and setup missed by
+# 45 ps after global route.
 set macro_registers {}
 foreach pin [all_registers -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -229,7 +237,7 @@ proc nearest_registers {x y count} {
 proc macro_advance {clock_pin neighbours readers} {
     set reference [mean_arrival $neighbours]
     if {[llength $readers]} {
-        set reference [expr {min($reference, [mean_arrival $readers])}]
+        set reference [expr {min($reference, [earliest_arrival $readers])}]
     }
     return [expr {$reference - [get_property $clock_pin arrival_max_rise]}]
 }
@@ -293,7 +301,7 @@ foreach iterm $macro_pins {
                 odb::dbInst_destroy [[$net get1stITerm] getInst]
                 odb::dbNet_destroy $net
             }
-        } elseif {$arrival < [mean_arrival $neighbours] - 100} {
+        } elseif {$arrival < [mean_arrival $neighbours] - 100 && $steps < $::env(CTS_GATE_STEPS) - 1} {
             incr twin_delays
             insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_CELL) -load_pins [get_pins [$twin getName]/A] \
                 -location [lmap value [$twin getLocation] {expr {$value / 1000.0}}] \
