@@ -197,6 +197,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 50,996 (+47, -9)
      - 263.3 x 175.5 core
      - `bit-bucket ECO stage <2026-12-21-bit-bucket-eco-stage.rst>`_
+   * - extraction and the repair stage's route, on the second run's databases
+     - b146b8e (databases of 25c6f10)
+     - router's own check on one window of the routed, the final and the extracted databases; trial of the
+       incremental repair route, stopped in its fourth pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 on the routed database, 6,745 on the final one, 6,835 after extraction (one 10 x 20 um window)
+     - not run
+     - 263.3 x 175.5 core
+     - `extraction and the repair route <2026-12-21-extraction-and-the-repair-route.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
