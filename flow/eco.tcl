@@ -1,15 +1,17 @@
-# Repair on the routed, extracted design, then detailed routing of the nets it touched
+# Repair on the routed, extracted design, then detailed routing of the nets it touched. The
+# stage runs twice (ECO_ROUND): "eco" on the first detailed route, and "touchup" on the
+# extraction of the first round's result, which repairs only if something misses outright.
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
 source flow/figures.tcl
 source flow/eco_route.tcl
 set block [ord::get_db_block]
+set round $::env(ECO_ROUND)
 
-# The parasitics come from the extract stage, since extraction in this session would rewrite the
+# The parasitics come from an extract stage, since extraction in this session would rewrite the
 # wires that this stage keeps. As in the final report, the constraints come between two reads,
 # so that the port budgets pick their reference registers on the extracted tree.
-remove_fillers
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(STAGE_SPEF)
 }
@@ -18,7 +20,33 @@ read_sdc flow/rde_flow.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(STAGE_SPEF)
 }
-report_figures "eco before repair"
+report_figures "$round before repair"
+
+# The database as the stage writes it: the routed database, its DEF and its netlist
+proc write_result {} {
+    write_db $::env(STAGE_OUTPUT)
+    write_def [file rootname $::env(STAGE_OUTPUT)].def
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical [file rootname $::env(STAGE_OUTPUT)].v
+}
+
+# A round that finds no outright miss (setup, hold, slew, capacitance) writes its input again
+set misses [list setup [expr {[worst_slack -max] < 0}] hold [expr {[worst_slack -min] < 0}] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+puts "$round: outright misses before repair: $misses"
+if {$::env(ECO_REPAIR_ONLY_MISSES) && ![tcl::mathop::+ {*}[dict values $misses]]} {
+    puts "$round: nothing misses outright; the input database stands"
+    write_result
+    exit
+}
+remove_fillers
 
 # Pins of every net and place of every cell, to count what the repair changes
 proc layout_snapshot {} {
@@ -78,41 +106,31 @@ foreach net [$block getNets] {
         dict set changed [$net getName] 1
     }
 }
-puts "eco: [dict size $changed] nets changed, [llength $cells] cells new, resized or moved: [lrange $cells 0 9] ..."
+puts "$round: [dict size $changed] nets changed, [llength $cells] cells new, resized or moved: [lrange $cells 0 9] ..."
 
-# Only the changed nets lose their wires; every other net keeps the first route
-route_changed_nets [dict keys $changed] eco
+# The changed nets lose their wires (every signal net with ECO_ROUTE_ALL) and are routed again
+route_changed_nets [dict keys $changed] $round
 filler_placement $::env(DRT_FILL_CELLS)
 check_placement -verbose
 global_connect
 if {![design_is_routed -verbose]} {
-    error "eco: nets left unrouted"
+    error "$round: nets left unrouted"
 }
 
 # The database is written before the extraction for the timing report, which rewrites its wires
-write_db $::env(STAGE_OUTPUT)
-write_def [file rootname $::env(STAGE_OUTPUT)].def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical [file rootname $::env(STAGE_OUTPUT)].v
+write_result
 
 # Timing of the result on its own extraction
 define_process_corner -ext_model_index 0 extracted
 extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $::env(BUILD)/eco.after.spef
+write_spef $::env(BUILD)/$round.after.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/eco.after.spef
+    read_spef -corner $corner $::env(BUILD)/$round.after.spef
 }
-report_figures "eco"
+report_figures "$round"
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(BUILD)/eco.timing.rpt
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(BUILD)/$round.timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(BUILD)/eco.timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD)/eco.timing.rpt
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(BUILD)/$round.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD)/$round.timing.rpt
 

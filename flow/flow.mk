@@ -122,8 +122,25 @@ $(BUILD)/6_route.spef: $(BUILD)/6_route.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract --after drt --inputs flow/extract.tcl --vars VIEW_RCX_RULES FLOW_THREADS \
 	  --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
 
-$(BUILD)/final.odb: $(BUILD)/6_route.spef FORCE
-	@STAGE_INPUT=$(BUILD)/6_route.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ $(STAMP) eco --after extract \
+# Repair after routing, first round: every signal net is routed again (ECO_ROUTE_ALL)
+$(BUILD)/7_eco.odb: $(BUILD)/6_route.spef FORCE
+	@STAGE_INPUT=$(BUILD)/6_route.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ ECO_ROUND=eco ECO_REPAIR_ONLY_MISSES=0 \
+	  $(STAMP) eco --after extract \
+	  --inputs flow/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
+	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  --outputs $@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
+
+$(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb FORCE
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract-eco --after eco --inputs flow/extract.tcl \
+	  --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
+
+# Second round on the first round's own extraction: it repairs only where something misses
+# outright, at its own margins, and only the nets it changes are routed again
+$(BUILD)/final.odb: $(BUILD)/7_eco.spef FORCE
+	@STAGE_INPUT=$(BUILD)/7_eco.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ ECO_ROUND=touchup ECO_REPAIR_ONLY_MISSES=1 \
+	  ECO_ROUTE_ALL=0 ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_TOUCHUP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOUCHUP_HOLD_MARGIN) \
+	  $(STAMP) touchup --after extract-eco \
 	  --inputs flow/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
@@ -134,12 +151,12 @@ $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	  --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/final_report.tcl
 
 $(BUILD)/final.png: $(BUILD)/final.odb FORCE
-	@$(STAMP) final-picture --after eco --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
+	@$(STAMP) final-picture --after touchup --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $@
 
 # Cells coloured by unit, with a table of cells per unit in the log
 $(BUILD)/final_units.png: $(BUILD)/final.odb FORCE
-	@$(STAMP) final-units --after eco --inputs flow/unit_picture.py --vars $(LIBRARY_VARS) --outputs $@ \
+	@$(STAMP) final-units --after touchup --inputs flow/unit_picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/final.def $@
 
 include flow/views.mk

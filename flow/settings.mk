@@ -132,6 +132,13 @@ export ECO_ROUTE_ROUNDS = 4
 # that the repair had not touched (DRT-1231), and a second round would have cost as much as
 # routing every net (run record *Closing run*).
 export ECO_ROUTE_ALL = 1
+# The second round (touchup) runs only where the first round's own extraction shows an outright
+# miss. Its route changes only the nets it touches, so little moves that it did not judge; its
+# margins cover the routing of those nets, judged on their global routes.
+ECO_TOUCHUP_SLEW_MARGIN = 5
+ECO_TOUCHUP_CAP_MARGIN = 5
+ECO_TOUCHUP_SETUP_MARGIN = 2
+ECO_TOUCHUP_HOLD_MARGIN = 3
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
