@@ -693,10 +693,11 @@ moves up only onto a buffer that drives fewer than 16 loads.
 
 Moving a gate up can take a macro's advance away from the registers that read it: on the first trial of the passes
 RTL, a run gate moved up captured list-macro data 99 ps before the macro's own clock edge. After the gates, each macro
-buffer is therefore checked against the earlier of two means, that of the registers that read the macro's outputs
-and that of its 16 nearest registers. A macro less than 20 ps ahead of it takes its buffer's clock from one level
-further up, and a macro more than 100 ps ahead of its neighbours gets a delay buffer in front of its own, up to four
-steps a macro.
+buffer is therefore checked against the earlier of two arrivals: that of the earliest register that reads the
+macro's outputs, and the mean of its 16 nearest registers. A macro less than 20 ps ahead of it takes its buffer's
+clock from one level further up, and a macro more than 100 ps ahead of its neighbours gets a delay buffer in front of
+its own, never as the last of its four steps. The readers' mean stood in for the earliest reader on the closing run's
+first attempt and hid a ``run_pair`` register clocked 35 ps before its list macro.
 
 The tree builder and the placement estimates take every clock wire to have the resistance of M5. Routed freely, 53%
 of the clock wire went onto M2 and M3, and the arrivals after routing differed from the estimates by -47 to +34 ps,
