@@ -209,6 +209,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not run
      - 263.3 x 175.5 core
      - `extraction and the repair route <2026-12-21-extraction-and-the-repair-route.rst>`_
+   * - closing run, RTL of 3e42258 from an empty build (in progress)
+     - 367b402
+     - first detailed route (0 markers) and the repair after routing, whose full route was still running
+     - -37.9 routed before repair; +3.4 estimated after it
+     - -94.8 routed before repair
+     - +9.7 at global route, -1.1 routed before repair
+     - none
+     - 0 after the first detailed route
+     - 62,153 at global route
+     - 263.3 x 175.5 core
+     - `closing run <2026-12-21-closing-run.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

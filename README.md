@@ -4,11 +4,13 @@ Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. It
 256 outstanding read commands as 256-bit beats, maps every byte through the command's PRP or SGL buffer description,
 and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, with a completion record for each
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
-SystemVerilog with our own OpenROAD stages. The design is **not signed off**. Its last full run (run record *Second
-routed run*, flow of 25c6f10, RTL of a1006e5) ended SIGNOFF FAIL with 20 checks passed: slew, port skew, static
-drop and the RTL comparison now pass, setup misses by 0.24 ps and hold by 8 ps, and the repair stage's second detailed
-route left thousands of markers that the sign-off's routing, DRC and LVS checks report. The RTL has since gained the
-passes of review case S-3 (frozen again at 3e42258), which have not been routed yet.
+SystemVerilog with our own OpenROAD stages. The design is **not signed off**. Its last complete sign-off (run record *Second
+routed run*, flow of 25c6f10, RTL of a1006e5) ended SIGNOFF FAIL with 20 checks passed, and the figures below are
+still that run's. The closing run of the RTL frozen at 3e42258 (with the passes of review case S-3) is under way on
+commit 367b402 from an empty build (run record *Closing run*): placement +0.25 ps, global route -13.2 ps setup and
++9.7 ps hold with no overflow, a first detailed route with 0 markers, -37.9 ps on the routed design before repair
+and +3.4 ps estimated after it. Its full route, the touch-up round, the views and the sign-off of `rde` and of the ECO
+`rde_eco` had not finished when this was written.
 
 ![routed layout](runs/rde_final.png)
 
@@ -48,17 +50,16 @@ The RTL is frozen as of commit 3e42258, after the passes for beats with more tha
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
 failing test.
 
-Open, each with its row in signoff/pending:
+Open, each with its row in signoff/pending (rows of the second routed run until the closing run's sign-off):
 
-- the repair stage's second detailed route (the stage routes every net again, because an incremental route failed
-  on this database) left thousands of markers in the sign-off's routing and DRC checks and 17 wires missing from the
-  GDS, though the router counted none; cause not analysed;
-- setup misses by 0.24 ps on the stage-5 entry select and hold by 8.1 ps at three scan inputs at FF, after the repair
-  stage;
-- register skew is 112.2 ps at SS against our 100 ps, the insertion delay 507.5 ps against 500 ps, and one macro
-  clock pin comes 5.4 ps after its registers at FF;
-- the passes of review case S-3 are not routed yet; a trial at 4 threads reached -62 ps after the clock tree on the
-  list-macro read into the run register sums;
+- the repair stage's second detailed route of the second run left thousands of markers in the sign-off's routing and
+  DRC checks and 17 wires missing from the GDS, though the router counted none. The cause was found: extraction in
+  the same session rewrites every net's wire (run record *Extraction and the repair stage's route*), and extraction
+  now runs in a session of its own. The closing run has not yet been checked by sign-off;
+- setup missed by 0.24 ps and hold by 8.1 ps at three scan inputs at FF after the second run's repair stage; the
+  repair after routing now has a second round for what the full reroute leaves;
+- register skew 112.2 ps at SS against our 100 ps and insertion delay 507.5 ps against 500 ps on the second run; on
+  the closing run the insertion after the clock tree reached 545.8 ps at SS (run record *Closing run*);
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
 
@@ -78,9 +79,10 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make place-report place-picture` | the SS timing report and the layout picture of the placed design |
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
-| `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing on the extracted design with the second, final detailed routing (`flow/eco.tcl`) |
+| `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing in two rounds (`flow/eco.tcl`): the first on the extraction of the first route, which routes every signal net again, and a touch-up on the first round's own extraction, which repairs only outright misses and reroutes only the nets it changes |
 | `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; doc/integration.rst lists them |
 | `make final-report` | the routed timing report |
+| `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain to its routed database in build/eco/flow |
 | `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
