@@ -94,9 +94,34 @@ register carries them, and insertion at SS after the clock tree ran from 338.9 t
 (``u_staging.g_bank[1].write_pending_reg``), past our 500 ps. The copy-gate registers came 21.1 ps before the mean,
 and the gate could not be delayed under the insertion ceiling of 480 ps.
 
-State at this writing
----------------------
+Repair after routing
+--------------------
 
-The first round's route of every signal net was in its third pass (19,724 markers after the first, 2,626 after the
-second); the touch-up round, the views, our own checks and ``signoff run`` on ``rde`` and ``rde_eco`` had not run.
-The sections below this one follow as they finish.
+The first round's route of every signal net took 8,690 s for the whole stage at 14 threads: 8 passes, 19,724
+markers after the first, 2,626, 1,676, 75, 7, 7 and 0 after the last, with no pin-access stop. On its own
+extraction (in the same session, after the database was written) the first round's result missed in two places only:
+
+::
+
+    eco: setup at SS, hold at FF
+    worst slack max -9.8
+    worst slack min -32.0
+    u_egress.accepted[0]_reg/D (SDFHx1_ASAP7_75t_L) 1336.0 1345.8   -9.8 (VIOLATED)
+    u_map_front.run[396]_reg/SI (SDFHx1_ASAP7_75t_L)  298.3  266.4  -32.0 (VIOLATED)
+
+Every other setup endpoint had at least +0.5 ps and every other hold endpoint at least +0.6 ps. The full reroute
+moved these two endpoints by 13 and 35 ps against the repair's estimate on global routes, which is the drift that
+the second round is for.
+
+The extraction of the written database in a session of its own (``extract-eco``, 66 s) gave the second round
+(``touchup``) -9.5 ps setup, -32.0 ps hold and 14 pins over the slew limit. It repaired them at its own margins::
+
+    touchup: outright misses before repair: setup 1 hold 1 slew 14 capacitance 0
+    [INFO RSZ-0038] Inserted 6 buffers in 7 nets.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    touchup: 33 nets changed, 13 cells new, resized or moved
+    touchup: 22 nets lose their wires, for 33 changed nets
+
+with +2.5 ps of setup and +3.7 ps of hold estimated on global routes. Its detailed route of the 22 nets among the
+kept wires visits the whole die in its first pass (about 25 minutes at 14 threads, 599 markers at 90%).

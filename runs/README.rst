@@ -209,15 +209,16 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not run
      - 263.3 x 175.5 core
      - `extraction and the repair route <2026-12-21-extraction-and-the-repair-route.rst>`_
-   * - closing run, RTL of 3e42258 from an empty build (in progress)
+   * - closing run, RTL of 3e42258 from an empty build (unfinished)
      - 367b402
-     - first detailed route (0 markers) and the repair after routing, whose full route was still running
-     - -37.9 routed before repair; +3.4 estimated after it
-     - -94.8 routed before repair
-     - +9.7 at global route, -1.1 routed before repair
+     - first repair round with its full reroute; the second round's route was running when the session ended; no
+       views and no sign-off
+     - -9.8 (first repair round, own extraction); -37.9 routed before repair
+     - -9.8
+     - -32.0 (1 scan input, first repair round); +9.7 at global route
      - none
-     - 0 after the first detailed route
-     - 62,153 at global route
+     - 0 after the first detailed route and after the first round's route
+     - 62,368
      - 263.3 x 175.5 core
      - `closing run <2026-12-21-closing-run.rst>`_
 

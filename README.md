@@ -4,38 +4,45 @@ Atikokan-RDE is the read-data host transfer engine of an NVMe SSD controller. It
 256 outstanding read commands as 256-bit beats, maps every byte through the command's PRP or SGL buffer description,
 and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, with a completion record for each
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
-SystemVerilog with our own OpenROAD stages. The design is **not signed off**. Its last complete sign-off (run record *Second
-routed run*, flow of 25c6f10, RTL of a1006e5) ended SIGNOFF FAIL with 20 checks passed, and the figures below are
-still that run's. The closing run of the RTL frozen at 3e42258 (with the passes of review case S-3) is under way on
-commit 367b402 from an empty build (run record *Closing run*): placement +0.25 ps, global route -13.2 ps setup and
-+9.7 ps hold with no overflow, a first detailed route with 0 markers, -37.9 ps on the routed design before repair
-and +3.4 ps estimated after it. Its full route, the touch-up round, the views and the sign-off of `rde` and of the ECO
-`rde_eco` had not finished when this was written.
+SystemVerilog with our own OpenROAD stages.
 
-![routed layout](runs/rde_final.png)
+**The design is not signed off, and release 1.0 has not been made.** No `signoff run` has judged the closing run's
+database: the closing run (run record *Closing run*, RTL frozen at 3e42258, flow of commit 367b402, built from an
+empty build folder) reached the second round of its repair after routing, whose detailed route was still running
+when the session ended, so its views, our own checks on it, the sign-off of `rde`, the ECO `rde_eco` built from it
+and `signoff run --release` are all still to run. The last complete sign-off is that of the second routed run (RTL
+of a1006e5, before the passes of review case S-3): SIGNOFF FAIL, 20 checks passed.
+
+![routed layout of the second routed run](runs/rde_final.png)
 
 ## Targets
 
-Measured by `make signoff` on the flow of commit 25c6f10 with the RTL of a1006e5 (run record *Second routed run* in
-runs/) unless the row says otherwise. Every figure that involves the macros is an estimate, because their Liberty
-views are typical only.
+Two columns of figures: the closing run's, from the flow's own reports on its stage databases (not sign-off), and
+the last sign-off's, on the second routed run (flow of 25c6f10, RTL of a1006e5; run record *Second routed run*).
+`rde_eco` has no figures yet: its stage chain starts from the closing run's final database. Every figure that involves
+the macros is an estimate, because their Liberty views are typical only.
 
-| target | specification | measured | run |
+| target | specification | closing run, flow reports (367b402) | last sign-off (second routed run) |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -0.24 ps, 1 endpoint | `signoff run`, slack |
-| hold | met at SS and FF | -8.1 ps at FF, 3 scan inputs; -3.8 ps at TT | same |
-| throughput | 1000 beats per kcycle on aligned transfers | 1000 | `signoff run`, bench, workload run |
-| latency | at most 13 cycles | 13 | `signoff run`, bench, workload and phases runs |
-| starting utilization | 52% | 51.9% (outline held since 52.0%) | `scripts/check_floorplan.py` |
-| outline | about 3:2 | 263.3 x 175.5 um core (1.50) | same |
-| SLVT share | at most 35% of cells | 2.0% of 59,734 | `scripts/check_floorplan.py`, on the routed database |
-| static IR drop | at most 3% per rail | 0.94% VDD, 1.27% VSS | `signoff run`, ir |
-| size | about 47,000 cells | 44,447 logic cells, 61,127 placed with buffers and taps | `signoff run`, size and placement |
-| power | | 99.8 mW on the workload run | `signoff run`, power |
-| DRC and LVS | clean | thousands of markers and 17 wires missing from the GDS after the repair stage's second route | `signoff run`, drc, lvs and routing |
-| clock skew | 100 ps over the `clk` registers; macros 0 to 100 ps ahead of their registers (our targets) | 112.2 ps at SS, 101.6 ps at FF; macros 7.7 to 40.6 ps ahead at SS, one 5.4 ps behind at FF | `scripts/clock_skew.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 100%; the one survivor is equivalent | `signoff run --only design,bench,mutants,coverage` at commit 553f567 (run record *Surviving mutants and the cases the bench avoided*) |
-| coverage | 90% of lines and of branches | 99.4% and 98.9% | same |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | -37.9 ps routed before repair; after the first repair round and its full reroute -9.8 ps at 1 endpoint; second round estimated +2.5 ps, its route unfinished | setup WNS -0.24 ps, 1 endpoint |
+| hold | met at SS and FF | -32.0 ps at 1 scan input after the first round; second round estimated +3.7 ps | -8.1 ps at FF, 3 scan inputs |
+| throughput | 1000 beats per kcycle on aligned transfers | 1000 (`signoff run --only lock,design,bench,mutants,coverage` in CI on 3be0ba3) | 1000 |
+| latency | at most 13 cycles | 13; 41 behind two three-pass beats (same run) | 13 |
+| starting utilization | 52% | our floorplan check not run; 51,144 cells and 56% of the core after placement repair | 51.9% (`scripts/check_floorplan.py`) |
+| SLVT share | at most 35% of cells | 1.3% after placement | 2.0% of 59,734 |
+| routing | no marker | first detailed route 0 markers; first repair round's route 0 markers | thousands in sign-off after the repair stage's route (cause found: extraction in the same session) |
+| size | about 47,000 cells | 62,368 cells after the first repair round, 17,089 of them buffers (taps and fill aside) | 44,447 logic cells, 61,127 placed |
+| static IR drop | at most 3% per rail | not run | 0.94% VDD, 1.27% VSS |
+| power | | not run | 99.8 mW on the workload run |
+| clock skew | 100 ps over the `clk` registers; insertion at most 500 ps (our targets) | insertion 338.9 to 545.8 ps at SS after the clock tree | 112.2 ps at SS, 101.6 ps at FF; insertion 507.5 ps |
+| mutants | 85% of 30, 70% of 20 in control | pass (CI on 3be0ba3) | 96.7% and 100% at 553f567 |
+| coverage | 90% of lines and of branches | pass (CI on 3be0ba3) | 99.4% and 98.9% |
+
+## Release 1.0
+
+Not made. A release needs one `make signoff` from a clean checkout at the release commit that gives these figures,
+and `signoff run --release` on `rde` and `rde_eco`. Neither has run: the closing run did not reach sign-off in the
+session that built it. Open items are listed under *Status*.
 
 ## Status
 
@@ -50,18 +57,23 @@ The RTL is frozen as of commit 3e42258, after the passes for beats with more tha
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
 failing test.
 
-Open, each with its row in signoff/pending (rows of the second routed run until the closing run's sign-off):
+Open:
 
-- the repair stage's second detailed route of the second run left thousands of markers in the sign-off's routing and
-  DRC checks and 17 wires missing from the GDS, though the router counted none. The cause was found: extraction in
-  the same session rewrites every net's wire (run record *Extraction and the repair stage's route*), and extraction
-  now runs in a session of its own. The closing run has not yet been checked by sign-off;
-- setup missed by 0.24 ps and hold by 8.1 ps at three scan inputs at FF after the second run's repair stage; the
-  repair after routing now has a second round for what the full reroute leaves;
-- register skew 112.2 ps at SS against our 100 ps and insertion delay 507.5 ps against 500 ps on the second run; on
-  the closing run the insertion after the clock tree reached 545.8 ps at SS (run record *Closing run*);
+- the closing run has no sign-off yet. Its second repair round stopped once in pin access (`DRT-1231` on
+  `u_tlp_build.g_entry[30].split_length[7]_reg/SE`, a pin it had not touched), took the wires of that cell's five
+  nets as well and was routing again when the session ended (run record *Closing run*);
+- its first repair round missed by 9.8 ps of setup at `u_egress.accepted[0]_reg` and 32.0 ps of hold at
+  `u_map_front.run[396]_reg/SI` on its own extraction, after the full reroute;
+- the clock tree puts four delay buffers (105 ps) at the root of the ungated register tree, and insertion reached
+  545.8 ps at SS against our 500 ps; the macro advance compares late arrivals, while setup takes the reader's early
+  one (about 40 ps of derate), which left a list-macro read into `run_pair[98]` at -13.2 ps after global route;
+- `rde_eco`: the ECO stage chain has never run to its end, and no sign-off of it has run;
+- the hand-off figures in doc/integration.rst are not filled in, since no view of the closing run was written;
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
+
+signoff/pending holds only the row of our own clock check: the rows of the second run's misses were removed with
+that run's database, and no sign-off of the closing run has shown what fails on it.
 
 ## Building and testing
 
