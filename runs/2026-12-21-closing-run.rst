@@ -125,3 +125,23 @@ The extraction of the written database in a session of its own (``extract-eco``,
 
 with +2.5 ps of setup and +3.7 ps of hold estimated on global routes. Its detailed route of the 22 nets among the
 kept wires visits the whole die in its first pass (about 25 minutes at 14 threads, 599 markers at 90%).
+
+That first pass stopped at 22 minutes in pin access on a pin that the round had not touched::
+
+    [ERROR DRT-1231] Pin u_tlp_build.g_entry\[30\].split_length\[7\]_reg/SE does not have access point
+    touchup: round 1 stopped in pin access; 5 more nets lose their wires: _05601_ {u_tlp_build.bank_lengths\[7\]}
+      net20890 net27829 {clknet_1_0__leaf_u_tlp_build.g_entry\[30\].length_clk}
+
+The stage's retry took the wires of every net of that cell, a clock net among them, and started the route again,
+whose first pass again visits the whole die. It was running when the session ended, so the closing run has no final
+database, no views and no sign-off here. A stop of this kind on untouched pins is the same one that the closing
+run's first attempt met with 830 changed nets; it costs a whole-die pass each time, which the next attempt should
+weigh against routing every net again in this round too.
+
+Not run
+-------
+
+The views of ``rde``, the final report and pictures, our own checks (four-state, floorplan and scan targets, scan
+shift, clock skew), ``signoff run`` on ``rde``, the ECO stage chain and sign-off of ``rde_eco``, and ``signoff run
+--release`` on either. The figures above are the flow's own, from its stage logs (build/flow/*.log of this run), not
+sign-off's.
