@@ -138,10 +138,33 @@ database, no views and no sign-off here. A stop of this kind on untouched pins i
 run's first attempt met with 830 changed nets; it costs a whole-die pass each time, which the next attempt should
 weigh against routing every net again in this round too.
 
+Sign-off's layout checks on the first round's database
+-------------------------------------------------------
+
+To learn whether the extraction in a session of its own ended the markers and missing wires of the second routed
+run, the first round's database (``7_eco.odb``) was copied to a folder outside the build, its LEF, netlist and GDS
+were written with the views' own scripts (``flow/view_layout.tcl``, ``flow/gds.py``), and ``signoff run --only
+routing,drc,lvs -j 4`` ran on it from a configuration that differs from ``signoff/rde.toml`` only in its name and
+its two layout paths (kept outside the repository; a trial, not a sign-off):
+
+::
+
+    PASS  lvs          7 of 7 items passed, 288 s
+    PASS  routing      6 of 6 items passed, 914 s
+
+On the second routed run the same database stage failed both, with thousands of markers and 17 wires missing from
+the GDS. The drc check had finished 28 of its 98 windows when the session ended, and gave no verdict. In
+those 28 windows the deck's raw reports, before the check sets the kit's own markers aside, hold 12 markers of
+``V1.M2.EN.2`` (the second run's sign-off counted 25,062 over the die), 18 of ``M2.A.1`` and 4 of ``M3.A.1`` (minimum
+area), and none of ``M3.S.6`` or ``M2.S.6``. Most of their other markers are ``AUX`` via rules of the power grid's
+upper layers (``V7.M8.AUX.2`` 17,940, ``V5.M6.AUX.2`` 7,018). Whether any of them count against the design is the
+check's to say, and it did not.
+
 Not run
 -------
 
-The views of ``rde``, the final report and pictures, our own checks (four-state, floorplan and scan targets, scan
+The second round's route was stopped at the end of the session, together with the chain that would have written
+the final database. The views of ``rde``, the final report and pictures, our own checks (four-state, floorplan and scan targets, scan
 shift, clock skew), ``signoff run`` on ``rde``, the ECO stage chain and sign-off of ``rde_eco``, and ``signoff run
 --release`` on either. The figures above are the flow's own, from its stage logs (build/flow/*.log of this run), not
 sign-off's.

@@ -67,6 +67,9 @@ Open:
 - the clock tree puts four delay buffers (105 ps) at the root of the ungated register tree, and insertion reached
   545.8 ps at SS against our 500 ps; the macro advance compares late arrivals, while setup takes the reader's early
   one (about 40 ps of derate), which left a list-macro read into `run_pair[98]` at -13.2 ps after global route;
+- sign-off's routing and lvs checks passed on a copy of the first repair round's database (6 of 6 and 7 of 7; a
+  trial with the layout paths changed, run record *Closing run*), so the extraction in a session of its own ended the
+  second run's markers and missing wires there; its drc check was unfinished;
 - `rde_eco`: the ECO stage chain has never run to its end, and no sign-off of it has run;
 - the hand-off figures in doc/integration.rst are not filled in, since no view of the closing run was written;
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
