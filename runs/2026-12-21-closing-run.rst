@@ -133,7 +133,7 @@ That first pass stopped at 22 minutes in pin access on a pin that the round had 
       net20890 net27829 {clknet_1_0__leaf_u_tlp_build.g_entry\[30\].length_clk}
 
 The stage's retry took the wires of every net of that cell, a clock net among them, and started the route again,
-whose first pass again visits the whole die. It was running when the session ended, so the closing run has no final
+whose first pass again visits the whole die. It could not end within the session and was stopped at 30% of that pass, so the closing run has no final
 database, no views and no sign-off here. A stop of this kind on untouched pins is the same one that the closing
 run's first attempt met with 830 changed nets; it costs a whole-die pass each time, which the next attempt should
 weigh against routing every net again in this round too.
@@ -163,8 +163,8 @@ check's to say, and it did not.
 Not run
 -------
 
-The second round's route was stopped at the end of the session, together with the chain that would have written
-the final database. The views of ``rde``, the final report and pictures, our own checks (four-state, floorplan and scan targets, scan
+The second round's route was stopped unfinished, with the chain that would have written the final database, to
+free the cores for the drc check above. The views of ``rde``, the final report and pictures, our own checks (four-state, floorplan and scan targets, scan
 shift, clock skew), ``signoff run`` on ``rde``, the ECO stage chain and sign-off of ``rde_eco``, and ``signoff run
 --release`` on either. The figures above are the flow's own, from its stage logs (build/flow/*.log of this run), not
 sign-off's.

@@ -211,7 +211,7 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - `extraction and the repair route <2026-12-21-extraction-and-the-repair-route.rst>`_
    * - closing run, RTL of 3e42258 from an empty build (unfinished)
      - 367b402
-     - first repair round with its full reroute; the second round's route was running when the session ended; no
+     - first repair round with its full reroute; the second round's route stopped unfinished; no
        views and no sign-off
      - -9.8 (first repair round, own extraction); -37.9 routed before repair
      - -9.8

@@ -8,8 +8,8 @@ SystemVerilog with our own OpenROAD stages.
 
 **The design is not signed off, and release 1.0 has not been made.** No `signoff run` has judged the closing run's
 database: the closing run (run record *Closing run*, RTL frozen at 3e42258, flow of commit 367b402, built from an
-empty build folder) reached the second round of its repair after routing, whose detailed route was still running
-when the session ended, so its views, our own checks on it, the sign-off of `rde`, the ECO `rde_eco` built from it
+empty build folder) reached the second round of its repair after routing, whose detailed route was stopped
+unfinished, since it could not end within the session, so its views, our own checks on it, the sign-off of `rde`, the ECO `rde_eco` built from it
 and `signoff run --release` are all still to run. The last complete sign-off is that of the second routed run (RTL
 of a1006e5, before the passes of review case S-3): SIGNOFF FAIL, 20 checks passed.
 
