@@ -153,12 +153,16 @@ its two layout paths (kept outside the repository; a trial, not a sign-off):
     PASS  routing      6 of 6 items passed, 914 s
 
 On the second routed run the same database stage failed both, with thousands of markers and 17 wires missing from
-the GDS. The drc check had finished 28 of its 98 windows when the session ended, and gave no verdict. In
-those 28 windows the deck's raw reports, before the check sets the kit's own markers aside, hold 12 markers of
-``V1.M2.EN.2`` (the second run's sign-off counted 25,062 over the die), 18 of ``M2.A.1`` and 4 of ``M3.A.1`` (minimum
-area), and none of ``M3.S.6`` or ``M2.S.6``. Most of their other markers are ``AUX`` via rules of the power grid's
-upper layers (``V7.M8.AUX.2`` 17,940, ``V5.M6.AUX.2`` 7,018). Whether any of them count against the design is the
-check's to say, and it did not.
+the GDS. The drc check then passed as well::
+
+    PASS  drc          3 of 3 items passed, 2222 s
+        note: the deck ran on 98 of the die's 486 windows; --seed draws others
+        note: 105716 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL rde_r1 (not signed off): 3 passed
+
+The deck ran on a sample of 98 windows, as the check always does. The extraction in a session of its own ended the
+second run's routing, drc and lvs failures on this database; the final database of the closing run has still to be
+judged by the full run.
 
 Not run
 -------

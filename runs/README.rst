@@ -217,7 +217,8 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - -9.8
      - -32.0 (1 scan input, first repair round); +9.7 at global route
      - none
-     - 0 after the first detailed route and after the first round's route
+     - 0 after the first detailed route and after the first round's route; sign-off's routing, drc and lvs pass on
+       the first round's database (trial)
      - 62,368
      - 263.3 x 175.5 core
      - `closing run <2026-12-21-closing-run.rst>`_

@@ -30,7 +30,7 @@ the macros is an estimate, because their Liberty views are typical only.
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats (same run) | 13 |
 | starting utilization | 52% | our floorplan check not run; 51,144 cells and 56% of the core after placement repair | 51.9% (`scripts/check_floorplan.py`) |
 | SLVT share | at most 35% of cells | 1.3% after placement | 2.0% of 59,734 |
-| routing | no marker | first detailed route 0 markers; first repair round's route 0 markers | thousands in sign-off after the repair stage's route (cause found: extraction in the same session) |
+| routing, DRC and LVS | no marker, clean | first detailed route 0 markers; first repair round's route 0 markers, and sign-off's routing, drc and lvs pass on it (trial) | thousands in sign-off after the repair stage's route (cause found: extraction in the same session) |
 | size | about 47,000 cells | 62,368 cells after the first repair round, 17,089 of them buffers (taps and fill aside) | 44,447 logic cells, 61,127 placed |
 | static IR drop | at most 3% per rail | not run | 0.94% VDD, 1.27% VSS |
 | power | | not run | 99.8 mW on the workload run |
@@ -67,9 +67,9 @@ Open:
 - the clock tree puts four delay buffers (105 ps) at the root of the ungated register tree, and insertion reached
   545.8 ps at SS against our 500 ps; the macro advance compares late arrivals, while setup takes the reader's early
   one (about 40 ps of derate), which left a list-macro read into `run_pair[98]` at -13.2 ps after global route;
-- sign-off's routing and lvs checks passed on a copy of the first repair round's database (6 of 6 and 7 of 7; a
-  trial with the layout paths changed, run record *Closing run*), so the extraction in a session of its own ended the
-  second run's markers and missing wires there; its drc check was unfinished;
+- sign-off's routing, drc and lvs checks passed on a copy of the first repair round's database (6 of 6, 3 of 3 and
+  7 of 7; a trial with the layout paths changed, run record *Closing run*), so the extraction in a session of its own
+  ended the second run's markers and missing wires there; the final database has still to be judged;
 - `rde_eco`: the ECO stage chain has never run to its end, and no sign-off of it has run;
 - the hand-off figures in doc/integration.rst are not filled in, since no view of the closing run was written;
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
