@@ -134,16 +134,17 @@ $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract-eco --after eco --inputs flow/extract.tcl \
 	  --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
 
-# Second round on the first round's own extraction: it repairs only where something misses
-# outright, at its own margins, and only the nets it changes are routed again
+# Second round on the first round's own extraction: far clock sinks go to a nearer leaf, the
+# repair takes what misses outright, at its own margins, and only the changed nets are routed again
 $(BUILD)/final.odb: $(BUILD)/7_eco.spef FORCE
-	@STAGE_INPUT=$(BUILD)/7_eco.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ ECO_ROUND=touchup ECO_REPAIR_ONLY_MISSES=1 \
+	@STAGE_INPUT=$(BUILD)/7_eco.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ \
 	  ECO_ROUTE_ALL=0 ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_TOUCHUP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOUCHUP_HOLD_MARGIN) \
+	  ECO_SINK_REACH=$(ECO_TOUCHUP_SINK_REACH) ECO_SINK_NEAR=$(ECO_TOUCHUP_SINK_NEAR) \
 	  $(STAMP) touchup --after extract-eco \
-	  --inputs flow/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
+	  --inputs flow/touchup.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
-	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
+	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/touchup.tcl
 
 $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	@STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$@ $(STAMP) final-report --after $(addprefix views-,$(VIEW_CORNERS)) \

@@ -132,13 +132,20 @@ export ECO_ROUTE_ROUNDS = 4
 # that the repair had not touched (DRT-1231), and a second round would have cost as much as
 # routing every net (run record *Closing run*).
 export ECO_ROUTE_ALL = 1
-# The second round (touchup) runs only where the first round's own extraction shows an outright
-# miss. Its route changes only the nets it touches, so little moves that it did not judge; its
-# margins cover the routing of those nets, judged on their global routes.
+# The second round (touchup) repairs only what the first round's own extraction shows missing
+# outright. Its route changes only the nets it touches, so little moves that it did not judge; its
+# margins cover the routing of those nets, judged on their global routes, and the clock sinks it
+# moves, whose new leaf wires it judges without parasitics until the route.
 ECO_TOUCHUP_SLEW_MARGIN = 5
 ECO_TOUCHUP_CAP_MARGIN = 5
-ECO_TOUCHUP_SETUP_MARGIN = 2
-ECO_TOUCHUP_HOLD_MARGIN = 3
+ECO_TOUCHUP_SETUP_MARGIN = 3
+ECO_TOUCHUP_HOLD_MARGIN = 5
+# A register more than 30 um (Manhattan) from its leaf buffer goes to the nearest leaf of the same
+# tree if that is within a third of the distance: 117 registers on the first round's result, up
+# to 57 um from their leaf, among them the 7 over the clock slew limit and the port register over
+# the skew limit in sign-off (run record *Closing run*)
+ECO_TOUCHUP_SINK_REACH = 30
+ECO_TOUCHUP_SINK_NEAR = 0.34
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
