@@ -70,8 +70,9 @@ $(VARIANT_FLOW)/start.spef: $(VARIANT_START) FORCE
 # Patch, placement, repair, incremental route, fill, and the timing of the result. The repair
 # takes only what misses outright.
 VARIANT_MARGINS = VARIANT_SLEW_MARGIN=0 VARIANT_CAP_MARGIN=0 VARIANT_SETUP_MARGIN=0 VARIANT_HOLD_MARGIN=0
-# The frozen repair stage's router took 40 GB at 14 threads; at 6 the variant can run beside sign-off of rde
-VARIANT_DRT_THREADS = 6
+# The frozen repair stage's router took 38 GB at 14 threads, about 6 GB of it before the workers start;
+# at 8 the variant can run beside sign-off of rde
+VARIANT_DRT_THREADS = 8
 $(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
 	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \

@@ -109,16 +109,25 @@ foreach name [dict keys $touched] {
 }
 puts "variant: [llength $added] cells added, [llength $removals] removed, $emptied nets emptied"
 
-# Only the new cells move while they are legalized
+# Only the new cells move while they are legalized, and none of them abuts a kept cell: a new
+# neighbour can take the access points of a kept cell's pins, and the router then stops on a pin
+# it was not asked to route (DRT-1231 in the frozen design's second repair round). The patch's
+# and the repair's new cells have plain names.
 proc legalize_changed {before} {
     set locked {}
+    set padded {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 3] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 3] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {![string match {*\\*} $name]} {
+            lappend padded $name
         }
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances [get_cells $padded] -left 1 -right 1
     }
     detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
     foreach inst $locked {
