@@ -109,10 +109,10 @@ foreach name [dict keys $touched] {
 }
 puts "variant: [llength $added] cells added, [llength $removals] removed, $emptied nets emptied"
 
-# Only the new cells move while they are legalized, and none of them abuts a kept cell: a new
-# neighbour can take the access points of a kept cell's pins, and the router then stops on a pin
-# it was not asked to route (DRT-1231 in the frozen design's second repair round). The patch's
-# and the repair's new cells have plain names.
+# Only the new cells move while they are legalized, and none of them abuts a kept cell, so that
+# no kept cell's pins lose access points to a new neighbour. (The frozen design's second repair
+# round stopped in pin access, DRT-1231, on a kept cell with no new neighbour as well, so this is
+# a precaution, not the cure of that stop.) The patch's and the repair's new cells have plain names.
 proc legalize_changed {before} {
     set locked {}
     set padded {}
