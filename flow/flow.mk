@@ -134,9 +134,20 @@ $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract-eco --after eco --inputs flow/extract.tcl \
 	  --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
 
+# The final database is the first round's result. The second round (touchup, below) moves far clock
+# sinks and repairs outright misses, but on the closing run its route of the changed nets among the
+# kept wires stopped twice in pin access and still had 1,677 markers after its fourth pass (run
+# record *Closing run*), so it is a target of its own until its route ends clean.
+$(BUILD)/final.odb: $(BUILD)/7_eco.odb FORCE
+	@$(STAMP) final --after eco --outputs $@ $(BUILD)/final.def $(BUILD)/final.v \
+	  -- "cp $(BUILD)/7_eco.odb $@ && cp $(BUILD)/7_eco.def $(BUILD)/final.def && cp $(BUILD)/7_eco.v $(BUILD)/final.v"
+
 # Second round on the first round's own extraction: far clock sinks go to a nearer leaf, the
 # repair takes what misses outright, at its own margins, and only the changed nets are routed again
-$(BUILD)/final.odb: $(BUILD)/7_eco.spef FORCE
+.PHONY: touchup
+touchup: $(BUILD)/7_touchup.odb
+
+$(BUILD)/7_touchup.odb: $(BUILD)/7_eco.spef FORCE
 	@STAGE_INPUT=$(BUILD)/7_eco.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ \
 	  ECO_ROUTE_ALL=0 ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_TOUCHUP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOUCHUP_HOLD_MARGIN) \
@@ -144,7 +155,7 @@ $(BUILD)/final.odb: $(BUILD)/7_eco.spef FORCE
 	  $(STAMP) touchup --after extract-eco \
 	  --inputs flow/touchup.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
-	  --outputs $@ $(BUILD)/final.def $(BUILD)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/touchup.tcl
+	  --outputs $@ $(BUILD)/7_touchup.def $(BUILD)/7_touchup.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/touchup.tcl
 
 $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	@STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$@ $(STAMP) final-report --after $(addprefix views-,$(VIEW_CORNERS)) \
@@ -152,12 +163,12 @@ $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	  --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/final_report.tcl
 
 $(BUILD)/final.png: $(BUILD)/final.odb FORCE
-	@$(STAMP) final-picture --after touchup --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
+	@$(STAMP) final-picture --after final --inputs flow/picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $@
 
 # Cells coloured by unit, with a table of cells per unit in the log
 $(BUILD)/final_units.png: $(BUILD)/final.odb FORCE
-	@$(STAMP) final-units --after touchup --inputs flow/unit_picture.py --vars $(LIBRARY_VARS) --outputs $@ \
+	@$(STAMP) final-units --after final --inputs flow/unit_picture.py --vars $(LIBRARY_VARS) --outputs $@ \
 	  -- $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/final.def $@
 
 include flow/views.mk
