@@ -226,8 +226,10 @@ and the readback of both SDC views at both corners. It is our own check of the h
 Figures of the closing run
 --------------------------
 
-These figures come from the closing run of each design, and each names its run record in runs/ and its commit. They
-are filled in from that run.
+These figures come from the closing run of ``rde`` (run record *Closing run*; flow of commit 7f46893, RTL frozen at
+3e42258), whose final database is the first repair round's result, and from its views in build/flow/views.
+``rde_eco`` has not been built: its stage chain has run only to its proved logic patch on that database, so its
+column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -237,42 +239,47 @@ are filled in from that run.
      - ``rde_eco``
      - source
    * - run record and commit
-     - *to be filled in*
-     - *to be filled in*
+     - *Closing run*, 7f46893
+     - not built
      -
    * - ``clk`` insertion delay, min to max at SS and at FF
-     - *to be filled in*
-     - *to be filled in*
-     - Liberty views, ``scripts/clock_skew.sh``
+     - clock tree paths of the views: 246.3 to 434.2 ps at SS, 160.7 to 292.3 ps at FF; at the registers 374.9 to
+       518.0 ps at SS and 211.1 to 329.2 ps at FF
+     - not built
+     - Liberty views, ``scripts/check_views.sh``; ``scripts/clock_skew.sh``
    * - ``clk`` register skew at SS and at FF
-     - *to be filled in*
-     - *to be filled in*
+     - 143.1 ps and 118.1 ps (our target 100 ps, missed)
+     - not built
      - ``scripts/clock_skew.sh``
    * - clock-to-output at 10 fF, SS and FF
-     - *to be filled in*
-     - *to be filled in*
+     - ``clk`` 456.9 to 671.5 ps at SS, 265.1 to 401.2 ps at FF; ``pclk`` 208.5 to 311.4 ps at SS, 117.4 to 163.9 ps
+       at FF
+     - not built
      - Liberty views, ``scripts/check_views.sh``
    * - earliest output arrival below the FF view (hold margin at the outputs)
-     - *to be filled in*
-     - *to be filled in*
+     - up to 159.6 ps on ``clk``, 22.8 ps on ``pclk``
+     - not built
      - ``scripts/check_views.sh``
    * - largest setup and hold at the inputs, SS and FF
-     - *to be filled in*
-     - *to be filled in*
+     - ``clk`` setup 117.4 ps and hold 260.0 ps at SS, 65.2 ps and 161.4 ps at FF; ``pclk`` setup 225.2 ps and hold
+       -53.4 ps at SS, 112.6 ps and -19.3 ps at FF
+     - not built
      - Liberty views, ``scripts/check_views.sh``
    * - worst setup and hold slack by mode and corner
-     - *to be filled in*
-     - *to be filled in*
+     - setup -9.4 ps at SS (func, 1 endpoint); hold -15.7 ps at TT and -32.0 ps at FF in both modes (1 scan input)
+     - not built
      - ``signoff run``, slack
    * - block's own IR drop, ``VDD`` and ``VSS``, and the top's share of 3%
-     - *to be filled in*
-     - *to be filled in*
+     - 0.83% (5.79 mV) on ``VDD`` and 0.99% (6.91 mV) on ``VSS``, static, with ideal supplies at the M9 pins;
+       2.2% and 2.0% of the 3% are left for the grid above
+     - not built
      - ``signoff run``, ir
    * - power on the sustained workload at TT
-     - *to be filled in*
-     - *to be filled in*
+     - 100.8 mW
+     - not built
      - ``signoff run``, power
    * - scan chain lengths and inversions
-     - *to be filled in*
-     - *to be filled in*
+     - chain 0 on ``pclk``: 82 registers, 82 inversions; chains 1 to 15 on ``clk``: 912 registers and 912 inversions
+       each
+     - not built
      - build/scan_shift/chains.txt

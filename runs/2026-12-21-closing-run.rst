@@ -5,7 +5,9 @@ The closing run of issue 8 built the RTL frozen at 3e42258 (with the passes of r
 folder, with the make targets of ``make signoff``, in a clean checkout. It started on commit bafa9b1; the repair
 after routing of commit 367b402 replaced the old repair rule before that stage began (below), and no stage that had
 run depends on a file that 367b402 changed, so every figure here is that of a clean build of 367b402. The flow ran
-at 8 threads, detailed routing at 14.
+at 8 threads, detailed routing at 14. It ran over two sessions on the same build folder; in the second, the final
+database became the first repair round's result (7f46893, below), and the views, our own checks and sign-off ran on
+it.
 
 Changes before the run
 ----------------------
@@ -133,8 +135,8 @@ That first pass stopped at 22 minutes in pin access on a pin that the round had 
       net20890 net27829 {clknet_1_0__leaf_u_tlp_build.g_entry\[30\].length_clk}
 
 The stage's retry took the wires of every net of that cell, a clock net among them, and started the route again,
-whose first pass again visits the whole die. It could not end within the session and was stopped at 30% of that pass, so the closing run has no final
-database, no views and no sign-off here. A stop of this kind on untouched pins is the same one that the closing
+whose first pass again visits the whole die. It could not end within the session and was stopped at 30% of that pass, so that session ended without a
+final database, views or sign-off. A stop of this kind on untouched pins is the same one that the closing
 run's first attempt met with 830 changed nets; it costs a whole-die pass each time, which the next attempt should
 weigh against routing every net again in this round too.
 
@@ -164,11 +166,182 @@ The deck ran on a sample of 98 windows, as the check always does. The extraction
 second run's routing, drc and lvs failures on this database; the final database of the closing run has still to be
 judged by the full run.
 
+Sign-off's timing checks on the first round's database
+-------------------------------------------------------
+
+In the next session the same trial configuration ran ``--only slack,electrical,clocks -j 4`` on the same copy of
+``7_eco.odb``, to learn whether sign-off's timing agrees with the stage's own extraction and what else misses::
+
+    FAIL  electrical   11 of 13 items passed, 438 s
+        fail slew/func/SS: 14 pins over; worst _49770_/A1 0.3618 ns (at most 0.32), _48156_/B1 0.3617 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed, 440 s
+        fail setup/func/SS: -0.009419 ns (at least 0), tl_ready to u_egress.accepted[0]_reg/D; 1 of 29579 endpoints miss
+        fail hold/func/TT: -0.015688 ns (at least 0), u_map_front.copy[409]_reg/QN to u_map_front.run[396]_reg/SI; 1 of 29588 endpoints miss
+        fail hold/func/FF: -0.031963 ns (at least 0), u_map_front.copy[409]_reg/QN to u_map_front.run[396]_reg/SI; 1 of 29588 endpoints miss
+    FAIL  clocks       13 of 16 items passed, 1562 s
+        fail port_skew/func/SS/clk: 0.050692 ns (at most 0.05), u_list_write.wr_data[76]_reg/CLK at 0.4528, mean 0.4021; 1 of 2127 port registers over
+        fail slew/func/TT: 77.886 ps (at most 60), u_map_front.run[619]_reg/CLK; 7 of 13766 pins over
+
+(the shift mode repeats the same items). Setup, hold and slew are those of the stage's own extraction to within
+0.1 ps, so the second round judges on the right figures. The two clock items are not: the second round's repair
+does not touch clock nets. Both come from the tree's clusters. ``clknet_leaf_29_u_map_front.run_clk`` drives nine
+registers beside its buffer at x = 128 um and seven more at x = 165 um, 38 um away, over 17.4 fF of wire (84 ps of
+slew at SS at ``run[619]``); ``clknet_leaf_102_clk_regs`` drives eight registers at x = 73 to 80 um and
+``u_list_write.wr_data[76]_reg`` at x = 129 um, 57 um from the buffer, while ``clknet_leaf_103_clk_regs`` stands
+5.5 um from it. Across the die, 391 registers lay more than 15 um from their leaf buffer, and 117 of them more than
+30 um with a leaf of the same tree within a third of that distance.
+
+**Fix: the second round moves far clock sinks (1d13fb7).** The second round now has its own script
+(``flow/touchup.tcl``; the first round's ``flow/eco.tcl`` is unchanged, so its database stands). Before its
+repair, every register whose leaf buffer lies more than 30 um away (Manhattan) goes to the nearest leaf of the same
+tree, below the same clock gate or delay buffer, if that leaf lies within a third of the distance. Clock gates and
+macros keep their leaves. The repair then sees the moved registers' clock arrivals, at margins of 3 ps setup and
+5 ps hold (the new leaf wires are judged without parasitics until the route). New cells are legalized with a site
+of padding on each side, so that no kept cell gets a new neighbour that could take its pins' access points, the
+likely cause of the first attempt's stop on an untouched scan enable.
+
+A rerun of the unchanged second round, started at the beginning of that session, was stopped by hand at half of
+its first pass when this was found.
+
+Second round with the clock sinks moved
+---------------------------------------
+
+The second round ran with its own script on commit 1d13fb7 (the stages before it kept their databases, their inputs
+unchanged). It moved 117 registers to a nearer leaf (the farthest, ``u_list_write.wr_data[76]_reg``, from 56.6 to
+5.5 um), which left -9.7 ps of setup and -15.4 ps of hold before its repair, and then repaired at its margins::
+
+    [INFO RSZ-0038] Inserted 6 buffers in 7 nets.
+    [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+    [INFO RSZ-0043] Swapped pins on 2 instances.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    touchup: 117 nets changed, 22 cells new, resized or moved
+    touchup: 101 nets lose their wires, for 117 changed nets
+
+with +3.4 ps of setup and +5.3 ps of hold estimated. Its route stopped in pin access twice, each time on a pin of a
+cell that had neither a new neighbour nor a changed net, so the padding of new cells was not the cure; the stage's
+retry took the wires of each such cell's nets and started again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route round
+     - stop
+     - markers after the passes it finished
+   * - 1
+     - ``DRT-1231`` on ``u_tlp_build.g_entry[30].split_length[7]_reg/SE`` in the first pass (the same pin as in the
+       first attempt)
+     - none finished
+   * - 2
+     - ``DRT-1231`` on ``u_map_front.copy[488]_reg/SI`` in the third pass
+     - 2,237, 1,532
+   * - 3
+     - none; stopped by hand at 90% of its fourth pass, with 1,677 markers
+     - 2,832, 2,111, 2,096
+
+The markers were mostly spacing on M1 (651) and M2 (973) and shorts on M2 (114), where the cells' pins are, and the
+passes hardly reduced them, where the first detailed route of this run went from 1,877 to 118 markers in its fourth
+pass. The route of a few changed nets among kept wires does not converge here, so the second round was stopped,
+and the final database is now the first round's result (7f46893): ``final.odb`` is a copy of ``7_eco.odb``, and
+the second round is a target of its own (``make touchup``) until its route ends clean. Its database, its figures
+and its clock-sink moves are therefore not in the sign-off below.
+
+Each round starts with pin access over the whole die (about 5 minutes) and a first pass over the whole die (14 to 25
+minutes at 14 threads), and the router's memory grew from round to round in the one session, to 39.6 GB. A trial
+sign-off of the remaining checks, started beside the third round, took the machine's last free memory and was stopped
+to keep the router alive.
+
+Final database and sign-off
+---------------------------
+
+With the second round out of the chain, ``make rde-views final-report final-picture final-units`` wrote the final
+database (a copy of ``7_eco.odb``, 0 s), the views (layout 20 s, GDS 19 s, each corner and each mode in a session of
+its own) and the pictures, on commit 7f46893. ``signoff run signoff/rde.toml --record -j 8`` took 29 minutes::
+
+    FAIL  electrical   11 of 13 items passed, 710 s
+        fail slew/func/SS: 14 pins over; worst _49770_/A1 0.3618 ns (at most 0.32), _48156_/B1 0.3617 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed, 714 s
+        fail setup/func/SS: -0.009419 ns (at least 0), tl_ready to u_egress.accepted[0]_reg/D; 1 of 29579 endpoints miss
+        fail hold/func/TT: -0.015688 ns (at least 0), u_map_front.copy[409]_reg/QN to u_map_front.run[396]_reg/SI
+        fail hold/func/FF: -0.031963 ns (at least 0), u_map_front.copy[409]_reg/QN to u_map_front.run[396]_reg/SI
+    FAIL  clocks       13 of 16 items passed, 1598 s
+        fail port_skew/func/SS/clk: 0.050692 ns (at most 0.05), u_list_write.wr_data[76]_reg/CLK at 0.4528, mean 0.4021
+        fail slew/func/TT: 77.886 ps (at most 60), u_map_front.run[619]_reg/CLK; 7 of 13766 pins over
+    PASS  drc          3 of 3 items passed, 1648 s
+    PASS  routing      6 of 6 items passed, 1751 s
+    figures: bench_beats_per_kcycle=1000 bench_latency_cycles=13 synth_cells=45328 cell_area_um2=10181
+      wire_length_um=6.1471e+05 power_mw=100.84 setup_slack_ns=-0.009419 hold_slack_ns=-0.031963
+    SIGNOFF FAIL rde (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen,
+      antenna, rebuilt, levels, faults, record
+
+(the shift mode repeats the slack, slew and clock slew items). The other 25 checks passed, among them bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, power, ir, grid, placement, macros, constrained, sdc
+and exceptions. The misses are those of the trial on the same database, to the tenth of a picosecond. Their rows were
+written into signoff/pending while this run was under way, after it had read the file, so it counted them as
+failures. A second run on the same database with the rows in place (``-j 12``, 28 minutes) gave the same
+items and figures and ended::
+
+    SIGNOFF OPEN rde (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen,
+      antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv is from that run. Its ir check, static with ideal supplies at the M9 pins::
+
+    drop/VDD  0.82686 % (at most 3), 5.79 mV at macro_clkbuf_17 (222.048, 81.81)
+    drop/VSS  0.98771 % (at most 3), 6.91 mV at u_completion.g_count[1].u_count.u_macro (240.16, 66.576)
+
+Its mutants check caught 29 of 30 (96.7%) and 20 of 20 in control logic, and names a survivor: mutant 19, the
+chip enable of staging bank 0's macro (``u_staging.g_bank[0].u_bank.ce_in``) stuck at 1. It has no test of its own
+yet.
+
+The setup miss, from the final report (``build/flow/final.timing.rpt``, the flow's own extraction, -9.5 ps)::
+
+                      650.0 1081.4 v input external delay
+     1    0.7   11.3    2.5 1083.9 v tl_ready (in)
+     6   10.7   57.3   36.9 1120.8 v input16302/Y (BUFx2_ASAP7_75t_L)
+     1    1.1   36.0   45.5 1166.3 ^ _68979_/Y (NAND2x1_ASAP7_75t_L)
+     2    1.8   17.1   47.2 1213.6 v _68981_/Y (XNOR2x2_ASAP7_75t_L)
+     1    0.7   29.1   14.0 1227.6 ^ _68982_/Y (NAND2x1_ASAP7_75t_L)
+     1    0.8   35.3   86.6 1314.2 ^ hold31765/Y (HB4xp67_ASAP7_75t_R)
+     1    0.7   17.6   31.2 1345.4 ^ _68984_/Y (AND3x1_ASAP7_75t_L)
+                17.6    0.1 1345.5 ^ u_egress.accepted[0]_reg/D (SDFHx1_ASAP7_75t_L)
+
+An 86.6 ps hold buffer of the first round sits on the path from the ``tl_ready`` port, whose budget is taken
+against a register of the ``g_entry[10]`` entry tree, 431 ps into the clock, while the capturing register hangs below
+the four root delay buffers of the ungated tree. Setup and hold of this port pull against each other by the skew
+between those two trees. The second round's setup repair started from this endpoint and used Vt swaps and pin
+swaps only (its log), with no new cell on the path.
+
+Our own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state (synthesized netlist)
+     - pass: 256 cycles after reset with every control output known
+   * - floorplan and scan targets (``scripts/check_floorplan.py``)
+     - 20 of 20 pass: starting utilization 52.2%, SLVT 1,289 of 62,554 cells (2.1%), 16 chains over all 13,762 scan
+       registers
+   * - scan shift (``scripts/scan_shift.sh`` on ``final.v``)
+     - pass: all 16 chains (82 registers on ``pclk``, 912 on each of the 15 on ``clk``)
+   * - clock skew (``scripts/clock_skew.sh``)
+     - fail: register skew 143.1 ps at SS and 118.1 ps at FF (at most 100), insertion 518.0 ps at SS (at most 500),
+       ``g_context[2]`` 0.5 ps after its nearest registers at FF (its advance is 0 to 100 ps)
+   * - views (``scripts/check_views.sh``)
+     - pass, 0 failures; 960 tables compared at 10 fF, none slower at FF than at SS
+
+ECO on the final database
+-------------------------
+
+``make eco-patch`` on the final database proved its patch in 240 s: 6 of 30,427 register, macro and output inputs
+changed (``first_status[0]`` and ``second_status[0]`` of the three AGUs), 47 cells added, 9 removed, 78 cut points,
+and the patched database equal to the patched synthesis at all 30,411 endpoints. Its start was extracted in 38 s. The
+stage after it (``variant-eco``) routes the changed nets among the kept wires in the same way as the second round,
+which did not converge here, so it was not started.
+
 Not run
 -------
 
-The second round's route was stopped unfinished, with the chain that would have written the final database, to
-free the cores for the drc check above. The views of ``rde``, the final report and pictures, our own checks (four-state, floorplan and scan targets, scan
-shift, clock skew), ``signoff run`` on ``rde``, the ECO stage chain and sign-off of ``rde_eco``, and ``signoff run
---release`` on either. The figures above are the flow's own, from its stage logs (build/flow/*.log of this run), not
-sign-off's.
+The second round's route, to its end. ``variant-eco``, the ``rde_eco`` views and ``signoff run`` on ``rde_eco``,
+and ``signoff run --release`` on either configuration. Stage figures above that do not name sign-off or one of our
+checks are the flow's own, from its stage logs (build/flow/*.log of this run).

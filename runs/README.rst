@@ -209,16 +209,16 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not run
      - 263.3 x 175.5 core
      - `extraction and the repair route <2026-12-21-extraction-and-the-repair-route.rst>`_
-   * - closing run, RTL of 3e42258 from an empty build (unfinished)
-     - 367b402
-     - first repair round with its full reroute; the second round's route stopped unfinished; no
-       views and no sign-off
-     - -9.8 (first repair round, own extraction); -37.9 routed before repair
-     - -9.8
-     - -32.0 (1 scan input, first repair round); +9.7 at global route
+   * - closing run, RTL of 3e42258 from an empty build; final database = first repair round
+     - 367b402, final database and sign-off on 7f46893
+     - first repair round with its full reroute; second round (clock sinks moved) stopped unconverged and left out;
+       views, our own checks and ``signoff run --record``: SIGNOFF OPEN, 25 passed, slack, clocks and electrical
+       open
+     - -9.4 (sign-off, func/SS); -37.9 routed before repair
+     - -9.4
+     - -32.0 at FF, -15.7 at TT (sign-off, 1 scan input); +9.7 at global route
      - none
-     - 0 after the first detailed route and after the first round's route; sign-off's routing, drc and lvs pass on
-       the first round's database (trial)
+     - sign-off's routing, drc and lvs pass; 14 pins over the slew limit, 7 clock pins over the clock slew limit
      - 62,368
      - 263.3 x 175.5 core
      - `closing run <2026-12-21-closing-run.rst>`_

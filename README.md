@@ -6,77 +6,83 @@ and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, wit
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages.
 
-**The design is not signed off, and release 1.0 has not been made.** No `signoff run` has judged the closing run's
-database: the closing run (run record *Closing run*, RTL frozen at 3e42258, flow of commit 367b402, built from an
-empty build folder) reached the second round of its repair after routing, whose detailed route was stopped
-unfinished, since it could not end within the session, so its views, our own checks on it, the sign-off of `rde`, the ECO `rde_eco` built from it
-and `signoff run --release` are all still to run. The last complete sign-off is that of the second routed run (RTL
-of a1006e5, before the passes of review case S-3): SIGNOFF FAIL, 20 checks passed.
+**`rde` is not signed off, `rde_eco` has not been built, and release 1.0 has not been made.** The sign-off of the
+closing run's final database (run record *Closing run*: RTL frozen at 3e42258, flow of commit 7f46893, built in a
+clean checkout from an empty build folder, with later stages rebuilt where their inputs changed) ended
+`SIGNOFF OPEN rde: 25 passed; open: slack, clocks, electrical`. Every miss is a single path or a handful of pins:
+setup -9.4 ps and hold -32.0 ps at one endpoint each, 14 pins over the slew limit, 7 clock pins over the clock slew
+limit and one port register 0.7 ps over the port skew limit. Each has a row in signoff/pending with its figure and
+cause, and our own clock check fails as well. The second repair round that fixes them (`make touchup`) did not route
+clean, so the final database is the first round's result.
 
-![routed layout of the second routed run](runs/rde_final.png)
+![cells of the final database coloured by unit](runs/rde_units.png)
 
 ## Targets
 
-Two columns of figures: the closing run's, from the flow's own reports on its stage databases (not sign-off), and
-the last sign-off's, on the second routed run (flow of 25c6f10, RTL of a1006e5; run record *Second routed run*).
-`rde_eco` has no figures yet: its stage chain starts from the closing run's final database. Every figure that involves
-the macros is an estimate, because their Liberty views are typical only.
+Figures of the closing run's final database: sign-off's from `signoff run signoff/rde.toml --record` (runs/signoff.csv),
+our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and `scripts/clock_skew.sh` on the same
+database (commit 7f46893, RTL 3e42258). `rde_eco` has no figures: its stage chain has run only to its proved logic
+patch on this database. Every figure that involves the macros is an estimate, because their Liberty views are typical
+only.
 
-| target | specification | closing run, flow reports (367b402) | last sign-off (second routed run) |
+| target | specification | `rde`, closing run (7f46893) | `rde_eco` |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | -37.9 ps routed before repair; after the first repair round and its full reroute -9.8 ps at 1 endpoint; second round estimated +2.5 ps, its route unfinished | setup WNS -0.24 ps, 1 endpoint |
-| hold | met at SS and FF | -32.0 ps at 1 scan input after the first round; second round estimated +3.7 ps | -8.1 ps at FF, 3 scan inputs |
-| throughput | 1000 beats per kcycle on aligned transfers | 1000 (`signoff run --only lock,design,bench,mutants,coverage` in CI on 3be0ba3) | 1000 |
-| latency | at most 13 cycles | 13; 41 behind two three-pass beats (same run) | 13 |
-| starting utilization | 52% | our floorplan check not run; 51,144 cells and 56% of the core after placement repair | 51.9% (`scripts/check_floorplan.py`) |
-| SLVT share | at most 35% of cells | 1.3% after placement | 2.0% of 59,734 |
-| routing, DRC and LVS | no marker, clean | first detailed route 0 markers; first repair round's route 0 markers, and sign-off's routing, drc and lvs pass on it (trial) | thousands in sign-off after the repair stage's route (cause found: extraction in the same session) |
-| size | about 47,000 cells | 62,368 cells after the first repair round, 17,089 of them buffers (taps and fill aside) | 44,447 logic cells, 61,127 placed |
-| static IR drop | at most 3% per rail | not run | 0.94% VDD, 1.27% VSS |
-| power | | not run | 99.8 mW on the workload run |
-| clock skew | 100 ps over the `clk` registers; insertion at most 500 ps (our targets) | insertion 338.9 to 545.8 ps at SS after the clock tree | 112.2 ps at SS, 101.6 ps at FF; insertion 507.5 ps |
-| mutants | 85% of 30, 70% of 20 in control | pass (CI on 3be0ba3) | 96.7% and 100% at 553f567 |
-| coverage | 90% of lines and of branches | pass (CI on 3be0ba3) | 99.4% and 98.9% |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup -9.4 ps at SS, 1 of 29,579 endpoints (`tl_ready` to `u_egress.accepted[0]`) | not built |
+| hold | met at SS and FF | -32.0 ps at FF, -15.7 ps at TT, 1 endpoint (`u_map_front.run[396]_reg/SI`), both modes | not built |
+| throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | not built |
+| latency | at most 13 cycles | 13; 41 behind two three-pass beats | not built |
+| starting utilization | 52% | 52.2% | not built |
+| SLVT share | at most 35% of cells | 2.1% of 62,554 | not built |
+| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | not built |
+| size | about 47,000 cells | 45,328 synthesized cells; 62,368 after the first repair round, 17,089 of them buffers (the flow's count, taps and fill aside) | not built |
+| static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | not built |
+| power | | 100.8 mW on the workload run | not built |
+| electrical | slew at most 320 ps at SS | 14 pins over, worst 361.8 ps (`_49770_/A1`) | not built |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 77.9 ps at 7 clock pins; 50.7 ps at 1 of 2,127 port registers | not built |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 143.1 ps at SS, 118.1 ps at FF; insertion 518.0 ps at SS | not built |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | not built |
+| coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | not built |
 
 ## Release 1.0
 
 Not made. A release needs one `make signoff` from a clean checkout at the release commit that gives these figures,
-and `signoff run --release` on `rde` and `rde_eco`. Neither has run: the closing run did not reach sign-off in the
-session that built it. Open items are listed under *Status*.
+SIGNOFF PASS on `rde` and `rde_eco`, and `signoff run --release` on both. `rde` is open in sign-off, and `rde_eco` has not
+been built, so `signoff run --release` was not run. Open items are listed under *Status*.
 
 ## Status
 
 Closed: the specification and interface description (doc/), the review table, the Python reference model, the
-Murphi models of the completion unit, the full RTL, the self-checking testbench (twelve runs, all passing), the
-constraints for both modes, and the flow from synthesis to GDS on the designed floorplan, with the clock tree,
-repair at both corners, detailed routing, fill and the hand-off views. Our own checks (four-state simulation, floorplan
-and scan targets, scan shift through all 16 chains, clock skew and insertion delay) are written and each has been
-seen to fail on a bad input.
+Murphi models of the completion unit, the full RTL, the self-checking testbench, the constraints for both modes, and
+the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
+routing, the first repair round after routing, fill and the hand-off views. On the closing run's final database 25
+of sign-off's checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, routing, drc, lvs, power, ir,
+grid and placement, and our four-state, floorplan and scan checks pass (scan shift through all 16 chains).
 
 The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
 failing test.
 
-Open:
+Open (each with its row in signoff/pending):
 
-- the closing run has no sign-off yet. Its second repair round stopped once in pin access (`DRT-1231` on
-  `u_tlp_build.g_entry[30].split_length[7]_reg/SE`, a pin it had not touched), took the wires of that cell's five
-  nets as well and was routing again when the session ended (run record *Closing run*);
-- its first repair round missed by 9.8 ps of setup at `u_egress.accepted[0]_reg` and 32.0 ps of hold at
-  `u_map_front.run[396]_reg/SI` on its own extraction, after the full reroute;
-- the clock tree puts four delay buffers (105 ps) at the root of the ungated register tree, and insertion reached
-  545.8 ps at SS against our 500 ps; the macro advance compares late arrivals, while setup takes the reader's early
-  one (about 40 ps of derate), which left a list-macro read into `run_pair[98]` at -13.2 ps after global route;
-- sign-off's routing, drc and lvs checks passed on a copy of the first repair round's database (6 of 6, 3 of 3 and
-  7 of 7; a trial with the layout paths changed, run record *Closing run*), so the extraction in a session of its own
-  ended the second run's markers and missing wires there; the final database has still to be judged;
-- `rde_eco`: the ECO stage chain has never run to its end, and no sign-off of it has run;
-- the hand-off figures in doc/integration.rst are not filled in, since no view of the closing run was written;
+- setup -9.4 ps at `u_egress.accepted[0]_reg/D`, hold -32.0 ps at FF and -15.7 ps at TT at
+  `u_map_front.run[396]_reg/SI`, and 14 pins over the slew limit: drift of the first repair round's full reroute.
+  The second round repairs them (+3.4 ps setup, +5.3 ps hold, estimated), but its route of 101 changed nets among
+  the kept wires stopped twice in pin access (`DRT-1231`) on cells it had not touched and still had 1,677 markers
+  after its fourth pass, so it was stopped and left out of the final database;
+- clock slew 77.9 ps at TT at 7 registers 38 um from their leaf buffer, and port skew 50.7 ps at
+  `u_list_write.wr_data[76]_reg`, 57 um from its leaf: the tree's clusters leave 117 registers more than 30 um from
+  their leaf with a nearer leaf of the same tree; the second round moves them, with the same route;
+- our clock check: register skew 143.1 ps at SS and 118.1 ps at FF against 100 ps, insertion 518.0 ps against 500 ps
+  (four delay buffers at the root of the ungated register tree), and one context macro 0.5 ps after its registers
+  at FF. The macro advance compares late arrivals while setup takes the reader's early one (about 40 ps of derate);
+- `rde_eco`: its logic patch on the final database is proved (47 cells added, 9 removed, equal to the patched
+  synthesis at all 30,411 endpoints), but its repair, route, views and sign-off have not run: its route is the same
+  route of changed nets among kept wires that did not converge in the second round;
+- the `rde_eco` column of doc/integration.rst's figures table is empty;
+- the mutants check of the closing run's sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
+  stuck at 1) that has no test of its own yet;
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
-
-signoff/pending holds only the row of our own clock check: the rows of the second run's misses were removed with
-that run's database, and no sign-off of the closing run has shown what fails on it.
 
 ## Building and testing
 
@@ -94,7 +100,8 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make place-report place-picture` | the SS timing report and the layout picture of the placed design |
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
-| `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing in two rounds (`flow/eco.tcl`): the first on the extraction of the first route, which routes every signal net again, and a touch-up on the first round's own extraction, which repairs only outright misses and reroutes only the nets it changes |
+| `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing (`flow/eco.tcl`) on the extraction of the first route, which routes every signal net again; its result is the final database |
+| `make touchup` | a second repair round (`flow/touchup.tcl`) on the first round's own extraction, which moves registers far from their clock leaf to a nearer leaf of the same tree, repairs only outright misses and reroutes only the nets it changes; not part of the final database while its route does not end clean |
 | `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; doc/integration.rst lists them |
 | `make final-report` | the routed timing report |
 | `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain to its routed database in build/eco/flow |
