@@ -339,9 +339,28 @@ and the patched database equal to the patched synthesis at all 30,411 endpoints.
 stage after it (``variant-eco``) routes the changed nets among the kept wires in the same way as the second round,
 which did not converge here, so it was not started.
 
+Release runs
+------------
+
+``signoff run --release`` ran on both configurations at commit 533ca28, each with its own ``--out``:
+
+::
+
+    SIGNOFF FAIL rde (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen,
+      antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rde_eco (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen,
+      placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+      electrical, sdc, constrained, exceptions, goals, record; not applicable: rebuilt, levels, faults
+
+For ``rde`` the release bars fail the three open checks, whose items and figures are those above; its record check
+passed against runs/signoff.csv. For ``rde_eco`` lock, size, design, bench (16 of 16), coverage and mutants passed on
+the patched RTL and testbench, and every check that reads the routed database ended in an error, since
+``build/eco/flow/final.odb`` was not built; the record check found no row for ``rde_eco`` in runs/signoff.csv.
+
 Not run
 -------
 
-The second round's route, to its end. ``variant-eco``, the ``rde_eco`` views and ``signoff run`` on ``rde_eco``,
-and ``signoff run --release`` on either configuration. Stage figures above that do not name sign-off or one of our
+The second round's route, to its end. ``variant-eco``, the ``rde_eco`` views and ``signoff run --record`` on
+``rde_eco``. No ``make signoff`` ran from an empty build folder at a single commit: the stages up to the first repair
+round ran from an empty folder on 367b402, and the later ones on the commits named above. Stage figures above that do not name sign-off or one of our
 checks are the flow's own, from its stage logs (build/flow/*.log of this run).

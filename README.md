@@ -46,8 +46,16 @@ only.
 ## Release 1.0
 
 Not made. A release needs one `make signoff` from a clean checkout at the release commit that gives these figures,
-SIGNOFF PASS on `rde` and `rde_eco`, and `signoff run --release` on both. `rde` is open in sign-off, and `rde_eco` has not
-been built, so `signoff run --release` was not run. Open items are listed under *Status*.
+and SIGNOFF PASS on `rde` and `rde_eco`. `signoff run --release` ran on both at commit 533ca28 (run record *Closing
+run*):
+
+- `rde`: `SIGNOFF FAIL rde (not signed off): 26 passed; failed: slack, clocks, electrical` (the release bars fail
+  every open item; the record check passed against runs/signoff.csv);
+- `rde_eco`: `SIGNOFF FAIL rde_eco (not signed off): 6 passed` (lock, size, design, bench, coverage and mutants on
+  the patched RTL and testbench); every check that reads its routed database ends in an error, since
+  build/eco/flow/final.odb has not been built, and runs/signoff.csv has no row for it.
+
+Open items are listed under *Status*.
 
 ## Status
 
