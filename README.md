@@ -84,7 +84,7 @@ Open (each with its row in signoff/pending):
   (four delay buffers at the root of the ungated register tree), and one context macro 0.5 ps after its registers
   at FF. The macro advance compares late arrivals while setup takes the reader's early one (about 40 ps of derate);
 - `rde_eco`: its logic patch on the final database is proved (47 cells added, 9 removed, equal to the patched
-  synthesis at all 30,411 endpoints), but its repair, route, views and sign-off have not run: its route is the same
+  synthesis at all 30,411 endpoints), but its repair, route, views and `signoff run --record` have not run: its route is the same
   route of changed nets among kept wires that did not converge in the second round;
 - the `rde_eco` column of doc/integration.rst's figures table is empty;
 - the mutants check of the closing run's sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
