@@ -198,7 +198,12 @@ tree, below the same clock gate or delay buffer, if that leaf lies within a thir
 macros keep their leaves. The repair then sees the moved registers' clock arrivals, at margins of 3 ps setup and
 5 ps hold (the new leaf wires are judged without parasitics until the route). New cells are legalized with a site
 of padding on each side, so that no kept cell gets a new neighbour that could take its pins' access points, the
-likely cause of the first attempt's stop on an untouched scan enable.
+likely cause of the first attempt's stop on an untouched scan enable. The new script repeats the first round's
+snapshot, change-list, write and report code (``duplicates --change`` pairs ``flow/touchup.tcl`` with
+``flow/eco.tcl`` and ``eco/eco.tcl``), because any edit of ``flow/eco.tcl`` would rebuild the first round (two and a
+half hours); one shared file of these procedures is owed when the first round runs again. The comment on the padding
+in ``flow/touchup.tcl`` still calls a new neighbour the cause of the stop, which the run below disproved; it is
+corrected with that change, for the same reason.
 
 A rerun of the unchanged second round, started at the beginning of that session, was stopped by hand at half of
 its first pass when this was found.
