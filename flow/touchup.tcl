@@ -150,9 +150,9 @@ unset_dont_use $::env(CTS_HOLD_CELLS)
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_utilization $::env(REPAIR_MAX_UTILIZATION) -verbose
 
-# Only new and resized cells move, and none of them abuts a kept cell: a new neighbour can take
-# the access points of a kept cell's pins, and the router then stops on a pin it was not asked to
-# route (DRT-1231 on an untouched scan enable in this round's first attempt)
+# Only new and resized cells move, and none of them abuts a kept cell, so that no kept cell's pins
+# lose access points to a new neighbour. (The route still stopped in pin access, DRT-1231, on kept
+# cells without a new neighbour, so this is a precaution, not the cure of those stops.)
 set locked {}
 set placed {}
 foreach inst [$block getInsts] {

@@ -201,9 +201,7 @@ of padding on each side, so that no kept cell gets a new neighbour that could ta
 likely cause of the first attempt's stop on an untouched scan enable. The new script repeats the first round's
 snapshot, change-list, write and report code (``duplicates --change`` pairs ``flow/touchup.tcl`` with
 ``flow/eco.tcl`` and ``eco/eco.tcl``), because any edit of ``flow/eco.tcl`` would rebuild the first round (two and a
-half hours); one shared file of these procedures is owed when the first round runs again. The comment on the padding
-in ``flow/touchup.tcl`` still calls a new neighbour the cause of the stop, which the run below disproved; it is
-corrected with that change, for the same reason.
+half hours); one shared file of these procedures is owed when the first round runs again.
 
 A rerun of the unchanged second round, started at the beginning of that session, was stopped by hand at half of
 its first pass when this was found.
