@@ -143,13 +143,13 @@ $(BUILD)/final.odb: $(BUILD)/7_eco.odb FORCE
 	  -- "cp $(BUILD)/7_eco.odb $@ && cp $(BUILD)/7_eco.def $(BUILD)/final.def && cp $(BUILD)/7_eco.v $(BUILD)/final.v"
 
 # Second round on the first round's own extraction: far clock sinks go to a nearer leaf, the
-# repair takes what misses outright, at its own margins, and only the changed nets are routed again
+# repair takes what misses outright, at its own margins, and every signal net is routed again
 .PHONY: touchup
 touchup: $(BUILD)/7_touchup.odb
 
 $(BUILD)/7_touchup.odb: $(BUILD)/7_eco.spef FORCE
 	@STAGE_INPUT=$(BUILD)/7_eco.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ \
-	  ECO_ROUTE_ALL=0 ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
+	  ECO_ROUTE_ALL=1 ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_TOUCHUP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOUCHUP_HOLD_MARGIN) \
 	  ECO_SINK_REACH=$(ECO_TOUCHUP_SINK_REACH) ECO_SINK_NEAR=$(ECO_TOUCHUP_SINK_NEAR) \
 	  $(STAMP) touchup --after extract-eco \

@@ -133,13 +133,16 @@ export ECO_ROUTE_ROUNDS = 4
 # routing every net (run record *Closing run*).
 export ECO_ROUTE_ALL = 1
 # The second round (touchup) repairs only what the first round's own extraction shows missing
-# outright. Its route changes only the nets it touches, so little moves that it did not judge; its
-# margins cover the routing of those nets, judged on their global routes, and the clock sinks it
-# moves, whose new leaf wires it judges without parasitics until the route.
-ECO_TOUCHUP_SLEW_MARGIN = 5
-ECO_TOUCHUP_CAP_MARGIN = 5
-ECO_TOUCHUP_SETUP_MARGIN = 3
-ECO_TOUCHUP_HOLD_MARGIN = 5
+# outright, and routes every signal net again, as the first round does: its route of only the nets
+# it changed, among the kept wires, stopped twice in pin access (DRT-1231) on cells it had not
+# touched and kept 1,677 markers after four passes (run record *Closing run*). A full route moves
+# every wire, so the margins are the first round's: that round's route drifted 12.4 ps from its
+# setup estimate at one endpoint, and the setup margin is raised from 3 to 6 ps toward it; what
+# the drift still leaves is for the threshold-voltage stage after it, which needs no routing.
+ECO_TOUCHUP_SLEW_MARGIN = 10
+ECO_TOUCHUP_CAP_MARGIN = 10
+ECO_TOUCHUP_SETUP_MARGIN = 6
+ECO_TOUCHUP_HOLD_MARGIN = 10
 # A register more than 30 um (Manhattan) from its leaf buffer goes to the nearest leaf of the same
 # tree if that is within a third of the distance: 117 registers on the first round's result, up
 # to 57 um from their leaf, among them the 7 over the clock slew limit and the port register over
