@@ -142,15 +142,6 @@ set before [layout_snapshot]
 # The clock sinks first, then slew and capacitance, then setup and hold at their corners. The
 # global routes of the routed nets stand in for their wires while the repair estimates new ones.
 global_route -start_incremental
-# Nets the round changes are estimated from their placement; every other net keeps its extracted
-# parasitics, read again over the estimate. Without an estimate (EST-0027) a new or changed net
-# counts no wire at all. Read back, the extraction gives the same worst slacks (-9.5 ps setup,
-# -32.0 ps hold) as before the estimate.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_SPEF)
-}
-report_figures "$round on the extraction, read again over the estimate"
 puts "$round: [move_far_clock_sinks $::env(ECO_SINK_REACH) $::env(ECO_SINK_NEAR)] clock sinks moved to a nearer leaf"
 report_figures "$round after the clock sinks moved"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
