@@ -134,14 +134,6 @@ $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract-eco --after eco --inputs flow/extract.tcl \
 	  --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
 
-# The final database is the first round's result. The second round (touchup, below) moves far clock
-# sinks and repairs outright misses, but on the closing run its route of the changed nets among the
-# kept wires stopped twice in pin access and still had 1,677 markers after its fourth pass (run
-# record *Closing run*), so it is a target of its own until its route ends clean.
-$(BUILD)/final.odb: $(BUILD)/7_eco.odb FORCE
-	@$(STAMP) final --after eco --outputs $@ $(BUILD)/final.def $(BUILD)/final.v \
-	  -- "cp $(BUILD)/7_eco.odb $@ && cp $(BUILD)/7_eco.def $(BUILD)/final.def && cp $(BUILD)/7_eco.v $(BUILD)/final.v"
-
 # Second round on the first round's own extraction: far clock sinks go to a nearer leaf, the
 # repair takes what misses outright, at its own margins, and every signal net is routed again
 .PHONY: touchup
@@ -156,6 +148,20 @@ $(BUILD)/7_touchup.odb: $(BUILD)/7_eco.spef FORCE
 	  --inputs flow/touchup.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/7_touchup.def $(BUILD)/7_touchup.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/touchup.tcl
+
+$(BUILD)/7_touchup.spef: $(BUILD)/7_touchup.odb FORCE
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract-touchup --after touchup --inputs flow/extract.tcl \
+	  --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
+
+# Threshold-voltage swaps on the second round's own extraction: no wire moves
+$(BUILD)/7_vt.odb: $(BUILD)/7_touchup.spef FORCE
+	@STAGE_INPUT=$(BUILD)/7_touchup.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ $(STAMP) vt --after extract-touchup \
+	  --inputs flow/vt_swap.tcl $(CORNER_INPUTS) --vars $(TIMING_VARS) \
+	  --outputs $@ $(BUILD)/7_vt.def $(BUILD)/7_vt.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/vt_swap.tcl
+
+$(BUILD)/final.odb: $(BUILD)/7_vt.odb FORCE
+	@$(STAMP) final --after vt --outputs $@ $(BUILD)/final.def $(BUILD)/final.v \
+	  -- "cp $(BUILD)/7_vt.odb $@ && cp $(BUILD)/7_vt.def $(BUILD)/final.def && cp $(BUILD)/7_vt.v $(BUILD)/final.v"
 
 $(BUILD)/final.timing.rpt: $(VIEW_SPEF) FORCE
 	@STAGE_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$@ $(STAMP) final-report --after $(addprefix views-,$(VIEW_CORNERS)) \
