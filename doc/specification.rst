@@ -444,6 +444,12 @@ until the last written entry of the beat's last pass leaves the queue head, or t
 writes nothing. A register that holds a beat is not overwritten, so the later passes of a beat find its data in the
 register and the next beat of that macro waits.
 
+A staging macro is enabled only in a cycle in which it writes a beat or reads one that the TLP builder asks for, so a
+beat accepted at the west port is written exactly once, or never if a core reset drops it first. No port would show an
+extra access. The read register takes the macro output only in the cycle after a requested read, and an extra write
+stores the write register's beat at its own address, where that beat is written anyway or, after a core reset, is
+overwritten before any read.
+
 Completion and records
 ----------------------
 

@@ -226,6 +226,7 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
 inputs in `the own-checks record <2026-12-20-own-checks.rst>`_, the synthesis run for the RTL comparison in
-`the read-port record <2026-12-20-rtl-comparison-and-read-ports.rst>`_, and the tests for the last mutant survivors
-in `the survivor record <2026-12-21-mutant-survivors.rst>`_. runs/signoff.csv holds the figures that
+`the read-port record <2026-12-20-rtl-comparison-and-read-ports.rst>`_, the tests for the last mutant survivors
+in `the survivor record <2026-12-21-mutant-survivors.rst>`_, and the bench check tried on the staging chip enable in
+`the staging enable record <2026-12-22-staging-enable-check.rst>`_. runs/signoff.csv holds the figures that
 ``signoff run --record`` wrote on the last full sign-off.

@@ -88,7 +88,8 @@ Open (each with its row in signoff/pending):
   route of changed nets among kept wires that did not converge in the second round;
 - the `rde_eco` column of doc/integration.rst's figures table is empty;
 - the mutants check of the closing run's sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
-  stuck at 1) that has no test of its own yet;
+  stuck at 1). No port shows it. A bench check on the macro enable catches it, but only by binding into the design,
+  which the design check refuses (run record *Staging chip enable and the bench*);
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
 
