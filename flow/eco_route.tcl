@@ -39,6 +39,109 @@ proc eco_destroy_wires {nets} {
     return $count
 }
 
+# Wires written by flow/held_route.py, replayed into this session's database: each changed net
+# gets its wire as the scratch session's router made it, and no other wire changes
+proc eco_replay_wires {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::new_dbWireEncoder]
+    set file [open $path]
+    set nets 0
+    set open 0
+    while {[gets $file line] >= 0} {
+        set args [lrange $line 1 end]
+        switch -- [lindex $line 0] {
+            net - end {
+                if {$open} {
+                    $encoder end
+                    set open 0
+                }
+                if {[lindex $line 0] eq "end"} {
+                    set ended 1
+                    break
+                }
+                set net [$block findNet [lindex $args 0]]
+                if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+                    error "wire replay: net [lindex $args 0] is missing or still has a wire"
+                }
+                $encoder begin [odb::dbWire_create $net]
+                set open 1
+                array unset junction
+                incr nets
+            }
+            path - junction - short - vwire {
+                set kind [lindex $line 0]
+                if {$kind eq "path"} {
+                    lassign $args layer type rule
+                    set start [$tech findLayer $layer]
+                } else {
+                    lassign $args id layer type rule
+                    set start $junction($id)
+                }
+                set command [dict get {path newPath junction newPath short newPathShort vwire newPathVirtualWire} $kind]
+                if {$rule eq "-"} {
+                    if {$kind in {short vwire}} {
+                        $encoder $command $start [$tech findLayer $layer] $type
+                    } else {
+                        $encoder $command $start $type
+                    }
+                } else {
+                    set layer_rule [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+                    if {$kind in {short vwire}} {
+                        $encoder $command $start [$tech findLayer $layer] $type $layer_rule
+                    } else {
+                        $encoder $command $start $type $layer_rule
+                    }
+                }
+            }
+            point {
+                lassign $args x y id
+                set junction($id) [$encoder addPoint $x $y]
+            }
+            point_ext {
+                lassign $args x y ext id
+                set junction($id) [$encoder addPoint $x $y $ext]
+            }
+            tech_via {
+                lassign $args name id
+                set via [$tech findVia $name]
+                if {$via eq "NULL"} {
+                    error "wire replay: no technology via $name"
+                }
+                set junction($id) [$encoder addTechVia $via]
+            }
+            via {
+                lassign $args name id
+                set via [$block findVia $name]
+                if {$via eq "NULL"} {
+                    error "wire replay: no via $name in the block"
+                }
+                set junction($id) [$encoder addVia $via]
+            }
+            rect {
+                $encoder addRect {*}$args
+            }
+            check {
+                $encoder end
+                set open 0
+                set wire [$net getWire]
+                if {[list [$wire count] [$wire length]] ne $args} {
+                    error "wire replay: net [$net getName] has [$wire count] shapes in [$wire length]\
+                        operations where the scratch session's wire has [join $args { and }]"
+                }
+            }
+            default {
+                error "wire replay: unknown line: $line"
+            }
+        }
+    }
+    close $file
+    if {![info exists ended]} {
+        error "wire replay: $path ends early"
+    }
+    return $nets
+}
+
 proc route_changed_nets {names prefix} {
     set block [ord::get_db_block]
     set nets {}
@@ -53,6 +156,21 @@ proc route_changed_nets {names prefix} {
     }
     puts "$prefix: [eco_destroy_wires $nets] nets lose their wires, for [llength $names] changed nets"
     global_route -end_incremental -congestion_report_file $::env(BUILD)/$prefix.congestion.rpt
+
+    if {!$::env(ECO_ROUTE_ALL) && $::env(ECO_ROUTE_HELD)} {
+        # Every other wire held in a scratch session (flow/held_route.py)
+        set base $::env(BUILD)/$prefix.held
+        write_def $base.def
+        set file [open $base.nets w]
+        puts $file [join [lmap net $nets {$net getName}] "\n"]
+        close $file
+        file delete $base.wires
+        exec env HELD_DEF=$base.def HELD_NETS=$base.nets HELD_WIRES=$base.wires HELD_PREFIX=$prefix \
+            [info nameofexecutable] -python -exit flow/held_route.py >@ stdout 2>@ stderr
+        puts "$prefix: wires of [eco_replay_wires $base.wires] nets replayed from the scratch session"
+        check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
+        return
+    }
 
     set_thread_count $::env(DRT_THREADS)
     set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_LAYERS_CLOCK) -]

@@ -122,11 +122,12 @@ $(BUILD)/6_route.spef: $(BUILD)/6_route.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) extract --after drt --inputs flow/extract.tcl --vars VIEW_RCX_RULES FLOW_THREADS \
 	  --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
 
-# Repair after routing, first round: every signal net is routed again (ECO_ROUTE_ALL)
+# Repair after routing, first round: the changed nets are routed with every other wire held
 $(BUILD)/7_eco.odb: $(BUILD)/6_route.spef FORCE
 	@STAGE_INPUT=$(BUILD)/6_route.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ ECO_ROUND=eco ECO_REPAIR_ONLY_MISSES=0 \
 	  $(STAMP) eco --after extract \
-	  --inputs flow/eco.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
+	  --inputs flow/eco.tcl flow/eco_route.tcl flow/held_route.py $(CORNER_INPUTS) \
+	  --vars ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/eco.tcl
 
@@ -135,17 +136,18 @@ $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb FORCE
 	  --vars VIEW_RCX_RULES FLOW_THREADS --outputs $@ -- $(OPENROAD_TCL) flow/extract.tcl
 
 # Second round on the first round's own extraction: far clock sinks go to a nearer leaf, the
-# repair takes what misses outright, at its own margins, and every signal net is routed again
+# repair takes what misses outright, at its own margins, and the changed nets are routed
 .PHONY: touchup
 touchup: $(BUILD)/7_touchup.odb
 
 $(BUILD)/7_touchup.odb: $(BUILD)/7_eco.spef FORCE
 	@STAGE_INPUT=$(BUILD)/7_eco.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ \
-	  ECO_ROUTE_ALL=1 ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_TOUCHUP_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_TOUCHUP_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_TOUCHUP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOUCHUP_HOLD_MARGIN) \
 	  ECO_SINK_REACH=$(ECO_TOUCHUP_SINK_REACH) ECO_SINK_NEAR=$(ECO_TOUCHUP_SINK_NEAR) \
 	  $(STAMP) touchup --after extract-eco \
-	  --inputs flow/touchup.tcl flow/eco_route.tcl $(CORNER_INPUTS) --vars ECO_ DRT_ VIEW_RCX_RULES \
+	  --inputs flow/touchup.tcl flow/eco_route.tcl flow/held_route.py $(CORNER_INPUTS) \
+	  --vars ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/7_touchup.def $(BUILD)/7_touchup.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/touchup.tcl
 

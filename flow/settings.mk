@@ -124,21 +124,22 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 10
-# Rounds of the detailed route: each round after the first also reroutes the nets of the cells
-# whose pins the router could not reach past the kept wires (DRT-1231)
+# Rounds of the detailed route among the kept wires (ECO_ROUTE_HELD at 0): each round after the
+# first also reroutes the nets of the cells whose pins the router could not reach (DRT-1231)
 export ECO_ROUTE_ROUNDS = 4
-# The repair stage routes every signal net again along its global route. Routing only the 830
-# changed nets among the kept wires stopped in its third pass on the closing run, on a scan input
-# that the repair had not touched (DRT-1231), and a second round would have cost as much as
-# routing every net (run record *Closing run*).
-export ECO_ROUTE_ALL = 1
+# Routing every signal net again (ECO_ROUTE_ALL) took 8,690 s in the first round and 8,983 s in the
+# second on the closing run, and routing the changed nets among the kept wires on the routed
+# database visited the whole die in each pass, moved neighbours and stopped in pin access
+# (DRT-1231) on cells that the repair had not touched (run record *Closing run*). Each round
+# therefore routes only the nets it changed, in a scratch session in which every other wire is
+# held as a special wire, and replays their wires into its database (flow/held_route.py): no
+# other wire moves.
+export ECO_ROUTE_ALL = 0
+export ECO_ROUTE_HELD = 1
 # The second round (touchup) repairs only what the first round's own extraction shows missing
-# outright, and routes every signal net again, as the first round does: its route of only the nets
-# it changed, among the kept wires, stopped twice in pin access (DRT-1231) on cells it had not
-# touched and kept 1,677 markers after four passes (run record *Closing run*). A full route moves
-# every wire, so the margins are the first round's: that round's route drifted 12.4 ps from its
-# setup estimate at one endpoint, and the setup margin is raised from 3 to 6 ps toward it; what
-# the drift still leaves is for the threshold-voltage stage after it, which needs no routing.
+# outright. Its setup margin stays at the 6 ps that a full route's drift of 12.4 ps at one
+# endpoint asked for (run record *Closing run*); with held wires only the changed nets drift, and
+# what they leave is for the threshold-voltage stage after it, which needs no routing.
 ECO_TOUCHUP_SLEW_MARGIN = 10
 ECO_TOUCHUP_CAP_MARGIN = 10
 ECO_TOUCHUP_SETUP_MARGIN = 6
