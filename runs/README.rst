@@ -222,6 +222,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,368
      - 263.3 x 175.5 core
      - `closing run <2026-12-21-closing-run.rst>`_
+   * - second repair round with a full route, then the vt stage, on the closing run's databases
+     - ce80eca
+     - final database, views; ``signoff run --record`` started (clocks and sdc passed) and did not end before the
+       session stopped
+     - +2.5 (own, SS)
+     - 0
+     - +4.2 at FF (own)
+     - none
+     - 0 markers after the full route; 0 pins over the slew limit after vt
+     - 62,436
+     - 263.3 x 175.5 core
+     - `second repair round <2026-12-22-second-repair-round.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

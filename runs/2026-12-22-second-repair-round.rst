@@ -1,0 +1,87 @@
+Second repair round, threshold-voltage stage and the held route
+===============================================================
+
+This record covers two things: the second repair round with a full route and the new threshold-voltage stage
+(flow of commit ce80eca, built on the closing run's databases), and the change of both repair rounds to a route of
+their changed nets only, with every other wire held (commit 8f5270a).
+
+Second round with a full route, and the vt stage (flow ce80eca)
+---------------------------------------------------------------
+
+The second round (``touchup``) of the closing run had stopped in pin access when it routed its changed nets among
+the kept wires (run record *Closing run*). At ce80eca it routed every signal net again (``ECO_ROUTE_ALL=1``), at
+margins of 10 ps slew, 10 fF capacitance, 6 ps setup and 10 ps hold, on the first round's own extraction. The run
+used the closing run's ``7_eco.odb`` in a work tree outside the checkout. The stage log reported:
+
+- 117 registers moved to a nearer clock leaf of the same tree;
+- repair: 20 buffers and 5 resizes for slew, 6 threshold-voltage swaps for setup, 48 hold buffers; 238 changed
+  nets, 79 cells new, resized or moved;
+- the route: 8,983 s for the whole stage at 14 threads, 0 markers, one round;
+- on its own extraction: setup +2.5 ps at SS, hold +4.2 ps at FF, and 2 pins over the 320 ps slew limit
+  (331.3 ps at ``_49810_/B2`` and at ``_48198_/B2``).
+
+The new ``vt`` stage (``flow/vt_swap.tcl``) then swapped threshold-voltage flavours of equal footprint, which needs
+no routing. A swap is kept only if its own miss improves and the other checks are no worse. Tried first on the
+first round's database, it took setup from -9.5 to +0.5 ps with one swap (``hold31765``, HB4 from R to L), and
+mended all 14 slew pins with five register swaps. On the second round's result it made one swap
+(``u_map_front.copy[95]_reg``, SDFHx2 from R to L) in 247 s. The final database then had, in the stage's own
+timing on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first round (closing run, sign-off)
+     - second round and vt (own timing)
+   * - setup WNS at SS
+     - -9.4 ps
+     - +2.5 ps, TNS 0
+   * - hold WNS
+     - -32.0 ps at FF
+     - +4.2 ps at FF, TNS 0
+   * - pins over the slew limit
+     - 14
+     - 0
+   * - cells (buffers)
+     - 62,368
+     - 62,436 (17,157)
+
+Our clock check on that database read a register skew of 120.4 ps at SS (arrivals from 374 to 494 ps) against
+100 ps. The insertion of 494.2 ps was within its 500 ps. The FF figure and the macro lines were not read before
+the session stopped.
+
+``signoff run signoff/rde.toml --record -j 8`` started on that database. Its ``clocks`` check passed 16 of 16
+items and ``sdc`` passed. The session stopped before the run ended, so neither its verdict nor a record row
+exists. The machine was then replaced, and the databases went with it. The pending rows for slack, electrical and
+clocks were removed at ce80eca on the stage's own timing. On the first round's database, sign-off's setup, hold and
+slew figures had agreed with the stage's own to within 0.1 ps (run record *Closing run*).
+
+What it cost: the flow to the final database routed three times in full, 7,965 + 8,690 + 8,983 s of stage time at
+14 threads. With the rest of the flow that does not fit in one eight-hour session, so no clean-checkout run could
+end in a sign-off.
+
+Route of the changed nets with every other wire held (8f5270a)
+--------------------------------------------------------------
+
+``signoff help closing`` describes a route that holds other wires: a scratch session reads the DEF, makes each
+held net special with its shapes as special wires, and routes only the changed nets. Both routers then take the
+held shapes as fixed, so that no kept wire moves and no pass visits a kept net.
+``flow/held_route.py`` does that for both rounds and for the ECO stage of ``rde_eco``:
+
+- the stage destroys the changed nets' wires and writes its DEF and the list of changed nets;
+- the scratch session reads the same LEFs and the DEF, converts every other routed net's wire to special wires
+  (path segments and vias from the path iterator, and the router's patches from the wire's data, which the path
+  iterator leaves out), and runs the global and the detailed router;
+- it writes each changed net's wire as encoder operations, with layers, vias and rules by name;
+- the stage replays them into its own database with the wire encoder. It compares each net's shape count and
+  operation count with the scratch session's and stops on a difference.
+
+Tried on a small routed design of the same platform (the installed flow's example ``gcd``, 42 of 425 routed signal
+nets destroyed and routed again): the held route and the replay ended without error. The router's own
+``drt::check_drc`` over the whole die found the same five markers before and after, all present in that
+design's route before the change. The replay check was seen to fail once on a bad input: with one patch line
+removed from the wire file, it stopped with ``wire replay: net _039_ has 13 shapes in 35 operations where the
+scratch session's wire has 13 and 39``.
+
+What was not tried at the time of this record: the held route on ``rde`` itself, where the scratch session holds
+about 60,000 nets.

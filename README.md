@@ -6,14 +6,16 @@ and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, wit
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages.
 
-**`rde` is not signed off, `rde_eco` has not been built, and release 1.0 has not been made.** The sign-off of the
-closing run's final database (run record *Closing run*: RTL frozen at 3e42258, flow of commit 7f46893, built in a
-clean checkout from an empty build folder, with later stages rebuilt where their inputs changed) ended
-`SIGNOFF OPEN rde: 25 passed; open: slack, clocks, electrical`. Every miss is a single path or a handful of pins:
-setup -9.4 ps and hold -32.0 ps at one endpoint each, 14 pins over the slew limit, 7 clock pins over the clock slew
-limit and one port register 0.7 ps over the port skew limit. Each has a row in signoff/pending with its figure and
-cause, and our own clock check fails as well. The second repair round that fixes them (`make touchup`) did not route
-clean, so the final database is the first round's result.
+**`rde` is not signed off, `rde_eco` has not been built, and release 1.0 has not been made.** The last sign-off
+that ended is that of the closing run's final database (run record *Closing run*: RTL frozen at 3e42258, flow of
+commit 7f46893): `SIGNOFF OPEN rde: 25 passed; open: slack, clocks, electrical`, with setup -9.4 ps and hold
+-32.0 ps at one endpoint each, 14 pins over the slew limit, 7 clock pins over the clock slew limit and one port
+register 0.7 ps over the port skew limit. A second repair round with a full route and a threshold-voltage stage
+(run record *Second repair round*, flow ce80eca) met setup (+2.5 ps), hold (+4.2 ps at FF) and slew in the stages'
+own timing, and sign-off's clocks check passed on it, but that sign-off run did not end before its session
+stopped, and the machine that held the databases was replaced. signoff/pending now keeps only our own clock check.
+Both repair rounds now route only the nets they change, with every other wire held (commit 8f5270a), which has
+not yet run on `rde`; the figures below are the closing run's until a run of this flow replaces them.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -72,17 +74,12 @@ failing test.
 
 Open (each with its row in signoff/pending):
 
-- setup -9.4 ps at `u_egress.accepted[0]_reg/D`, hold -32.0 ps at FF and -15.7 ps at TT at
-  `u_map_front.run[396]_reg/SI`, and 14 pins over the slew limit: drift of the first repair round's full reroute.
-  The second round repairs them (+3.4 ps setup, +5.3 ps hold, estimated), but its route of 101 changed nets among
-  the kept wires stopped twice in pin access (`DRT-1231`) on cells it had not touched and still had 1,677 markers
-  after its fourth pass, so it was stopped and left out of the final database;
-- clock slew 77.9 ps at TT at 7 registers 38 um from their leaf buffer, and port skew 50.7 ps at
-  `u_list_write.wr_data[76]_reg`, 57 um from its leaf: the tree's clusters leave 117 registers more than 30 um from
-  their leaf with a nearer leaf of the same tree; the second round moves them, with the same route;
+- setup, hold, slew, clock slew and port skew: misses of the closing run's sign-off; the second repair round and
+  the vt stage met them in the stages' own timing and in sign-off's clocks check, but no sign-off has ended on a
+  database of the present flow (run record *Second repair round*);
 - our clock check: register skew 143.1 ps at SS and 118.1 ps at FF against 100 ps, insertion 518.0 ps against 500 ps
-  (four delay buffers at the root of the ungated register tree), and one context macro 0.5 ps after its registers
-  at FF. The macro advance compares late arrivals while setup takes the reader's early one (about 40 ps of derate);
+  on the closing run (four delay buffers at the root of the ungated register tree), and one context macro 0.5 ps
+  after its registers at FF; after the second round, 120.4 ps at SS with insertion 494.2 ps (FF not read). The macro advance compares late arrivals while setup takes the reader's early one (about 40 ps of derate);
 - `rde_eco`: its logic patch on the final database is proved (47 cells added, 9 removed, equal to the patched
   synthesis at all 30,411 endpoints), but its repair, route, views and `signoff run --record` have not run: its route is the same
   route of changed nets among kept wires that did not converge in the second round;
@@ -90,6 +87,10 @@ Open (each with its row in signoff/pending):
 - the mutants check of the closing run's sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
   stuck at 1). No port shows it. A bench check on the macro enable catches it, but only by binding into the design,
   which the design check refuses (run record *Staging chip enable and the bench*);
+- the RTL bench, built by Verilator and started with `+verilator+rand+reset+1` or `+2` (registers at ones or at
+  random before reset), stops on the assertion at `rtl/rde_ingress.sv` line 396 before reset is applied: the
+  assertion is gated by the synchronized core reset, whose register starts at one under those options, while the
+  unit's registers hold random values. The bench as sign-off runs it does not use these options;
 - the four-state check simulates the synthesized netlist, because Icarus 13 cannot elaborate the RTL's packed
   arrays of structs.
 
@@ -109,8 +110,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make place-report place-picture` | the SS timing report and the layout picture of the placed design |
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
-| `make cts grt drt route` | clock tree, global routing, a first detailed routing, and the repair after routing (`flow/eco.tcl`) on the extraction of the first route, which routes every signal net again; its result is the final database |
-| `make touchup` | a second repair round (`flow/touchup.tcl`) on the first round's own extraction, which moves registers far from their clock leaf to a nearer leaf of the same tree, repairs only outright misses and reroutes only the nets it changes; not part of the final database while its route does not end clean |
+| `make cts grt drt route` | clock tree, global routing, a first detailed routing, two repair rounds after routing on their own extractions (`flow/eco.tcl`, then `flow/touchup.tcl`, which also moves registers far from their clock leaf), each routing only the nets it changed with every other wire held (`flow/held_route.py`), and threshold-voltage swaps (`flow/vt_swap.tcl`); the result is the final database |
 | `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; doc/integration.rst lists them |
 | `make final-report` | the routed timing report |
 | `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain to its routed database in build/eco/flow |
