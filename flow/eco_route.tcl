@@ -61,6 +61,10 @@ proc eco_replay_wires {path} {
                     break
                 }
                 set net [$block findNet [lindex $args 0]]
+                if {$net ne "NULL" && [lindex $args 1] eq "released" && [$net getWire] ne "NULL"} {
+                    # a kept net that the scratch session routed again, since it blocked a pin
+                    odb::dbWire_destroy [$net getWire]
+                }
                 if {$net eq "NULL" || [$net getWire] ne "NULL"} {
                     error "wire replay: net [lindex $args 0] is missing or still has a wire"
                 }
@@ -142,6 +146,22 @@ proc eco_replay_wires {path} {
     return $nets
 }
 
+# The router's check report as a list of markers, each its type, sources and box in one string
+proc eco_markers {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set markers {}
+    foreach {match type sources box} [regexp -all -inline -line \
+            {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} $text] {
+        lappend markers "$type | $sources | $box"
+    }
+    if {[llength $markers] != [regexp -all -line {^violation type:} $text]} {
+        error "eco_markers: $path has lines that are not markers"
+    }
+    return $markers
+}
+
 proc route_changed_nets {names prefix} {
     set block [ord::get_db_block]
     set nets {}
@@ -158,18 +178,96 @@ proc route_changed_nets {names prefix} {
     global_route -end_incremental -congestion_report_file $::env(BUILD)/$prefix.congestion.rpt
 
     if {!$::env(ECO_ROUTE_ALL) && $::env(ECO_ROUTE_HELD)} {
-        # Every other wire held in a scratch session (flow/held_route.py)
+        # Every other wire held in a scratch session (flow/held_route.py). A try that stops in pin
+        # access (DRT-1231) names the cells, and the next try routes again the kept nets over them.
+        # The scratch session's router does not judge corner spacing against held shapes, so the
+        # router's own check then runs on this database; a kept net in a marker with a routed net
+        # is routed with them in the next try.
         set base $::env(BUILD)/$prefix.held
-        write_def $base.def
-        set file [open $base.nets w]
-        puts $file [join [lmap net $nets {$net getName}] "\n"]
-        close $file
-        file delete $base.wires
-        exec env HELD_DEF=$base.def HELD_NETS=$base.nets HELD_WIRES=$base.wires HELD_PREFIX=$prefix \
-            [info nameofexecutable] -python -exit flow/held_route.py >@ stdout 2>@ stderr
-        puts "$prefix: wires of [eco_replay_wires $base.wires] nets replayed from the scratch session"
-        check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
-        return
+        file delete $base.release
+        set route [lmap net $nets {$net getName}]
+        # Markers of the kept wires before the route, which the route does not answer for
+        drt::check_drc -output_file $base.0.check.rpt
+        set baseline [eco_markers $base.0.check.rpt]
+        puts "$prefix: held route: [llength $baseline] markers in the router's check before the route"
+        for {set try 1} {1} {incr try} {
+            if {$try > $::env(ECO_ROUTE_ROUNDS)} {
+                error "$prefix: held route not clean after $::env(ECO_ROUTE_ROUNDS) tries"
+            }
+            eco_destroy_wires [lmap name $route {$block findNet $name}]
+            write_def $base.def
+            set file [open $base.nets w]
+            puts $file [join $route "\n"]
+            close $file
+            file delete $base.wires
+            set failed [catch {
+                exec env HELD_DEF=$base.def HELD_NETS=$base.nets HELD_WIRES=$base.wires HELD_PREFIX=$prefix \
+                    HELD_RELEASE=$base.release [info nameofexecutable] -python -exit flow/held_route.py \
+                    > $base.$try.log 2>@1
+            } message]
+            set log [open $base.$try.log]
+            set text [read $log]
+            close $log
+            puts $text
+            if {$failed} {
+                set cells [lmap {match cell} [regexp -all -inline -line \
+                    {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not} $text] {set cell}]
+                if {![llength $cells]} {
+                    error "$prefix: held route, try $try: $message"
+                }
+                set file [open $base.release a]
+                puts $file [join [lsort -unique $cells] "\n"]
+                close $file
+                puts "$prefix: held route, try $try stopped in pin access at [llength [lsort -unique $cells]] cells"
+                continue
+            }
+            puts "$prefix: wires of [eco_replay_wires $base.wires] nets replayed from the scratch session"
+            set file [open $base.wires]
+            set routed [lmap {match name} [regexp -all -inline -line {^net \{(.*)\}} [read $file]] {set name}]
+            close $file
+            set route [lsort -unique [concat $route $routed]]
+
+            drt::check_drc -output_file $base.$try.check.rpt
+            set markers [eco_markers $base.$try.check.rpt]
+            set partners {}
+            set own 0
+            set kept 0
+            foreach marker $markers {
+                if {$marker in $baseline} {
+                    incr kept
+                    continue
+                }
+                set names [lmap {match name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
+                set ours [lmap name $names {expr {$name in $route ? $name : [continue]}}]
+                if {![llength $ours]} {
+                    incr kept
+                    continue
+                }
+                set others [lmap name $names {expr {$name ni $route ? $name : [continue]}}]
+                if {![llength $others]} {
+                    incr own
+                }
+                lappend partners {*}$others
+            }
+            set partners [lsort -unique $partners]
+            puts "$prefix: held route, try $try: [llength $markers] markers in the router's check, $kept of\
+                them before the route or among kept wires, [expr {[llength $markers] - $kept}] new with a\
+                routed net ($own among routed nets alone), [llength $partners] kept nets to route with them:\
+                [lrange $partners 0 19]"
+            if {[llength $markers] - $kept == 0} {
+                check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
+                puts "$prefix: held route clean after $try tries"
+                return
+            }
+            if {![llength $partners]} {
+                # The scratch session's router left markers among the nets it routed, which it did
+                # not report (seen on corner spacing): the router on this database mends them below
+                puts "$prefix: held route, try $try: $own markers among the routed nets alone go to the\
+                    router on the whole database"
+                break
+            }
+            lappend route {*}$partners
+        }
     }
 
     set_thread_count $::env(DRT_THREADS)
@@ -201,6 +299,12 @@ proc route_changed_nets {names prefix} {
             [lmap net $blocked {$net getName}]"
     }
     set_thread_count $::env(FLOW_THREADS)
+    if {!$::env(ECO_ROUTE_ALL) && $::env(ECO_ROUTE_HELD)} {
+        drt::check_drc -output_file $base.final.check.rpt
+        set left [lmap marker [eco_markers $base.final.check.rpt] {expr {$marker in $baseline ? [continue] : $marker}}]
+        puts "$prefix: after the router on the whole database, [llength $left] markers are not in the\
+            check before the route"
+    }
     check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
     puts "$prefix: routed in $round rounds"
 }

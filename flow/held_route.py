@@ -10,7 +10,8 @@
 # other wire of the database changes.
 #
 # Inputs (environment): HELD_DEF, the stage's DEF; HELD_NETS, the changed nets, one a line;
-# HELD_WIRES, the file of wire operations to write; HELD_PREFIX, the name for reports.
+# HELD_WIRES, the file of wire operations to write; HELD_PREFIX, the name for reports;
+# HELD_RELEASE, if it exists, the cells that an earlier try could not reach, one a line.
 import os
 import sys
 
@@ -75,11 +76,9 @@ def patches(wire):
             found.append((layer, (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)))
 
 
-def hold(net):
-    """Replace a net's wire by special wires of the same shapes; return the shape count."""
-    wire = net.getWire()
-    swire = odb.dbSWire_create(net, "ROUTED")
-    count = 0
+def shapes_of(wire):
+    """The wire's shapes: ("via", via, x, y, box) or ("box", layer, box), boxes absolute"""
+    found = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -87,26 +86,66 @@ def hold(net):
         shape = odb.dbWirePathShape()
         while paths.getNextShape(shape):
             box = shape.shape
+            corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
             if box.isVia():
-                x, y = shape.point.getX(), shape.point.getY()
-                via = box.getTechVia()
-                if via is not None:
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, box.getVia(), x, y, "NONE")
+                via = box.getTechVia() or box.getVia()
+                found.append(("via", via, shape.point.getX(), shape.point.getY(), corners))
             else:
-                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(),
-                                  box.yMax(), "NONE")
-            count += 1
-    for layer, box in patches(wire):
-        odb.dbSBox_create(swire, layer, *box, "NONE")
-        count += 1
-    odb.dbWire_destroy(wire)
+                found.append(("box", box.getTechLayer(), corners))
+    for layer, corners in patches(wire):
+        found.append(("box", layer, corners))
+    return found
+
+
+def hold(net, shapes):
+    """Replace a net's wire by special wires of the same shapes"""
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox_create(swire, shape[1], *shape[2], "NONE")
+    odb.dbWire_destroy(net.getWire())
     net.setSpecial()
-    return count
+
+
+# Cells whose pins an earlier try could not reach (DRT-1231): a held net with a shape on M1 to M3
+# (or a via from M1 or M2) over the cell, grown by 0.1 um for each time it was named, is routed
+# again instead of held. The stage replays such a net's new wire in place of its old one.
+LOW_LAYERS = {"M1", "M2", "M3"}
+blocked = []
+if env.get("HELD_RELEASE") and os.path.exists(env["HELD_RELEASE"]):
+    with open(env["HELD_RELEASE"]) as lines:
+        counts = {}
+        for line in lines:
+            if line.strip():
+                counts[line.strip()] = counts.get(line.strip(), 0) + 1
+    for name, times in counts.items():
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"{prefix}: blocked cell {name} is not in the DEF")
+        grow = int(0.1 * times * block.getDbUnitsPerMicron())
+        box = inst.getBBox()
+        blocked.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+
+
+def over_blocked(shapes):
+    for shape in shapes:
+        if shape[0] == "via":
+            low = shape[1].getBottomLayer().getName() in ("M1", "M2")
+        else:
+            low = shape[1].getName() in LOW_LAYERS
+        if not low:
+            continue
+        x1, y1, x2, y2 = shape[-1]
+        for bx1, by1, bx2, by2 in blocked:
+            if x1 < bx2 and bx1 < x2 and y1 < by2 and by1 < y2:
+                return True
+    return False
 
 
 held = shapes = unrouted = 0
+released = set()
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -121,9 +160,17 @@ for net in block.getNets():
             print(f"{prefix}: held net without a wire: {net.getName()}")
         net.setSpecial()
         continue
-    shapes += hold(net)
+    found = shapes_of(net.getWire())
+    if blocked and over_blocked(found):
+        odb.dbWire_destroy(net.getWire())
+        released.add(net.getName())
+        continue
+    hold(net, found)
+    shapes += len(found)
     held += 1
-print(f"{prefix}: {held} nets held as {shapes} special shapes, {len(changed)} nets to route")
+changed |= released
+print(f"{prefix}: {held} nets held as {shapes} special shapes, {len(changed)} nets to route, "
+      f"{len(released)} of them released over {len(blocked)} blocked cells")
 if unrouted:
     sys.exit(f"{prefix}: {unrouted} nets of two or more pins have no wire in the DEF")
 
@@ -153,7 +200,7 @@ for name in sorted(changed):
             sys.exit(f"{prefix}: changed net {name} was not routed")
         continue
     routed += 1
-    out.write(f"net {{{name}}}\n")
+    out.write(f"net {{{name}}}{' released' if name in released else ''}\n")
     decoder.begin(wire)
     while True:
         op = decoder.next()
