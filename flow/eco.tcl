@@ -108,7 +108,7 @@ foreach net [$block getNets] {
 }
 puts "$round: [dict size $changed] nets changed, [llength $cells] cells new, resized or moved: [lrange $cells 0 9] ..."
 
-# The changed nets lose their wires (every signal net with ECO_ROUTE_ALL) and are routed again
+# The changed nets lose their wires and are routed again (flow/eco_route.tcl)
 route_changed_nets [dict keys $changed] $round
 filler_placement $::env(DRT_FILL_CELLS)
 check_placement -verbose

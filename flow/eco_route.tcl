@@ -1,11 +1,16 @@
 # Routing of the nets that an ECO changed, on a routed database whose session ran
-# global_route -start_incremental before the changes. With ECO_ROUTE_ALL at 0 only the named
-# nets lose their wires, and the detailed router takes every other wire as it is. With 1 every
-# signal net loses its wires and is routed again along its global route.
+# global_route -start_incremental before the changes. Three ways, by setting:
+#  - ECO_ROUTE_HELD at 1 (the flow's): the changed nets lose their wires and are routed in a
+#    scratch session in which every other wire is held (flow/held_route.py); their wires are
+#    replayed here, and the router's own check on this database judges the result;
+#  - ECO_ROUTE_HELD at 0: the detailed router works on this database, taking every other wire as
+#    it is, and may move neighbours;
+#  - ECO_ROUTE_ALL at 1: every signal net loses its wires and is routed again.
 #
-# The router can stop in pin access (DRT-1231) on a pin that the kept wires leave no access to.
-# Its Tcl error names no pin, so the pins come from the stage's log. Every net of a named pin's
-# cell then loses its wires too, and the route runs again, at most ECO_ROUTE_ROUNDS times.
+# The router on this database can stop in pin access (DRT-1231) on a pin that the kept wires
+# leave no access to. Its Tcl error names no pin, so the pins come from the stage's log. Every
+# net of a named pin's cell then loses its wires too, and the route runs again, at most
+# ECO_ROUTE_ROUNDS times.
 
 proc eco_net_of {block word} {
     # A word of the router's message may be a net, an instance pin (inst/pin) or an instance

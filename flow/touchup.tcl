@@ -1,8 +1,8 @@
 # Repair after routing, second round (touchup), on the extraction of the first round's result.
 # It hands clock sinks that the tree's clustering left far from their leaf buffer to a nearer leaf
 # of the same tree, repairs slew, capacitance, setup and hold where they miss outright, at its own
-# margins, and routes every signal net again along its global route (ECO_ROUTE_ALL). The first
-# round (flow/eco.tcl) keeps its own script, so that its database stands.
+# margins, and routes the nets it changed (flow/eco_route.tcl). The first round (flow/eco.tcl)
+# keeps its own script.
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
