@@ -95,7 +95,14 @@ proc eco_replay_wires {path} {
                         $encoder $command $start $type
                     }
                 } else {
-                    set layer_rule [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+                    set ndr [$block findNonDefaultRule $rule]
+                    if {$ndr eq "NULL"} {
+                        set ndr [$tech findNonDefaultRule $rule]
+                    }
+                    if {$ndr eq "NULL"} {
+                        error "wire replay: no non-default rule $rule"
+                    }
+                    set layer_rule [$ndr getLayerRule [$tech findLayer $layer]]
                     if {$kind in {short vwire}} {
                         $encoder $command $start [$tech findLayer $layer] $type $layer_rule
                     } else {
