@@ -83,5 +83,24 @@ design's route before the change. The replay check was seen to fail once on a ba
 removed from the wire file, it stopped with ``wire replay: net _039_ has 13 shapes in 35 operations where the
 scratch session's wire has 13 and 39``.
 
+The same design showed what the scratch session's router misses. With 106 of 425 nets routed (every fourth),
+the router reported no marker in the scratch session, and ``drt::check_drc`` in the scratch session found none
+either, but on the stage's database after the replay it found seven new corner-spacing markers on M2 and M3, each
+between a routed net and a held one. A comparison of the replayed wires with the scratch session's, operation by
+operation and shape by shape, found no difference in any of the 106 nets. The same check on a DEF of the replayed
+database, read in a session like the scratch one but with only the marker's two nets left regular, found the
+markers again. So the checker judges corner spacing between two regular wires, but not between a regular wire and
+a special one. Routing the seven held partners in a second try left the same seven markers between routed nets,
+which the scratch router again did not report. ``detailed_route`` on the whole database then cleared them in 27 s,
+and the router's check afterwards found none that the database before the route did not have.
+
+The stage therefore runs the router's check on its own database before the route and after each try:
+
+- kept nets that share a new marker with a routed net are routed in the next try;
+- markers among routed nets alone go to ``detailed_route`` on the whole database. That route keeps the stop in
+  pin access (``DRT-1231``) and its retry, as before.
+- A try that stops in pin access names its cells, and the next try also routes the kept nets that have a shape
+  on M1 to M3 over them.
+
 What was not tried at the time of this record: the held route on ``rde`` itself, where the scratch session holds
 about 60,000 nets.
