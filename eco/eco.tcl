@@ -4,6 +4,7 @@ read_db $::env(VARIANT_START)
 source flow/corners.tcl
 source flow/figures.tcl
 source flow/eco_route.tcl
+eco_route_baseline variant
 set block [ord::get_db_block]
 
 # Parasitics of the start database from a session of its own, since extraction here would rewrite

@@ -6,6 +6,7 @@ read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
 source flow/figures.tcl
 source flow/eco_route.tcl
+eco_route_baseline $::env(ECO_ROUND)
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 

@@ -174,6 +174,38 @@ proc eco_markers {path} {
     return $markers
 }
 
+# The router's check on the stage's input database, before any change: its markers are the ones
+# that the held route does not answer for. A stage that routes held calls it right after read_db.
+proc eco_route_baseline {prefix} {
+    if {$::env(ECO_ROUTE_ALL) || !$::env(ECO_ROUTE_HELD)} {
+        return
+    }
+    set path $::env(BUILD)/$prefix.held.input.check.rpt
+    drt::check_drc -output_file $path
+    set ::eco_input_markers [eco_markers $path]
+    puts "$prefix: [llength $::eco_input_markers] markers in the router's check of the stage's input"
+}
+
+# Kept nets that share a marker with anything new: every net of a marker that is not among the
+# input's markers, less those already to be routed (a dict)
+proc eco_marker_nets {markers route} {
+    set nets {}
+    set own 0
+    foreach marker $markers {
+        if {$marker in $::eco_input_markers} {
+            continue
+        }
+        set others [lmap {match name} [regexp -all -inline {net:(\S+)} $marker] {
+            expr {[dict exists $route $name] ? [continue] : $name}
+        }]
+        if {![llength $others]} {
+            incr own
+        }
+        lappend nets {*}$others
+    }
+    return [list [lsort -unique $nets] $own]
+}
+
 proc route_changed_nets {names prefix} {
     set block [ord::get_db_block]
     set nets {}
@@ -197,19 +229,39 @@ proc route_changed_nets {names prefix} {
         # is routed with them in the next try.
         set base $::env(BUILD)/$prefix.held
         file delete $base.release
-        set route [lmap net $nets {$net getName}]
-        # Markers of the kept wires before the route, which the route does not answer for
+        if {![info exists ::eco_input_markers]} {
+            error "$prefix: held route without the check of the stage's input (eco_route_baseline)"
+        }
+        set route {}
+        foreach net $nets {
+            dict set route [$net getName] 1
+        }
+        # Nets whose wires the repair lost without a change of pins (its undo re-creates nets)
+        set lost {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+                && [$net getITermCount] + [$net getBTermCount] > 1 && ![dict exists $route [$net getName]]} {
+                dict set route [$net getName] 1
+                lappend lost [$net getName]
+            }
+        }
+        puts "$prefix: held route: [llength $lost] unchanged nets without a wire are routed too: [lrange $lost 0 9]"
+        # Kept nets in new markers before the route (over a resized or new cell, say) are routed too
         drt::check_drc -output_file $base.0.check.rpt
-        set baseline [eco_markers $base.0.check.rpt]
-        puts "$prefix: held route: [llength $baseline] markers in the router's check before the route"
+        lassign [eco_marker_nets [eco_markers $base.0.check.rpt] $route] partners own
+        foreach name $partners {
+            dict set route $name 1
+        }
+        puts "$prefix: held route: [llength $partners] kept nets in new markers before the route are routed\
+            too: [lrange $partners 0 9]"
         for {set try 1} {1} {incr try} {
             if {$try > $::env(ECO_ROUTE_ROUNDS)} {
                 error "$prefix: held route not clean after $::env(ECO_ROUTE_ROUNDS) tries"
             }
-            eco_destroy_wires [lmap name $route {$block findNet $name}]
+            eco_destroy_wires [lmap name [dict keys $route] {$block findNet $name}]
             write_def $base.def
             set file [open $base.nets w]
-            puts $file [join $route "\n"]
+            puts $file [join [dict keys $route] "\n"]
             close $file
             file delete $base.wires
             set failed [catch {
@@ -235,37 +287,18 @@ proc route_changed_nets {names prefix} {
             }
             puts "$prefix: wires of [eco_replay_wires $base.wires] nets replayed from the scratch session"
             set file [open $base.wires]
-            set routed [lmap {match name} [regexp -all -inline -line {^net \{(.*)\}} [read $file]] {set name}]
+            foreach {match name} [regexp -all -inline -line {^net \{(.*)\}} [read $file]] {
+                dict set route $name 1
+            }
             close $file
-            set route [lsort -unique [concat $route $routed]]
 
             drt::check_drc -output_file $base.$try.check.rpt
             set markers [eco_markers $base.$try.check.rpt]
-            set partners {}
-            set own 0
-            set kept 0
-            foreach marker $markers {
-                if {$marker in $baseline} {
-                    incr kept
-                    continue
-                }
-                set names [lmap {match name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
-                set ours [lmap name $names {expr {$name in $route ? $name : [continue]}}]
-                if {![llength $ours]} {
-                    incr kept
-                    continue
-                }
-                set others [lmap name $names {expr {$name ni $route ? $name : [continue]}}]
-                if {![llength $others]} {
-                    incr own
-                }
-                lappend partners {*}$others
-            }
-            set partners [lsort -unique $partners]
+            set kept [llength [lmap marker $markers {expr {$marker in $::eco_input_markers ? 1 : [continue]}}]]
+            lassign [eco_marker_nets $markers $route] partners own
             puts "$prefix: held route, try $try: [llength $markers] markers in the router's check, $kept of\
-                them before the route or among kept wires, [expr {[llength $markers] - $kept}] new with a\
-                routed net ($own among routed nets alone), [llength $partners] kept nets to route with them:\
-                [lrange $partners 0 19]"
+                them in the stage's input, [expr {[llength $markers] - $kept}] new ($own among routed nets\
+                and cells alone), [llength $partners] kept nets to route with them: [lrange $partners 0 19]"
             if {[llength $markers] - $kept == 0} {
                 check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
                 puts "$prefix: held route clean after $try tries"
@@ -274,11 +307,13 @@ proc route_changed_nets {names prefix} {
             if {![llength $partners]} {
                 # The scratch session's router left markers among the nets it routed, which it did
                 # not report (seen on corner spacing): the router on this database mends them below
-                puts "$prefix: held route, try $try: $own markers among the routed nets alone go to the\
-                    router on the whole database"
+                puts "$prefix: held route, try $try: $own new markers among routed nets and cells alone go\
+                    to the router on the whole database"
                 break
             }
-            lappend route {*}$partners
+            foreach name $partners {
+                dict set route $name 1
+            }
         }
     }
 
@@ -313,9 +348,11 @@ proc route_changed_nets {names prefix} {
     set_thread_count $::env(FLOW_THREADS)
     if {!$::env(ECO_ROUTE_ALL) && $::env(ECO_ROUTE_HELD)} {
         drt::check_drc -output_file $base.final.check.rpt
-        set left [lmap marker [eco_markers $base.final.check.rpt] {expr {$marker in $baseline ? [continue] : $marker}}]
+        set left [lmap marker [eco_markers $base.final.check.rpt] {
+            expr {$marker in $::eco_input_markers ? [continue] : $marker}
+        }]
         puts "$prefix: after the router on the whole database, [llength $left] markers are not in the\
-            check before the route"
+            check of the stage's input"
     }
     check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
     puts "$prefix: routed in $round rounds"

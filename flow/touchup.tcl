@@ -8,6 +8,7 @@ read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
 source flow/figures.tcl
 source flow/eco_route.tcl
+eco_route_baseline touchup
 set block [ord::get_db_block]
 set round touchup
 
