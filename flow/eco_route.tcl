@@ -174,6 +174,17 @@ proc eco_markers {path} {
     return $markers
 }
 
+# The router's check, in a session of its own on a copy of this session's database: in this
+# session it kept about 25 GB after it ended
+proc eco_check_drc {path} {
+    write_db $path.odb
+    set script [open $path.tcl w]
+    puts $script "read_db $path.odb\ndrt::check_drc -output_file $path"
+    close $script
+    exec [info nameofexecutable] -no_init -exit -threads $::env(DRT_THREADS) $path.tcl > $path.log 2>@1
+    file delete $path.odb
+}
+
 # The router's check on the stage's input database, before any change: its markers are the ones
 # that the held route does not answer for. A stage that routes held calls it right after read_db.
 proc eco_route_baseline {prefix} {
@@ -181,7 +192,7 @@ proc eco_route_baseline {prefix} {
         return
     }
     set path $::env(BUILD)/$prefix.held.input.check.rpt
-    drt::check_drc -output_file $path
+    eco_check_drc $path
     set ::eco_input_markers [eco_markers $path]
     puts "$prefix: [llength $::eco_input_markers] markers in the router's check of the stage's input"
 }
@@ -247,7 +258,7 @@ proc route_changed_nets {names prefix} {
         }
         puts "$prefix: held route: [llength $lost] unchanged nets without a wire are routed too: [lrange $lost 0 9]"
         # Kept nets in new markers before the route (over a resized or new cell, say) are routed too
-        drt::check_drc -output_file $base.0.check.rpt
+        eco_check_drc $base.0.check.rpt
         lassign [eco_marker_nets [eco_markers $base.0.check.rpt] $route] partners own
         foreach name $partners {
             dict set route $name 1
@@ -292,7 +303,7 @@ proc route_changed_nets {names prefix} {
             }
             close $file
 
-            drt::check_drc -output_file $base.$try.check.rpt
+            eco_check_drc $base.$try.check.rpt
             set markers [eco_markers $base.$try.check.rpt]
             set kept [llength [lmap marker $markers {expr {$marker in $::eco_input_markers ? 1 : [continue]}}]]
             lassign [eco_marker_nets $markers $route] partners own
@@ -347,7 +358,7 @@ proc route_changed_nets {names prefix} {
     }
     set_thread_count $::env(FLOW_THREADS)
     if {!$::env(ECO_ROUTE_ALL) && $::env(ECO_ROUTE_HELD)} {
-        drt::check_drc -output_file $base.final.check.rpt
+        eco_check_drc $base.final.check.rpt
         set left [lmap marker [eco_markers $base.final.check.rpt] {
             expr {$marker in $::eco_input_markers ? [continue] : $marker}
         }]

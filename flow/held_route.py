@@ -179,6 +179,7 @@ if unrouted:
 layers = "-".join(env["ROUTING_LAYERS"].split())
 clock_layers = "-".join(env["ROUTING_LAYERS_CLOCK"].split())
 for command in (
+        f"set_thread_count {env['DRT_THREADS']}",
         f"set_routing_layers -signal {layers} -clock {clock_layers}",
         f"global_route -allow_congestion -congestion_report_file {build}/{prefix}.held.congestion.rpt",
         f"detailed_route -droute_end_iter {env['DRT_END_ITERATION']} "
