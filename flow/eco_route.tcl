@@ -245,7 +245,9 @@ proc route_changed_nets {names prefix} {
         }
         set route {}
         foreach net $nets {
-            dict set route [$net getName] 1
+            if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+                dict set route [$net getName] 1
+            }
         }
         # Nets whose wires the repair lost without a change of pins (its undo re-creates nets)
         set lost {}

@@ -39,6 +39,9 @@ with open(env["HELD_NETS"]) as names:
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"{prefix}: changed nets not in the DEF: {missing[:10]}")
+supplies = [name for name in changed if block.findNet(name).isSpecial()]
+if supplies:
+    sys.exit(f"{prefix}: special or supply nets among the changed nets: {supplies[:10]}")
 
 
 def patch_offsets(wire, index):
@@ -182,7 +185,7 @@ for command in (
         f"set_thread_count {env['DRT_THREADS']}",
         f"set_routing_layers -signal {layers} -clock {clock_layers}",
         f"global_route -allow_congestion -congestion_report_file {build}/{prefix}.held.congestion.rpt",
-        f"detailed_route -droute_end_iter {env['DRT_END_ITERATION']} "
+        f"detailed_route -droute_end_iter {env['ECO_HELD_END_ITERATION']} "
         f"-output_drc {build}/{prefix}.held.drc.rpt -verbose 1"):
     print(f"{prefix}: {command}")
     design.evalTclString(command)

@@ -136,6 +136,10 @@ export ECO_ROUTE_ROUNDS = 4
 # other wire moves.
 export ECO_ROUTE_ALL = 0
 export ECO_ROUTE_HELD = 1
+# The scratch session's router stops after 20 passes: on the first round of the closing flow it
+# was at 11 markers after 20 and still at 17 after 61 (each between a routed net and held wires,
+# which it cannot move), and those go to the next try with the held nets in them
+export ECO_HELD_END_ITERATION = 20
 # The second round (touchup) repairs only what the first round's own extraction shows missing
 # outright. Its setup margin stays at the 6 ps that a full route's drift of 12.4 ps at one
 # endpoint asked for (run record *Closing run*); with held wires only the changed nets drift, and
