@@ -236,8 +236,8 @@ proc route_changed_nets {names prefix} {
         # Every other wire held in a scratch session (flow/held_route.py). A try that stops in pin
         # access (DRT-1231) names the cells, and the next try routes again the kept nets over them.
         # The scratch session's router does not judge corner spacing against held shapes, so the
-        # router's own check then runs on this database; a kept net in a marker with a routed net
-        # is routed with them in the next try.
+        # router's own check then runs on this database, and if it finds new markers the router on
+        # this database mends them.
         set base $::env(BUILD)/$prefix.held
         file delete $base.release
         if {![info exists ::eco_input_markers]} {
@@ -311,22 +311,18 @@ proc route_changed_nets {names prefix} {
             lassign [eco_marker_nets $markers $route] partners own
             puts "$prefix: held route, try $try: [llength $markers] markers in the router's check, $kept of\
                 them in the stage's input, [expr {[llength $markers] - $kept}] new ($own among routed nets\
-                and cells alone), [llength $partners] kept nets to route with them: [lrange $partners 0 19]"
+                and cells alone, [llength $partners] kept nets in the others)"
             if {[llength $markers] - $kept == 0} {
                 check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
                 puts "$prefix: held route clean after $try tries"
                 return
             }
-            if {![llength $partners]} {
-                # The scratch session's router left markers among the nets it routed, which it did
-                # not report (seen on corner spacing): the router on this database mends them below
-                puts "$prefix: held route, try $try: $own new markers among routed nets and cells alone go\
-                    to the router on the whole database"
-                break
-            }
-            foreach name $partners {
-                dict set route $name 1
-            }
+            # The scratch router does not judge corner spacing against held wires, and routing the
+            # kept nets of new markers in a further try made more markers than it mended (154 new
+            # markers and 144 kept nets after the first try of the first round, 223 and 171 after the
+            # second), so the router on this database mends what is left
+            puts "$prefix: held route, try $try: the new markers go to the router on the whole database"
+            break
         }
     }
 
