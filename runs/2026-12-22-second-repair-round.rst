@@ -102,5 +102,44 @@ The stage therefore runs the router's check on its own database before the route
 - A try that stops in pin access names its cells, and the next try also routes the kept nets that have a shape
   on M1 to M3 over them.
 
-What was not tried at the time of this record: the held route on ``rde`` itself, where the scratch session holds
-about 60,000 nets.
+The held route on ``rde``: the first round of a rebuild from an empty build folder
+----------------------------------------------------------------------------------------
+
+The machine of the earlier sessions was replaced, so the flow ran again from an empty build folder (flow of
+commit 8f5270a and later, on the frozen RTL). The stages before the repair repeat the closing run's: synthesis
+32 s, global placement 145 s, repair and detailed placement 350 s, clock tree 980 s, global route with its repair
+1,330 s, and detailed route 3,983 s at 14 threads (19,557 markers after the first pass, as in the closing run, and
+0 after the last). The closing run's 7,965 s for the same route had run beside other jobs.
+
+The router's own check (``drt::check_drc``) on that routed database, which the router had left at 0 markers,
+finds 839 markers: 562 end-of-line keep-out, 128 metal spacing, 69 corner spacing, 63 end-of-line spacing and 17
+minimum width. Sign-off's routing check leaves out the check's false markers at its tiles' edges; which of the
+839 are such was not worked out. The held route judges only markers that are not in this check of the stage's
+input.
+
+The first round's repair on the routed database's extraction (setup 1, hold 1 and 213 slew misses outright)
+inserted 81 buffers and resized 34 cells for slew, resized 11 for setup, and inserted 115 hold buffers, with
+``RSZ-0064`` (not every hold check within its margin): 591 nets changed, 258 cells new, resized or moved. The
+stage's tries, in the order they ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what happened
+     - what changed after it
+   * - check of the stage's input inside the stage's session
+     - 37 GB resident in the stage's session after the check; the scratch session's pin access ran on one thread
+     - the check runs in a session of its own, and the scratch session sets its thread count
+   * - scratch route of 599 nets
+     - the list of changed nets held the supply net ``VDD``, so the scratch session stopped after its route
+       (64 passes, 11 to 25 markers from the 20th on, each against held wires)
+     - supply nets never join the list; the scratch router stops after 20 passes
+   * - scratch route, then kept nets of new markers in further tries
+     - 7 kept nets over resized cells and one net whose wire the repair's undo had lost were routed from the
+       start. First try: 972 markers in the check, 818 of them in the input's, 154 new, with 144 kept nets in
+       them. Second try with those nets: 223 new, with 171 kept nets. Each try took about 20 minutes (scratch
+       session 17)
+     - the tries grew the markers instead of mending them, so new markers after the first try go to the router
+       on the whole database
+

@@ -14,8 +14,11 @@ register 0.7 ps over the port skew limit. A second repair round with a full rout
 (run record *Second repair round*, flow ce80eca) met setup (+2.5 ps), hold (+4.2 ps at FF) and slew in the stages'
 own timing, and sign-off's clocks check passed on it, but that sign-off run did not end before its session
 stopped, and the machine that held the databases was replaced. signoff/pending now keeps only our own clock check.
-Both repair rounds now route only the nets they change, with every other wire held (commit 8f5270a), which has
-not yet run on `rde`; the figures below are the closing run's until a run of this flow replaces them.
+Both repair rounds now route only the nets they change, with every other wire held, and the router on the whole
+database mends what the held route leaves (run record *Second repair round*). On a new machine the flow ran again
+from an empty build folder to the first repair round, which is where this session's run stands; the second round,
+the vt stage, the views and sign-off have not run on this flow. The figures below are the closing run's until a
+run of this flow replaces them.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -81,8 +84,8 @@ Open (each with its row in signoff/pending):
   on the closing run (four delay buffers at the root of the ungated register tree), and one context macro 0.5 ps
   after its registers at FF; after the second round, 120.4 ps at SS with insertion 494.2 ps (FF not read). The macro advance compares late arrivals while setup takes the reader's early one (about 40 ps of derate);
 - `rde_eco`: its logic patch on the final database is proved (47 cells added, 9 removed, equal to the patched
-  synthesis at all 30,411 endpoints), but its repair, route, views and `signoff run --record` have not run: its route is the same
-  route of changed nets among kept wires that did not converge in the second round;
+  synthesis at all 30,411 endpoints), but its repair, route, views and `signoff run --record` have not run: its stage now routes
+  with the held route of the repair rounds, which has run only on the first round so far;
 - the `rde_eco` column of doc/integration.rst's figures table is empty;
 - the mutants check of the closing run's sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
   stuck at 1). No port shows it. A bench check on the macro enable catches it, but only by binding into the design,
