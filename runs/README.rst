@@ -234,6 +234,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,436
      - 263.3 x 175.5 core
      - `second repair round <2026-12-22-second-repair-round.rst>`_
+   * - rebuild from an empty build folder on a new machine, first repair round with the held route
+     - 8f5270a to 143c1fd (flow); RTL 3e42258
+     - first repair round: held route of 597 nets, then the router on the whole database, stopped with the session
+       in its fourth pass at 672 markers
+     - -37.9 on the routed database before repair (stage's own, SS), as in the closing run; not measured after
+     - not measured
+     - -1.1 at FF before repair (stage's own); not measured after
+     - none
+     - route 3,983 s to 0 markers; 154 new markers in the router's check after the held route
+     - not counted
+     - 263.3 x 175.5 core
+     - `second repair round <2026-12-22-second-repair-round.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
