@@ -143,7 +143,8 @@ stage's tries, in the order they ran:
      - the tries grew the markers instead of mending them, so new markers after the first try go to the router
        on the whole database
    * - scratch route, then the router on the whole database
-     - the first try as above (597 nets routed, 154 new markers in the check). The router on the whole database
+     - the first try as above (597 nets routed, 154 new markers in the check: 144 corner spacing, 6 shorts, 3
+       end-of-line keep-out, 1 metal spacing). The router on the whole database
        took about 12 minutes for its first pass, which visits the whole die, and 4 to 10 for each pass after it;
        it counted 672 markers after each of its first three passes, unchanged
      - the session stopped with this route in its fourth pass, so the first round has no database yet
