@@ -146,8 +146,8 @@ stage's tries, in the order they ran:
      - the first try as above (597 nets routed, 154 new markers in the check: 144 corner spacing, 6 shorts, 3
        end-of-line keep-out, 1 metal spacing). The router on the whole database
        took about 12 minutes for its first pass, which visits the whole die, and 4 to 10 for each pass after it;
-       it counted 672 markers after each of its first three passes, unchanged
-     - the session stopped with this route in its fourth pass, so the first round has no database yet
+       it counted 672 markers after each of its first three passes, and 73 after the fourth
+     - the session stopped with this route in its fifth pass, so the first round has no database yet
 
 What this run settles and what it leaves open:
 
@@ -155,8 +155,9 @@ What this run settles and what it leaves open:
   routes about 600 nets in about 17 minutes at 14 threads, and the replay reproduces every wire;
 - its result is not clean on the router's check, because the scratch router does not judge corner spacing
   against held wires, and neither further held tries nor the router on the whole database mended the new
-  markers within this session. The router on the whole database made no progress at all in three passes (672
-  markers each time), as the route among kept wires did not in the closing run;
+  markers within this session. The router on the whole database made no progress in its first three passes (672
+  markers each time) and then fell to 73 in its fourth, the first of its passes that follow the global routes
+  tile by tile;
 - the cause of the stuck markers was not read: the router's marker report is written only at its end, and the
   route had not ended. That is the first thing for the next run to read, with the markers of the first try's
   check (``build/flow/eco.held.1.check.rpt``), before another attempt.

@@ -237,7 +237,7 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
    * - rebuild from an empty build folder on a new machine, first repair round with the held route
      - 8f5270a to 143c1fd (flow); RTL 3e42258
      - first repair round: held route of 597 nets, then the router on the whole database, stopped with the session
-       in its fourth pass at 672 markers
+       in its fifth pass (672 markers after each of the first three, 73 after the fourth)
      - -37.9 on the routed database before repair (stage's own, SS), as in the closing run; not measured after
      - not measured
      - -1.1 at FF before repair (stage's own); not measured after

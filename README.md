@@ -16,8 +16,8 @@ own timing, and sign-off's clocks check passed on it, but that sign-off run did 
 stopped, and the machine that held the databases was replaced. signoff/pending now keeps only our own clock check.
 Both repair rounds now route only the nets they change, with every other wire held, and the router on the whole
 database mends what the held route leaves (run record *Second repair round*). On a new machine the flow ran again
-from an empty build folder to the first repair round, whose held route left new markers that the router on the
-whole database did not mend in three passes; the second round, the vt stage, the views and sign-off have not run
+from an empty build folder to the first repair round, whose held route left new markers; the router on the whole
+database held at 672 of its own markers for three passes and was at 73 after its fourth when the session ended; the second round, the vt stage, the views and sign-off have not run
 on this flow. The figures below are the closing run's until a
 run of this flow replaces them.
 
