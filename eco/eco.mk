@@ -76,10 +76,10 @@ VARIANT_DRT_THREADS = 8
 $(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
 	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
-	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/held_route.py $(CORNER_INPUTS) \
+	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py $(CORNER_INPUTS) \
 	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/final.def $(VARIANT_FLOW)/final.v $(VARIANT_FLOW)/final.timing.rpt \
-	  --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) eco/eco.tcl
+	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/eco.tcl && ECO_CHECK_PREFIX=variant ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
 
 eco-flow: $(VARIANT_FLOW)/final.odb $(VARIANT_DIR)/design.json
 

@@ -355,14 +355,8 @@ proc route_changed_nets {names prefix} {
             [lmap net $blocked {$net getName}]"
     }
     set_thread_count $::env(FLOW_THREADS)
-    if {!$::env(ECO_ROUTE_ALL) && $::env(ECO_ROUTE_HELD)} {
-        eco_check_drc $base.final.check.rpt
-        set left [lmap marker [eco_markers $base.final.check.rpt] {
-            expr {$marker in $::eco_input_markers ? [continue] : $marker}
-        }]
-        puts "$prefix: after the router on the whole database, [llength $left] markers are not in the\
-            check of the stage's input"
-    }
+    # The router's check of the result runs after this session (flow/eco_check.tcl): beside this
+    # session's router memory it ran the machine out of memory
     check_antennas -report_file $::env(BUILD)/$prefix.antenna.rpt
     puts "$prefix: routed in $round rounds"
 }
