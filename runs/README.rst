@@ -246,6 +246,19 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not counted
      - 263.3 x 175.5 core
      - `second repair round <2026-12-22-second-repair-round.rst>`_
+   * - both repair rounds with the held route, vt stage, views and sign-off
+     - 2f0d091 (flow); RTL 3e42258
+     - final database, views, own checks, ``signoff run --record``: SIGNOFF FAIL, 26 passed, slack and clocks
+       failed
+     - -7.7 (sign-off, SS, 1 endpoint)
+     - -7.7
+     - +7.5 at FF (sign-off)
+     - none
+     - routing, drc, lvs pass; 5 markers in the router's check of the second round's output that its input's check
+       does not have
+     - 62,437
+     - 263.3 x 175.5 core
+     - `held repair rounds and sign-off <2026-12-23-held-repair-rounds-and-signoff.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

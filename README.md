@@ -6,46 +6,41 @@ and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, wit
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages.
 
-**`rde` is not signed off, `rde_eco` has not been built, and release 1.0 has not been made.** The last sign-off
-that ended is that of the closing run's final database (run record *Closing run*: RTL frozen at 3e42258, flow of
-commit 7f46893): `SIGNOFF OPEN rde: 25 passed; open: slack, clocks, electrical`, with setup -9.4 ps and hold
--32.0 ps at one endpoint each, 14 pins over the slew limit, 7 clock pins over the clock slew limit and one port
-register 0.7 ps over the port skew limit. A second repair round with a full route and a threshold-voltage stage
-(run record *Second repair round*, flow ce80eca) met setup (+2.5 ps), hold (+4.2 ps at FF) and slew in the stages'
-own timing, and sign-off's clocks check passed on it, but that sign-off run did not end before its session
-stopped, and the machine that held the databases was replaced. signoff/pending now keeps only our own clock check.
-Both repair rounds now route only the nets they change, with every other wire held, and the router on the whole
-database mends what the held route leaves (run record *Second repair round*). On a new machine the flow ran again
-from an empty build folder to the first repair round, whose held route left new markers; the router on the whole
-database held at 672 of its own markers for three passes and was at 73 after its fourth when the session ended; the second round, the vt stage, the views and sign-off have not run
-on this flow. The figures below are the closing run's until a
-run of this flow replaces them.
+**`rde` is not signed off, `rde_eco` has not been built, and release 1.0 has not been made.** The last sign-off is
+that of the present flow's final database (run record *Both repair rounds with the held route, the vt stage, and
+sign-off*: flow of commit 2f0d091, RTL frozen at 3e42258): `SIGNOFF FAIL rde (not signed off): 26 passed; failed:
+slack, clocks`, with setup -7.7 ps at SS at one of 29,579 endpoints and the `clk` port registers' skew at 58.0 ps
+against 50 ps at SS (199 of 2,127 over; TT and FF pass). Both have rows in signoff/pending since that run, so the
+next run reports them as open. Hold (+7.5 ps at FF), slew, clock slew, routing, DRC, LVS and IR drop pass. Our own
+clock check fails (register skew 129.3 ps at SS against 100 ps, insertion 505.2 ps against 500 ps). Both repair
+rounds route only the nets they change, with every other wire held, and the router on the whole database mends what
+the held route leaves; they took 5,104 and 4,116 s.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
 ## Targets
 
-Figures of the closing run's final database: sign-off's from `signoff run signoff/rde.toml --record` (runs/signoff.csv),
-our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and `scripts/clock_skew.sh` on the same
-database (commit 7f46893, RTL 3e42258). `rde_eco` has no figures: its stage chain has run only to its proved logic
-patch on this database. Every figure that involves the macros is an estimate, because their Liberty views are typical
-only.
+Figures of the final database of flow 2f0d091 (RTL 3e42258): sign-off's from `signoff run signoff/rde.toml --record
+-j 8` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
+`scripts/clock_skew.sh` on the same database (run record *Both repair rounds with the held route, the vt stage, and
+sign-off*). `rde_eco` has no figures: its stage chain has run only to its proved logic patch, on the closing run's
+database. Every figure that involves the macros is an estimate, because their Liberty views are typical only.
 
-| target | specification | `rde`, closing run (7f46893) | `rde_eco` |
+| target | specification | `rde`, flow 2f0d091 | `rde_eco` |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup -9.4 ps at SS, 1 of 29,579 endpoints (`tl_ready` to `u_egress.accepted[0]`) | not built |
-| hold | met at SS and FF | -32.0 ps at FF, -15.7 ps at TT, 1 endpoint (`u_map_front.run[396]_reg/SI`), both modes | not built |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup -7.7 ps at SS, 1 of 29,579 endpoints (`u_map_front.reached[1]` to `g_agu[0].u_agu.mapped[111]`); +88.3 ps at TT, +129.1 ps at FF | not built |
+| hold | met at SS and FF | +7.5 ps at FF, +11.4 ps at SS, +15.4 ps at TT, both modes | not built |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | not built |
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | not built |
 | starting utilization | 52% | 52.2% | not built |
-| SLVT share | at most 35% of cells | 2.1% of 62,554 | not built |
+| SLVT share | at most 35% of cells | 2.1% (1,307 of 62,623, `scripts/check_floorplan.py`) | not built |
 | routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | not built |
-| size | about 47,000 cells | 45,328 synthesized cells; 62,368 after the first repair round, 17,089 of them buffers (the flow's count, taps and fill aside) | not built |
+| size | about 47,000 cells | 45,328 synthesized cells; 62,437 after both repair rounds, 17,158 of them buffers (the flow's count, taps and fill aside) | not built |
 | static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | not built |
 | power | | 100.8 mW on the workload run | not built |
-| electrical | slew at most 320 ps at SS | 14 pins over, worst 361.8 ps (`_49770_/A1`) | not built |
-| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 77.9 ps at 7 clock pins; 50.7 ps at 1 of 2,127 port registers | not built |
-| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 143.1 ps at SS, 118.1 ps at FF; insertion 518.0 ps at SS | not built |
+| electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | not built |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 58.0 ps at SS at 199 of 2,127 `clk` port registers (48.3 ps at TT, 44.3 ps at FF) | not built |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 129.3 ps at SS, 96.9 ps at FF; insertion 505.2 ps at SS | not built |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | not built |
 | coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | not built |
 
@@ -68,9 +63,10 @@ Open items are listed under *Status*.
 Closed: the specification and interface description (doc/), the review table, the Python reference model, the
 Murphi models of the completion unit, the full RTL, the self-checking testbench, the constraints for both modes, and
 the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
-routing, the first repair round after routing, fill and the hand-off views. On the closing run's final database 25
-of sign-off's checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, routing, drc, lvs, power, ir,
-grid and placement, and our four-state, floorplan and scan checks pass (scan shift through all 16 chains).
+routing, two repair rounds after routing with the held route, threshold-voltage swaps, fill and the hand-off views.
+On the final database of flow 2f0d091, 26 of sign-off's checks pass, among them bench, coverage, mutants, gatesim,
+equiv, rtl, electrical, routing, drc, lvs, power, ir, grid and placement, and our four-state, floorplan and scan
+checks pass (scan shift through all 16 chains).
 
 The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
@@ -78,17 +74,21 @@ failing test.
 
 Open (each with its row in signoff/pending):
 
-- setup, hold, slew, clock slew and port skew: misses of the closing run's sign-off; the second repair round and
-  the vt stage met them in the stages' own timing and in sign-off's clocks check, but no sign-off has ended on a
-  database of the present flow (run record *Second repair round*);
-- our clock check: register skew 143.1 ps at SS and 118.1 ps at FF against 100 ps, insertion 518.0 ps against 500 ps
-  on the closing run (four delay buffers at the root of the ungated register tree), and one context macro 0.5 ps
-  after its registers at FF; after the second round, 120.4 ps at SS with insertion 494.2 ps (FF not read). The macro advance compares late arrivals while setup takes the reader's early one (about 40 ps of derate);
-- `rde_eco`: its logic patch on the final database is proved (47 cells added, 9 removed, equal to the patched
-  synthesis at all 30,411 endpoints), but its repair, route, views and `signoff run --record` have not run: its stage now routes
-  with the held route of the repair rounds, which has run only on the first round so far;
+- setup at SS: -7.7 ps at one endpoint, whose path ends in an AOI21x1 with 16.2 fF of load; the second round's
+  repair stopped on it (RSZ-0075) and the vt stage halved it; a larger size needs another repair round;
+- port skew at SS: 58.0 ps against 50 ps over 199 of the 2,127 `clk` port registers; the second round moves far
+  clock sinks but does not read port skew;
+- our clock check: register skew 129.3 ps at SS against 100 ps, insertion 505.2 ps against 500 ps (delay buffers at
+  the root of the ungated register tree, and registers far from their leaf), and two macros 12.3 and 2.4 ps after
+  their nearest registers at FF. The macro advance compares late arrivals while setup takes the reader's early one
+  (about 40 ps of derate);
+- the router on the whole database, which each repair round needs after its held route, spends its first three
+  passes (about 27 to 36 minutes) without mending a marker; why was not read;
+- `rde_eco`: its logic patch on the closing run's final database is proved (47 cells added, 9 removed, equal to the patched
+  synthesis at all 30,411 endpoints), but its repair, route, views and `signoff run --record` have not run: its stage routes
+  with the held route of the repair rounds, which has now run on both rounds of `rde`;
 - the `rde_eco` column of doc/integration.rst's figures table is empty;
-- the mutants check of the closing run's sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
+- the mutants check of sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
   stuck at 1). No port shows it. A bench check on the macro enable catches it, but only by binding into the design,
   which the design check refuses (run record *Staging chip enable and the bench*);
 - the RTL bench, built by Verilator and started with `+verilator+rand+reset+1` or `+2` (registers at ones or at
