@@ -73,13 +73,22 @@ VARIANT_MARGINS = VARIANT_SLEW_MARGIN=0 VARIANT_CAP_MARGIN=0 VARIANT_SETUP_MARGI
 # The frozen repair stage's router took 38 GB at 14 threads, about 6 GB of it before the workers start;
 # at 8 the variant can run beside sign-off of rde
 VARIANT_DRT_THREADS = 8
-$(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
+$(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
 	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
 	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py $(CORNER_INPUTS) \
 	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
-	  --outputs $@ $(VARIANT_FLOW)/final.def $(VARIANT_FLOW)/final.v $(VARIANT_FLOW)/final.timing.rpt \
+	  --outputs $@ $(VARIANT_FLOW)/7_eco.def $(VARIANT_FLOW)/7_eco.v $(VARIANT_FLOW)/7_eco.spef $(VARIANT_FLOW)/7_eco.timing.rpt \
 	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/eco.tcl && ECO_CHECK_PREFIX=variant ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
+
+# Threshold-voltage swaps on the stage's own extraction, with the frozen design's script and
+# settings: the repair above judges the new nets by estimate, and on the first routed try they left
+# setup at -23.3 ps over 67 endpoints of the AGUs (run record *Clock arrivals by flavour, and the
+# ECO with the vt stage*). No wire moves, so the size of the change stays the stage's.
+$(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/7_eco.odb FORCE
+	@BUILD=$(VARIANT_FLOW) STAGE_INPUT=$< STAGE_SPEF=$(VARIANT_FLOW)/7_eco.spef STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-vt \
+	  --after variant-eco --inputs flow/vt_swap.tcl $(CORNER_INPUTS) --vars VT_CLOCK_ $(TIMING_VARS) \
+	  --outputs $@ $(VARIANT_FLOW)/final.def $(VARIANT_FLOW)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/vt_swap.tcl
 
 eco-flow: $(VARIANT_FLOW)/final.odb $(VARIANT_DIR)/design.json
 

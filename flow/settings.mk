@@ -155,6 +155,26 @@ ECO_TOUCHUP_HOLD_MARGIN = 10
 ECO_TOUCHUP_SINK_REACH = 30
 ECO_TOUCHUP_SINK_NEAR = 0.34
 
+# Clock arrivals by flavour in the threshold-voltage stage (flow/vt_swap.tcl). Port registers
+# within 42 ps of the mean clock arrival, under the 50 ps of the port budgets, since sign-off's
+# extraction put the worst port register 2 ps nearer the mean than the flow's did (58.0 against
+# 60.0 ps on the same database); every register within 48 ps, so that the register skew stays
+# under the 100 ps of our own clock check. A port register's excess counts four times. Hold may
+# fall to 3 ps (the flow's hold at FF and sign-off's were both 7.5 ps on flow 2f0d091's final
+# database), setup's total negative slack by 1 ps a swap; clock-pin slew may not pass its
+# largest value before the stage. Each move judges the slack of its three best swaps at most (a
+# timing update takes about 6 s), and the step ends after 60 swaps, or when no register out of
+# band has a swap left that stands.
+export VT_CLOCK_PORTS = fd_* tl_* lf_* cr_*
+export VT_CLOCK_PORT_BAND = 42
+export VT_CLOCK_BAND = 48
+export VT_CLOCK_PORT_WEIGHT = 4
+export VT_CLOCK_HOLD_FLOOR = 3
+export VT_CLOCK_MAX_SLEW = 0
+export VT_CLOCK_MOVES = 60
+export VT_CLOCK_TRIES = 3
+export VT_CLOCK_TNS_STEP = 1
+
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*

@@ -178,7 +178,7 @@ proc no_worse {kind before after} {
     if {$kind eq "setup"} {
         return [expr {$hold_ws2 >= min($hold_ws, 0.0) && $hold_tns2 >= $hold_tns}]
     }
-    return [expr {$setup_ws2 >= min($setup_ws, 0.0) && $setup_tns2 >= $setup_tns}]
+    return [expr {$setup_ws2 >= min($setup_ws, 0.0) - 0.05 && $setup_tns2 >= $setup_tns - $::env(VT_CLOCK_TNS_STEP)}]
 }
 
 # Pins over the slew limit take a faster driver on their net
@@ -223,7 +223,269 @@ proc repair_slew {} {
     return $kept
 }
 
+# Clock arrivals by flavour. On the second round's result the ungated register tree reached its
+# registers about 50 ps after the gated trees (means 468 and 418 ps at SS), so its port registers
+# stood up to 60 ps after the mean clock arrival, where the port budgets allow 50 (run record *Both
+# repair rounds with the held route, the vt stage, and sign-off*). A clock cell's flavour moves the
+# arrival at every register below it by a few picoseconds with no wire moved, so this step swaps
+# clock cells, one flavour at a time, until the registers lie in their bands around the mean:
+# port registers within VT_CLOCK_PORT_BAND, every register within VT_CLOCK_BAND (half the
+# register skew of our own clock check), at SS (late arrivals) and at FF (early arrivals).
+# A swap stands only if it lowers the registers' excess over their bands and leaves setup, hold
+# (down to VT_CLOCK_HOLD_FLOOR), the slew misses and the largest clock-pin slew no worse.
+proc input_clock_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock cells from a register's leaf up to the clock port
+proc clock_path {inst} {
+    set cells {}
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL" || [lsearch -exact $cells $driver] >= 0} {
+            break
+        }
+        lappend cells $driver
+        set iterm [input_clock_iterm $driver]
+    }
+    return $cells
+}
+
+# The registers of clock clk, their clock pins and whether they sit on port paths
+proc clock_registers {} {
+    set port_cells {}
+    foreach port [get_ports $::env(VT_CLOCK_PORTS)] {
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin [get_pins -quiet $pins] {
+            dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set ::clock_pins {}
+    set ::clock_port {}
+    set ::clock_insts {}
+    set ::clock_index {}
+    foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match {*DFF*} [get_property $cell ref_name]] && ![string match {SDF*} [get_property $cell ref_name]]} continue
+        lappend ::clock_pins $pin
+        lappend ::clock_port [dict exists $port_cells [get_full_name $cell]]
+        lappend ::clock_insts [sta::sta_to_db_inst $cell]
+        dict set ::clock_index [sta::sta_to_db_inst $cell] [expr {[llength $::clock_insts] - 1}]
+    }
+    puts "vt: [llength $::clock_pins] registers of clk, [tcl::mathop::+ {*}$::clock_port] of them on port paths"
+}
+
+# Clock arrivals of the registers at SS (late) and FF (early)
+proc clock_arrivals {} {
+    return [list [lmap pin $::clock_pins {get_property $pin arrival_max_rise}] \
+        [lmap pin $::clock_pins {get_property $pin arrival_min_rise}]]
+}
+
+# Excess of the registers over their bands, in ps, at SS and FF; the registers in excess, largest
+# first, each with the way its arrival should go (+1 earlier, -1 later); the worst port deviation
+# and register spread at each corner
+proc clock_cost {arrivals} {
+    set result {}
+    set cost 0.0
+    set excess {}
+    foreach corner {max min} list $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
+        set port_dev 0.0
+        set index 0
+        foreach arrival $list port $::clock_port {
+            set dev [expr {$arrival - $mean}]
+            set over [expr {abs($dev) - $::env(VT_CLOCK_BAND)}]
+            if {$port} {
+                set port_dev [expr {max($port_dev, abs($dev))}]
+                set over [expr {max($over, $::env(VT_CLOCK_PORT_WEIGHT) * (abs($dev) - $::env(VT_CLOCK_PORT_BAND)))}]
+            }
+            if {$over > 0} {
+                set cost [expr {$cost + $over}]
+                lappend excess [list $index $over [expr {$dev > 0 ? 1 : -1}]]
+            }
+            incr index
+        }
+        lappend result $corner [format %.1f $port_dev] [format %.1f [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]]
+    }
+    return [list $cost [lsort -real -decreasing -index 1 $excess] $result]
+}
+
+# Indices of the registers below a clock cell
+proc registers_below {inst} {
+    if {[info exists ::below($inst)]} {
+        return $::below($inst)
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set cell [$load getInst]
+            if {[dict exists $::clock_index $cell]} {
+                lappend found [dict get $::clock_index $cell]
+            } elseif {[input_clock_iterm $cell] eq $load} {
+                lappend found {*}[registers_below $cell]
+            }
+        }
+    }
+    set ::below($inst) $found
+    return $found
+}
+
+# The arrivals after a swap of a clock cell, estimated from the change of arrival at its output:
+# each register below it moves by as much
+proc arrivals_after {arrivals inst before after} {
+    set result {}
+    foreach list $arrivals old $before new $after {
+        set delta [expr {$new - $old}]
+        foreach index [registers_below $inst] {
+            lset list $index [expr {[lindex $list $index] + $delta}]
+        }
+        lappend result $list
+    }
+    return $result
+}
+
+proc output_arrivals {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+        }
+    }
+}
+
+# The largest slew at the pins that a clock cell drives, at SS
+proc load_slew {inst} {
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $slew
+}
+
+proc clock_swappable {inst} {
+    set name [$inst getName]
+    return [expr {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match macro_clkbuf* $name]
+        || [string match gate_delay_* $name] || [string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# A clock swap stands if setup, hold, the slew misses and the slew at the cell's loads are no worse
+# (the excess is judged first, since the clock arrivals alone cost the timer far less than slack).
+# Setup's worst slack may move by the timer's rounding (0.05 ps), its total by VT_CLOCK_TNS_STEP.
+proc clock_swap_stands {before after slew slew2} {
+    lassign $before setup_ws setup_tns hold_ws hold_tns slews
+    lassign $after setup_ws2 setup_tns2 hold_ws2 hold_tns2 slews2
+    return [expr {$setup_ws2 >= min($setup_ws, 0.0) - 0.05 && $setup_tns2 >= $setup_tns - $::env(VT_CLOCK_TNS_STEP)
+        && $hold_ws2 >= min($hold_ws, $::env(VT_CLOCK_HOLD_FLOOR)) && $hold_tns2 >= $hold_tns
+        && $slews2 <= $slews && $slew2 <= max($slew, $::env(VT_CLOCK_MAX_SLEW))}]
+}
+
+# Each move takes the register with the largest excess whose leaf is not yet settled, tries each
+# cell of its clock path one flavour towards its band, and keeps the swap that lowers the excess
+# most. A leaf whose registers no swap helps is settled.
+proc balance_clocks {} {
+    set start [clock seconds]
+    clock_registers
+    set settled {}
+    set kept 0
+    set arrivals [clock_arrivals]
+    set before [state]
+    set estimates {}
+    set failed {}
+    lassign [clock_cost $arrivals] cost excess figures
+    puts "vt: clocks before: excess [format %.1f $cost] ps, [llength $excess] registers out of band;\
+        port deviation and spread at SS, FF: $figures"
+    for {set move 1} {$kept < $::env(VT_CLOCK_MOVES) && $cost > 0} {incr move} {
+        set chosen {}
+        foreach item $excess {
+            lassign $item index over way
+            set inst [lindex $::clock_insts $index]
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $settled $leaf,$way]} {
+                set chosen [list $inst $leaf $way]
+                break
+            }
+        }
+        if {![llength $chosen]} {
+            break
+        }
+        lassign $chosen inst leaf way
+        # The excess of each swap first, estimated, then the slack of the best VT_CLOCK_TRIES until
+        # one stands. Until a swap stands, a cell's estimate and a failed judgement are kept, since
+        # the registers after the first share most of its clock path.
+        set tried {}
+        foreach cell [clock_path $inst] {
+            if {![clock_swappable $cell]} continue
+            set other [twin $cell $way]
+            if {$other eq "NULL" || [dict exists $failed $cell]} continue
+            if {![dict exists $estimates $cell]} {
+                set old [$cell getMaster]
+                set at [output_arrivals $cell]
+                swap [get_cells [$cell getName]] $other
+                dict set estimates $cell [lindex [clock_cost [arrivals_after $arrivals $cell $at [output_arrivals $cell]]] 0]
+                swap [get_cells [$cell getName]] $old
+            }
+            set cost2 [dict get $estimates $cell]
+            if {$cost2 < $cost - 0.05} {
+                lappend tried [list $cell [$cell getMaster] $other $cost2]
+            }
+        }
+        set best {}
+        foreach item [lrange [lsort -real -index 3 $tried] 0 [expr {$::env(VT_CLOCK_TRIES) - 1}]] {
+            lassign $item cell old other
+            set slew [load_slew $cell]
+            swap [get_cells [$cell getName]] $other
+            if {[clock_swap_stands $before [state] $slew [load_slew $cell]]} {
+                set best $item
+                break
+            }
+            swap [get_cells [$cell getName]] $old
+            dict set failed $cell 1
+        }
+        if {![llength $best]} {
+            dict set settled $leaf,$way 1
+            continue
+        }
+        set before [state]
+        set estimates {}
+        set failed {}
+        lassign $best cell old other
+        lappend ::swaps [list clock [$cell getName] [$old getName] [$other getName] [$inst getName]]
+        incr kept
+        set arrivals [clock_arrivals]
+        lassign [clock_cost $arrivals] cost excess figures
+        puts "vt: clock swap $move: [$cell getName] [$old getName] to [$other getName] for [$inst getName]:\
+            excess [format %.1f $cost] ps, [llength $excess] out of band; $figures; $before;\
+            [expr {[clock seconds] - $start}] s"
+    }
+    puts "vt: clocks after $kept swaps: excess [format %.1f $cost] ps, [llength $excess] registers out of band;\
+        port deviation and spread at SS, FF: $figures"
+    return $kept
+}
+
 puts "vt: before: [state] (setup WS, TNS; hold WS, TNS; slew misses)"
+puts "vt: [balance_clocks] swaps for the clock arrivals: [state]"
 puts "vt: [repair_slew] swaps for slew: [state]"
 puts "vt: [repair_kind setup 4] swaps for setup: [state]"
 puts "vt: [repair_kind hold 4] swaps for hold: [state]"
