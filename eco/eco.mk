@@ -70,8 +70,10 @@ $(VARIANT_FLOW)/start.spef: $(VARIANT_START) FORCE
 # Patch, placement, repair, incremental route, fill, and the timing of the result. The repair
 # takes only what misses outright.
 VARIANT_MARGINS = VARIANT_SLEW_MARGIN=0 VARIANT_CAP_MARGIN=0 VARIANT_SETUP_MARGIN=0 VARIANT_HOLD_MARGIN=0
-# The frozen repair stage's router took 38 GB at 14 threads, about 6 GB of it before the workers start;
-# at 8 the variant can run beside sign-off of rde
+# The frozen repair stage's router took 38 GB at 14 threads, about 6 GB of it before the workers start.
+# The router's check in this stage (about 34 GB) does not fit beside a sign-off run: one such pair ran
+# the machine out of memory and the kernel ended the stage (run record *Clock arrivals by flavour, and
+# the ECO with the vt stage*). make signoff runs them one after the other.
 VARIANT_DRT_THREADS = 8
 $(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
