@@ -56,7 +56,7 @@ whole length as an ideal source, so the top's grid must reach every strap, and t
 straps.
 
 The static IR drop limit of 3% per rail applies to the sum of the top's drop and the block's own. The top may take
-what the block leaves of it, which the table at the end of this page gives for the closing run. The block's power on
+what the block leaves of it, which the table at the end of this page gives for the signed-off run. The block's power on
 the sustained workload at TT is in the same table.
 
 Clocks and resets
@@ -81,7 +81,7 @@ SS (0.63 V, 100 C) and FF with 5% on-chip variation on cells and wires. The ``cl
 500 ps of insertion delay and 100 ps of skew over its registers. The top has to deliver ``clk`` at the block's pin that
 much earlier than at its own registers, so that both sets of registers are clocked together. Both Liberty views give
 the insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and the table at the end
-of this page gives the closing run's figures.
+of this page gives the signed-off run's figures.
 
 Each reset is sampled by two flip-flops in its own domain, so it acts two edges after the pin changes. The two resets
 may be used alone or together. The constraints bound the path from each reset pin to its synchronizer by one core
@@ -160,7 +160,7 @@ are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock doma
 registers, and chains 1 to 15 share the ``clk`` registers about equally. The reset synchronizer flip-flops are not
 scanned. The scan flops have only an inverted output, so a chain inverts the data when it has an odd number of
 inverting stages. ``make scan-shift`` traces the chains of the routed netlist and writes each chain's length and
-inversion to build/scan_shift/chains.txt, and the table below gives them for the closing run. The hand-off has no test
+inversion to build/scan_shift/chains.txt, and the table below gives them for the signed-off run. The hand-off has no test
 patterns.
 
 Memories
@@ -223,13 +223,13 @@ ports of the netlist and of both Liberty views, the clock arcs of ``clk`` and ``
 clock-to-output, each clock-to-output arc against the late arrival that OpenSTA computes on the view netlist and SPEF,
 and the readback of both SDC views at both corners. It is our own check of the hand-off, not part of the sign-off.
 
-Figures of the closing run
---------------------------
+Figures of the signed-off run
+-----------------------------
 
-These figures come from the closing run of ``rde`` (run record *Closing run*; flow of commit 7f46893, RTL frozen at
-3e42258), whose final database is the first repair round's result, and from its views in build/flow/views.
-``rde_eco`` has not been built: its stage chain has run only to its proved logic patch on that database, so its
-column is empty.
+These figures come from the final database of ``rde`` that sign-off passed (run record *Clock arrivals by flavour,
+and the ECO with the vt stage*; flow of commit 98089d9, RTL frozen at 3e42258) and from its views in
+build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and ``scripts/clock_skew.sh``.
+``rde_eco`` had not been built on this database at this commit, so its column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -239,36 +239,41 @@ column is empty.
      - ``rde_eco``
      - source
    * - run record and commit
-     - *Closing run*, 7f46893
+     - *Clock arrivals by flavour, and the ECO with the vt stage*, 98089d9
      - not built
      -
    * - ``clk`` insertion delay, min to max at SS and at FF
-     - clock tree paths of the views: 246.3 to 434.2 ps at SS, 160.7 to 292.3 ps at FF; at the registers 374.9 to
-       518.0 ps at SS and 211.1 to 329.2 ps at FF
+     - clock tree paths of the views: 252.9 to 391.8 ps at SS, 170.4 to 266.2 ps at FF; at the registers 375.9 to
+       476.2 ps at SS and 212.0 to 301.8 ps at FF
      - not built
      - Liberty views, ``scripts/check_views.sh``; ``scripts/clock_skew.sh``
    * - ``clk`` register skew at SS and at FF
-     - 143.1 ps and 118.1 ps (our target 100 ps, missed)
+     - 100.3 ps and 89.8 ps (our target 100 ps, missed by 0.3 ps at SS)
      - not built
      - ``scripts/clock_skew.sh``
    * - clock-to-output at 10 fF, SS and FF
-     - ``clk`` 456.9 to 671.5 ps at SS, 265.1 to 401.2 ps at FF; ``pclk`` 208.5 to 311.4 ps at SS, 117.4 to 163.9 ps
+     - ``clk`` 457.6 to 651.6 ps at SS, 265.7 to 400.5 ps at FF; ``pclk`` 208.3 to 311.3 ps at SS, 117.3 to 163.7 ps
        at FF
      - not built
      - Liberty views, ``scripts/check_views.sh``
    * - earliest output arrival below the FF view (hold margin at the outputs)
-     - up to 159.6 ps on ``clk``, 22.8 ps on ``pclk``
+     - up to 159.2 ps on ``clk``, 22.7 ps on ``pclk``
      - not built
      - ``scripts/check_views.sh``
    * - largest setup and hold at the inputs, SS and FF
-     - ``clk`` setup 117.4 ps and hold 260.0 ps at SS, 65.2 ps and 161.4 ps at FF; ``pclk`` setup 225.2 ps and hold
-       -53.4 ps at SS, 112.6 ps and -19.3 ps at FF
+     - ``clk`` setup 127.7 ps and hold 259.1 ps at SS, 59.6 ps and 159.4 ps at FF; ``pclk`` setup 225.0 ps and hold
+       -53.0 ps at SS, 112.7 ps and -18.8 ps at FF
      - not built
      - Liberty views, ``scripts/check_views.sh``
    * - worst setup and hold slack by mode and corner
-     - setup -9.4 ps at SS (func, 1 endpoint); hold -15.7 ps at TT and -32.0 ps at FF in both modes (1 scan input)
+     - setup +4.3 ps at SS, +90.5 ps at TT, +129.8 ps at FF; hold +3.8 ps at FF, +11.0 ps at TT, +17.7 ps at SS, in
+       both modes
      - not built
      - ``signoff run``, slack
+   * - port skew over the ``clk`` port registers, SS, TT and FF
+     - 43.2, 39.3 and 38.1 ps (at most 50 ps)
+     - not built
+     - ``signoff run``, clocks
    * - block's own IR drop, ``VDD`` and ``VSS``, and the top's share of 3%
      - 0.83% (5.79 mV) on ``VDD`` and 0.99% (6.91 mV) on ``VSS``, static, with ideal supplies at the M9 pins;
        2.2% and 2.0% of the 3% are left for the grid above

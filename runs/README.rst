@@ -259,6 +259,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,437
      - 263.3 x 175.5 core
      - `held repair rounds and sign-off <2026-12-23-held-repair-rounds-and-signoff.rst>`_
+   * - clock swaps in the vt stage, sign-off: SIGNOFF PASS ``rde``
+     - 98089d9
+     - sign-off
+     - +4.3
+     - 0
+     - +3.8
+     - none
+     - routing, drc, lvs pass
+     - 62,437
+     - 263.3 x 175.5 core
+     - `clock arrivals by flavour <2026-12-23-clock-arrivals-by-flavour.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
