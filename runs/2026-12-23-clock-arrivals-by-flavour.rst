@@ -111,7 +111,7 @@ After ``vt``, make rebuilt ``final``, the hand-off views, the final report and t
 signoff/rde.toml --record -j 8`` first ended ``SIGNOFF FAIL rde (not signed off): 26 passed; failed: slack,
 clocks``, each only on its pending row (``nothing fails under the pending row rde:slack:setup/func/SS: remove the
 row``, the same for ``rde:clocks:port_skew/func/SS/clk``). With both rows removed from signoff/pending the same run
-gave (1,049 s; runs/signoff.csv written by it)::
+gave (1,093 s; runs/signoff.csv written by it)::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed
@@ -165,3 +165,82 @@ against 100 ps (arrivals 375.9 to 476.2 ps; insertion 476.2 ps now passes its 50
 the ``g_context[2]`` macro's clock comes 9.8 ps after its 16 nearest registers against its 0 to 100 ps advance
 (12.3 ps before; staging bank 0 now passes). Its row in signoff/pending carries these figures. The search weighs
 registers only; a macro's advance is not among its bands, which is the next change to make here.
+
+The ECO's stage chain with the vt stage
+---------------------------------------
+
+The ECO's stage (``eco/eco.tcl``) had not run before this session. Its first run started from the previous final
+database (flow 2f0d091) and ended in 5,018 s: the patch (47 cells added, 9 removed), repair (5 buffers for fanout,
+setup resizes), 155 nets routed in the scratch session with every other wire held, 44 new markers, and the router
+on the whole database to 0. Its result missed setup by 23.3 ps at SS over 67 endpoints of the AGUs (TNS -379.9 ps):
+the repair judges new nets by estimate, and its own figure (-5.7 ps at its end) was 18 ps better than the routed one.
+The vt stage's script, run by hand on that result (not a make run), took it to +0.1 ps with 12 clock and 21 data-path
+swaps. Since commit 98089d9 the variant's chain is patch, repair and held route (now writing 7_eco.*), then the vt
+stage with the frozen design's script and settings, which writes final.*.
+
+Its second run, on the signed-off database, was ended by the kernel after 463 s: its router's check (about 34 GB)
+ran beside the first sign-off run of ``rde``, and the machine ran out of memory. eco/eco.mk now says so; ``make
+signoff`` runs them one after the other. The third run ran alone:
+
+.. list-table:: The ECO's stages on the signed-off database (build/eco/flow/times.txt and the stage logs)
+   :header-rows: 1
+
+   * - figure
+     - ``variant-eco``
+     - ``variant-vt``
+   * - stage time
+     - 4,718 s
+     - 401 s
+   * - change
+     - 47 cells added and 9 removed by the patch; 5 buffers for fanout, 19 resizes (11 of them threshold voltage) and
+       2 pin swaps for setup; 170 changed nets, 168 routed in the scratch session
+     - 2 clock swaps (``clkbuf_2_1_0_clk_regs``, ``clkbuf_5_6_0_clk_regs``), 21 data-path swaps for setup
+   * - markers
+     - 51 new after the scratch route; router on the whole database 263, 263, 263, 11, 0 in 54 minutes; its check
+       of the result: 6 markers not in the check of the input (sign-off's routing check judges them)
+     - no wire moves
+   * - setup at SS, WS / TNS (ps)
+     - -27.6 / -415.0
+     - +0.2 / 0
+   * - hold at FF (ps)
+     - +3.6
+     - +3.6
+   * - port register deviation, SS / FF; register spread, SS / FF (ps)
+     -
+     - 44.0 / 36.2; 96.5 / 75.0
+
+Sign-off of ``rde_eco``
+-----------------------
+
+``make eco-views`` built its views (CHECK-VIEWS PASS), and ``signoff run signoff/rde_eco.toml --record -j 8``
+gave (1,197 s; its rows in runs/signoff.csv)::
+
+    PASS  frozen       2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  goals        4 of 5 items passed
+            fail nets_rerouted: 403 (at most 200)
+    SIGNOFF FAIL rde_eco (not signed off): 28 passed; failed: goals
+
+Setup +0.2 ps at SS (``u_map_front.run_pair[26]`` to ``u_map_front.reached[5]``), hold +3.6 ps at FF, port skew 41.5,
+37.0 and 38.5 ps at SS, TT and FF, cells added 52 (at most 60), IR drop and power as ``rde``'s. The goal on
+rerouted nets was set from the change's estimate before any routed run (133 nets with new pins or cells, with room
+for buffers and for nets rerouted to reach their pins). The held route routed 168 nets; the router on the whole
+database, which mended the 51 new markers where routed nets meet kept wires, routed again the neighbours that it
+ripped up, and sign-off counts 403 nets whose wires differ from the start. The goal stays as it is, and the miss has
+its row in signoff/pending. A second held try over the kept nets of those markers, in place of the router on the
+whole database, is the change to try next; on ``rde``'s first round such a try made more markers than it mended
+(eco_route.tcl), but the ECO's markers are a third as many.
+
+Our own checks on the ECO's database: scan shift (16 chains, 0 bits wrong) and floorplan (20 of 20; SLVT 1,342 of
+62,666) pass; the clock check passes at SS (register skew 96.5 ps, insertion 472.6 ps) and fails at FF, where the
+``g_context[2]`` macro's clock comes 10.2 ps after its 16 nearest registers.
+
+The router's first passes
+-------------------------
+
+The router on the whole database counted 263 markers after each of its first three passes on the ECO's stage and
+then 11 and 0; those three passes took 45 of its 54 minutes. The repair rounds of ``rde`` showed the same (672 three
+times, then 73; 377, 371, 371, then 27). Why its first passes mend nothing was not read: the router's source is not
+on this machine, and its log gives counts only.

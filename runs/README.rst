@@ -270,6 +270,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,437
      - 263.3 x 175.5 core
      - `clock arrivals by flavour <2026-12-23-clock-arrivals-by-flavour.rst>`_
+   * - ``rde_eco`` on the signed-off database, with the vt stage: SIGNOFF FAIL on its rerouted-net goal
+     - 98089d9
+     - sign-off
+     - +0.2
+     - 0
+     - +3.6
+     - none
+     - routing, drc, lvs pass
+     - 62,480
+     - 263.3 x 175.5 core
+     - `clock arrivals by flavour <2026-12-23-clock-arrivals-by-flavour.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

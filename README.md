@@ -11,8 +11,10 @@ vt stage*: flow of commit 98089d9, RTL frozen at 3e42258), with setup +4.3 ps at
 port registers within 43.2 ps of the mean clock arrival (at most 50 ps). Our four-state, floorplan and scan checks
 pass on that database; our own clock check does not (register skew 100.3 ps at SS against 100 ps, and one context
 macro's clock 9.8 ps after its nearest registers at FF), and it stays open in signoff/pending.
-`rde_eco` has not been signed off: its stage chain, now with the vt stage after its repair, was building on this
-database at this commit; release 1.0 has not been made.
+`rde_eco`, the bit-bucket ECO built on that database, is not signed off: `SIGNOFF FAIL rde_eco (not signed off): 28
+passed; failed: goals`, on one of its own goals on the size of the change (403 nets rerouted against at most 200);
+every other check passes, setup among them at +0.2 ps. The miss has had its row in signoff/pending since that run.
+Release 1.0 has not been made (see *Release 1.0*).
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -21,25 +23,28 @@ database at this commit; release 1.0 has not been made.
 Figures of the final database of flow 98089d9 (RTL 3e42258): sign-off's from `signoff run signoff/rde.toml --record
 -j 8` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
 `scripts/clock_skew.sh` on the same database (run record *Clock arrivals by flavour, and the ECO with the vt stage*).
-`rde_eco` has no figures yet: its stage chain had not finished on this database at this commit.Every figure that involves the macros is an estimate, because their Liberty views are typical only.
+The `rde_eco` column is from its final database, built on that of `rde` by its stage chain, and from `signoff run
+signoff/rde_eco.toml --record -j 8` and our own checks on it (same record). Every figure that involves the macros is
+an estimate, because their Liberty views are typical only.
 
 | target | specification | `rde`, flow 98089d9 | `rde_eco` |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.3 ps at SS (`u_map_front.reached[1]` to `g_agu[0].u_agu.mapped[111]`); +90.5 ps at TT, +129.8 ps at FF | not built |
-| hold | met at SS and FF | +3.8 ps at FF, +17.7 ps at SS, +11.0 ps at TT, both modes | not built |
-| throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | not built |
-| latency | at most 13 cycles | 13; 41 behind two three-pass beats | not built |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.3 ps at SS (`u_map_front.reached[1]` to `g_agu[0].u_agu.mapped[111]`); +90.5 ps at TT, +129.8 ps at FF | setup +0.2 ps at SS (`u_map_front.run_pair[26]` to `u_map_front.reached[5]`); +92.0 ps at TT, +127.7 ps at FF |
+| hold | met at SS and FF | +3.8 ps at FF, +17.7 ps at SS, +11.0 ps at TT, both modes | +3.6 ps at FF, +13.7 ps at SS, +10.7 ps at TT, both modes |
+| throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | 1000 (bench of the patched testbench) |
+| latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
-| SLVT share | at most 35% of cells | 2.1% (1,314 of 62,623, `scripts/check_floorplan.py`) | not built |
-| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | not built |
-| size | about 47,000 cells | 45,328 synthesized cells; 62,437 after both repair rounds, 17,158 of them buffers (the flow's count, taps and fill aside) | not built |
-| static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | not built |
-| power | | 100.8 mW on the workload run | not built |
-| electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | not built |
-| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 43.2 ps at SS, 39.3 ps at TT, 38.1 ps at FF over the 2,127 `clk` port registers | not built |
-| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 100.3 ps at SS (missed), 89.8 ps at FF; insertion 476.2 ps at SS; `g_context[2]` macro 9.8 ps after its registers at FF (missed) | not built |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | not built |
-| coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | not built |
+| SLVT share | at most 35% of cells | 2.1% (1,314 of 62,623, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
+| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) |
+| size | about 47,000 cells | 45,328 synthesized cells; 62,437 after both repair rounds, 17,158 of them buffers (the flow's count, taps and fill aside) | 45,475 synthesized cells; 62,480 after its stages, 17,163 of them buffers |
+| static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | 0.83% VDD, 0.99% VSS |
+| power | | 100.8 mW on the workload run | 100.9 mW on the workload run |
+| electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | pass, worst 312.8 ps (`_48461_/B2`) |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 43.2 ps at SS, 39.3 ps at TT, 38.1 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 41.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 100.3 ps at SS (missed), 89.8 ps at FF; insertion 476.2 ps at SS; `g_context[2]` macro 9.8 ps after its registers at FF (missed) | 96.5 ps at SS, 89.3 ps at FF; insertion 472.6 ps at SS; `g_context[2]` macro 10.2 ps after its registers at FF (missed) |
+| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added; 403 nets rerouted (missed) |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | 96.7% (29 of 30), 100% of 20; the same survivor |
+| coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches |
 
 ## Release 1.0
 
@@ -74,8 +79,12 @@ Open (the items that sign-off or our own checks judge have their row in signoff/
   9.8 ps after its 16 nearest registers against its 0 to 100 ps advance. The vt stage's clock swaps weigh registers
   only and stopped where every further swap worsened setup or hold; a band for each macro's advance is the next
   change;
-- `rde_eco`: its logic patch is proved and its stage chain (repair and held route, then the vt stage) was
-  building on the signed-off database at this commit; its views and sign-off have not run on it;
+- `rde_eco`'s goal on rerouted nets: 403 against at most 200. Its held route routes the 168 changed nets, and the
+  router on the whole database, which mends the 51 new markers where they meet kept wires, routes again the
+  neighbours that it rips up. A second held try over the kept nets of those markers, in place of the router on the
+  whole database, is the next change to try for the ECO;
+- our clock check on `rde_eco`: register skew 96.5 ps at SS passes, but the `g_context[2]` macro's clock comes
+  10.2 ps after its nearest registers at FF (no row of its own: `scripts/signoff.sh` runs our checks on `rde`);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes (about 27 to 36 minutes) without mending a marker; why was not read;
 - the mutants check of sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
