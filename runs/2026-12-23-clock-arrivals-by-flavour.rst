@@ -244,3 +244,12 @@ The router on the whole database counted 263 markers after each of its first thr
 then 11 and 0; those three passes took 45 of its 54 minutes. The repair rounds of ``rde`` showed the same (672 three
 times, then 73; 377, 371, 371, then 27). Why its first passes mend nothing was not read: the router's source is not
 on this machine, and its log gives counts only.
+
+Release bars
+------------
+
+``signoff run --release -j 8`` on both configurations, each with its own ``--out``, after the runs above:
+``SIGNOFF PASS rde: 29 passed`` and ``SIGNOFF FAIL rde_eco (not signed off): 29 passed; failed: goals`` (the open
+goal on rerouted nets fails under the release bars). The record check passed on both against runs/signoff.csv.
+Release 1.0 was not made: it needs one ``make signoff`` from a clean checkout with an empty build folder, which
+this session did not run.

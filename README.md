@@ -48,15 +48,15 @@ an estimate, because their Liberty views are typical only.
 
 ## Release 1.0
 
-Not made. A release needs one `make signoff` from a clean checkout at the release commit that gives these figures,
-and SIGNOFF PASS on `rde` and `rde_eco`. `signoff run --release` ran on both at commit 533ca28 (run record *Closing
-run*):
+Not made. A release needs one `make signoff` from a clean checkout at the release commit, with `build/` empty, that
+gives these figures, and SIGNOFF PASS on `rde` and `rde_eco`. That run takes many hours and has not been made; the
+databases signed off here were built by make stage by stage, each stage kept while its inputs' content was unchanged.
+`signoff run --release` ran on both databases of flow 98089d9 (run record *Clock arrivals by flavour, and the ECO
+with the vt stage*):
 
-- `rde`: `SIGNOFF FAIL rde (not signed off): 26 passed; failed: slack, clocks, electrical` (the release bars fail
-  every open item; the record check passed against runs/signoff.csv);
-- `rde_eco`: `SIGNOFF FAIL rde_eco (not signed off): 6 passed` (lock, size, design, bench, coverage and mutants on
-  the patched RTL and testbench); every check that reads its routed database ends in an error, since
-  build/eco/flow/final.odb has not been built, and runs/signoff.csv has no row for it.
+- `rde`: `SIGNOFF PASS rde: 29 passed` (the record check passed against runs/signoff.csv);
+- `rde_eco`: `SIGNOFF FAIL rde_eco (not signed off): 29 passed; failed: goals`: the release bars fail its open goal
+  on rerouted nets (403 against at most 200); the record check passed.
 
 Open items are listed under *Status*.
 
