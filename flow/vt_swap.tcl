@@ -1,6 +1,7 @@
 # Threshold-voltage swaps on the routed database. The R, L and SL flavours of a cell differ only in
 # their implant layers (checked here for each pair of masters), so no wire moves and the extraction
-# stands. A swap is kept only if it mends its own miss and leaves the other checks no worse.
+# stands. A swap is kept only if it mends its own miss and leaves the other checks no worse. Clock
+# cells come first, for the clock arrivals (balance_clocks), then data-path cells for slew, setup and hold.
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
@@ -73,7 +74,8 @@ proc twin {inst step} {
     return $other
 }
 
-# The clock tree's own cells keep their flavour: a swap there moves the arrival at every sink
+# The data-path swaps leave the clock tree's own cells alone: a swap there moves the arrival at every
+# sink below it, which only the clock search (balance_clocks) weighs
 proc swappable {inst} {
     if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
         return 0

@@ -67,7 +67,8 @@ Murphi models of the completion unit, the full RTL, the self-checking testbench,
 the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
 routing, two repair rounds after routing with the held route, threshold-voltage swaps of clock and data-path cells,
 fill and the hand-off views. `rde` is signed off on the final database of flow 98089d9 (SIGNOFF PASS, 28 checks), and
-our four-state, floorplan and scan checks pass there (scan shift through all 16 chains).
+our four-state, floorplan and scan checks pass there (scan shift through all 16 chains). The bit-bucket ECO
+`rde_eco` is built on that database by its own stage chain and passes 28 of its 29 checks.
 
 The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
@@ -86,7 +87,8 @@ Open (the items that sign-off or our own checks judge have their row in signoff/
 - our clock check on `rde_eco`: register skew 96.5 ps at SS passes, but the `g_context[2]` macro's clock comes
   10.2 ps after its nearest registers at FF (no row of its own: `scripts/signoff.sh` runs our checks on `rde`);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
-  passes (about 27 to 36 minutes) without mending a marker; why was not read;
+  passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
+  ECO's stage); why was not read, since the router's source is not on this machine;
 - the mutants check of sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
   stuck at 1). No port shows it. A bench check on the macro enable catches it, but only by binding into the design,
   which the design check refuses (run record *Staging chip enable and the bench*);
