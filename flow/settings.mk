@@ -162,9 +162,9 @@ ECO_TOUCHUP_SINK_NEAR = 0.34
 # under the 100 ps of our own clock check. A port register's excess counts four times. Hold may
 # fall to 3 ps (the flow's hold at FF and sign-off's were both 7.5 ps on flow 2f0d091's final
 # database), setup's total negative slack by 1 ps a swap; clock-pin slew may not pass its
-# largest value before the stage. Each move judges the slack of its three best swaps at most (a
-# timing update takes about 6 s), and the step ends after 60 swaps, or when no register out of
-# band has a swap left that stands.
+# largest value before the stage (VT_CLOCK_MAX_SLEW at 0; a figure in ps would set the bar). Each move judges the slack of its three best swaps at most (a
+# timing update takes about 6 s), the next move on the same sink the next three; the step ends after
+# 60 swaps, or when no sink out of band has a swap left that stands.
 export VT_CLOCK_PORTS = fd_* tl_* lf_* cr_*
 export VT_CLOCK_PORT_BAND = 42
 export VT_CLOCK_BAND = 48
@@ -174,6 +174,15 @@ export VT_CLOCK_MAX_SLEW = 0
 export VT_CLOCK_MOVES = 60
 export VT_CLOCK_TRIES = 3
 export VT_CLOCK_TNS_STEP = 1
+# Setup's worst slack may fall to 3 ps as hold's does, once the data-path setup swaps have run ahead
+# of the clock search. Each macro clock pin is held to its designed advance on the mean of its 16
+# nearest registers, 0 to 100 ps, with 5 ps kept at each end: our own clock check reads each corner's
+# late arrivals alone, this stage the early ones at FF (5% derate on about 200 ps). A macro's excess
+# counts eight times, since one pin stands against a leaf of registers.
+export VT_CLOCK_SETUP_FLOOR = 3
+export VT_CLOCK_MACRO_GROUP = 16
+export VT_CLOCK_MACRO_MARGIN = 5
+export VT_CLOCK_MACRO_WEIGHT = 8
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

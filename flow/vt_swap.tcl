@@ -244,10 +244,9 @@ proc input_clock_iterm {inst} {
     return NULL
 }
 
-# Clock cells from a register's leaf up to the clock port
-proc clock_path {inst} {
+# Clock cells from a sink's clock pin up to the clock port
+proc clock_path {iterm} {
     set cells {}
-    set iterm [$inst findITerm CLK]
     while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         set driver NULL
         foreach other [[$iterm getNet] getITerms] {
@@ -264,7 +263,9 @@ proc clock_path {inst} {
     return $cells
 }
 
-# The registers of clock clk, their clock pins and whether they sit on port paths
+# The sinks of clock clk: its registers, their clock pins and whether they sit on port paths, and
+# after them the macro clock pins, each with its VT_CLOCK_MACRO_GROUP nearest registers, as our own
+# clock check groups them
 proc clock_registers {} {
     set port_cells {}
     foreach port [get_ports $::env(VT_CLOCK_PORTS)] {
@@ -279,17 +280,48 @@ proc clock_registers {} {
     }
     set ::clock_pins {}
     set ::clock_port {}
-    set ::clock_insts {}
+    set ::clock_iterms {}
     set ::clock_index {}
+    set places {}
     foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
         set cell [get_cells -of_objects $pin]
         if {![string match {*DFF*} [get_property $cell ref_name]] && ![string match {SDF*} [get_property $cell ref_name]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
         lappend ::clock_pins $pin
         lappend ::clock_port [dict exists $port_cells [get_full_name $cell]]
-        lappend ::clock_insts [sta::sta_to_db_inst $cell]
-        dict set ::clock_index [sta::sta_to_db_inst $cell] [expr {[llength $::clock_insts] - 1}]
+        dict set ::clock_index $iterm [llength $::clock_iterms]
+        lappend ::clock_iterms $iterm
+        lassign [$iterm getAvgXY] found x y
+        lappend places [list $x $y]
     }
-    puts "vt: [llength $::clock_pins] registers of clk, [tcl::mathop::+ {*}$::clock_port] of them on port paths"
+    set ::register_count [llength $::clock_pins]
+    set ::macro_groups {}
+    foreach master $::env(MACRO_NAMES) {
+        foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+            foreach pin [get_pins -quiet -of_objects $cell -filter is_clock] {
+                if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                lassign [$iterm getAvgXY] found mx my
+                set ranked {}
+                set index 0
+                foreach place $places {
+                    lassign $place x y
+                    lappend ranked [list [expr {abs($x - $mx) + abs($y - $my)}] $index]
+                    incr index
+                }
+                set group [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::env(VT_CLOCK_MACRO_GROUP) - 1}]] {
+                    lindex $entry 1
+                }]
+                lappend ::clock_pins $pin
+                lappend ::clock_port 0
+                dict set ::clock_index $iterm [llength $::clock_iterms]
+                lappend ::clock_iterms $iterm
+                lappend ::macro_groups $group
+            }
+        }
+    }
+    puts "vt: $::register_count registers of clk, [tcl::mathop::+ {*}$::clock_port] of them on port paths,\
+        [llength $::macro_groups] macro clock pins"
 }
 
 # Clock arrivals of the registers at SS (late) and FF (early)
@@ -298,18 +330,23 @@ proc clock_arrivals {} {
         [lmap pin $::clock_pins {get_property $pin arrival_min_rise}]]
 }
 
-# Excess of the registers over their bands, in ps, at SS and FF; the registers in excess, largest
-# first, each with the way its arrival should go (+1 earlier, -1 later); the worst port deviation
-# and register spread at each corner
+# Excess of the sinks over their bands, in ps, at SS and FF; the sinks in excess, largest first, each
+# with the way its arrival should go (+1 earlier, -1 later); the worst port deviation, register spread
+# and latest macro at each corner. A macro clock pin's band is its designed advance on the mean of its
+# nearest registers, 0 to 100 ps (the specification, section Clocks), less VT_CLOCK_MACRO_MARGIN at
+# each end, since the check reads each corner's late arrivals alone and this session its early ones at FF.
 proc clock_cost {arrivals} {
     set result {}
     set cost 0.0
     set excess {}
-    foreach corner {max min} list $arrivals {
+    set low [expr {-100.0 + $::env(VT_CLOCK_MACRO_MARGIN)}]
+    set high [expr {-1.0 * $::env(VT_CLOCK_MACRO_MARGIN)}]
+    foreach corner {max min} all $arrivals {
+        set list [lrange $all 0 [expr {$::register_count - 1}]]
         set mean [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
         set port_dev 0.0
         set index 0
-        foreach arrival $list port $::clock_port {
+        foreach arrival $list port [lrange $::clock_port 0 [expr {$::register_count - 1}]] {
             set dev [expr {$arrival - $mean}]
             set over [expr {abs($dev) - $::env(VT_CLOCK_BAND)}]
             if {$port} {
@@ -322,12 +359,25 @@ proc clock_cost {arrivals} {
             }
             incr index
         }
-        lappend result $corner [format %.1f $port_dev] [format %.1f [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]]
+        set latest -1e9
+        foreach group $::macro_groups {
+            set near [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $list $member}]] / double([llength $group])}]
+            set offset [expr {[lindex $all $index] - $near}]
+            set latest [expr {max($latest, $offset)}]
+            set over [expr {$::env(VT_CLOCK_MACRO_WEIGHT) * max($offset - $high, $low - $offset)}]
+            if {$over > 0} {
+                set cost [expr {$cost + $over}]
+                lappend excess [list $index $over [expr {$offset > $high ? 1 : -1}]]
+            }
+            incr index
+        }
+        lappend result $corner [format %.1f $port_dev] [format %.1f [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]] \
+            [format %+.1f $latest]
     }
     return [list $cost [lsort -real -decreasing -index 1 $excess] $result]
 }
 
-# Indices of the registers below a clock cell
+# Indices of the sinks below a clock cell
 proc registers_below {inst} {
     if {[info exists ::below($inst)]} {
         return $::below($inst)
@@ -338,8 +388,8 @@ proc registers_below {inst} {
         foreach load [[$iterm getNet] getITerms] {
             if {[$load isOutputSignal]} continue
             set cell [$load getInst]
-            if {[dict exists $::clock_index $cell]} {
-                lappend found [dict get $::clock_index $cell]
+            if {[dict exists $::clock_index $load]} {
+                lappend found [dict get $::clock_index $load]
             } elseif {[input_clock_iterm $cell] eq $load} {
                 lappend found {*}[registers_below $cell]
             }
@@ -392,23 +442,39 @@ proc clock_swappable {inst} {
         || [string match gate_delay_* $name] || [string match ICG* [[$inst getMaster] getName]]}]
 }
 
-# A clock swap stands if setup, hold, the slew misses and the slew at the cell's loads are no worse
-# (the excess is judged first, since the clock arrivals alone cost the timer far less than slack).
-# Setup's worst slack may move by the timer's rounding (0.05 ps), its total by VT_CLOCK_TNS_STEP.
+# A clock swap stands if setup, hold and the slew misses are no worse, and the slew at the cell's
+# loads is no worse or within the largest clock-cell load slew before the search: a slower flavour
+# always raises it, so a bar of no worse held back every swap that would delay registers, such as the
+# run registers beside the g_context[2] macro on the first try of the macro band. (The excess is
+# judged first, since the clock arrivals alone cost the timer far less than slack.) Setup's worst slack may fall to VT_CLOCK_SETUP_FLOOR and hold's to VT_CLOCK_HOLD_FLOOR, each less
+# the timer's rounding (0.05 ps) for setup; setup's total may grow by VT_CLOCK_TNS_STEP.
 proc clock_swap_stands {before after slew slew2} {
     lassign $before setup_ws setup_tns hold_ws hold_tns slews
     lassign $after setup_ws2 setup_tns2 hold_ws2 hold_tns2 slews2
-    return [expr {$setup_ws2 >= min($setup_ws, 0.0) - 0.05 && $setup_tns2 >= $setup_tns - $::env(VT_CLOCK_TNS_STEP)
+    return [expr {$setup_ws2 >= min($setup_ws, $::env(VT_CLOCK_SETUP_FLOOR)) - 0.05
+        && $setup_tns2 >= $setup_tns - $::env(VT_CLOCK_TNS_STEP)
         && $hold_ws2 >= min($hold_ws, $::env(VT_CLOCK_HOLD_FLOOR)) && $hold_tns2 >= $hold_tns
-        && $slews2 <= $slews && $slew2 <= max($slew, $::env(VT_CLOCK_MAX_SLEW))}]
+        && $slews2 <= $slews && $slew2 <= max($slew, $::clock_slew_cap)}]
 }
 
-# Each move takes the register with the largest excess whose leaf is not yet settled, tries each
-# cell of its clock path one flavour towards its band, and keeps the swap that lowers the excess
-# most. A leaf whose registers no swap helps is settled.
+# Each move takes the sink with the largest excess whose leaf is not yet settled, tries each cell of
+# its clock path one flavour towards its band (for a macro clock pin also each cell of its nearest
+# registers' paths, the other way), and keeps the swap that lowers the excess most among those that
+# stand. A leaf whose sinks no swap helps is settled.
 proc balance_clocks {} {
     set start [clock seconds]
     clock_registers
+    # The slew that a swap may give a clock cell's loads: VT_CLOCK_MAX_SLEW, or at 0 the largest at the
+    # loads of any clock cell before the search, so that the largest clock-pin slew does not grow
+    set ::clock_slew_cap $::env(VT_CLOCK_MAX_SLEW)
+    if {$::clock_slew_cap == 0} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[clock_swappable $inst]} {
+                set ::clock_slew_cap [expr {max($::clock_slew_cap, [load_slew $inst])}]
+            }
+        }
+    }
+    puts "vt: clock swaps may bring the slew at a clock cell's loads up to [format %.1f $::clock_slew_cap] ps at SS"
     set settled {}
     set kept 0
     set arrivals [clock_arrivals]
@@ -416,46 +482,60 @@ proc balance_clocks {} {
     set estimates {}
     set failed {}
     lassign [clock_cost $arrivals] cost excess figures
-    puts "vt: clocks before: excess [format %.1f $cost] ps, [llength $excess] registers out of band;\
-        port deviation and spread at SS, FF: $figures"
+    puts "vt: clocks before: excess [format %.1f $cost] ps, [llength $excess] sinks out of band;\
+        port deviation, register spread and latest macro at SS, FF: $figures"
     for {set move 1} {$kept < $::env(VT_CLOCK_MOVES) && $cost > 0} {incr move} {
         set chosen {}
         foreach item $excess {
             lassign $item index over way
-            set inst [lindex $::clock_insts $index]
-            set leaf [[[$inst findITerm CLK] getNet] getName]
+            set iterm [lindex $::clock_iterms $index]
+            set leaf [[$iterm getNet] getName]
             if {![dict exists $settled $leaf,$way]} {
-                set chosen [list $inst $leaf $way]
+                set chosen [list $index $iterm $leaf $way]
                 break
             }
         }
         if {![llength $chosen]} {
             break
         }
-        lassign $chosen inst leaf way
+        lassign $chosen index iterm leaf way
+        set sink [[$iterm getInst] getName]
+        set candidates [lmap cell [clock_path $iterm] {list $cell $way}]
+        if {$index >= $::register_count} {
+            foreach member [lindex $::macro_groups [expr {$index - $::register_count}]] {
+                foreach cell [clock_path [lindex $::clock_iterms $member]] {
+                    lappend candidates [list $cell [expr {-$way}]]
+                }
+            }
+        }
         # The excess of each swap first, estimated, then the slack of the best VT_CLOCK_TRIES until
         # one stands. Until a swap stands, a cell's estimate and a failed judgement are kept, since
-        # the registers after the first share most of its clock path.
+        # the sinks after the first share most of its clock path.
         set tried {}
-        foreach cell [clock_path $inst] {
+        foreach candidate [lsort -unique $candidates] {
+            lassign $candidate cell step
             if {![clock_swappable $cell]} continue
-            set other [twin $cell $way]
-            if {$other eq "NULL" || [dict exists $failed $cell]} continue
-            if {![dict exists $estimates $cell]} {
+            set other [twin $cell $step]
+            if {$other eq "NULL" || [dict exists $failed $cell,$step]} continue
+            if {![dict exists $estimates $cell,$step]} {
                 set old [$cell getMaster]
                 set at [output_arrivals $cell]
                 swap [get_cells [$cell getName]] $other
-                dict set estimates $cell [lindex [clock_cost [arrivals_after $arrivals $cell $at [output_arrivals $cell]]] 0]
+                dict set estimates $cell,$step [lindex [clock_cost [arrivals_after $arrivals $cell $at [output_arrivals $cell]]] 0]
                 swap [get_cells [$cell getName]] $old
             }
-            set cost2 [dict get $estimates $cell]
+            set cost2 [dict get $estimates $cell,$step]
             if {$cost2 < $cost - 0.05} {
-                lappend tried [list $cell [$cell getMaster] $other $cost2]
+                lappend tried [list $cell [$cell getMaster] $other $cost2 $step]
             }
         }
         set best {}
+        # A leaf is settled once every swap that its estimate favours has failed: a cell far up the
+        # tree promises most and fails most often, and on the first try of the macro band the swap of
+        # the g_context[2] macro's own buffer (4.6 ps earlier at FF, setup and hold as they were)
+        # stood fourth in line and was never judged
         foreach item [lrange [lsort -real -index 3 $tried] 0 [expr {$::env(VT_CLOCK_TRIES) - 1}]] {
-            lassign $item cell old other
+            lassign $item cell old other cost2 step
             set slew [load_slew $cell]
             swap [get_cells [$cell getName]] $other
             if {[clock_swap_stands $before [state] $slew [load_slew $cell]]} {
@@ -463,30 +543,36 @@ proc balance_clocks {} {
                 break
             }
             swap [get_cells [$cell getName]] $old
-            dict set failed $cell 1
+            dict set failed $cell,$step 1
         }
         if {![llength $best]} {
-            dict set settled $leaf,$way 1
+            if {[llength $tried] <= $::env(VT_CLOCK_TRIES)} {
+                dict set settled $leaf,$way 1
+            }
             continue
         }
         set before [state]
         set estimates {}
         set failed {}
         lassign $best cell old other
-        lappend ::swaps [list clock [$cell getName] [$old getName] [$other getName] [$inst getName]]
+        lappend ::swaps [list clock [$cell getName] [$old getName] [$other getName] $sink]
         incr kept
         set arrivals [clock_arrivals]
         lassign [clock_cost $arrivals] cost excess figures
-        puts "vt: clock swap $move: [$cell getName] [$old getName] to [$other getName] for [$inst getName]:\
+        puts "vt: clock swap $move: [$cell getName] [$old getName] to [$other getName] for $sink:\
             excess [format %.1f $cost] ps, [llength $excess] out of band; $figures; $before;\
             [expr {[clock seconds] - $start}] s"
     }
-    puts "vt: clocks after $kept swaps: excess [format %.1f $cost] ps, [llength $excess] registers out of band;\
-        port deviation and spread at SS, FF: $figures"
+    puts "vt: clocks after $kept swaps: excess [format %.1f $cost] ps, [llength $excess] sinks out of band;\
+        port deviation, register spread and latest macro at SS, FF: $figures"
     return $kept
 }
 
+# The data-path setup swaps come first as well, so that the clock search has setup slack down to
+# VT_CLOCK_SETUP_FLOOR to trade: with setup at -3.3 ps in its turn, it stopped 0.3 ps over the register
+# skew target (run record *Clock arrivals by flavour, and the ECO with the vt stage*)
 puts "vt: before: [state] (setup WS, TNS; hold WS, TNS; slew misses)"
+puts "vt: [repair_kind setup 4] swaps for setup ahead of the clocks: [state]"
 puts "vt: [balance_clocks] swaps for the clock arrivals: [state]"
 puts "vt: [repair_slew] swaps for slew: [state]"
 puts "vt: [repair_kind setup 4] swaps for setup: [state]"
