@@ -8,11 +8,11 @@ rde,core_area_um2,46209.9
 rde,die_area_um2,48124.1
 rde,excepted_endpoints,1858
 rde,exceptions,18
-rde,hold_slack_ns,0.003831
+rde,hold_slack_ns,0.006152
 rde,max_delays_ns,1
 rde,period_ns,1
-rde,power_mw,100.844
-rde,setup_slack_ns,0.004285
+rde,power_mw,100.852
+rde,setup_slack_ns,0.00321
 rde,synth_cells,45328
 rde,timed_endpoints,60107
 rde,wire_length_um,612097
