@@ -226,11 +226,12 @@ and the readback of both SDC views at both corners. It is our own check of the h
 Figures of the signed-off run
 -----------------------------
 
-These figures come from the final database of ``rde`` that sign-off passed (run record *Clock arrivals by flavour,
-and the ECO with the vt stage*; flow of commit 98089d9, RTL frozen at 3e42258) and from its views in
+These figures come from the final database of ``rde`` that sign-off passed (run record *Macro advance in the clock
+search, and obstructions for the held route*; flow of commit 46cc875, RTL frozen at 3e42258) and from its views in
 build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and ``scripts/clock_skew.sh``.
-The ``rde_eco`` column comes from the ECO's final database built on that one (same record) and its views in
-build/eco/flow/views, read the same way.
+The ``rde_eco`` column comes from the ECO's final database built on the previous signed-off database of ``rde``
+(run record *Clock arrivals by flavour, and the ECO with the vt stage*; flow of commit 98089d9) and its views, read
+the same way; the ECO has not yet been built on the database of flow 46cc875.
 
 .. list-table::
    :header-rows: 1
@@ -240,40 +241,41 @@ build/eco/flow/views, read the same way.
      - ``rde_eco``
      - source
    * - run record and commit
+     - *Macro advance in the clock search, and obstructions for the held route*, 46cc875
      - *Clock arrivals by flavour, and the ECO with the vt stage*, 98089d9
-     - the same record, 98089d9
      -
    * - ``clk`` insertion delay, min to max at SS and at FF
-     - clock tree paths of the views: 252.9 to 391.8 ps at SS, 170.4 to 266.2 ps at FF; at the registers 375.9 to
-       476.2 ps at SS and 212.0 to 301.8 ps at FF
+     - clock tree paths of the views: 262.7 to 397.9 ps at SS, 172.7 to 268.4 ps at FF; at the registers 386.9 to
+       480.0 ps at SS and 215.3 to 304.0 ps at FF
      - views: 253.2 to 390.8 ps at SS, 170.7 to 265.8 ps at FF; registers 376.1 to 472.6 ps at SS, 212.1 to
        301.4 ps at FF
      - Liberty views, ``scripts/check_views.sh``; ``scripts/clock_skew.sh``
    * - ``clk`` register skew at SS and at FF
-     - 100.3 ps and 89.8 ps (our target 100 ps, missed by 0.3 ps at SS)
+     - 93.2 ps and 88.7 ps (our target 100 ps); every macro clock pin 0 to 100 ps ahead of its 16 nearest
+       registers at both corners (``g_context[2]`` 47.2 ps at SS, 4.2 ps at FF, the least)
      - 96.5 ps and 89.3 ps
      - ``scripts/clock_skew.sh``
    * - clock-to-output at 10 fF, SS and FF
-     - ``clk`` 457.6 to 651.6 ps at SS, 265.7 to 400.5 ps at FF; ``pclk`` 208.3 to 311.3 ps at SS, 117.3 to 163.7 ps
+     - ``clk`` 466.2 to 661.7 ps at SS, 268.3 to 402.9 ps at FF; ``pclk`` 208.3 to 311.3 ps at SS, 117.3 to 163.7 ps
        at FF
      - ``clk`` 457.6 to 651.9 ps at SS, 265.7 to 400.8 ps at FF; ``pclk`` as ``rde``
      - Liberty views, ``scripts/check_views.sh``
    * - earliest output arrival below the FF view (hold margin at the outputs)
-     - up to 159.2 ps on ``clk``, 22.7 ps on ``pclk``
+     - up to 159.4 ps on ``clk``, 22.7 ps on ``pclk``
      - up to 159.5 ps on ``clk``, 22.7 ps on ``pclk``
      - ``scripts/check_views.sh``
    * - largest setup and hold at the inputs, SS and FF
-     - ``clk`` setup 127.7 ps and hold 259.1 ps at SS, 59.6 ps and 159.4 ps at FF; ``pclk`` setup 225.0 ps and hold
+     - ``clk`` setup 117.8 ps and hold 259.1 ps at SS, 57.2 ps and 161.9 ps at FF; ``pclk`` setup 225.0 ps and hold
        -53.0 ps at SS, 112.7 ps and -18.8 ps at FF
      - ``clk`` setup 127.3 ps and hold 259.4 ps at SS, 61.2 ps and 158.8 ps at FF; ``pclk`` as ``rde``
      - Liberty views, ``scripts/check_views.sh``
    * - worst setup and hold slack by mode and corner
-     - setup +4.3 ps at SS, +90.5 ps at TT, +129.8 ps at FF; hold +3.8 ps at FF, +11.0 ps at TT, +17.7 ps at SS, in
+     - setup +3.2 ps at SS, +89.5 ps at TT, +127.3 ps at FF; hold +6.2 ps at FF, +9.2 ps at TT, +14.4 ps at SS, in
        both modes
      - setup +0.2 ps at SS, +92.0 ps at TT, +127.7 ps at FF; hold +3.6 ps at FF, +10.7 ps at TT, +13.7 ps at SS
      - ``signoff run``, slack
    * - port skew over the ``clk`` port registers, SS, TT and FF
-     - 43.2, 39.3 and 38.1 ps (at most 50 ps)
+     - 41.9, 38.7 and 37.5 ps (at most 50 ps)
      - 41.5, 37.0 and 38.5 ps
      - ``signoff run``, clocks
    * - block's own IR drop, ``VDD`` and ``VSS``, and the top's share of 3%
@@ -282,7 +284,7 @@ build/eco/flow/views, read the same way.
      - the same: 0.83% and 0.99%
      - ``signoff run``, ir
    * - power on the sustained workload at TT
-     - 100.8 mW
+     - 100.9 mW
      - 100.9 mW
      - ``signoff run``, power
    * - scan chain lengths and inversions

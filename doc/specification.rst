@@ -722,6 +722,11 @@ register skew target ahead, since its own read and write paths are register path
 pin is therefore held to 0 to 100 ps ahead of the mean of its 16 nearest registers. ``pclk`` is held to 200 ps of
 skew and 1000 ps of insertion. ``scripts/clock_skew.sh`` measures all of these at each corner on the routed design.
 
+After routing, the threshold-voltage stage balances the arrivals without moving a wire: it swaps clock buffers and
+gates one flavour at a time, judged by the timer, until every register lies within 48 ps of the mean arrival (port
+registers within 42 ps) and every macro clock pin within its 0 to 100 ps advance less 5 ps at each end, at SS and
+at FF, as far as setup and hold allow.
+
 RTL freeze
 ----------
 

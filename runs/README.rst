@@ -281,6 +281,29 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,480
      - 263.3 x 175.5 core
      - `clock arrivals by flavour <2026-12-23-clock-arrivals-by-flavour.rst>`_
+   * - macro advance in the vt stage's clock search, sign-off: SIGNOFF PASS ``rde``, our four checks pass
+     - 46cc875
+     - sign-off
+     - +3.2
+     - 0
+     - +6.2
+     - none
+     - routing, drc, lvs pass
+     - 62,437
+     - 263.3 x 175.5 core
+     - `macro advance and held obstructions <2026-12-23-macro-advance-and-held-obstructions.rst>`_
+   * - ``rde_eco`` with held tries against obstructions (not committed), stopped before sign-off
+     - 46cc875 and a working-tree change
+     - ECO stage, routed (first version); stopped after its third held try (second version)
+     - not read
+     - not read
+     - not read
+     - none
+     - 54, 18, 23 new markers in the held tries, then 0 after the router on the whole database; 348 nets with other
+       wires
+     - not counted
+     - 263.3 x 175.5 core
+     - `macro advance and held obstructions <2026-12-23-macro-advance-and-held-obstructions.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

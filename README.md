@@ -6,42 +6,44 @@ and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, wit
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages.
 
-**`rde` is signed off: `SIGNOFF PASS rde: 28 passed`** (run record *Clock arrivals by flavour, and the ECO with the
-vt stage*: flow of commit 98089d9, RTL frozen at 3e42258), with setup +4.3 ps at SS, hold +3.8 ps at FF and the `clk`
-port registers within 43.2 ps of the mean clock arrival (at most 50 ps). Our four-state, floorplan and scan checks
-pass on that database; our own clock check does not (register skew 100.3 ps at SS against 100 ps, and one context
-macro's clock 9.8 ps after its nearest registers at FF), and it stays open in signoff/pending.
-`rde_eco`, the bit-bucket ECO built on that database, is not signed off: `SIGNOFF FAIL rde_eco (not signed off): 28
-passed; failed: goals`, on one of its own goals on the size of the change (403 nets rerouted against at most 200);
-every other check passes, setup among them at +0.2 ps. The miss has had its row in signoff/pending since that run.
+**`rde` is signed off: `SIGNOFF PASS rde: 28 passed`** (run record *Macro advance in the clock search, and
+obstructions for the held route*: flow of commit 46cc875, RTL frozen at 3e42258), with setup +3.2 ps at SS, hold
++6.2 ps at FF and the `clk` port registers within 41.9 ps of the mean clock arrival (at most 50 ps). All four of our
+own checks pass on that database: four-state, floorplan, scan shift and clock skew (register skew 93.2 ps at SS,
+every macro clock pin 0 to 100 ps ahead of its registers).
+`rde_eco`, the bit-bucket ECO, is not signed off: on the previous signed-off database of `rde` (flow 98089d9) it
+gave `SIGNOFF FAIL rde_eco (not signed off): 28 passed; failed: goals`, on one of its own goals on the size of the
+change (403 nets rerouted against at most 200); every other check passed, setup among them at +0.2 ps. It has not
+been rebuilt on the database of flow 46cc875. The miss has its row in signoff/pending.
 Release 1.0 has not been made (see *Release 1.0*).
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
 ## Targets
 
-Figures of the final database of flow 98089d9 (RTL 3e42258): sign-off's from `signoff run signoff/rde.toml --record
+Figures of the final database of flow 46cc875 (RTL 3e42258): sign-off's from `signoff run signoff/rde.toml --record
 -j 8` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
-`scripts/clock_skew.sh` on the same database (run record *Clock arrivals by flavour, and the ECO with the vt stage*).
-The `rde_eco` column is from its final database, built on that of `rde` by its stage chain, and from `signoff run
-signoff/rde_eco.toml --record -j 8` and our own checks on it (same record). Every figure that involves the macros is
-an estimate, because their Liberty views are typical only.
+`scripts/clock_skew.sh` on the same database (run record *Macro advance in the clock search, and obstructions for
+the held route*). The `rde_eco` column is from its final database built on the previous signed-off database of
+`rde` (flow 98089d9), from `signoff run signoff/rde_eco.toml --record -j 8` and our own checks on it (run record
+*Clock arrivals by flavour, and the ECO with the vt stage*). Every figure that involves the macros is an estimate,
+because their Liberty views are typical only.
 
-| target | specification | `rde`, flow 98089d9 | `rde_eco` |
+| target | specification | `rde`, flow 46cc875 | `rde_eco`, on flow 98089d9 |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +4.3 ps at SS (`u_map_front.reached[1]` to `g_agu[0].u_agu.mapped[111]`); +90.5 ps at TT, +129.8 ps at FF | setup +0.2 ps at SS (`u_map_front.run_pair[26]` to `u_map_front.reached[5]`); +92.0 ps at TT, +127.7 ps at FF |
-| hold | met at SS and FF | +3.8 ps at FF, +17.7 ps at SS, +11.0 ps at TT, both modes | +3.6 ps at FF, +13.7 ps at SS, +10.7 ps at TT, both modes |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.2 ps at SS (`g_agu[2].u_agu.second_cycle` to `g_agu[2].u_agu.first_limit[0]`); +89.5 ps at TT, +127.3 ps at FF | setup +0.2 ps at SS (`u_map_front.run_pair[26]` to `u_map_front.reached[5]`); +92.0 ps at TT, +127.7 ps at FF |
+| hold | met at SS and FF | +6.2 ps at FF, +14.4 ps at SS, +9.2 ps at TT, both modes | +3.6 ps at FF, +13.7 ps at SS, +10.7 ps at TT, both modes |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | 1000 (bench of the patched testbench) |
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
-| SLVT share | at most 35% of cells | 2.1% (1,314 of 62,623, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
+| SLVT share | at most 35% of cells | 2.1% (1,319 of 62,623, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
 | routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) |
 | size | about 47,000 cells | 45,328 synthesized cells; 62,437 after both repair rounds, 17,158 of them buffers (the flow's count, taps and fill aside) | 45,475 synthesized cells; 62,480 after its stages, 17,163 of them buffers |
 | static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | 0.83% VDD, 0.99% VSS |
-| power | | 100.8 mW on the workload run | 100.9 mW on the workload run |
+| power | | 100.9 mW on the workload run | 100.9 mW on the workload run |
 | electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | pass, worst 312.8 ps (`_48461_/B2`) |
-| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 43.2 ps at SS, 39.3 ps at TT, 38.1 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 41.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF |
-| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 100.3 ps at SS (missed), 89.8 ps at FF; insertion 476.2 ps at SS; `g_context[2]` macro 9.8 ps after its registers at FF (missed) | 96.5 ps at SS, 89.3 ps at FF; insertion 472.6 ps at SS; `g_context[2]` macro 10.2 ps after its registers at FF (missed) |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 41.9 ps at SS, 38.7 ps at TT, 37.5 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 41.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 93.2 ps at SS, 88.7 ps at FF; insertion 480.0 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_context[2]` 4.2 ps at FF, the least) | 96.5 ps at SS, 89.3 ps at FF; insertion 472.6 ps at SS; `g_context[2]` macro 10.2 ps after its registers at FF (missed) |
 | size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added; 403 nets rerouted (missed) |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | 96.7% (29 of 30), 100% of 20; the same survivor |
 | coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches |
@@ -49,14 +51,11 @@ an estimate, because their Liberty views are typical only.
 ## Release 1.0
 
 Not made. A release needs one `make signoff` from a clean checkout at the release commit, with `build/` empty, that
-gives these figures, and SIGNOFF PASS on `rde` and `rde_eco`. That run takes many hours and has not been made; the
-databases signed off here were built by make stage by stage, each stage kept while its inputs' content was unchanged.
-`signoff run --release` ran on both databases of flow 98089d9 (run record *Clock arrivals by flavour, and the ECO
-with the vt stage*):
-
-- `rde`: `SIGNOFF PASS rde: 29 passed` (the record check passed against runs/signoff.csv);
-- `rde_eco`: `SIGNOFF FAIL rde_eco (not signed off): 29 passed; failed: goals`: the release bars fail its open goal
-  on rerouted nets (403 against at most 200); the record check passed.
+gives these figures, and SIGNOFF PASS on `rde` and `rde_eco`. The databases signed off here were built by make stage
+by stage, each stage kept while its inputs' content was unchanged. `signoff run --release` last ran on both
+databases of flow 98089d9 (run record *Clock arrivals by flavour, and the ECO with the vt stage*): `SIGNOFF PASS
+rde: 29 passed`, and `SIGNOFF FAIL rde_eco (not signed off): 29 passed; failed: goals` on its open goal on rerouted
+nets. It has not been run on the database of flow 46cc875.
 
 Open items are listed under *Status*.
 
@@ -66,9 +65,10 @@ Closed: the specification and interface description (doc/), the review table, th
 Murphi models of the completion unit, the full RTL, the self-checking testbench, the constraints for both modes, and
 the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
 routing, two repair rounds after routing with the held route, threshold-voltage swaps of clock and data-path cells,
-fill and the hand-off views. `rde` is signed off on the final database of flow 98089d9 (SIGNOFF PASS, 28 checks), and
-our four-state, floorplan and scan checks pass there (scan shift through all 16 chains). The bit-bucket ECO
-`rde_eco` is built on that database by its own stage chain and passes 28 of its 29 checks.
+fill and the hand-off views. `rde` is signed off on the final database of flow 46cc875 (SIGNOFF PASS, 28 checks), and
+all four of our own checks pass there: four-state, floorplan, scan shift through all 16 chains, and clock skew.
+The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain; on the previous database
+(flow 98089d9) it passed 28 of its 29 checks.
 
 The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
@@ -76,16 +76,17 @@ failing test.
 
 Open (the items that sign-off or our own checks judge have their row in signoff/pending):
 
-- our clock check on `rde`: register skew 100.3 ps at SS against 100 ps, and at FF the `g_context[2]` macro's clock
-  9.8 ps after its 16 nearest registers against its 0 to 100 ps advance. The vt stage's clock swaps weigh registers
-  only and stopped where every further swap worsened setup or hold; a band for each macro's advance is the next
-  change;
-- `rde_eco`'s goal on rerouted nets: 403 against at most 200. Its held route routes the 168 changed nets, and the
-  router on the whole database, which mends the 51 new markers where they meet kept wires, routes again the
-  neighbours that it rips up. A second held try over the kept nets of those markers, in place of the router on the
-  whole database, is the next change to try for the ECO;
-- our clock check on `rde_eco`: register skew 96.5 ps at SS passes, but the `g_context[2]` macro's clock comes
-  10.2 ps after its nearest registers at FF (no row of its own: `scripts/signoff.sh` runs our checks on `rde`);
+- `rde_eco`'s goal on rerouted nets: 403 against at most 200 on flow 98089d9. Its held route routes the changed
+  nets with every other wire held, and the router on the whole database, which mends the new markers where they
+  meet kept wires, routes other nets again too. Two further held tries with the new markers as routing
+  obstructions brought the new markers from 54 to 18 or 19 but not to none, and with 23 markers left the router on
+  the whole database still changed the wires of about as many nets (348, and 52 new nets); our reading is that it
+  also works on the markers that the start database already had (run record *Macro advance in the clock search, and obstructions
+  for the held route*; that change was not committed). Next: a held route that ends with no new marker, or a step
+  that gives their start wires back to the nets that the router rerouted away from the new markers;
+- `rde_eco` has not been rebuilt on the final database of flow 46cc875; its figures above are those of flow 98089d9,
+  where our clock check found the `g_context[2]` macro 10.2 ps after its registers at FF (`scripts/signoff.sh` runs
+  our checks on `rde` only);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
