@@ -333,11 +333,7 @@ repair_timing -setup -hold -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $
 # Hold buffers crowd the staging registers at the macro pins, and the legalizer's default
 # search window is too small for them there
 detailed_placement -max_displacement $::env(CTS_MAX_DISPLACEMENT)
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_figures "cts"
 report_cts
 
-write_db $::env(STAGE_OUTPUT)
+# Mirroring follows in a session of its own (flow/cts_mirror.tcl)
+write_db $::env(STAGE_TREE)

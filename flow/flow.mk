@@ -106,8 +106,9 @@ final-picture: $(BUILD)/final.png
 final-units: $(BUILD)/final_units.png
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
-	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) cts --after dplace --inputs flow/cts.tcl $(CORNER_INPUTS) --vars CTS_ REPAIR_ $(TIMING_VARS) \
-	  --outputs $@ --fail-on $(SDC_WARNINGS) -- $(OPENROAD_TCL) flow/cts.tcl
+	@STAGE_INPUT=$< STAGE_TREE=$(BUILD)/4_1_cts_tree.odb STAGE_OUTPUT=$@ $(STAMP) cts --after dplace \
+	  --inputs flow/cts.tcl flow/cts_mirror.tcl $(CORNER_INPUTS) --vars CTS_ REPAIR_ $(TIMING_VARS) \
+	  --outputs $@ --fail-on $(SDC_WARNINGS) -- "$(OPENROAD_TCL) flow/cts.tcl && $(OPENROAD_TCL) flow/cts_mirror.tcl"
 
 $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb FORCE
 	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(STAMP) grt --after cts --inputs flow/grt.tcl $(CORNER_INPUTS) --vars GRT_ CTS_HOLD_ CTS_MAX_ REPAIR_ $(TIMING_VARS) \
