@@ -75,13 +75,25 @@ VARIANT_MARGINS = VARIANT_SLEW_MARGIN=0 VARIANT_CAP_MARGIN=0 VARIANT_SETUP_MARGI
 # the machine out of memory and the kernel ended the stage (run record *Clock arrivals by flavour, and
 # the ECO with the vt stage*). make signoff runs them one after the other.
 VARIANT_DRT_THREADS = 8
+# The router on the whole database, after the held tries, mended the 23 new markers left and
+# changed the wires of 213 nets besides the 179 that the stage routed; the nets among them that no
+# new marker needs get their start wires back, in a second session (eco/restore.tcl), over at most
+# this many rounds of the router's check (run record *Mirroring in a session of its own, and wires
+# given back after the ECO's route*)
+VARIANT_RESTORE_ROUNDS = 6
+# Held tries with the new markers as routing obstructions before the router on the whole database
+# (flow/eco_route.tcl): 54, 18 and 23 new markers in the three tries on the database of flow 46cc875
+VARIANT_HELD_KEEPOUT_TRIES = 2
 $(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
-	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
-	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py $(CORNER_INPUTS) \
-	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 \
+	  VARIANT_ROUTED=$(VARIANT_FLOW)/7_eco_routed.odb VARIANT_RESTORE_ROUNDS=$(VARIANT_RESTORE_ROUNDS) \
+	  ECO_HELD_KEEPOUT_TRIES=$(VARIANT_HELD_KEEPOUT_TRIES) STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
+	  --after variant-patch variant-extract --inputs eco/eco.tcl eco/restore.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py \
+	  flow/wire_ops.py flow/wire_restore.tcl flow/wire_restore.py $(CORNER_INPUTS) \
+	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ VARIANT_RESTORE_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/7_eco.def $(VARIANT_FLOW)/7_eco.v $(VARIANT_FLOW)/7_eco.spef $(VARIANT_FLOW)/7_eco.timing.rpt \
-	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/eco.tcl && ECO_CHECK_PREFIX=variant ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
+	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/eco.tcl && $(OPENROAD_TCL) eco/restore.tcl && ECO_CHECK_PREFIX=variant ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
 
 # Threshold-voltage swaps on the stage's own extraction, with the frozen design's script and
 # settings: the repair above judges the new nets by estimate, and on the first routed try they left

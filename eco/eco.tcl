@@ -181,30 +181,7 @@ if {![design_is_routed -verbose]} {
     error "variant: nets left unrouted"
 }
 
-# The database is written before the extraction for the timing report, which rewrites its wires
-set output [file rootname $::env(STAGE_OUTPUT)]
-write_db $output.odb
-write_def $output.def
-set physical {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $output.v
-
-# Timing of the result on its own extraction
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $output.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $output.spef
-}
-report_figures "variant"
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $output.timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $output.timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $output.timing.rpt
+# The routed database goes to a session of its own (eco/restore.tcl), which gives back start wires
+# to the nets that the router on the whole database changed without need and writes the outputs:
+# this session keeps the router's memory
+write_db $::env(VARIANT_ROUTED)

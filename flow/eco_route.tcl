@@ -239,7 +239,8 @@ proc route_changed_nets {names prefix} {
         # router's own check then runs on this database, and if it finds new markers the router on
         # this database mends them.
         set base $::env(BUILD)/$prefix.held
-        file delete $base.release
+        file delete $base.release $base.keepouts
+        set keepout_tries 0
         if {![info exists ::eco_input_markers]} {
             error "$prefix: held route without the check of the stage's input (eco_route_baseline)"
         }
@@ -279,7 +280,8 @@ proc route_changed_nets {names prefix} {
             file delete $base.wires
             set failed [catch {
                 exec env HELD_DEF=$base.def HELD_NETS=$base.nets HELD_WIRES=$base.wires HELD_PREFIX=$prefix \
-                    HELD_RELEASE=$base.release [info nameofexecutable] -python -exit flow/held_route.py \
+                    HELD_RELEASE=$base.release HELD_KEEPOUTS=$base.keepouts [info nameofexecutable] -python -exit \
+                    flow/held_route.py \
                     > $base.$try.log 2>@1
             } message]
             set log [open $base.$try.log]
@@ -320,7 +322,25 @@ proc route_changed_nets {names prefix} {
             # The scratch router does not judge corner spacing against held wires, and routing the
             # kept nets of new markers in a further try made more markers than it mended (154 new
             # markers and 144 kept nets after the first try of the first round, 223 and 171 after the
-            # second), so the router on this database mends what is left
+            # second). Up to ECO_HELD_KEEPOUT_TRIES further tries route the same nets again with
+            # every new marker's box so far as a routing obstruction in the scratch session, so that
+            # the routed nets keep their distance where they met a held wire. What is left after them
+            # goes to the router on this database, which also reroutes the neighbours in its windows.
+            if {$keepout_tries < $::env(ECO_HELD_KEEPOUT_TRIES)} {
+                incr keepout_tries
+                set file [open $base.keepouts a]
+                foreach marker $markers {
+                    if {$marker in $::eco_input_markers} continue
+                    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $marker \
+                            -> x1 y1 x2 y2 layer]} {
+                        error "$prefix: held route, try $try: no box in the marker $marker"
+                    }
+                    puts $file "$layer $x1 $y1 $x2 $y2"
+                }
+                close $file
+                puts "$prefix: held route, try $try: the new markers become obstructions for try [expr {$try + 1}]"
+                continue
+            }
             puts "$prefix: held route, try $try: the new markers go to the router on the whole database"
             break
         }

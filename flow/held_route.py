@@ -11,13 +11,17 @@
 #
 # Inputs (environment): HELD_DEF, the stage's DEF; HELD_NETS, the changed nets, one a line;
 # HELD_WIRES, the file of wire operations to write; HELD_PREFIX, the name for reports;
-# HELD_RELEASE, if it exists, the cells that an earlier try could not reach, one a line.
+# HELD_RELEASE, if it exists, the cells that an earlier try could not reach, one a line;
+# HELD_KEEPOUTS, if it exists, the boxes of an earlier try's new markers, one a line (layer and
+# corners in um), which become routing obstructions.
 import os
 import sys
 
 import odb
 import openroad
 from openroad import Design, Tech
+
+from wire_ops import shapes_of, write_wire
 
 env = os.environ
 build = env["BUILD"]
@@ -42,62 +46,6 @@ if missing:
 supplies = [name for name in changed if block.findNet(name).isSpecial()]
 if supplies:
     sys.exit(f"{prefix}: special or supply nets among the changed nets: {supplies[:10]}")
-
-
-def patch_offsets(wire, index):
-    """A patch's offsets from its point: the four words of the wire's data at its operation
-    (the decoder's getRect takes output arguments that the Python binding cannot pass)"""
-    return tuple(wire.getData(index + k) for k in range(4))
-
-
-def patches(wire):
-    """The wire's patches (RECT operations) as (layer, box), which the path iterator leaves out"""
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    points = {}
-    found = []
-    layer = point = None
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            return found
-        if op == odb.dbWireDecoder.PATH:
-            layer = decoder.getLayer()
-        elif op in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer()
-            point = points[decoder.getJunctionValue()]
-        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = tuple(decoder.getPoint() if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2])
-            points[decoder.getJunctionId()] = point
-        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            bottom, top = via.getBottomLayer(), via.getTopLayer()
-            layer = top if layer.getName() == bottom.getName() else bottom
-            points[decoder.getJunctionId()] = point
-        elif op == odb.dbWireDecoder.RECT:
-            dx1, dy1, dx2, dy2 = patch_offsets(wire, decoder.getJunctionId())
-            found.append((layer, (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)))
-
-
-def shapes_of(wire):
-    """The wire's shapes: ("via", via, x, y, box) or ("box", layer, box), boxes absolute"""
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            box = shape.shape
-            corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                found.append(("via", via, shape.point.getX(), shape.point.getY(), corners))
-            else:
-                found.append(("box", box.getTechLayer(), corners))
-    for layer, corners in patches(wire):
-        found.append(("box", layer, corners))
-    return found
 
 
 def hold(net, shapes):
@@ -177,6 +125,28 @@ print(f"{prefix}: {held} nets held as {shapes} special shapes, {len(changed)} ne
 if unrouted:
     sys.exit(f"{prefix}: {unrouted} nets of two or more pins have no wire in the DEF")
 
+# An earlier try's new markers lie where a routed wire met a held one closer than the rules allow
+# (corner spacing mostly, which this router does not judge against the held shapes). Each marker's
+# box, grown by half its layer's minimum width so that a marker drawn as a line has an area, becomes
+# an obstruction, and the routed nets keep their distance from it.
+keepouts = 0
+if env.get("HELD_KEEPOUTS") and os.path.exists(env["HELD_KEEPOUTS"]):
+    dbu = block.getDbUnitsPerMicron()
+    with open(env["HELD_KEEPOUTS"]) as lines:
+        for line in lines:
+            if not line.strip():
+                continue
+            name, *corners = line.split()
+            layer = block.getTech().findLayer(name)
+            if layer is None or len(corners) != 4:
+                sys.exit(f"{prefix}: keep-out line not understood: {line.strip()}")
+            x1, y1, x2, y2 = (round(float(value) * dbu) for value in corners)
+            grow = layer.getMinWidth() // 2
+            odb.dbObstruction_create(block, layer, min(x1, x2) - grow, min(y1, y2) - grow,
+                                     max(x1, x2) + grow, max(y1, y2) + grow)
+            keepouts += 1
+    print(f"{prefix}: {keepouts} obstructions from the markers of earlier tries")
+
 # The global router sees every held wire as a blockage and may count overflow in gcells that the
 # kept wires already fill, so it is allowed to; the detailed router's markers decide.
 layers = "-".join(env["ROUTING_LAYERS"].split())
@@ -190,10 +160,7 @@ for command in (
     print(f"{prefix}: {command}")
     design.evalTclString(command)
 
-# The changed nets' wires as encoder operations: layers, vias and rules by name, junctions by
-# the number of the operation that made them. (The platform's layers have no masks, so the
-# router colours no shape and no colour is written.)
-decoder = odb.dbWireDecoder()
+# The changed nets' wires as encoder operations (flow/wire_ops.py)
 out = open(env["HELD_WIRES"], "w")
 routed = 0
 for name in sorted(changed):
@@ -204,40 +171,10 @@ for name in sorted(changed):
             sys.exit(f"{prefix}: changed net {name} was not routed")
         continue
     routed += 1
-    out.write(f"net {{{name}}}{' released' if name in released else ''}\n")
-    decoder.begin(wire)
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            break
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                  odb.dbWireDecoder.VWIRE):
-            kind = {odb.dbWireDecoder.PATH: "path", odb.dbWireDecoder.JUNCTION: "junction",
-                    odb.dbWireDecoder.SHORT: "short", odb.dbWireDecoder.VWIRE: "vwire"}[op]
-            start = "" if op == odb.dbWireDecoder.PATH else f" {decoder.getJunctionValue()}"
-            rule = "-"
-            if decoder.peek() == odb.dbWireDecoder.RULE:
-                decoder.next()
-                rule = decoder.getRule().getNonDefaultRule().getName()
-            out.write(f"{kind}{start} {decoder.getLayer().getName()} {decoder.getWireType()} {rule}\n")
-        elif op == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-            out.write(f"point {x} {y} {decoder.getJunctionId()}\n")
-        elif op == odb.dbWireDecoder.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            out.write(f"point_ext {x} {y} {ext} {decoder.getJunctionId()}\n")
-        elif op == odb.dbWireDecoder.TECH_VIA:
-            out.write(f"tech_via {decoder.getTechVia().getName()} {decoder.getJunctionId()}\n")
-        elif op == odb.dbWireDecoder.VIA:
-            out.write(f"via {decoder.getVia().getName()} {decoder.getJunctionId()}\n")
-        elif op == odb.dbWireDecoder.RECT:
-            out.write("rect {} {} {} {}\n".format(*patch_offsets(wire, decoder.getJunctionId())))
-        elif op in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
-            continue
-        else:
-            sys.exit(f"{prefix}: net {name}: wire operation {op} is not handled")
-    # the replay compares its wire's shape and operation counts with these
-    out.write(f"check {wire.count()} {wire.length()}\n")
+    try:
+        write_wire(out, name, wire, "released" if name in released else "")
+    except ValueError as error:
+        sys.exit(f"{prefix}: {error}")
 out.write("end\n")
 out.close()
 print(f"{prefix}: wires of {routed} nets written to {env['HELD_WIRES']}")

@@ -140,6 +140,10 @@ export ECO_ROUTE_HELD = 1
 # was at 11 markers after 20 and still at 17 after 61 (each between a routed net and held wires,
 # which it cannot move), and those go to the next try with the held nets in them
 export ECO_HELD_END_ITERATION = 20
+# Further held tries with the new markers as obstructions, before the router on the whole database:
+# none in the frozen design's repair rounds, whose figures were signed off without them; the ECO
+# sets its own (eco/eco.mk)
+export ECO_HELD_KEEPOUT_TRIES = 0
 # The second round (touchup) repairs only what the first round's own extraction shows missing
 # outright. Its setup margin stays at the 6 ps that a full route's drift of 12.4 ps at one
 # endpoint asked for (run record *Closing run*); with held wires only the changed nets drift, and
