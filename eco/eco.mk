@@ -84,16 +84,28 @@ VARIANT_RESTORE_ROUNDS = 6
 # Held tries with the new markers as routing obstructions before the router on the whole database
 # (flow/eco_route.tcl): 54, 18 and 23 new markers in the three tries on the database of flow 46cc875
 VARIANT_HELD_KEEPOUT_TRIES = 2
-$(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
+# First session: patch, placement, repair and the held route, to the routed database before the
+# wire restore
+$(VARIANT_FLOW)/7_eco_routed.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/start.spef FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
 	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 \
-	  VARIANT_ROUTED=$(VARIANT_FLOW)/7_eco_routed.odb VARIANT_RESTORE_ROUNDS=$(VARIANT_RESTORE_ROUNDS) \
-	  ECO_HELD_KEEPOUT_TRIES=$(VARIANT_HELD_KEEPOUT_TRIES) STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
-	  --after variant-patch variant-extract --inputs eco/eco.tcl eco/restore.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py \
-	  flow/wire_ops.py flow/wire_restore.tcl flow/wire_restore.py $(CORNER_INPUTS) \
-	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ VARIANT_RESTORE_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  ECO_HELD_KEEPOUT_TRIES=$(VARIANT_HELD_KEEPOUT_TRIES) VARIANT_ROUTED=$@ $(VARIANT_STAMP) variant-route \
+	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/held_route.py flow/wire_ops.py \
+	  $(CORNER_INPUTS) \
+	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ ECO_ DRT_ ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
+	  --outputs $@ $(VARIANT_FLOW)/variant.held.nets $(VARIANT_FLOW)/variant.held.input.check.rpt \
+	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/eco.tcl"
+
+# Second session: the wire restore, the stage's outputs and their timing, and the router's check
+# of the result against the start's (flow/eco_check.tcl)
+$(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/7_eco_routed.odb FORCE
+	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_ROUTED=$< DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 \
+	  VARIANT_RESTORE_ROUNDS=$(VARIANT_RESTORE_ROUNDS) STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
+	  --after variant-route --inputs eco/restore.tcl flow/eco_route.tcl flow/eco_check.tcl flow/wire_ops.py \
+	  flow/wire_restore.tcl flow/wire_restore.py $(CORNER_INPUTS) \
+	  --vars VARIANT_RESTORE_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/7_eco.def $(VARIANT_FLOW)/7_eco.v $(VARIANT_FLOW)/7_eco.spef $(VARIANT_FLOW)/7_eco.timing.rpt \
-	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/eco.tcl && $(OPENROAD_TCL) eco/restore.tcl && ECO_CHECK_PREFIX=variant ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
+	  --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) eco/restore.tcl && ECO_CHECK_PREFIX=variant ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
 
 # Threshold-voltage swaps on the stage's own extraction, with the frozen design's script and
 # settings: the repair above judges the new nets by estimate, and on the first routed try they left

@@ -4,20 +4,22 @@
 # wires made, and on the way it also reworks markers that the start database already had and moves
 # the neighbours of both (run record *Mirroring in a session of its own, and wires given back after
 # the ECO's route*). This script compares every signal net's wire in the stage's routed database
-# with its wire in the start database, and for each net that differs and is not among the nets that
-# keep their new wires, writes the start wire and the routed wire as encoder operations
-# (flow/wire_ops.py); the stage replays the start wires and gives the routed ones back to the nets
-# that the router's check then finds in new markers (eco/restore.tcl).
+# with its wire in the start database, operation by operation (so rules too, not only shapes), and
+# for each net that differs and is not among the nets that keep their new wires, writes the start
+# wire and the routed wire as encoder operations (flow/wire_ops.py); the stage replays the start
+# wires and gives the routed ones back to the nets that the router's check then finds in new
+# markers (eco/restore.tcl).
 #
 # Inputs (environment): RESTORE_START, the start database; RESTORE_ROUTED, the stage's database;
 # RESTORE_KEEP, the nets that keep their new wires, one a line; RESTORE_PREFIX, the name for
 # messages. Outputs: RESTORE_START_WIRES and RESTORE_ROUTED_WIRES, the two files of operations.
+import io
 import os
 import sys
 
 import odb
 
-from wire_ops import shapes_of, write_wire
+from wire_ops import write_wire
 
 env = os.environ
 prefix = env["RESTORE_PREFIX"]
@@ -30,14 +32,12 @@ def load(path):
 
 
 def signature(wire):
-    """The wire's shapes by name and place, in an order of their own"""
-    found = []
-    for shape in shapes_of(wire):
-        if shape[0] == "via":
-            found.append(("via", shape[1].getName(), shape[2], shape[3]))
-        else:
-            found.append(("box", shape[1].getName(), *shape[2]))
-    return sorted(found)
+    """The wire's encoder operations as text: its shapes and also each path's rule, since the router
+    may leave a shape in place and change only whether a clock net's segment keeps the net's
+    non-default rule (TAPER in DEF), which 12 clock nets showed after the first make run"""
+    text = io.StringIO()
+    write_wire(text, "", wire)
+    return text.getvalue()
 
 
 def routed_nets(block):
