@@ -304,6 +304,29 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - not counted
      - 263.3 x 175.5 core
      - `macro advance and held obstructions <2026-12-23-macro-advance-and-held-obstructions.rst>`_
+   * - clean build of ``rde`` with the mirroring in a session of its own, stopped after global routing
+     - 3dd6b1c
+     - global routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - as signed off (``4_cts.odb`` byte for byte the signed-off one; ``5_grt.odb`` 8 bytes longer, same cells, nets
+       and guides)
+     - 263.3 x 175.5 core
+     - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
+   * - ``rde_eco`` with held tries against obstructions and the wire restore, first make run
+     - 33242f2
+     - ECO stages to the vt stage; sign-off of the frozen check and goals only
+     - +0.4 (the vt stage's own figure)
+     - 0
+     - +6.2 (the vt stage's own figure)
+     - none
+     - router's check 834 markers, none new after the restore; 206 nets rerouted by sign-off's count (at most 200)
+     - 62,480
+     - 263.3 x 175.5 core
+     - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

@@ -13,8 +13,11 @@ own checks pass on that database: four-state, floorplan, scan shift and clock sk
 every macro clock pin 0 to 100 ps ahead of its registers).
 `rde_eco`, the bit-bucket ECO, is not signed off: on the previous signed-off database of `rde` (flow 98089d9) it
 gave `SIGNOFF FAIL rde_eco (not signed off): 28 passed; failed: goals`, on one of its own goals on the size of the
-change (403 nets rerouted against at most 200); every other check passed, setup among them at +0.2 ps. It has not
-been rebuilt on the database of flow 46cc875. The miss has its row in signoff/pending.
+change (403 nets rerouted against at most 200); every other check passed, setup among them at +0.2 ps. Rebuilt by
+make on the database of flow 46cc875 with the wire restore after its route (commit 33242f2), it came to 206 rerouted
+nets by sign-off's count (frozen check and goals only; run record *Mirroring in a session of its own, and wires given
+back after the ECO's route*); the restore of commit c4bbc3f, which also gives back 12 clock nets whose wires changed
+only their rule, was running when this was written. The miss has its row in signoff/pending.
 Release 1.0 has not been made (see *Release 1.0*).
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
@@ -44,7 +47,7 @@ because their Liberty views are typical only.
 | electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | pass, worst 312.8 ps (`_48461_/B2`) |
 | clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 41.9 ps at SS, 38.7 ps at TT, 37.5 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 41.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF |
 | clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 93.2 ps at SS, 88.7 ps at FF; insertion 480.0 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_context[2]` 4.2 ps at FF, the least) | 96.5 ps at SS, 89.3 ps at FF; insertion 472.6 ps at SS; `g_context[2]` macro 10.2 ps after its registers at FF (missed) |
-| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added; 403 nets rerouted (missed) |
+| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added; 403 nets rerouted (missed); on flow 46cc875 with the wire restore of commit 33242f2: 52 and 206 (missed; frozen check and goals only) |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | 96.7% (29 of 30), 100% of 20; the same survivor |
 | coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches |
 
@@ -56,6 +59,14 @@ by stage, each stage kept while its inputs' content was unchanged. `signoff run 
 databases of flow 98089d9 (run record *Clock arrivals by flavour, and the ECO with the vt stage*): `SIGNOFF PASS
 rde: 29 passed`, and `SIGNOFF FAIL rde_eco (not signed off): 29 passed; failed: goals` on its open goal on rerouted
 nets. It has not been run on the database of flow 46cc875.
+
+A clean build did not give the signed-off database until commit 3dd6b1c: the clock tree stage's
+`optimize_mirroring` gave another result in the session that built the tree (23,831 cells mirrored) than in a new
+session on the same database (23,830, the signed-off result), so the mirroring now runs in a session of its own,
+and a clean build's `4_cts.odb` is byte for byte the signed-off one. Its `5_grt.odb` is 8 bytes longer than the
+signed-off one, with the same cells, nets and routing guides; whether detailed routing then gives the signed-off
+wires is not known yet (run record *Mirroring in a session of its own, and wires given back after the ECO's
+route*). The clean build at commit c4bbc3f stands after global routing.
 
 Open items are listed under *Status*.
 
@@ -76,17 +87,20 @@ failing test.
 
 Open (the items that sign-off or our own checks judge have their row in signoff/pending):
 
-- `rde_eco`'s goal on rerouted nets: 403 against at most 200 on flow 98089d9. Its held route routes the changed
-  nets with every other wire held, and the router on the whole database, which mends the new markers where they
-  meet kept wires, routes other nets again too. Two further held tries with the new markers as routing
-  obstructions brought the new markers from 54 to 18 or 19 but not to none, and with 23 markers left the router on
-  the whole database still changed the wires of about as many nets (348, and 52 new nets); our reading is that it
-  also works on the markers that the start database already had (run record *Macro advance in the clock search, and obstructions
-  for the held route*; that change was not committed). Next: a held route that ends with no new marker, or a step
-  that gives their start wires back to the nets that the router rerouted away from the new markers;
-- `rde_eco` has not been rebuilt on the final database of flow 46cc875; its figures above are those of flow 98089d9,
-  where our clock check found the `g_context[2]` macro 10.2 ps after its registers at FF (`scripts/signoff.sh` runs
-  our checks on `rde` only);
+- `rde_eco`'s goal on rerouted nets: 206 against at most 200 on flow 46cc875 (commit 33242f2; 403 on flow
+  98089d9). The ECO's held route now tries twice more with its new markers as routing obstructions (54, 18, 23 new
+  markers), the router on the whole database mends what is left, and a second session gives their start wires back
+  to the 200 of the 213 nets that the router changed and no new marker needs (`eco/restore.tcl`,
+  `flow/wire_restore.py`; 834 markers in the router's check against 838 at the start, none new). It kept 12 clock
+  nets whose segments had changed only their rule; commit c4bbc3f compares rules too (225 nets to restore on the
+  same routed database) and splits the stage in two, and its run was not finished when this was written (run
+  record *Mirroring in a session of its own, and wires given back after the ECO's route*);
+- `rde_eco` has had no full sign-off on the final database of flow 46cc875; its figures above are those of flow
+  98089d9, where our clock check found the `g_context[2]` macro 10.2 ps after its registers at FF
+  (`scripts/signoff.sh` runs our checks on `rde` only);
+- the wire restore's own judgement (a new marker that names no restored net stops the stage) has not been seen to
+  fail on a bad input;
+- the clean build for the release stands after global routing (see *Release 1.0*);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
@@ -119,7 +133,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make cts grt drt route` | clock tree, global routing, a first detailed routing, two repair rounds after routing on their own extractions (`flow/eco.tcl`, then `flow/touchup.tcl`, which also moves registers far from their clock leaf), each routing only the nets it changed with every other wire held (`flow/held_route.py`), and threshold-voltage swaps (`flow/vt_swap.tcl`: clock cells first, for the clock arrivals, then data-path cells); the result is the final database |
 | `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; doc/integration.rst lists them |
 | `make final-report` | the routed timing report |
-| `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain (patch, repair and held route, then the vt stage) to its routed database in build/eco/flow |
+| `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain (patch, repair and held route in `variant-route`, the wire restore in `variant-eco`, then the vt stage) to its routed database in build/eco/flow |
 | `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
