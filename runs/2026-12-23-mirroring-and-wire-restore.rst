@@ -138,12 +138,26 @@ database of the run above it finds 225 nets to restore where it found 213. The s
 ``variant-eco`` (``eco/restore.tcl`` and ``flow/eco_check.tcl``), so that a change to the restore does not rerun the
 two-hour route. The chain was started again at 18:59 with that change; its result is not in this record.
 
+The restore's checks on bad inputs
+----------------------------------
+
+Both were seen to fail once, outside make, on the routed database of the installed flow's small example design
+(``gcd`` on the same platform, built outside this repository), since the ECO's stage left no room for the router's
+check on ``rde``:
+
+- a copy of that database in which two nets (``_001_`` and ``ctrl.state.out[1]``) had swapped wires, the second
+  listed as kept: ``restore_wires`` gave ``_001_`` its start wire, the router's check found 8 new markers (18
+  against 5 in the start's check, the two wires now over each other), and ``_001_`` got its routed wire back. With
+  one round allowed the stage stopped (``bad: wire restore: new markers left after 1 rounds``, exit 1); with three it
+  ended after round 2 with no new marker and no net restored;
+- a copy in which ``_001_`` had lost its wire and was not listed as kept: ``flow/wire_restore.py`` stopped with
+  ``bad: 1 nets gained or lost their wire outside the kept nets`` (exit 1).
+
+The branch that stops the stage on a new marker that names no restored net was not reached by either.
+
 Not done
 --------
 
-- The restore's own judgement (a new marker that names no restored net stops the stage) has not been seen to fail
-  on a bad input: each such test needs two runs of the router's check at about 34 GB, which did not fit beside the
-  ECO's stage.
 - ``rde_eco`` has had no full sign-off on the final database of flow 46cc875; its figures in the README remain those
   of flow 98089d9.
 - The clean build stands after ``grt``; its detailed routing, repair rounds and sign-off are still to run.

@@ -98,8 +98,9 @@ Open (the items that sign-off or our own checks judge have their row in signoff/
 - `rde_eco` has had no full sign-off on the final database of flow 46cc875; its figures above are those of flow
   98089d9, where our clock check found the `g_context[2]` macro 10.2 ps after its registers at FF
   (`scripts/signoff.sh` runs our checks on `rde` only);
-- the wire restore's own judgement (a new marker that names no restored net stops the stage) has not been seen to
-  fail on a bad input;
+- of the wire restore's own checks, the one that stops the stage on a new marker that names no restored net has not
+  been seen to fail on a bad input (the other two were, on a small routed design: run record *Mirroring in a session
+  of its own, and wires given back after the ECO's route*);
 - the clean build for the release stands after global routing (see *Release 1.0*);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
