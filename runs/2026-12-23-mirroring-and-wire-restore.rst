@@ -136,7 +136,53 @@ The change (commit c4bbc3f): the comparison now takes each wire's encoder operat
 database of the run above it finds 225 nets to restore where it found 213. The stage is split into two make stages,
 ``variant-route`` (``eco/eco.tcl``: patch, repair, held tries and the router, to ``7_eco_routed.odb``) and
 ``variant-eco`` (``eco/restore.tcl`` and ``flow/eco_check.tcl``), so that a change to the restore does not rerun the
-two-hour route. The chain was started again at 18:59 with that change; its result is not in this record.
+two-hour route.
+
+make run of the chain with that change (``variant-route`` 7,505 s, repeating the first run's route line for line;
+``variant-eco`` 1,010 s): 225 nets with other wires, 18 new markers after their start wires went back, the same 13
+nets given their routed wires again, 834 markers and none new; 212 of the 225 keep their start wires.
+``flow/eco_check.tcl``: 834 markers in the output's check, 5 not in the input's (net ``_01698_``, as before). The DEF
+comparison: 136 nets with other routing and 52 new. Then the vt stage and the views, and
+``signoff run signoff/rde_eco.toml --record -j 8`` (runs/signoff.csv written by it), with the pending row removed::
+
+    SIGNOFF PASS rde_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of ``rde_eco`` (report.json), on flow 98089d9 and on flow c4bbc3f
+   :header-rows: 1
+
+   * - figure
+     - 98089d9
+     - c4bbc3f
+   * - nets rerouted (at most 200)
+     - 403
+     - 196
+   * - cells added (at most 60)
+     - 52
+     - 52
+   * - setup at SS, TT, FF (ps)
+     - +0.2, +92.0, +127.7
+     - +0.4, +89.5, +127.3
+   * - hold at FF, SS, TT (ps)
+     - +3.6, +13.7, +10.7
+     - +6.2, +14.5, +9.2
+   * - port skew (ps, at most 50)
+     - 41.5 at SS
+     - 44.2
+   * - clock slew at TT (ps)
+     - 49.7
+     - 49.7
+   * - IR drop (sign-off's figure)
+     - 0.99%
+     - 0.99%
+   * - power (mW)
+     - 100.9
+     - 100.9
+
+Our clock check on that database (``bash scripts/clock_skew.sh -odb build/eco/flow/final.odb``): CLOCK-SKEW PASS at
+both corners, register skew 93.1 ps at SS (387.0 to 480.1 ps) and 88.7 ps at FF, every macro clock pin 0 to 100 ps
+ahead of its 16 nearest registers (``g_context[2]`` 48.0 ps at SS and 4.6 ps at FF). Our check of its views
+(``bash scripts/check_views.sh build/eco/flow/views build/eco/flow/final.odb``): CHECK-VIEWS PASS. The row
+``rde_eco:goals:nets_rerouted`` left signoff/pending, which is now empty.
 
 The restore's checks on bad inputs
 ----------------------------------
@@ -158,6 +204,5 @@ The branch that stops the stage on a new marker that names no restored net was n
 Not done
 --------
 
-- ``rde_eco`` has had no full sign-off on the final database of flow 46cc875; its figures in the README remain those
-  of flow 98089d9.
+- doc/integration.rst still gives ``rde_eco``'s figures of flow 98089d9; its views were not compared there again.
 - The clean build stands after ``grt``; its detailed routing, repair rounds and sign-off are still to run.

@@ -327,6 +327,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,480
      - 263.3 x 175.5 core
      - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
+   * - ``rde_eco`` with the restore that compares rules too, signed off
+     - c4bbc3f
+     - sign-off
+     - +0.4
+     - 0
+     - +6.2
+     - none
+     - routing, drc, lvs pass; 196 nets rerouted (at most 200)
+     - 62,480
+     - 263.3 x 175.5 core
+     - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

@@ -11,13 +11,11 @@ obstructions for the held route*: flow of commit 46cc875, RTL frozen at 3e42258)
 +6.2 ps at FF and the `clk` port registers within 41.9 ps of the mean clock arrival (at most 50 ps). All four of our
 own checks pass on that database: four-state, floorplan, scan shift and clock skew (register skew 93.2 ps at SS,
 every macro clock pin 0 to 100 ps ahead of its registers).
-`rde_eco`, the bit-bucket ECO, is not signed off: on the previous signed-off database of `rde` (flow 98089d9) it
-gave `SIGNOFF FAIL rde_eco (not signed off): 28 passed; failed: goals`, on one of its own goals on the size of the
-change (403 nets rerouted against at most 200); every other check passed, setup among them at +0.2 ps. Rebuilt by
-make on the database of flow 46cc875 with the wire restore after its route (commit 33242f2), it came to 206 rerouted
-nets by sign-off's count (frozen check and goals only; run record *Mirroring in a session of its own, and wires given
-back after the ECO's route*); the restore of commit c4bbc3f, which also gives back 12 clock nets whose wires changed
-only their rule, was running when this was written. The miss has its row in signoff/pending.
+**`rde_eco`, the bit-bucket ECO, is signed off: `SIGNOFF PASS rde_eco: 29 passed`** (`signoff run
+signoff/rde_eco.toml --record -j 8` on its final database built by make on the final database of `rde`, flow
+c4bbc3f; run record *Mirroring in a session of its own, and wires given back after the ECO's route*): 52 cells added
+(at most 60), 196 nets rerouted (at most 200; 403 before the wire restore), setup +0.4 ps at SS, hold +6.2 ps at FF.
+Our clock check passes on it too (register skew 93.1 ps at SS and 88.7 ps at FF), and so does our check of its views.
 Release 1.0 has not been made (see *Release 1.0*).
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
@@ -27,27 +25,28 @@ Release 1.0 has not been made (see *Release 1.0*).
 Figures of the final database of flow 46cc875 (RTL 3e42258): sign-off's from `signoff run signoff/rde.toml --record
 -j 8` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
 `scripts/clock_skew.sh` on the same database (run record *Macro advance in the clock search, and obstructions for
-the held route*). The `rde_eco` column is from its final database built on the previous signed-off database of
-`rde` (flow 98089d9), from `signoff run signoff/rde_eco.toml --record -j 8` and our own checks on it (run record
-*Clock arrivals by flavour, and the ECO with the vt stage*). Every figure that involves the macros is an estimate,
+the held route*). The `rde_eco` column is from its final database built on the final database of `rde` above (flow
+c4bbc3f), from `signoff run signoff/rde_eco.toml --record -j 8` and our clock check on it (run record *Mirroring in a
+session of its own, and wires given back after the ECO's route*); rows not read again there keep the figures of its
+build on flow 98089d9 (run record *Clock arrivals by flavour, and the ECO with the vt stage*) and say so. Every figure that involves the macros is an estimate,
 because their Liberty views are typical only.
 
-| target | specification | `rde`, flow 46cc875 | `rde_eco`, on flow 98089d9 |
+| target | specification | `rde`, flow 46cc875 | `rde_eco`, flow c4bbc3f |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.2 ps at SS (`g_agu[2].u_agu.second_cycle` to `g_agu[2].u_agu.first_limit[0]`); +89.5 ps at TT, +127.3 ps at FF | setup +0.2 ps at SS (`u_map_front.run_pair[26]` to `u_map_front.reached[5]`); +92.0 ps at TT, +127.7 ps at FF |
-| hold | met at SS and FF | +6.2 ps at FF, +14.4 ps at SS, +9.2 ps at TT, both modes | +3.6 ps at FF, +13.7 ps at SS, +10.7 ps at TT, both modes |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.2 ps at SS (`g_agu[2].u_agu.second_cycle` to `g_agu[2].u_agu.first_limit[0]`); +89.5 ps at TT, +127.3 ps at FF | setup +0.4 ps at SS; +89.5 ps at TT, +127.3 ps at FF |
+| hold | met at SS and FF | +6.2 ps at FF, +14.4 ps at SS, +9.2 ps at TT, both modes | +6.2 ps at FF, +14.5 ps at SS, +9.2 ps at TT, both modes |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | 1000 (bench of the patched testbench) |
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
 | SLVT share | at most 35% of cells | 2.1% (1,319 of 62,623, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
-| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) |
+| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) on flow c4bbc3f |
 | size | about 47,000 cells | 45,328 synthesized cells; 62,437 after both repair rounds, 17,158 of them buffers (the flow's count, taps and fill aside) | 45,475 synthesized cells; 62,480 after its stages, 17,163 of them buffers |
-| static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | 0.83% VDD, 0.99% VSS |
+| static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | 0.99% (sign-off's figure) |
 | power | | 100.9 mW on the workload run | 100.9 mW on the workload run |
-| electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | pass, worst 312.8 ps (`_48461_/B2`) |
-| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 41.9 ps at SS, 38.7 ps at TT, 37.5 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 41.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF |
-| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 93.2 ps at SS, 88.7 ps at FF; insertion 480.0 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_context[2]` 4.2 ps at FF, the least) | 96.5 ps at SS, 89.3 ps at FF; insertion 472.6 ps at SS; `g_context[2]` macro 10.2 ps after its registers at FF (missed) |
-| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added; 403 nets rerouted (missed); on flow 46cc875 with the wire restore of commit 33242f2: 52 and 206 (missed; frozen check and goals only) |
+| electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | pass (13 of 13; worst slew of flow 98089d9: 312.8 ps, not read again) |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 41.9 ps at SS, 38.7 ps at TT, 37.5 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 44.2 ps (sign-off's figure) |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 93.2 ps at SS, 88.7 ps at FF; insertion 480.0 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_context[2]` 4.2 ps at FF, the least) | 93.1 ps at SS, 88.7 ps at FF; insertion 480.1 ps at SS; every macro 0 to 100 ps ahead (`g_context[2]` 4.6 ps at FF, the least) |
+| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added, 196 nets rerouted (403 on flow 98089d9, 206 with the first restore of commit 33242f2) |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | 96.7% (29 of 30), 100% of 20; the same survivor |
 | coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches |
 
@@ -78,26 +77,15 @@ the flow from synthesis to GDS on the designed floorplan, with the clock tree, r
 routing, two repair rounds after routing with the held route, threshold-voltage swaps of clock and data-path cells,
 fill and the hand-off views. `rde` is signed off on the final database of flow 46cc875 (SIGNOFF PASS, 28 checks), and
 all four of our own checks pass there: four-state, floorplan, scan shift through all 16 chains, and clock skew.
-The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain; on the previous database
-(flow 98089d9) it passed 28 of its 29 checks.
+The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain, with its held route, the wire
+restore after the router on the whole database and the vt stage, and is signed off (SIGNOFF PASS, 29 checks).
 
 The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
 S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
 failing test.
 
-Open (the items that sign-off or our own checks judge have their row in signoff/pending):
+Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
 
-- `rde_eco`'s goal on rerouted nets: 206 against at most 200 on flow 46cc875 (commit 33242f2; 403 on flow
-  98089d9). The ECO's held route now tries twice more with its new markers as routing obstructions (54, 18, 23 new
-  markers), the router on the whole database mends what is left, and a second session gives their start wires back
-  to the 200 of the 213 nets that the router changed and no new marker needs (`eco/restore.tcl`,
-  `flow/wire_restore.py`; 834 markers in the router's check against 838 at the start, none new). It kept 12 clock
-  nets whose segments had changed only their rule; commit c4bbc3f compares rules too (225 nets to restore on the
-  same routed database) and splits the stage in two, and its run was not finished when this was written (run
-  record *Mirroring in a session of its own, and wires given back after the ECO's route*);
-- `rde_eco` has had no full sign-off on the final database of flow 46cc875; its figures above are those of flow
-  98089d9, where our clock check found the `g_context[2]` macro 10.2 ps after its registers at FF
-  (`scripts/signoff.sh` runs our checks on `rde` only);
 - of the wire restore's own checks, the one that stops the stage on a new marker that names no restored net has not
   been seen to fail on a bad input (the other two were, on a small routed design: run record *Mirroring in a session
   of its own, and wires given back after the ECO's route*);
