@@ -86,9 +86,6 @@ failing test.
 
 Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
 
-- of the wire restore's own checks, the one that stops the stage on a new marker that names no restored net has not
-  been seen to fail on a bad input (the other two were, on a small routed design: run record *Mirroring in a session
-  of its own, and wires given back after the ECO's route*);
 - the clean build for the release stands after global routing (see *Release 1.0*);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
@@ -124,6 +121,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make final-report` | the routed timing report |
 | `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain (patch, repair and held route in `variant-route`, the wire restore in `variant-eco`, then the vt stage) to its routed database in build/eco/flow |
 | `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
+| `bash tests/wire_restore/bad_inputs.sh [ROUTED_ODB]` | the ECO's wire restore on five bad inputs made from a small routed design (tests/wire_restore/README.md), run by hand; each of its three checks must stop the stage where it should |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
 
@@ -144,7 +142,7 @@ nothing it reads has changed. `build` is best made a link to a folder outside th
 | rtl/ | the RTL, one module per file; `rde_top` is the top |
 | models/ | behavioural models of the four SRAM macros |
 | tb/ | the testbench |
-| model/, tests/ | the Python reference model and its tests; tests/four_state and tests/scan_shift hold the testbenches of our own checks |
+| model/, tests/ | the Python reference model and its tests; tests/four_state and tests/scan_shift hold the testbenches of our own checks, tests/wire_restore the bad inputs of the ECO's wire restore |
 | scripts/ | CI driver, sign-off driver and our own checks |
 | murphi/ | the completion models |
 | constraints/ | SDC for the functional and scan shift modes |
