@@ -26,7 +26,7 @@ What the timing views hold
 A clock-to-output arc is the late arrival at its corner, also in the FF view. The early arrival lies up to 134 ps
 below the FF arc on the ``clk`` outputs (the ``tl_data`` bits, whose multiplexer select and data come from different
 registers) and up to 24 ps below it on the ``pclk`` outputs. A top that checks hold against the FF view is therefore
-optimistic at the block's outputs, which doc/integration.rst now says. The arcs carry the block's derates. With the
+optimistic at the block's outputs, which the *Integration notes* now say. The arcs carry the block's derates. With the
 derates left out of the OpenSTA session, the SS arcs lie 25 ps above its late arrivals on average, against 3 ps below
 with them.
 

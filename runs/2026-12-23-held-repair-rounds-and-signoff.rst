@@ -130,7 +130,7 @@ Our own checks on the final database:
 - ``scripts/check_views.sh build/flow/views build/flow/final.odb`` (after sign-off): CHECK-VIEWS PASS, 0
   failures. The views give the ``clk`` clock tree 262.7 to 419.1 ps and clock-to-output 457.6 to 672.7 ps at SS,
   172.7 to 273.0 ps and 265.7 to 402.9 ps at FF; each mode's SDC reads without a warning, and the func SDC on the
-  views gives setup -7.7 ps at SS and hold +7.5 ps at FF, as sign-off does. doc/integration.rst's table still
+  views gives setup -7.7 ps at SS and hold +7.5 ps at FF, as sign-off does. The table of the *Integration notes* still
   gives the closing run's figures.
 
 ``signoff run signoff/rde.toml --record -j 8`` on that database took 985 s beside our checks and ended:

@@ -204,5 +204,5 @@ The branch that stops the stage on a new marker that names no restored net was n
 Not done
 --------
 
-- doc/integration.rst still gives ``rde_eco``'s figures of flow 98089d9; its views were not compared there again.
+- The *Integration notes* still give ``rde_eco``'s figures of flow 98089d9; its views were not compared there again.
 - The clean build stands after ``grt``; its detailed routing, repair rounds and sign-off are still to run.

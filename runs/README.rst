@@ -345,5 +345,6 @@ inputs in `the own-checks record <2026-12-20-own-checks.rst>`_, the synthesis ru
 `the read-port record <2026-12-20-rtl-comparison-and-read-ports.rst>`_, the tests for the last mutant survivors
 in `the survivor record <2026-12-21-mutant-survivors.rst>`_, and the bench check tried on the staging chip enable in
 `the staging enable record <2026-12-22-staging-enable-check.rst>`_, and the wire restore's checks on bad inputs in
-`the wire restore record <2026-12-23-wire-restore-bad-inputs.rst>`_. runs/signoff.csv holds the figures that
+`the wire restore record <2026-12-23-wire-restore-bad-inputs.rst>`_, and the release build from an empty
+build folder in `the release build record <2026-12-23-release-build-from-empty.rst>`_. runs/signoff.csv holds the figures that
 ``signoff run --record`` wrote on the last full sign-off.

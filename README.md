@@ -16,7 +16,7 @@ signoff/rde_eco.toml --record -j 8` on its final database built by make on the f
 c4bbc3f; run record *Mirroring in a session of its own, and wires given back after the ECO's route*): 52 cells added
 (at most 60), 196 nets rerouted (at most 200; 403 before the wire restore), setup +0.4 ps at SS, hold +6.2 ps at FF.
 Our clock check passes on it too (register skew 93.1 ps at SS and 88.7 ps at FF), and so does our check of its views.
-Release 1.0 has not been made (see *Release 1.0*).
+Release 1.0 has not been made: its clean build is under way (see *Release 1.0*).
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -65,7 +65,15 @@ session on the same database (23,830, the signed-off result), so the mirroring n
 and a clean build's `4_cts.odb` is byte for byte the signed-off one. Its `5_grt.odb` is 8 bytes longer than the
 signed-off one, with the same cells, nets and routing guides; whether detailed routing then gives the signed-off
 wires is not known yet (run record *Mirroring in a session of its own, and wires given back after the ECO's
-route*). The clean build at commit c4bbc3f stands after global routing.
+route*).
+
+The machine was then replaced, and the build folders went with it: the signed-off databases of both levels and
+the clean build that stood after global routing. A new clean build of commit 408c724, from an empty build folder
+(run record *The release build from an empty build folder, on a new machine*), repeats the earlier builds as far
+as it has gone: the same eight detailed-route passes (19,557 down to 0 markers), the same 839 markers in the
+router's check and the same first repair round. It stood in that round at the session's end. The router takes 2.3
+times as long on this machine as on the earlier one, so the run needs some 13 hours more, over more than one
+session; the commits after 408c724 change no file that the flow, the constraints or sign-off read.
 
 Open items are listed under *Status*.
 
@@ -81,12 +89,13 @@ The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage ch
 restore after the router on the whole database and the vt stage, and is signed off (SIGNOFF PASS, 29 checks).
 
 The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
-S-3; doc/specification.rst, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
+S-3; *Atikokan-RDE specification*, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
 failing test.
 
 Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
 
-- the clean build for the release stands after global routing (see *Release 1.0*);
+- the clean build for the release stands in the first repair round, and the databases signed off earlier went with
+  the replaced machine (see *Release 1.0*);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
@@ -117,7 +126,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make model` | the Murphi models of the completion unit (installs rumur if it is missing) |
 | `make bench` | `signoff run --only design,bench` |
 | `make cts grt drt route` | clock tree, global routing, a first detailed routing, two repair rounds after routing on their own extractions (`flow/eco.tcl`, then `flow/touchup.tcl`, which also moves registers far from their clock leaf), each routing only the nets it changed with every other wire held (`flow/held_route.py`), and threshold-voltage swaps (`flow/vt_swap.tcl`: clock cells first, for the clock arrivals, then data-path cells); the result is the final database |
-| `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; doc/integration.rst lists them |
+| `make rde-views`, `make eco-views`, `make views` | the hand-off views of `rde`, of `rde_eco` or of both (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode) in build/flow/views and build/eco/flow/views; the *Integration notes* list them |
 | `make final-report` | the routed timing report |
 | `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain (patch, repair and held route in `variant-route`, the wire restore in `variant-eco`, then the vt stage) to its routed database in build/eco/flow |
 | `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
