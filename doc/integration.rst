@@ -83,9 +83,10 @@ much earlier than at its own registers, so that both sets of registers are clock
 the insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and the table at the end
 of this page gives the signed-off run's figures.
 
-Each reset is sampled by two flip-flops in its own domain, so it acts two edges after the pin changes. The two resets
-may be used alone or together. The constraints bound the path from each reset pin to its synchronizer by one core
-cycle and give it no hold relation, so the top can drive a reset from any clock or none.
+Each reset is sampled by two flip-flops in its own domain and taken by the registers at the next edge, so it acts at
+the third edge after the pin changes. The two resets may be used alone or together. The constraints bound the path
+from each reset pin to its synchronizer by one core cycle and give it no hold relation, so the top can drive a reset
+from any clock or none.
 
 Port budgets
 ------------

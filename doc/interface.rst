@@ -235,6 +235,10 @@ On runs of 32-byte-aligned beats, with ``tl_ready`` held high, the engine takes 
 such runs into aligned host buffers, with ``tl_ready`` and ``cr_ready`` held high, the first TLP beat of each beat
 leaves 13 cycles after the beat was accepted.
 
+The block is built with ``AGU_COUNT`` 3 (a parameter of ``rde_top``). With ``AGU_COUNT`` 1 the engine takes a beat
+every second cycle and no beat continues a run, so every TLP ends with its beat, and the 13 cycles count from the
+cycle in which the engine can take the beat in.
+
 A beat whose bytes fall into ``n`` SGL regions (descriptors, or the bytes past descriptor 7) is mapped in ``n / 2``
 passes, rounded up. More than two regions in one beat take a descriptor shorter than 32 bytes, and at most nine fit
 into a beat. Each pass after the first holds ``fd_ready`` low for at least seven cycles. The TLPs, their order and the
@@ -378,7 +382,7 @@ access takes effect once, at the third or fourth rising edge of ``clk`` after th
 edge. An address that is not in the table reads zero, ignores writes and completes with ``pslverr`` high. Byte
 strobes are not supported and every access is 32 bits wide. ``prdata`` and ``pslverr`` change only at the rising
 edge of ``pclk`` that raises ``pready``, and hold their values between accesses, except that an APB reset clears
-``pslverr``.
+``pslverr`` and can change ``prdata`` at the edge at which it takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -427,15 +431,18 @@ edge of ``pclk`` that raises ``pready``, and hold their values between accesses,
 Resets
 ------
 
-Each reset is sampled by two flip-flops in its own clock domain, so it takes effect two edges of its clock after the
-pin falls and ends two edges after the pin rises. The clock must run while the reset is asserted.
+Each reset is sampled by two flip-flops in its own clock domain, and the registers take it at the next edge, so it
+takes effect at the third edge of its clock after the pin falls and ends at the third edge after the pin rises. The
+clock must run while the reset is asserted.
 
-A core reset alone drops all traffic inside the engine, clears every armed bit, the registers and the counters, and
-holds ``fd_ready``, ``lf_ready``, ``tl_valid`` and ``cr_valid`` low while it lasts. Every port can move an item in the
-first cycle after it ends. A TLP whose last beat has not been accepted when the reset takes effect is cut short and
-never finished, so the transaction layer must discard it. Only TLPs whose last beat was accepted count as written.
-Context words and list lines are not cleared, but no slot is armed, so they are unused until word C is written
-again.
+A core reset alone drops all traffic inside the engine, a beat or list write accepted at the edge at which it takes
+effect included, clears every armed bit, the registers and the counters, and holds ``fd_ready``, ``lf_ready``,
+``tl_valid`` and ``cr_valid`` low while it lasts. ``fd_ready`` and ``lf_ready`` rise at the edge at which it ends, so
+the first beat or list write can be accepted at the next edge. For example, when ``rst_n`` rises after ``clk`` edge
+155, the reset ends at edge 158 and the first beat can be accepted at edge 159. A TLP whose last beat has not been
+accepted when the reset takes effect is cut short and never finished, so the transaction layer must discard it. Only
+TLPs whose last beat was accepted count as written. Context words and list lines are not cleared, but no slot is
+armed, so they are unused until word C is written again.
 
 An APB reset alone leaves core traffic running. An access in flight takes effect once or not at all, and the APB side
 starts its next request only after the core side has finished the last one. While the core is in reset, APB accesses

@@ -85,11 +85,12 @@ beat selects its entries from R2 at stage 5. A beat therefore never sees data th
 loaded (DR-1).
 
 Beats are dealt to the AGUs in turn. An AGU has one adder and one set of cut comparators, used for the first piece in
-its first cycle and for the second piece in its second. Two AGUs give one beat per cycle, and both deliver at the same
-depth, so beats stay in order. A beat with more than two pieces goes through entry select and an AGU once more for
-every two further pieces. Each of these passes starts at the byte where the one before it stopped, so every byte of
-the beat is cut exactly once and in offset order, whatever the descriptor lengths (S-3). The slots that the ingress
-sent behind the beat are cancelled and sent again behind each further pass, so the beat's pieces stay together.
+its first cycle and for the second piece in its second. Two AGUs give one beat per cycle, and one gives a beat every
+second cycle. Every AGU delivers at the same depth, so beats stay in order. A beat with more than two pieces goes
+through entry select and an AGU once more for every two further pieces. Each of these passes starts at the byte where
+the one before it stopped, so every byte of the beat is cut exactly once and in offset order, whatever the descriptor
+lengths (S-3). The slots that the ingress sent behind the beat are cancelled and sent again behind each further pass,
+so the beat's pieces stay together.
 
 The TLP builder decides at stage 8 where TLPs start and end, piece by piece, from the pieces' limits, their host
 addresses, the next beat's run flag and the number of beats the open TLP has drawn from. A piece that contains a
