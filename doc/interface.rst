@@ -153,8 +153,8 @@ In SGL mode list line ``i`` is descriptor ``i``: address in [63:0], length in [9
 in [123:120]. Descriptor ``i`` covers command offsets from ``start_i``, the sum of the lengths of descriptors 0 to
 ``i-1``, up to ``start_i + length_i``. A length above ``2**24 - 1`` is taken as ``2**24 - 1``. The byte at offset
 ``o`` lies in the last descriptor whose start is at or below ``o`` and whose length is not zero, and lands at its
-address plus ``o - start_i``. Any length from one byte up is mapped in this way, wherever the descriptor ends.
-Bytes past descriptor 7 are counted but not written, with status ``BEYOND_LIST``.
+address plus ``o - start_i``. The subtype of a data block is ignored. Any length from one byte up is mapped in this
+way, wherever the descriptor ends. Bytes past descriptor 7 are counted but not written, with status ``BEYOND_LIST``.
 
 Mapping errors
 ~~~~~~~~~~~~~~
@@ -203,16 +203,17 @@ dropped. Beats may arrive in any order and interleaved between slots.
   a slot in the cycle of a beat of that slot thus either drops the beat as a beat of an unarmed slot, with
   ``STATUS.unarmed`` set, or maps and counts it for the new command.
 * A duplicate beat is written and counted again. An update larger than the remaining count closes the command at
-  zero, posts its record and sets ``STATUS.overrun``. An update of a count that is already zero sets
-  ``STATUS.overrun`` and posts no second record.
+  zero, posts its record and sets ``STATUS.overrun``. An update of one or more bytes on a count that is already zero
+  sets ``STATUS.overrun`` and posts no second record.
 
 Runs
 ~~~~
 
-A run is a sequence of beats of one slot with consecutive offsets (each 32 above the previous) accepted in
-consecutive cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not
-dropped. A run also ends where the engine holds a beat back for a list write, which happens only while a list write
-accepted within the last 26 cycles has not yet taken effect, so a TLP boundary there may fall at any beat end.
+A run is a sequence of beats of one slot with consecutive offsets (each 32 above the previous) accepted in consecutive
+cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not dropped. A run
+also ends where the engine holds a beat back for a list write to its slot, or for an idle cycle that a write to any
+slot asks for, which happens only while a list write accepted within the last 26 cycles has not yet taken effect, so a
+TLP boundary there may fall at any beat end.
 
 TLPs
 ----
@@ -306,23 +307,24 @@ Completion
 ----------
 
 Every byte of an armed command counts once when it leaves: a TLP counts its bytes when its last beat is accepted on
-``tl_``, and bytes that are not written count when they reach the egress stage. When the remaining count reaches
-zero the engine posts one record on ``cr_`` with the slot, the status and the number of bytes written to the host,
-and clears the slot's armed bit. The record is posted after the last beat of every TLP of the command has been
-accepted on ``tl_``. Records leave in the order in which their commands' counts closed, and none is lost while
-``cr_ready`` is low.
+``tl_``, and bytes that are not written count when they reach the egress stage. When the remaining count reaches zero
+the engine posts one record on ``cr_`` with the slot, the status and the number of bytes written to the host, and
+clears the slot's armed bit. A beat of the slot accepted after the beat whose departure closes the count is either
+dropped as a beat of an unarmed slot or written and counted against the closed count. The record is posted after the
+last beat of every TLP of the command has been accepted on ``tl_``. Records leave in the order in which their
+commands' counts closed, and none is lost while ``cr_ready`` is low.
 
 A slot may be armed again once its record has been accepted. Beats of the earlier command can still be inside the
 engine then: duplicates, and beats past its length, that were accepted before its count closed. Each of them counts
-against the count in force when it departs. One that departs before the word C is accepted finds the earlier count
-at zero, so its bytes set ``STATUS.overrun`` and its status reaches no record. Word C takes effect at most 26 cycles
-after it was accepted, and one that departs after that counts toward the new command. Its bytes then count in the
-new command's remaining count and ``cr_bytes``, and its status becomes the new command's status if that is still
-``OK``. Its bytes are written to the host address that they were mapped to, which is the earlier command's unless
-the beat was still waiting at the ingress when the word C was accepted. For a departure in between the order is free.
-For example, a duplicate of the last beat of a 64-byte command that waits behind ``tl_ready`` low while the slot is
-armed again for 96 bytes leaves its 32 bytes at the earlier command's address, and the new command then closes after
-two of its own beats, with ``cr_bytes`` 96.
+against the count in force when it departs. One that departs before the word C is accepted finds the earlier count at
+zero, so any bytes it has set ``STATUS.overrun`` and its status reaches no record. Word C takes effect at most 26
+cycles after it was accepted, and one that departs after that counts toward the new command. Its bytes then count in
+the new command's remaining count and ``cr_bytes``, and its status becomes the new command's status if that is still
+``OK``. Its bytes are written to the host address that they were mapped to, which is the earlier command's unless the
+beat was still waiting at the ingress when the word C was accepted. For a departure in between the order is free. For
+example, a duplicate of the last beat of a 64-byte command that waits behind ``tl_ready`` low while the slot is armed
+again for 96 bytes leaves its 32 bytes at the earlier command's address, and the new command then closes after two of
+its own beats, with ``cr_bytes`` 96.
 
 A word C for a slot whose count has not closed yet is outside normal use, and the order of the word C and the
 earlier command's departures is then free. The earlier command may post its record or not, and its bytes may count
@@ -348,8 +350,12 @@ Requests that meet
      - a later pass that starts at or past the new length counts zero bytes, status ``BEYOND_LENGTH``
    * - list write and context or list reads
      - reads go first; a write waits for a cycle without a read, and after 16 cycles of waiting the ingress inserts
-       one idle cycle for it, at most six cycles later while it sends beats again behind a pass; ``lf_ready`` is
-       therefore low for at most 25 cycles after it accepted a list line or words A and B
+       one idle cycle for it, at most six cycles later while it sends beats again behind a pass; a word C also loads
+       the count, which waits for a cycle without a departure, and after 16 cycles of waiting no further departure is
+       released, so the count enters after at most seven more (up to three waiting at the egress stage and two from
+       each of the two entries in the rotator ahead of it, since an entry can end two TLPs) and the port sees it a
+       cycle later; ``lf_ready`` is therefore low for at most 25 cycles after it accepted a list line or words A and
+       B, and for at most 26 cycles after a word C
    * - two departures of one slot
      - counted one after the other in departure order, at most one a cycle; both always take effect
    * - word C and a count update of the same slot
@@ -379,10 +385,12 @@ Registers
 APB accesses complete with ``pready`` high after the request has crossed into the core clock domain and back. An
 access takes effect once, at the third or fourth rising edge of ``clk`` after the rising edge of ``pclk`` at which
 ``psel`` and ``penable`` are first seen high, and a read returns the value that the register held just before that
-edge. An address that is not in the table reads zero, ignores writes and completes with ``pslverr`` high. Byte
-strobes are not supported and every access is 32 bits wide. ``prdata`` and ``pslverr`` change only at the rising
-edge of ``pclk`` that raises ``pready``, and hold their values between accesses, except that an APB reset clears
-``pslverr`` and can change ``prdata`` at the edge at which it takes effect.
+edge. After an APB reset that interrupted an access, the next access can take effect later than that, but before its
+``pready``. An address that is not in the table reads zero, ignores writes and completes with ``pslverr`` high. A
+write to a read-only register has no effect and completes without ``pslverr``. Byte strobes are not supported and
+every access is 32 bits wide. ``prdata`` and ``pslverr`` change only at the rising edge of ``pclk`` that raises
+``pready``, and hold their values between accesses, except that an APB reset clears ``pslverr`` and can change
+``prdata`` at the edge at which it takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +409,7 @@ edge of ``pclk`` that raises ``pready``, and hold their values between accesses,
      - ``REQUESTER_ID``
      - RW
      - 0
-     - [15:0] requester ID for TLP headers
+     - [15:0] requester ID for TLP headers, [31:16] read as zero
    * - ``0x008``
      - ``STATUS``
      - RW1C
@@ -428,12 +436,16 @@ edge of ``pclk`` that raises ``pready``, and hold their values between accesses,
      - 0
      - [31:0] free for software
 
+A counter takes in a handshake up to three edges after it. A ``STATUS`` bit is set within four cycles of its event:
+the acceptance of a bad write, the entry of an unarmed beat into the pipeline, or the departure that overruns the
+count.
+
 Resets
 ------
 
 Each reset is sampled by two flip-flops in its own clock domain, and the registers take it at the next edge, so it
 takes effect at the third edge of its clock after the pin falls and ends at the third edge after the pin rises. The
-clock must run while the reset is asserted.
+clock must run while the reset is asserted. ``pclk`` can stop between APB accesses, since the core does not need it.
 
 A core reset alone drops all traffic inside the engine, a beat or list write accepted at the edge at which it takes
 effect included, clears every armed bit, the registers and the counters, and holds ``fd_ready``, ``lf_ready``,
@@ -442,7 +454,8 @@ the first beat or list write can be accepted at the next edge. For example, when
 155, the reset ends at edge 158 and the first beat can be accepted at edge 159. A TLP whose last beat has not been
 accepted when the reset takes effect is cut short and never finished, so the transaction layer must discard it. Only
 TLPs whose last beat was accepted count as written. Context words and list lines are not cleared, but no slot is
-armed, so they are unused until word C is written again.
+armed, so they are unused until word C is written again. A list write that has not taken effect when a core reset
+takes effect is lost.
 
 An APB reset alone leaves core traffic running. An access in flight takes effect once or not at all, and the APB side
 starts its next request only after the core side has finished the last one. While the core is in reset, APB accesses

@@ -454,11 +454,11 @@ overwritten before any read.
 Completion and records
 ----------------------
 
-Each slot's count word holds the remaining bytes [23:0], the bytes written to the host [47:24] and the status
-[51:48]. Word C enters the read-modify-write pipeline as an update that sets the remaining count to the length, in a
-cycle with no departure. An init that has waited 16 cycles stops the queue from releasing further departures until
-it has entered. An update that would go below zero closes the count at zero, posts the record and sets
-``STATUS.overrun``. An update of a count that is already zero sets ``STATUS.overrun`` and posts no record.
+Each slot's count word holds the remaining bytes [23:0], the bytes written to the host [47:24] and the status [51:48].
+Word C enters the read-modify-write pipeline as an update that sets the remaining count to the length, in a cycle with
+no departure. An init that has waited 16 cycles stops the queue from releasing further departures until it has
+entered. An update that would go below zero closes the count at zero, posts the record and sets ``STATUS.overrun``. An
+update of one or more bytes on a count that is already zero sets ``STATUS.overrun`` and posts no record.
 
 Every departure needs one record credit, and credits are taken at the queue head. An entry leaves the queue head only
 with one credit for each TLP that it ends and one if it is count-only, so an entry that holds a 256-byte boundary and
