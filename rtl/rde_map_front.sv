@@ -193,10 +193,13 @@ module rde_map_front
     end
   end
 
+  // A slot that continues a run hits the load of the slot ahead unless a write to its slot's list or context landed
+  // in between. Only a slot sent again behind a pass can meet that, and it then starts its own TLP, because the TLP
+  // ahead was cut and its length fixed by the list as it was.
   always_ff @(posedge clk) begin
     s3_drop <= s2_drop;
     s3_miss <= s2_miss;
-    s3_run <= s2_run;
+    s3_run <= s2_run && !s2_miss;
     s3_slot <= s2_slot;
     s3_beat <= s2_beat;
     s3_lane <= s2_lane;
