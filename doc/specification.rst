@@ -161,7 +161,7 @@ The ingress sends three kinds of slot into stage 1.
      - oldest history entry
      - no
      - its own
-     - both kept from its first send
+     - both kept from its first send, the run flag cleared at stage 3 on a miss
      - none
 
 Deciding on another pass
@@ -206,6 +206,15 @@ A resent slot keeps the run flag and the armed decision of its first send. It ta
 write staging, because its data went into staging after its first send. A cancel never stops the staging write of a new
 beat in stage 1. Since the spacing is kept, its run flag still holds. The beat that followed the multi-pass beat now
 follows that beat's last pass, which is where a TLP left open by the beat continues.
+
+Resends are never held for a list write, so a write to the slot's list or context can land between a pass and the
+resend behind it, or between two resends. The resend is then mapped with the new list, while the TLP that it would
+continue was cut and given its length under the old one. Stage 3 therefore clears the run flag of a slot that
+continues a run but missed at stage 2. The slot ahead of it has the same number and either read the macros or hit
+the same load, so the slot misses exactly when a write has cleared that load since. It then starts a TLP of its own,
+and the TLP ahead ends with the slot before it. A new beat never meets this case, because the ingress holds a beat
+while a write to its slot waits. Every slot that continues a TLP is thus mapped with the list and context of the
+piece that opened it.
 
 We cancel rather than stall the front end, because stages 2 to 4 are tied to the macro read. R loads in the one cycle
 after a read and R2 one cycle after R, so a slot held in stage 2 or 3 would lose its data. A cancel leaves the macro
@@ -266,12 +275,13 @@ How the back end sees the passes
 The TLP builder sees each pass as a beat with one or two pieces. The passes of a beat reach stage 8 in order, with
 nothing between them but the empty cycles of the cancelled slots. A pass that is not the last closes every TLP it
 touches, and the next pass starts with a new one. A TLP that starts in the last pass may go on into the next beat of
-the run, which follows the last pass directly. Only the last entry of the last pass is marked as the beat's last
-entry.
+the run, which follows the last pass directly, unless a list write landed between the two (see Cancel and resend).
+Only the last entry of the last pass is marked as the beat's last entry.
 
 The run flags of cancelled slots that had reached stage 3 by the cancel stay in the builder's lookahead for header
-lengths. They only ever follow a pass whose TLPs all end at a descriptor end inside its beat. That end caps the length
-of every TLP that reaches the beat before those flags could count, so they never change a header.
+lengths. They only ever follow a pass whose TLPs all end at a descriptor end inside its beat. A TLP that reaches that
+beat was opened under the same list as the pass, so that end caps its length before those flags could count, and
+they never change a header.
 
 The rotator takes one entry a cycle as before, turns it by its host address minus its lane and joins it with the window
 left open by the previous piece. A beat with ``n`` pieces therefore takes ``n`` rotator cycles. A piece of one byte is
@@ -294,12 +304,15 @@ no longer used.
 A later pass or a resend is mapped with the list as it stands when it is sent, so it can see a list write to its slot
 that was accepted after the beat. Every byte is still cut once, because each pass starts where the previous one
 ended. The beat's bytes then follow the old list up to the end of one pass and the new list from there on, and once a
-pass has seen the write, every later pass and resend sees it too. We leave this order free rather than hold such
-writes, because a hold would have to cover every slot whose beat might still need a pass.
+pass has seen the write, every later pass and resend sees it too. The first pass, resend or new beat of the slot to
+see the write starts a new TLP. A pass always does so, a new beat has been held for the write, and a resend that
+continues a run loses its run flag. No TLP therefore holds bytes mapped by both lists. We leave this order free rather
+than hold such writes, because a hold would have to cover every slot whose beat might still need a pass.
 
 A word C that shortens the command between two passes can leave a later pass with no byte inside the command. That
 pass makes one count-only entry of zero bytes with status ``BEYOND_LENGTH``, as any beat at or past the command length
 does, and this entry is the beat's last. The beat's staging entry and read register are therefore freed as usual.
+Resends at or past the new length make count-only entries in the same way, and no TLP runs into them.
 
 A core reset drops the passes with all other traffic. It clears the pass register, the send history, the resend
 count and the cancel registers, and after it no slot is at stage 7 to raise a cancel. ``tl_valid`` falls with the
