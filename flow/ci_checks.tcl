@@ -9,10 +9,27 @@ set failures 0
 puts "ci: constraints $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 estimate_parasitics -placement
-# In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
-# the gated registers read as unconstrained there; that mode is checked for names alone
-if {$::env(CHECK_SDC) ne "constraints/rde_shift.sdc"} {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks]} {
+    puts "ci: check_setup has findings"
+    incr failures
+}
+
+# Both edges of a clock at every register. A clock gate whose test enable is held at 1 passes
+# only the falling edge in OpenSTA, and check_setup names neither its registers nor their inputs.
+set edgeless {}
+foreach pin [all_registers -clock_pins] {
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            lappend edgeless [get_full_name $pin]
+            break
+        }
+    }
+}
+puts "ci: [llength [all_registers -clock_pins]] register clock pins, [llength $edgeless] without both clock edges"
+if {[llength $edgeless]} {
+    puts "ci: no clock edge at [lrange $edgeless 0 4]"
+    incr failures
 }
 report_worst_slack -max -digits 1
 
