@@ -37,15 +37,14 @@ for mode in func shift; do
     log=$build/sdc_${mode}_$corner.log
     CHECK_VIEWS=$views CHECK_CORNER=$corner CHECK_MODE=$mode sta -no_init -exit -threads 3 scripts/check_views.tcl > $log 2>&1
     status=$?
-    # Any warning or error while the views are read fails, and so does any finding of check_setup in the
-    # functional mode
+    # Any warning or error while the views are read fails, and so does any finding of check_setup or of
+    # the clock edge count
     findings=$(sed -n '/^check_views: libraries read/,/^check_views: views read/p' $log | grep -cE 'Warning|Error|WARNING|ERROR')
     setup=$(sed -n '/^check_views: views read/,/^check_views: setup checked/p' $log | grep -E 'Warning|Error|WARNING|ERROR')
     slack=$(grep -E '^worst slack|^tns' $log | tr '\n' ' ')
     echo "sdc $mode at $corner: exit $status, $findings warnings or errors while reading; $slack"
     [ -n "$setup" ] && echo "sdc $mode at $corner: check_setup: $setup"
-    if [ $status -ne 0 ] || [ "$findings" -ne 0 ] || ! grep -q '^check_views: setup checked' $log \
-        || { [ $mode = func ] && [ -n "$setup" ]; }; then
+    if [ $status -ne 0 ] || [ "$findings" -ne 0 ] || ! grep -q '^check_views: setup checked' $log || [ -n "$setup" ]; then
       sed -n '/^check_views: libraries read/,/^check_views: views read/p' $log | grep -E 'Warning|Error|WARNING|ERROR' | head -5
       failed=1
     fi

@@ -50,9 +50,26 @@ if {[info exists ::env(CHECK_ARRIVALS)]} {
     exit
 }
 
-# In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
-# the gated registers read as unconstrained there
+# Unconstrained endpoints and missing clocks. A clock gate whose test enable is held at 1 passes
+# only the falling edge in OpenSTA, and check_setup never reports its registers as unclocked, so
+# both clock edges are looked for at every register.
+if {![llength [all_clocks]]} {
+    puts "Error: no clock in the $mode constraints"
+}
 check_setup -verbose
+set edgeless {}
+foreach pin [all_registers -clock_pins] {
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            lappend edgeless [get_full_name $pin]
+            break
+        }
+    }
+}
+if {[llength $edgeless]} {
+    puts "Error: [llength $edgeless] of [llength [all_registers -clock_pins]] register clock pins without both clock edges, such as [lindex $edgeless 0]"
+}
 puts "check_views: setup checked"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
