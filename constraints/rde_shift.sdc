@@ -6,8 +6,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 
-# Registers shift through their scan inputs, and the clock gates are held open
-set_case_analysis 1 [get_ports scan_enable]
+# Registers shift through their scan inputs. The value is held on their own SE pins, because the
+# port also drives the test enable of every clock gate, and OpenSTA passes no rising edge through a
+# gate whose test enable is held at 1. The gates' test enable stays free, so that the clock reaches
+# every register.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 # Test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -63,6 +66,14 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A reset pin has no clock, so it has no hold relation to the registers that it resets
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Scan enable
+set_input_delay {*}$core 0 [get_ports scan_enable]
+# The port is static through the shift, and with the registers' SE pins held it reaches only the clock gates' test enable.
+# One core cycle bounds its tree, as in the flow's own constraints.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_enable]
+# A static control has no hold relation to the clock gates that it holds open
+set_false_path -hold -from [get_ports scan_enable]
 
 # APB crossing
 # The request level and the address and data that it holds pass from pclk to clk through two-flop synchronizers.
