@@ -15,7 +15,7 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -n
 }
 
 # Both edges of a clock at every register. A clock gate whose test enable is held at 1 passes
-# only the falling edge in OpenSTA, and check_setup names neither its registers nor their inputs.
+# only the falling edge in OpenSTA, and check_setup never reports its registers as unclocked.
 set edgeless {}
 foreach pin [all_registers -clock_pins] {
     foreach property {arrival_max_rise arrival_max_fall} {
