@@ -154,6 +154,64 @@ string        sb_break_note = "";
 // A run continuation near a list write may be broken by the engine, which holds the beat for the write
 localparam longint HOLD_WINDOW = 27;
 
+// Logged slot
+// Its beats, TLP beats and records are kept as seen and checked once the engine has settled, against every outcome
+// that one list line or word C accepted among its beats allows.
+typedef struct packed {
+  logic [23:0] offset;
+  logic [63:0] cycle;
+} logged_beat_t;
+
+typedef struct packed {
+  logic         sop;
+  logic         eop;
+  logic [31:0]  strb;
+  logic [255:0] data;
+  logic [127:0] hdr;
+  logic [63:0]  cycle;
+} logged_east_t;
+
+typedef struct packed {
+  logic [3:0]  status;
+  logic [23:0] bytes;
+  logic [63:0] cycle;
+} logged_record_t;
+
+// A piece of one outcome, count-only unless written
+typedef struct packed {
+  logic [23:0] first;
+  logic [23:0] stop;
+  logic        written;
+  logic [63:0] address;
+  logic [3:0]  status;
+  logic [15:0] beat;
+  logic        beat_first;
+  logic        must_start;
+} logged_piece_t;
+
+int             sb_logged_slot = -1;
+int             sb_logged_tag = 0;
+logged_beat_t   sb_logged_beats[$];
+logged_east_t   sb_logged_east[$];
+logged_record_t sb_logged_records[$];
+longint         sb_logged_write_cycle = -1;
+int             sb_logged_write_index = 0;
+logic [127:0]   sb_logged_line[2][8];
+longint         sb_logged_length[2];
+longint         sb_logged_remaining = 0;
+longint         sb_logged_written = 0;
+int             sb_logged_status = 0;
+longint         sb_logged_left = 0;
+
+// TLP bytes in the order they left, and the pieces and departures of the outcome being tried
+logic [63:0]    sb_seen_address[$];
+logic [7:0]     sb_seen_value[$];
+int             sb_seen_tlp_end[$];
+longint         sb_seen_tlp_cycle[$];
+logged_piece_t  sb_logged_pieces[$];
+int             sb_logged_lanes[$];
+int             sb_expected_piece[$];
+
 // Region of a command offset: command offsets [start, stop) land at base + (offset - start)
 function automatic void sb_region(input int slot, input longint offset, output longint start,
                                   output longint stop, output logic [63:0] base, output int status);
@@ -453,6 +511,11 @@ function automatic void sb_beat(input longint cycle, input int slot, input longi
   sb_tail_open = 0;
   if (!armed) begin
     sb_flags[0] = 1'b1;
+    sb_last_written = 0;
+    return;
+  end
+  if (slot == sb_logged_slot) begin
+    sb_logged_beats.push_back({24'(offset), 64'(cycle)});
     sb_last_written = 0;
     return;
   end
@@ -816,6 +879,10 @@ function automatic void sb_list_write(input longint cycle, input int slot, input
   bit good_word_c;
   old_line = (index < 8) ? sb_line[slot][index] : '0;
   good_word_c = index == 9 && data[23:0] != 0 && data[26:24] <= 3'd4;
+  if (slot == sb_logged_slot) begin
+    sb_logged_write(cycle, index, data);
+    return;
+  end
 
   // A beat of the slot accepted in this cycle may be mapped before or after the write
   sb_same_cycle_beat = -1;
@@ -947,4 +1014,437 @@ function automatic void sb_init();
     sb_written[s] = 0;
     sb_status[s] = 0;
   end
+endfunction
+
+// Logged slot: start, and the one write that it may take
+function automatic void sb_logged_start(input int slot, input int tag);
+  sb_logged_slot = slot;
+  sb_logged_tag = tag;
+  sb_logged_beats.delete();
+  sb_logged_east.delete();
+  sb_logged_records.delete();
+  sb_logged_write_cycle = -1;
+  sb_logged_write_index = 0;
+  for (int i = 0; i < 8; i++) begin
+    sb_logged_line[0][i] = sb_line[slot][i];
+    sb_logged_line[1][i] = sb_line[slot][i];
+  end
+  sb_logged_length[0] = sb_length[slot];
+  sb_logged_length[1] = sb_length[slot];
+  sb_logged_remaining = sb_remaining[slot];
+  sb_logged_written = sb_written[slot];
+  sb_logged_status = sb_status[slot];
+endfunction
+
+function automatic void sb_logged_write(input longint cycle, input int index, input logic [127:0] data);
+  if (sb_logged_write_cycle >= 0 || index == 8 || index > 9
+      || (index == 9 && (data[23:0] == 0 || data[26:24] != 0 || !data[32] || !sb_sgl[sb_logged_slot]))) begin
+    sb_stimulus_error = $sformatf("logged slot %0d takes one list line or SGL word C", sb_logged_slot);
+    return;
+  end
+  sb_logged_write_cycle = cycle;
+  sb_logged_write_index = index;
+  if (index < 8) begin
+    sb_logged_line[1][index] = data;
+    sb_line[sb_logged_slot][index] = data;
+  end else begin
+    sb_logged_length[1] = longint'(data[23:0]);
+    sb_length[sb_logged_slot] = longint'(data[23:0]);
+  end
+endfunction
+
+// Region of an offset by the old list (0) or the new one (1)
+function automatic void sb_logged_region(input int list, input longint offset, output longint start,
+                                         output longint stop, output logic [63:0] base, output int status);
+  logic [127:0] kept[8];
+  for (int i = 0; i < 8; i++) begin
+    kept[i] = sb_line[sb_logged_slot][i];
+    sb_line[sb_logged_slot][i] = sb_logged_line[list][i];
+  end
+  sb_region(sb_logged_slot, offset, start, stop, base, status);
+  for (int i = 0; i < 8; i++) sb_line[sb_logged_slot][i] = kept[i];
+endfunction
+
+// Pieces of logged beat i, by the old list and length up to lane and by the new ones from there on
+// Lane 32 keeps the old ones throughout and lane 0 takes the new ones for the whole beat. A lane in between must be
+// the start of a pass by the old list.
+function automatic void sb_logged_beat(input int i, input int lane, input bit run);
+  longint offset;
+  longint first;
+  int list;
+  int number;
+  offset = longint'(sb_logged_beats[i].offset);
+  first = offset;
+  list = (lane > 0) ? 0 : 1;
+  number = 0;
+  while (1) begin
+    longint stop;
+    longint start1;
+    longint stop1;
+    logic [63:0] base1;
+    int status1;
+    logged_piece_t piece;
+    if (list == 0 && lane < 32 && first >= offset + longint'(lane)) begin
+      list = 1;
+      number = 0;
+    end
+    stop = offset + 32;
+    if (stop > sb_logged_length[list]) stop = sb_logged_length[list];
+    piece = '0;
+    piece.first = 24'(first);
+    piece.stop = 24'(first);
+    piece.beat = 16'(i);
+    piece.beat_first = (first == offset);
+    if (first >= stop) begin
+      // A beat or pass that starts at or past the length counts zero bytes
+      if (number == 0) begin
+        piece.status = 4'(ST_BEYOND_LENGTH);
+        sb_logged_pieces.push_back(piece);
+      end
+      break;
+    end
+    sb_logged_region(list, first, start1, stop1, base1, status1);
+    piece.stop = 24'((stop1 < stop) ? stop1 : stop);
+    piece.written = (status1 == ST_OK);
+    piece.address = base1 + 64'(first - start1);
+    piece.status = 4'(status1);
+    piece.must_start = (first == start1) || (number % 2 == 0 && first != offset) || (first == offset && !run);
+    sb_logged_pieces.push_back(piece);
+    first = longint'(piece.stop);
+    number++;
+  end
+endfunction
+
+// Lanes at which the passes of logged beat i start by the old list
+function automatic void sb_logged_pass_lanes(input int i);
+  int count;
+  sb_logged_lanes.delete();
+  count = sb_logged_pieces.size();
+  sb_logged_beat(i, 32, 0);
+  for (int p = count; p < sb_logged_pieces.size(); p += 2) begin
+    sb_logged_lanes.push_back(int'(longint'(sb_logged_pieces[p].first) - longint'(sb_logged_beats[i].offset)));
+  end
+  while (sb_logged_pieces.size() > count) void'(sb_logged_pieces.pop_back());
+endfunction
+
+// Logged TLP beats as TLPs, each against its own header: one beat per 32-byte window of the range that the
+// address, Length and byte enables give, tl_sop on the first, tl_eop on the last and strobes on exactly its bytes
+function automatic string sb_logged_tlps();
+  int k;
+  sb_seen_address.delete();
+  sb_seen_value.delete();
+  sb_seen_tlp_end.delete();
+  sb_seen_tlp_cycle.delete();
+  k = 0;
+  while (k < sb_logged_east.size()) begin
+    logic [127:0] hdr;
+    logic [63:0] address;
+    longint size;
+    logic [63:0] first_window;
+    int windows;
+    hdr = sb_logged_east[k].hdr;
+    sb_header_extent(hdr, address, size);
+    first_window = address >> 5;
+    windows = int'(((address + 64'(size) - 1) >> 5) - first_window) + 1;
+    if (!sb_logged_east[k].sop) begin
+      return $sformatf("TLP beat at cycle %0d without tl_sop after the last beat of a TLP, strb %08h",
+                       sb_logged_east[k].cycle, sb_logged_east[k].strb);
+    end
+    if (hdr !== sb_header(address, int'(size))) begin
+      return $sformatf("TLP at %h, cycle %0d: header %032h, expected %032h for its %0d bytes", address,
+                       sb_logged_east[k].cycle, hdr, sb_header(address, int'(size)), size);
+    end
+    for (int w = 0; w < windows; w++) begin
+      logged_east_t beat;
+      logic [31:0] strb;
+      if (k + w >= sb_logged_east.size()) begin
+        return $sformatf("TLP at %h (Length %0d DW, %0d bytes) still open: %0d of its %0d beats, the last at cycle %0d",
+                         address, hdr[9:0], size, w, windows, sb_logged_east[k + w - 1].cycle);
+      end
+      beat = sb_logged_east[k + w];
+      strb = '0;
+      for (int lane = 0; lane < 32; lane++) begin
+        logic [63:0] byte_address;
+        byte_address = ((first_window + 64'(w)) << 5) + 64'(lane);
+        strb[lane] = (byte_address >= address && byte_address < address + 64'(size));
+      end
+      if (beat.sop !== (w == 0) || beat.eop !== (w == windows - 1) || beat.strb !== strb) begin
+        return {$sformatf("TLP at %h: header Length %0d DW gives %0d bytes in %0d beats; ", address, hdr[9:0], size,
+                          windows),
+                $sformatf("its beat %0d at cycle %0d has sop %0d eop %0d strb %08h, expected sop %0d eop %0d strb %08h",
+                          w, beat.cycle, beat.sop, beat.eop, beat.strb, w == 0, w == windows - 1, strb)};
+      end
+      for (int lane = 0; lane < 32; lane++) begin
+        if (strb[lane]) begin
+          sb_seen_address.push_back(((first_window + 64'(w)) << 5) + 64'(lane));
+          sb_seen_value.push_back(beat.data[8 * lane +: 8]);
+        end
+      end
+    end
+    sb_seen_tlp_end.push_back(sb_seen_address.size());
+    sb_seen_tlp_cycle.push_back(longint'(sb_logged_east[k + windows - 1].cycle));
+    k += windows;
+  end
+  return "";
+endfunction
+
+// One departure against a count: a record when it closes, the overrun flag past zero
+function automatic void sb_logged_count(inout longint remaining, inout int status, inout longint written,
+                                        input longint size, input bit is_written, input int piece_status,
+                                        inout bit overrun, output bit closed);
+  closed = 0;
+  if (remaining == 0) begin
+    if (size != 0) overrun = 1;
+    return;
+  end
+  if (status == ST_OK) status = piece_status;
+  if (is_written) written += size;
+  if (size >= remaining) begin
+    if (size > remaining) overrun = 1;
+    remaining = 0;
+    closed = 1;
+  end else begin
+    remaining -= size;
+  end
+endfunction
+
+// One outcome: beats ahead of beat by the old list, beat by the old list up to lane, the rest by the new list
+// The TLP bytes must be exactly the outcome's written bytes in order, each TLP may join pieces only where a TLP may
+// go on, and the records and STATUS flags must follow from its departures. For a word C the departures that count
+// toward the new command are a tail of them, free within WORD_C_EFFECT cycles of the word (Completion).
+function automatic string sb_logged_outcome(input int beat, input int lane, input logic [2:0] flags,
+                                            output int matched);
+  int n;
+  int k;
+  longint write_cycle;
+  int departures;
+  longint departure_size[$];
+  bit departure_written[$];
+  int departure_status[$];
+  longint earliest[$];
+  longint latest[$];
+  bit after_write[$];
+  string records;
+  string options;
+  n = sb_logged_beats.size();
+  write_cycle = sb_logged_write_cycle;
+  matched = 0;
+
+  // Pieces
+  sb_logged_pieces.delete();
+  for (int i = 0; i < n; i++) begin
+    bit run;
+    run = i > 0 && sb_logged_beats[i].cycle == sb_logged_beats[i - 1].cycle + 1
+          && sb_logged_beats[i].offset == sb_logged_beats[i - 1].offset + 32;
+    sb_logged_beat(i, (i < beat) ? 32 : ((i == beat) ? lane : 0), run);
+  end
+
+  // Bytes
+  sb_expected_piece.delete();
+  k = 0;
+  foreach (sb_logged_pieces[p]) begin
+    if (!sb_logged_pieces[p].written) continue;
+    for (longint o = longint'(sb_logged_pieces[p].first); o < longint'(sb_logged_pieces[p].stop); o++) begin
+      logic [63:0] address;
+      address = sb_logged_pieces[p].address + 64'(o - longint'(sb_logged_pieces[p].first));
+      if (k >= sb_seen_address.size()) begin
+        matched = k;
+        return $sformatf("offset %0d for host address %h not sent, %0d bytes left in TLPs", o, address, k);
+      end
+      if (sb_seen_address[k] != address || sb_seen_value[k] !== data_byte(sb_logged_tag, o)) begin
+        matched = k;
+        return $sformatf("TLP byte %0d at host address %h holds %02h, expected offset %0d at %h (%02h)", k,
+                         sb_seen_address[k], sb_seen_value[k], o, address, data_byte(sb_logged_tag, o));
+      end
+      sb_expected_piece.push_back(p);
+      k++;
+    end
+  end
+  if (k < sb_seen_address.size()) begin
+    matched = k;
+    return $sformatf("%0d TLP bytes more than mapped, the first at host address %h", sb_seen_address.size() - k,
+                     sb_seen_address[k]);
+  end
+  matched = k + 1;
+
+  // Where the TLPs join and end
+  k = 0;
+  foreach (sb_seen_tlp_end[t]) begin
+    int stop;
+    int beats;
+    int last_beat;
+    stop = sb_seen_tlp_end[t];
+    beats = 0;
+    last_beat = -1;
+    if ((sb_seen_address[k] >> 8) != (sb_seen_address[stop - 1] >> 8)) begin
+      return $sformatf("TLP at %h crosses a 256-byte boundary", sb_seen_address[k]);
+    end
+    for (int j = k; j < stop; j++) begin
+      logged_piece_t piece;
+      piece = sb_logged_pieces[sb_expected_piece[j]];
+      if (int'(piece.beat) != last_beat) begin
+        beats++;
+        last_beat = int'(piece.beat);
+      end
+      if (j > k && sb_expected_piece[j] != sb_expected_piece[j - 1] && piece.must_start) begin
+        return $sformatf("TLP at %h goes on into offset %0d, which starts a descriptor, pass or run",
+                         sb_seen_address[k], piece.first);
+      end
+    end
+    if (beats > 8) return $sformatf("TLP at %h draws from %0d beats", sb_seen_address[k], beats);
+    if (stop < sb_seen_address.size() && sb_seen_address[stop][7:0] != 0
+        && sb_seen_address[stop] == sb_seen_address[stop - 1] + 1) begin
+      logged_piece_t next;
+      bit may_end;
+      next = sb_logged_pieces[sb_expected_piece[stop]];
+      may_end = sb_expected_piece[stop] != sb_expected_piece[stop - 1]
+                && (next.must_start
+                    || (next.beat_first && (beats == 8
+                                            || longint'(sb_logged_beats[next.beat].cycle)
+                                               <= write_cycle + HOLD_WINDOW)));
+      if (!may_end) begin
+        return $sformatf("TLP at %h ends before offset %0d, where it goes on", sb_seen_address[k],
+                         longint'(next.first) + longint'(sb_seen_address[stop] - next.address));
+      end
+    end
+    k = stop;
+  end
+
+  // Departures in queue order: a TLP at its last byte, a count-only piece where it stands
+  k = 0;
+  departures = 0;
+  foreach (sb_logged_pieces[p]) begin
+    if (!sb_logged_pieces[p].written) begin
+      departure_size.push_back(longint'(sb_logged_pieces[p].stop) - longint'(sb_logged_pieces[p].first));
+      departure_written.push_back(0);
+      departure_status.push_back(int'(sb_logged_pieces[p].status));
+      earliest.push_back(0);
+      latest.push_back(NO_END);
+      after_write.push_back(longint'(sb_logged_beats[sb_logged_pieces[p].beat].cycle) > write_cycle);
+      continue;
+    end
+    k += int'(sb_logged_pieces[p].stop - sb_logged_pieces[p].first);
+    while (departures < sb_seen_tlp_end.size() && sb_seen_tlp_end[departures] <= k) begin
+      int from;
+      from = (departures == 0) ? 0 : sb_seen_tlp_end[departures - 1];
+      departure_size.push_back(longint'(sb_seen_tlp_end[departures] - from));
+      departure_written.push_back(1);
+      departure_status.push_back(ST_OK);
+      earliest.push_back(sb_seen_tlp_cycle[departures]);
+      latest.push_back(sb_seen_tlp_cycle[departures]);
+      after_write.push_back(longint'(sb_logged_beats[sb_logged_pieces[p].beat].cycle) > write_cycle);
+      departures++;
+    end
+  end
+  for (int i = 1; i < earliest.size(); i++) if (earliest[i] < earliest[i - 1]) earliest[i] = earliest[i - 1];
+  for (int i = latest.size() - 2; i >= 0; i--) if (latest[i] > latest[i + 1]) latest[i] = latest[i + 1];
+
+  // Records: the departures from split on count toward the word C's command
+  records = "";
+  foreach (sb_logged_records[r]) begin
+    records = {records, $sformatf(" (status %0d, %0d bytes)", sb_logged_records[r].status,
+                                  sb_logged_records[r].bytes)};
+  end
+  options = "";
+  for (int split = 0; split <= departure_size.size(); split++) begin
+    longint remaining[2];
+    int command_status[2];
+    longint written[2];
+    bit overrun;
+    string predicted;
+    bit fits;
+    int r;
+    if (sb_logged_write_index != 9 && split != 0) break;
+    fits = 1;
+    for (int i = 0; i < departure_size.size(); i++) begin
+      if (i < split && (earliest[i] > write_cycle + WORD_C_EFFECT || after_write[i])) fits = 0;
+      if (i >= split && sb_logged_write_index == 9 && latest[i] < write_cycle) fits = 0;
+    end
+    if (!fits) continue;
+    remaining[0] = sb_logged_remaining;
+    command_status[0] = sb_logged_status;
+    written[0] = sb_logged_written;
+    remaining[1] = sb_logged_length[1];
+    command_status[1] = ST_OK;
+    written[1] = 0;
+    overrun = 0;
+    predicted = "";
+    r = 0;
+    for (int i = 0; i < departure_size.size(); i++) begin
+      int command;
+      bit closed;
+      command = (sb_logged_write_index == 9 && i >= split) ? 1 : 0;
+      sb_logged_count(remaining[command], command_status[command], written[command], departure_size[i],
+                      departure_written[i], departure_status[i], overrun, closed);
+      if (closed) begin
+        predicted = {predicted, $sformatf(" (status %0d, %0d bytes)", command_status[command], written[command])};
+        if (r < sb_logged_records.size()) begin
+          if (int'(sb_logged_records[r].status) != command_status[command]
+              || longint'(sb_logged_records[r].bytes) != written[command]
+              || longint'(sb_logged_records[r].cycle) <= earliest[i]) fits = 0;
+        end
+        r++;
+      end
+    end
+    if (r != sb_logged_records.size() || flags != {1'b0, overrun, 1'b0}) fits = 0;
+    if (fits) begin
+      sb_logged_left = remaining[(sb_logged_write_index == 9) ? 1 : 0];
+      return "";
+    end
+    predicted = (predicted == "") ? " none" : predicted;
+    options = {options, (options == "") ? "" : " or", $sformatf(" records%s with STATUS %0d", predicted,
+                                                                {1'b0, overrun, 1'b0})};
+  end
+  return $sformatf("records seen:%s, STATUS %0d; its departures allow%s", (records == "") ? " none" : records,
+                   flags, (options == "") ? " no order against the word C" : options);
+endfunction
+
+// The logged slot against every place where its beats can switch from the old list to the new one, latest first
+// The switch falls at a beat or at the start of a later pass by the old list. Beats accepted after the write follow
+// the new list, and without a write only the old list is tried.
+function automatic string sb_logged_check(input logic [2:0] flags, output string outcome);
+  string error;
+  string best_error;
+  int best;
+  int n;
+  int first_after;
+  error = sb_logged_tlps();
+  if (error != "") return error;
+  n = sb_logged_beats.size();
+  first_after = n;
+  for (int i = n - 1; i >= 0; i--) begin
+    if (sb_logged_write_cycle >= 0 && longint'(sb_logged_beats[i].cycle) > sb_logged_write_cycle) first_after = i;
+  end
+  best = -1;
+  best_error = "no outcome tried";
+  for (int i = first_after; i >= ((sb_logged_write_cycle < 0) ? n : 0); i--) begin
+    int lanes[$];
+    if (i == n) begin
+      lanes.push_back(32);
+    end else begin
+      sb_logged_pass_lanes(i);
+      lanes = sb_logged_lanes;
+      if (i == first_after) begin
+        lanes.delete();
+        lanes.push_back(0);
+      end
+    end
+    for (int l = lanes.size() - 1; l >= 0; l--) begin
+      int matched;
+      string where;
+      if (i == n) where = "old list throughout";
+      else if (lanes[l] == 0) where = $sformatf("new list from beat %0d", sb_logged_beats[i].offset);
+      else where = $sformatf("new list from lane %0d of beat %0d", lanes[l], sb_logged_beats[i].offset);
+      error = sb_logged_outcome(i, lanes[l], flags, matched);
+      if (error == "") begin
+        outcome = where;
+        return "";
+      end
+      if (matched > best) begin
+        best = matched;
+        best_error = {error, " (closest outcome: ", where, ")"};
+      end
+    end
+  end
+  return best_error;
 endfunction

@@ -175,6 +175,7 @@ module rde_tb;
     logic [31:0]  gap;
     logic [31:0]  tag;
     logic [31:0]  after;
+    logic [31:0]  delay;
   } lf_item_t;
 
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
@@ -227,7 +228,7 @@ module rde_tb;
   endfunction
 
   function automatic int push_lf(input int slot, input int index, input logic [127:0] data, input int gap = 0,
-                                 input int after = -1);
+                                 input int after = -1, input int delay = 1);
     lf_item_t item;
     item.slot = 8'(slot);
     item.index = 4'(index);
@@ -235,6 +236,7 @@ module rde_tb;
     item.gap = 32'(gap);
     item.tag = 32'(next_tag);
     item.after = (after < 0) ? NONE : 32'(after);
+    item.delay = 32'(delay);
     next_tag++;
     lf_q.push_back(item);
     return int'(item.tag);
@@ -293,7 +295,9 @@ module rde_tb;
       end
       if (lf_wait > 0) begin
         lf_wait--;
-      end else if (item.after == NONE || fd_accepted.exists(int'(item.after))) begin
+      end else if (item.after == NONE
+                   || (fd_accepted.exists(int'(item.after))
+                       && cycle + 1 >= fd_accepted[int'(item.after)] + longint'(item.delay))) begin
         lf_valid = 1'b1;
         lf_slot = item.slot;
         lf_index = item.index;
@@ -375,6 +379,12 @@ module rde_tb;
   function automatic void check_east();
     east_t expected;
     logic [255:0] mask;
+    if (sb_logged_slot >= 0 && sb_east.size() == 0 && sb_pieces.size() == 0) begin
+      sb_logged_east.push_back({tl_sop, tl_eop, tl_strb, tl_data, tl_hdr, 64'(cycle)});
+      east_seen++;
+      if (tl_eop) tlps_seen++;
+      return;
+    end
     if (sb_east.size() == 0 && tl_sop === 1'b1 && sb_pieces.size() > 0) begin
       sb_assemble(tl_hdr, 0);
       if (sb_output_error != "") begin
@@ -477,6 +487,11 @@ module rde_tb;
 
   function automatic void check_record();
     record_t expected;
+    if (sb_logged_slot >= 0 && int'(cr_slot) == sb_logged_slot) begin
+      sb_logged_records.push_back({cr_status, cr_bytes, 64'(cycle)});
+      records_seen++;
+      return;
+    end
     if (sb_records.size() == 0) begin
       fail($sformatf("unexpected record: slot %0d status %0d bytes %0d", cr_slot, cr_status, cr_bytes));
       return;

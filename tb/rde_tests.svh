@@ -1867,4 +1867,158 @@ task automatic test_passes();
   end
   $display("FIGURE latency_plain_cycles %0d", max_latency_plain);
   $display("FIGURE latency_behind_passes_cycles %0d", max_latency_behind);
+
+  writes_between_passes();
+endtask
+
+// Every input taken, then no TLP beat or record for quiet cycles
+task automatic wait_quiet(input int quiet = 200, input int limit = 5000);
+  int waited;
+  int still;
+  wait_inputs();
+  waited = 0;
+  still = 0;
+  while (still < quiet && waited < limit) begin
+    @(negedge clk);
+    waited++;
+    still = (tl_valid === 1'b1 || cr_valid === 1'b1) ? 0 : still + 1;
+  end
+  if (waited >= limit) fail($sformatf("TLP beats or records still leaving %0d cycles after the last input", limit));
+endtask
+
+function automatic logic [127:0] descriptor(input logic [63:0] address, input longint length);
+  logic [127:0] line;
+  line = '0;
+  line[63:0] = address;
+  line[95:64] = 32'(length);
+  return line;
+endfunction
+
+// Beats of a logged slot from offset 0, the first ones back to back and the rest after a gap, with a list line or
+// word C accepted delay cycles after beat 0 (none for a negative delay). The last cycle in which fd_ready is low
+// soon after beat 0 shows where its resends end.
+task automatic logged_point(input int slot, input int beats, input int leading, input int gap, input int index,
+                            input logic [127:0] data, input int delay, output string outcome,
+                            output longint resends_end);
+  int serial;
+  int tag;
+  int waited;
+  logic [31:0] status;
+  string error;
+  cmd_tag[slot] = next_tag + 9000;
+  cmd_check[slot] = 0;
+  sb_logged_start(slot, cmd_tag[slot]);
+  between_edges();
+  serial = push_fd(slot, 0, cmd_tag[slot]);
+  send_run(slot, 32, leading - 1);
+  send_run(slot, 32 * longint'(leading), beats - leading, gap);
+  tag = -1;
+  if (delay == 0) tag = push_lf(slot, index, data);
+  else if (delay > 0) tag = push_lf(slot, index, data, 0, serial, delay);
+  waited = 0;
+  while (!fd_accepted.exists(serial) && waited < 1000) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (!fd_accepted.exists(serial)) fail($sformatf("slot %0d: beat 0 not accepted in %0d cycles", slot, waited));
+  resends_end = -1;
+  for (int c = 0; c < 48; c++) begin
+    @(negedge clk);
+    if (fd_ready !== 1'b1) resends_end = cycle + 1 - fd_accepted[serial];
+  end
+  wait_quiet();
+  if (tag >= 0 && !(lf_accepted.exists(tag) && lf_accepted[tag] == fd_accepted[serial] + longint'(delay))) begin
+    fail($sformatf("slot %0d: write %0d not accepted %0d cycles after the first beat", slot, index, delay));
+  end
+
+  apb_read(REG_STATUS, status);
+  error = sb_logged_check(status[2:0], outcome);
+  if (error != "") begin
+    fail($sformatf("slot %0d, %s accepted %0d cycles after beat 0 (cycle %0d): %s", slot,
+                   (index == 9) ? "word C" : $sformatf("list line %0d", index), delay, fd_accepted[serial], error));
+  end
+  if (status[2:0] != 0) apb_write(REG_STATUS, status);
+  sb_armed[slot] = (sb_logged_left != 0);
+  sb_closed[slot] = 0;
+  sb_remaining[slot] = sb_logged_left;
+  sb_logged_slot = -1;
+endtask
+
+// Sweep bounds, variables so that Verilator keeps the loops
+int sweep_variants = 6;
+int sweep_end = 32;
+
+// A list line or word C between the passes of a beat
+// Beat 0 has six regions and so three passes, and the beats accepted behind it are sent again after each later
+// pass. A rewrite of list line 5, or a word C that shortens the command, is accepted at each cycle from beat 0 on to
+// past the last resend, each time with the engine settled and the command armed afresh, and the slot is checked
+// against every outcome that the write allows. In variant 3 only two beats follow beat 0 at once, so idle cycles are
+// sent again with them. A slot whose command stays open is not used again.
+task automatic writes_between_passes();
+  logic [127:0] lines[8];
+  logic [127:0] write;
+  longint length;
+  int beats;
+  int leading;
+  int index;
+  int slot;
+  int tally[3];
+  int records;
+  string outcome;
+  longint resends_end;
+  longint resends;
+  tl_mode = 0;
+  cr_mode = 0;
+  drain();
+  apb_write(REG_STATUS, 32'h7);
+  for (int variant = 0; variant < sweep_variants; variant++) begin
+    for (int i = 0; i < list_lines; i++) lines[i] = '0;
+    if (variant < 4) begin
+      for (int i = 0; i < 5; i++) lines[i] = descriptor(64'h1000 * 64'(i + 1), 4);
+      lines[5] = descriptor(64'h6_0000, 1000);
+      length = 1020;
+      beats = 32;
+      leading = (variant == 3) ? 3 : beats;
+      index = 5;
+      write = descriptor(64'h9_0000, (variant == 1) ? 12 : ((variant == 2) ? 1000 : 30));
+    end else begin
+      for (int i = 0; i < 8; i++) lines[i] = descriptor(64'h1000_0000 * 64'(i + 1), (i < 5) ? 4 : 300);
+      length = 1000;
+      beats = 8;
+      leading = beats;
+      index = 9;
+      write = word_c((variant == 4) ? 20 : 40, 0, 1);
+    end
+    slot = take_slot();
+    for (int i = 0; i < 3; i++) tally[i] = 0;
+    records = 0;
+    for (int delay = -1; delay <= sweep_end; delay++) begin
+      if (sb_armed[slot]) slot = take_slot();
+      for (int i = 0; i < list_lines; i++) void'(push_lf(slot, i, lines[i]));
+      void'(push_lf(slot, 9, word_c(length, 0, 1)));
+      wait_lists();
+      clocks(40);
+      logged_point(slot, beats, leading, 8, index, write, delay, outcome, resends_end);
+      if (delay < 0) begin
+        resends = resends_end;
+        if (resends < 14 || resends >= sweep_end) begin
+          fail($sformatf("fd_ready low up to %0d cycles after a beat in three passes", resends));
+        end
+      end else if (outcome == "old list throughout") begin
+        tally[0]++;
+      end else if (outcome.substr(0, 18) == "new list from beat ") begin
+        tally[1]++;
+      end else begin
+        tally[2]++;
+      end
+      if (delay >= 0 && sb_logged_records.size() > 0) records++;
+    end
+    $display("passes: %s, resends up to %0d cycles after beat 0, written 0 to %0d cycles after it: %s",
+             (index == 9) ? $sformatf("word C of length %0d", write[23:0])
+                          : $sformatf("line 5 of %0d bytes at %h, %0d beats at once", write[95:64], write[63:0],
+                                      leading),
+             resends, sweep_end,
+             $sformatf("%0d old list throughout, %0d new list from a beat, %0d from a later pass, %0d records",
+                       tally[0], tally[1], tally[2], records));
+  end
 endtask
