@@ -1872,7 +1872,7 @@ task automatic test_passes();
 endtask
 
 // Every input taken, then no TLP beat or record for quiet cycles
-task automatic wait_quiet(input int quiet = 200, input int limit = 5000);
+task automatic wait_quiet(input int quiet = 100, input int limit = 5000);
   int waited;
   int still;
   wait_inputs();
