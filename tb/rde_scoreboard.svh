@@ -1230,12 +1230,12 @@ function automatic string sb_logged_outcome(input int beat, input int lane, inpu
   write_cycle = sb_logged_write_cycle;
   matched = 0;
 
-  // Pieces
+  // Pieces; the first beat or pass by the new list starts a TLP, so that no TLP holds bytes of both lists
   sb_logged_pieces.delete();
   for (int i = 0; i < n; i++) begin
     bit run;
     run = i > 0 && sb_logged_beats[i].cycle == sb_logged_beats[i - 1].cycle + 1
-          && sb_logged_beats[i].offset == sb_logged_beats[i - 1].offset + 32;
+          && sb_logged_beats[i].offset == sb_logged_beats[i - 1].offset + 32 && !(i == beat && lane == 0);
     sb_logged_beat(i, (i < beat) ? 32 : ((i == beat) ? lane : 0), run);
   end
 
