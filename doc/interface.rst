@@ -213,7 +213,8 @@ A run is a sequence of beats of one slot with consecutive offsets (each 32 above
 cycles. A beat continues a run only when the previous beat was accepted in the cycle before and was not dropped. A run
 also ends where the engine holds a beat back for a list write to its slot, or for an idle cycle that a write to any
 slot asks for, which happens only while a list write accepted within the last 26 cycles has not yet taken effect, so a
-TLP boundary there may fall at any beat end.
+TLP boundary there may fall at any beat end. A run ends as well at the first beat of the slot that is mapped with a
+list line or context word written after that beat was accepted.
 
 TLPs
 ----

@@ -746,7 +746,9 @@ RTL freeze
 
 The RTL was first frozen at commit a1006e5, the last change that the clock-tree reports called for (the egress output
 entries and the registered run successor in the ingress). The passes for beats with more than two pieces came after
-it, for review case S-3 and the review findings S3-R1 to S3-R12, and the RTL is frozen again as of commit 3e42258.
+it, for review case S-3 and the review findings S3-R1 to S3-R12, and the RTL was frozen again as of commit 3e42258.
+The run flag of a resend that misses at stage 2 (see Cancel and resend) came after that, for a failing testbench case,
+and the RTL is frozen as of commit e17b9d6.
 Any later change to rtl/ needs a reason from a timing or sign-off report, a review finding or a failing test, and its
 commit names that reason.
 
