@@ -137,6 +137,9 @@ clocked at that arrival, which is what the early clock at the block's pin gives.
 
 In the functional mode the scan ports are timed for hold alone, because their paths only matter while
 ``scan_enable`` is high. ``scan_enable`` and ``test_mode`` are static in both modes and are held by case analysis.
+In the shift mode the value of ``scan_enable`` is set on the SE pins of the scan flops and not on the port, because
+OpenSTA passes no clock through a clock gate whose test enable is held at 1. The gates' test enable is left free, so
+the clock reaches every register in both modes.
 The transaction layer samples the ``tl_`` outputs unregistered and returns ``tl_ready`` late. Inside the block
 ``tl_ready`` drives only the head pointer and the two entry flags of the egress stage, and the ``tl_`` outputs come
 from the two output entries through one multiplexer whose select is a register.
@@ -222,7 +225,8 @@ so the file sources nothing and uses no variable. They read back in OpenSTA on t
 ``scripts/check_views.sh`` compares a view set with its database: the LEF outline and pins against the database, the
 ports of the netlist and of both Liberty views, the clock arcs of ``clk`` and ``pclk``, fast against slow
 clock-to-output, each clock-to-output arc against the late arrival that OpenSTA computes on the view netlist and SPEF,
-and the readback of both SDC views at both corners. It is our own check of the hand-off, not part of the sign-off.
+and the readback of both SDC views at both corners, which fails on any finding of ``check_setup`` and on any register
+clock pin that does not see both edges of its clock. It is our own check of the hand-off, not part of the sign-off.
 
 Figures of the signed-off run
 -----------------------------
@@ -232,7 +236,9 @@ search, and obstructions for the held route*; flow of commit 46cc875, RTL frozen
 build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and ``scripts/clock_skew.sh``.
 The ``rde_eco`` column comes from the ECO's final database built on the previous signed-off database of ``rde``
 (run record *Clock arrivals by flavour, and the ECO with the vt stage*; flow of commit 98089d9) and its views, read
-the same way; the ECO has not yet been built on the database of flow 46cc875.
+the same way; the ECO has not yet been built on the database of flow 46cc875. Both were built from the RTL of commit
+3e42258 and the earlier shift-mode constraints. The layout of the present RTL (commit e17b9d6) and its views have no
+figures yet.
 
 .. list-table::
    :header-rows: 1
