@@ -338,6 +338,17 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,480
      - 263.3 x 175.5 core
      - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
+   * - RTL e17b9d6 and the shift constraints that clock every register, clean build (under way)
+     - 0dfaab1
+     - clock tree
+     - -34.7
+     - -8,062.5
+     - -24.3
+     - not run
+     - not run
+     - 45,289 synthesized
+     - 56% utilization after placement
+     - `list written between passes <2026-12-24-list-write-between-passes-and-shift-clock.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

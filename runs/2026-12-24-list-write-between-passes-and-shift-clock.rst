@@ -1,0 +1,129 @@
+A list written between the passes of a beat, and the clock through the gates in shift mode
+============================================================================================
+
+Two defects needed a change of the frozen design and its constraints, and with them a new layout of both levels.
+
+A TLP continued under a new list
+--------------------------------
+
+A slot that the ingress sends again behind a multi-pass beat kept the run flag of its first send, but it is mapped
+with the list as it stands when it is sent again, and resends are never held for a list write. A list line, word A,
+B or C of the slot that landed while the slot ahead of it was in stage 1 (the beat's last pass, or an earlier resend
+of the same slot that hit) cleared the newest load. The resend then missed and was mapped with the new list, while
+the TLP builder continued the TLP that the slot ahead had opened and whose header length it had fixed under the old
+list. The TLP then held bytes that followed neither list, or stayed open for good when the continuing piece came out
+count-only (``BEYOND_LIST``, or ``BEYOND_LENGTH`` after a shorter word C), and the engine stopped.
+
+A slot that continues a run has the same number as the slot just ahead of it, so it misses at stage 2 exactly when
+such a write landed in between. New beats never do, because the ingress holds a beat while a write to its slot waits,
+and passes never continue a TLP. Commit e17b9d6 clears the run flag at stage 3 on a miss (``s3_run <= s2_run &&
+!s2_miss``), from two registers, so no logic joins the stage-1 hit test. The resend then starts its own TLP, and the
+TLP ahead ends with the slot before it. The specification's *Passes* section says so.
+
+The ``passes`` run of the testbench now sweeps a list line 5 rewrite (30, 12 and 1000 bytes, the last an address
+change only, and 30 bytes with a gap in the beats) and a word C shortening the command (to 20 and 40 bytes) over
+every cycle from 0 to 32 after beat 0, with the resends ending 21 cycles after beat 0. Each point checks every TLP
+against its header, the bytes against the old and new lists, the records and that no TLP stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL 3e42258
+     - RTL e17b9d6
+   * - passes run
+     - BENCH FAIL at the first point (list line 5 accepted 13 cycles after beat 0: Length 59 DW, ``tl_sop`` and
+       ``tl_eop`` on one beat, ``tl_strb`` 3fffffff)
+     - BENCH PASS, 78k cycles
+   * - failing points, one simulation each
+     - line rewrites at 13 to 18 cycles (gap variant 13 and 14), word C at 13 to 18 (20 bytes: 14 to 18); the address
+       change alone never fails, because the wrong mapping lands on the same lanes
+     - none
+   * - other 11 runs
+     - pass
+     - pass, same output
+   * - FIGURE lines
+     - 1000 beats per kcycle, 13 cycles, 41 behind passes
+     - the same
+   * - mutants, coverage (``signoff run --only design,bench,mutants,coverage``)
+     - 29 of 30, 20 of 20; 99.42% lines, 98.87% branches
+     - 29 of 30, 20 of 20; 99.81% lines, 99.15% branches
+   * - synthesized cells (this machine)
+     - 45,343
+     - 45,289 (ABC maps the whole netlist again)
+
+``signoff run signoff/rde.toml --only gatesim`` on the synthesized netlist of e17b9d6 passed all 12 runs in 175 s
+(the final netlist was not built yet, so that item failed).
+
+Not covered: only ``AGU_COUNT`` 3, SGL, fixed addresses and ``tl_ready`` and ``cr_ready`` held high. Near the write
+the test allows a TLP to end at any beat end, and departures near a word C may count toward either command.
+
+The clock through the gates in shift mode
+-----------------------------------------
+
+The shift constraints held the ``scan_enable`` port at 1 by case analysis. The port also drives the test enable of
+every clock gate, and OpenSTA passes no clock through a gate whose test enable is held at 1, so 9,479 of 13,781
+register clock pins had no clock in shift mode. ``flow/ci_checks.tcl`` and ``scripts/check_views.tcl`` left
+``check_setup`` out for that mode. Both now run it in every mode, and both also count register clock pins without
+both edges of their clock. On the placed database of commit 2c4742b with the earlier constraints::
+
+    Warning: There are 12315 unconstrained endpoints.
+    ci: check_setup has findings
+    ci: 13781 register clock pins, 9479 without both clock edges
+    Error: ci_checks.tcl, 83 ci: 2 failures
+
+The shift constraints now set the case value on the SE pins of the registers (13,762 on the placed netlist, found
+by a query on the library pin) and leave the gates' test enable free. ``scan_enable`` drives nothing else. The port
+is bounded like the resets, as in the flow's constraints, because sign-off's ``sdc`` check refused an input delay
+without a port budget. Shift timing on that placed database, with placement parasitics and ideal clocks, one corner
+a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode
+     - earlier constraints
+     - present constraints
+   * - setup endpoints timed
+     - 10,138 of 44,154
+     - 30,144 of 43,968
+   * - register clock pins without both edges
+     - 9,479
+     - 0
+   * - scan links timed
+     - 3,858
+     - 13,746
+   * - worst setup, SS and FF
+     - +205.9 and +556.3 ps
+     - +205.9 and +556.3 ps
+   * - worst hold, SS and FF
+     - +20.8 and -16.2 ps
+     - +17.9 and -16.6 ps
+
+The hold misses at FF are register-to-macro paths before the clock tree, which the flow repairs after it. The
+flow's constraints (``flow/rde_flow.sdc``, the test controls free) time the same 30,064 hold endpoints as the shift
+constraints at both corners, with a slack never better than shift's, so the flow's hold repair already covered the
+newly clocked scan links and needs no change. The hand-off view writer writes the pin case values without change.
+
+Layout
+------
+
+``make signoff`` runs in a clean clone of commit 0dfaab1 from an empty build folder (the clone was started at
+bece1aa and moved on during the run; the later commits change no input of a stage that had run). Stage times on
+this machine, and the figures so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synth
+     - 91
+     - 45,289 cells
+   * - gplace, resize, dplace
+     - 332, 518, 132
+     - setup +0.1 ps at SS after repair, 56% utilization
+   * - cts
+     - 2,128
+     - setup -34.7 ps at SS, hold -24.3 ps at FF, left to the later rounds

@@ -6,17 +6,16 @@ and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, wit
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages.
 
-**`rde` is signed off: `SIGNOFF PASS rde: 28 passed`** (run record *Macro advance in the clock search, and
-obstructions for the held route*: flow of commit 46cc875, RTL frozen at 3e42258), with setup +3.2 ps at SS, hold
-+6.2 ps at FF and the `clk` port registers within 41.9 ps of the mean clock arrival (at most 50 ps). All four of our
-own checks pass on that database: four-state, floorplan, scan shift and clock skew (register skew 93.2 ps at SS,
-every macro clock pin 0 to 100 ps ahead of its registers).
-**`rde_eco`, the bit-bucket ECO, is signed off: `SIGNOFF PASS rde_eco: 29 passed`** (`signoff run
-signoff/rde_eco.toml --record -j 8` on its final database built by make on the final database of `rde`, flow
-c4bbc3f; run record *Mirroring in a session of its own, and wires given back after the ECO's route*): 52 cells added
-(at most 60), 196 nets rerouted (at most 200; 403 before the wire restore), setup +0.4 ps at SS, hold +6.2 ps at FF.
-Our clock check passes on it too (register skew 93.1 ps at SS and 88.7 ps at FF), and so does our check of its views.
-Release 1.0 has not been made: its clean build is under way (see *Release 1.0*).
+As of commit e17b9d6 a slot sent again behind a multi-pass beat no longer continues a TLP under a list written in
+between, and the shift-mode constraints now let the clock through the clock gates. Both need a new layout
+and sign-off of `rde` and `rde_eco`, which is under way from an empty build folder (see *Release 1.0*). Until it
+ends, no database of the present design is signed off.
+
+The last sign-off was of the RTL of commit 3e42258 with the earlier shift-mode constraints: `SIGNOFF PASS rde: 28
+passed` (run record *Macro advance in the clock search, and obstructions for the held route*; flow of commit 46cc875),
+setup +3.2 ps at SS and hold +6.2 ps at FF, and `SIGNOFF PASS rde_eco: 29 passed` (run record *Mirroring in a session
+of its own, and wires given back after the ECO's route*; flow of commit c4bbc3f), 52 cells added and 196 nets
+rerouted. Those databases went with an earlier machine.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -34,7 +33,7 @@ because their Liberty views are typical only.
 | target | specification | `rde`, flow 46cc875 | `rde_eco`, flow c4bbc3f |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.2 ps at SS (`g_agu[2].u_agu.second_cycle` to `g_agu[2].u_agu.first_limit[0]`); +89.5 ps at TT, +127.3 ps at FF | setup +0.4 ps at SS; +89.5 ps at TT, +127.3 ps at FF |
-| hold | met at SS and FF | +6.2 ps at FF, +14.4 ps at SS, +9.2 ps at TT, both modes | +6.2 ps at FF, +14.5 ps at SS, +9.2 ps at TT, both modes |
+| hold | met at SS and FF | +6.2 ps at FF, +14.4 ps at SS, +9.2 ps at TT, both modes (the shift mode without the registers behind clock gates, which its earlier constraints left unclocked) | +6.2 ps at FF, +14.5 ps at SS, +9.2 ps at TT, both modes |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | 1000 (bench of the patched testbench) |
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
@@ -69,11 +68,13 @@ route*).
 
 The machine was then replaced, and the build folders went with it: the signed-off databases of both levels and
 the clean build that stood after global routing. A new clean build of commit 408c724, from an empty build folder
-(run record *The release build from an empty build folder, on a new machine*), repeats the earlier builds as far
-as it has gone: the same eight detailed-route passes (19,557 down to 0 markers), the same 839 markers in the
-router's check and the same first repair round. It stood in that round at the session's end. The router takes 2.3
-times as long on this machine as on the earlier one, so the run needs some 13 hours more, over more than one
-session; the commits after 408c724 change no file that the flow, the constraints or sign-off read.
+(run record *The release build from an empty build folder, on a new machine*), repeated the earlier builds as far
+as it went: the same eight detailed-route passes (19,557 down to 0 markers), the same 839 markers in the router's
+check and the same first repair round. That machine was replaced in turn before the build ended.
+
+The release now waits for the layout of the present RTL and constraints. Its clean build, from an empty build
+folder, is under way (run record *A list written between the passes of a beat, and the clock through the gates in
+shift mode*).
 
 Open items are listed under *Status*.
 
@@ -83,19 +84,19 @@ Closed: the specification and interface description (doc/), the review table, th
 Murphi models of the completion unit, the full RTL, the self-checking testbench, the constraints for both modes, and
 the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
 routing, two repair rounds after routing with the held route, threshold-voltage swaps of clock and data-path cells,
-fill and the hand-off views. `rde` is signed off on the final database of flow 46cc875 (SIGNOFF PASS, 28 checks), and
-all four of our own checks pass there: four-state, floorplan, scan shift through all 16 chains, and clock skew.
-The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain, with its held route, the wire
-restore after the router on the whole database and the vt stage, and is signed off (SIGNOFF PASS, 29 checks).
+fill and the hand-off views. The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain,
+with its held route, the wire restore after the router on the whole database and the vt stage. Both levels were
+signed off at the RTL of commit 3e42258 (SIGNOFF PASS, 28 and 29 checks), with all four of our own checks passing on
+`rde`: four-state, floorplan, scan shift through all 16 chains, and clock skew.
 
-The RTL is frozen as of commit 3e42258, after the passes for beats with more than two pieces (design review, case
-S-3; *Atikokan-RDE specification*, *RTL freeze*). Later RTL changes need a reason from a report, a review finding or a
-failing test.
+The RTL is frozen as of commit e17b9d6, which clears the run flag of a resend that is mapped with a list written
+after the slot ahead of it (*Atikokan-RDE specification*, *Passes*, *Cancel and resend*), for a failing testbench
+case (the passes run). Later RTL changes need a reason from a report, a review finding or a failing test.
 
 Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
 
-- the clean build for the release stands in the first repair round, and the databases signed off earlier went with
-  the replaced machine (see *Release 1.0*);
+- the layout and sign-off of `rde` and `rde_eco` at the present RTL and shift-mode constraints, and with them the
+  figures of the README, the integration notes and the specification (see *Release 1.0*);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
