@@ -108,8 +108,8 @@ newly clocked scan links and needs no change. The hand-off view writer writes th
 Layout
 ------
 
-``make signoff`` runs in a clean clone of commit 0dfaab1 from an empty build folder (the clone was started at
-bece1aa and moved on during the run; the later commits change no input of a stage that had run). Stage times on
+``make signoff`` runs in a clean clone from an empty build folder. The clone was started at bece1aa and moved on to
+a8f852a during the run, and no commit in between changed an input of a stage that had run. Stage times on
 this machine, and the figures so far:
 
 .. list-table::
@@ -127,3 +127,15 @@ this machine, and the figures so far:
    * - cts
      - 2,128
      - setup -34.7 ps at SS, hold -24.3 ps at FF, left to the later rounds
+   * - grt
+     - 2,258
+     - no overflow (M2 38.3%, the fullest layer); setup -21.9 ps at SS (``u_egress.read_entry_reg/D``), hold
+       -17.9 ps at FF, after its repair
+   * - drt
+     - under way
+     - 18,660 markers after the first pass, then 2,621, 1,867 and 72 (the earlier RTL's build: 19,557 after the
+       first, 0 after the eighth)
+
+The repair rounds after routing, the vt stage, the views, ``rde_eco`` and sign-off have not run yet, and none of
+their figures stands for the present design. Detailed routing is slower than in the build of RTL 3e42258 on a
+machine of the same kind (2 h 23 min for four passes, against 2 h 33 min for all eight). Why was not read.

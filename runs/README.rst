@@ -339,12 +339,12 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 263.3 x 175.5 core
      - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
    * - RTL e17b9d6 and the shift constraints that clock every register, clean build (under way)
-     - 0dfaab1
-     - clock tree
-     - -34.7
-     - -8,062.5
-     - -24.3
-     - not run
+     - a8f852a
+     - global route; detailed route at 72 markers after its fourth pass
+     - -21.9
+     - -268.5
+     - -17.9 at FF
+     - 0
      - not run
      - 45,289 synthesized
      - 56% utilization after placement
