@@ -132,10 +132,15 @@ this machine, and the figures so far:
      - no overflow (M2 38.3%, the fullest layer); setup -21.9 ps at SS (``u_egress.read_entry_reg/D``), hold
        -17.9 ps at FF, after its repair
    * - drt
-     - under way
-     - 18,660 markers after the first pass, then 2,621, 1,867 and 72 (the earlier RTL's build: 19,557 after the
-       first, 0 after the eighth)
+     - 10,292
+     - 18,660 markers after the first pass, then 2,621, 1,867, 72, 9, 8, 8, 1, 1 and 0 after the tenth (the earlier
+       RTL's build: 19,557 after the first, 0 after the eighth); no antenna violation
+   * - extract
+     - 42
+     - 64,530 nets; setup -39.0 ps at SS, hold -9.4 ps at FF before the first repair round, 855 markers in the
+       router's check of the routed database (the earlier RTL's: 839)
 
 The repair rounds after routing, the vt stage, the views, ``rde_eco`` and sign-off have not run yet, and none of
-their figures stands for the present design. Detailed routing is slower than in the build of RTL 3e42258 on a
-machine of the same kind (2 h 23 min for four passes, against 2 h 33 min for all eight). Why was not read.
+their figures stands for the present design. Detailed routing took 2 h 52 min for ten passes, against 2 h 33 min for
+eight in the build of RTL 3e42258 on a machine of the same kind; its first four passes took 2 h 23 min. Why the early
+passes are slower was not read.
