@@ -140,7 +140,69 @@ this machine, and the figures so far:
      - 64,530 nets; setup -39.0 ps at SS, hold -9.4 ps at FF before the first repair round, 855 markers in the
        router's check of the routed database (the earlier RTL's: 839)
 
-The repair rounds after routing, the vt stage, the views, ``rde_eco`` and sign-off have not run yet, and none of
-their figures stands for the present design. Detailed routing took 2 h 52 min for ten passes, against 2 h 33 min for
+Detailed routing took 2 h 52 min for ten passes, against 2 h 33 min for
 eight in the build of RTL 3e42258 on a machine of the same kind; its first four passes took 2 h 23 min. Why the early
 passes are slower was not read.
+
+The first repair round does not converge
+----------------------------------------
+
+The first repair round (``eco``) ran on the extracted routed database (stage started again at 22:10 on
+2026-12-24, after the earlier session's stop had ended its first start). Its log was kept outside the build folder,
+since the stage writes no database when it stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - this build (RTL e17b9d6)
+     - build of RTL 3e42258 (run record *Both repair rounds with the held route, the vt stage, and sign-off*)
+   * - misses outright before repair
+     - setup 1 (-39.0 ps at SS, ``g_agu[0].u_agu.mapped[216]_reg/D``), hold 1 (-9.4 ps at FF,
+       ``u_rotator.s11_data[20]_reg/SI``), slew 185
+     - setup 1, hold 1, slew 213
+   * - repair
+     - 92 buffers and 43 resizes for slew; 26 resizes (21 of them threshold voltage) and 3 pin swaps for setup,
+       +3.6 ps estimated; 330 hold buffers
+     - 81 buffers and 34 resizes for slew, 11 resizes for setup, 115 hold buffers
+   * - changed nets, routed in the scratch session
+     - 1,036, 1,038 (612 lose their wires, and 4 kept nets in new markers before the route)
+     - 591, 597
+   * - scratch router
+     - 2,436 markers after its first pass, 6 after its twentieth (27 min)
+     - not given
+   * - new markers after the replay
+     - 232 of 1,057 (31 among routed nets and cells alone, 191 kept nets in the others)
+     - 154
+   * - router on the whole database
+     - round 1: 675 and 675 after passes 0 and 1, then ``DRT-1231`` on
+       ``u_tlp_build.g_entry[22].entry[70]_reg/SI`` in pass 2; round 2: 1,390 and 1,350, then ``DRT-1231`` on
+       ``u_map_front.run[722]_reg/SE`` in pass 2; round 3: 2,117 and 2,025, then ``DRT-1231`` on
+       ``u_map_front.run[186]_reg/SI`` in pass 2
+     - 672, 672, 672, 73, 12, 2, 0 (52 min)
+
+Each round of the router on the whole database took about 28 minutes a pass at 14 threads and up to 39.6 GB. The
+stage allows four rounds, and the markers grew from round to round, so the run was stopped at 02:30, when the third
+round had reported its ``DRT-1231`` in pass 2 and before the fourth, about 4 h 20 min into the stage. The first two pins that stopped a round belong to no changed net and
+to no cell that the round moved or resized; the third (``run[186]_reg/SI``) is on a net that the round routed again.
+The router's pin access at the start of each round reported no pin without an
+access point (``#stdCellPinNoAp = 0``).
+
+What the log shows about the growth: each retry runs ``detailed_route`` again in the same session, and the second
+and third rounds report the previous round's markers (675, then 1,350) at 10% of their first pass, before they have
+routed anything. The router therefore keeps its own state from the round that stopped, and each round adds to it.
+Each retry also takes the wires of every net of the blocked cell, clock nets among them:
+``clknet_3_6_0_u_tlp_build.g_entry[22].entry_clk`` (a clock net above the leaves) after round 1, and
+``clknet_leaf_65_u_map_front.run_clk`` after round 2. Whether the leftover state, the rerouted clock nets or both
+made the new markers was not read.
+
+Next steps, not yet tried:
+
+- run each round of the router on the whole database in a session of its own, on the database written after the
+  retry's wires are taken, so that a round starts from the database alone;
+- leave clock nets' wires in place in the retry, since every stop was on a scan input (``SI`` or ``SE``), not on a
+  clock pin;
+- fewer new markers for that router to mend: further held tries with the new markers as obstructions, as the
+  ECO's chain uses (``ECO_HELD_KEEPOUT_TRIES``). A trial of the first round with two such tries was started at
+  02:35 on a copy of this build folder; it had not ended when this record was written.
+

@@ -340,10 +340,11 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - `mirroring and wire restore <2026-12-23-mirroring-and-wire-restore.rst>`_
    * - RTL e17b9d6 and the shift constraints that clock every register, clean build (under way)
      - a8f852a
-     - global route; detailed route at 72 markers after its fourth pass
-     - -21.9
-     - -268.5
-     - -17.9 at FF
+     - detailed route (0 markers) and extraction; first repair round stopped unconverged (router on the whole
+       database: three rounds stopped in pin access, markers 675, 1,350, 2,025)
+     - -39.0
+     - -279.5
+     - -9.4 at FF
      - 0
      - not run
      - 45,289 synthesized

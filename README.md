@@ -73,8 +73,8 @@ as it went: the same eight detailed-route passes (19,557 down to 0 markers), the
 check and the same first repair round. That machine was replaced in turn before the build ended.
 
 The release now waits for the layout of the present RTL and constraints. Its clean build, from an empty build
-folder, is under way (run record *A list written between the passes of a beat, and the clock through the gates in
-shift mode*).
+folder, stands at the first repair round, which has not yet converged (run record *A list written between the
+passes of a beat, and the clock through the gates in shift mode*).
 
 Open items are listed under *Status*.
 
@@ -96,7 +96,11 @@ case (the passes run). Later RTL changes need a reason from a report, a review f
 Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
 
 - the layout and sign-off of `rde` and `rde_eco` at the present RTL and shift-mode constraints, and with them the
-  figures of the README, the integration notes and the specification (see *Release 1.0*);
+  figures of the README, the integration notes and the specification (see *Release 1.0*). The clean build reached
+  detailed route (0 markers) and extraction; its first repair round did not converge: the router on the whole
+  database stopped in pin access (`DRT-1231`) in three rounds, each time on a scan input, twice on a cell that
+  the round had not touched, and its markers grew from round to round (run record *A list written between the passes
+  of a beat, and the clock through the gates in shift mode*, which lists the next steps);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
