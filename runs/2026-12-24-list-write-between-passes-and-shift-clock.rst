@@ -182,7 +182,7 @@ since the stage writes no database when it stops.
      - 672, 672, 672, 73, 12, 2, 0 (52 min)
 
 Each round of the router on the whole database took about 28 minutes a pass at 14 threads and up to 39.6 GB. The
-stage allows four rounds, and the markers grew from round to round, so the run was stopped at 02:30, when the third
+stage allows four rounds, and the markers grew from round to round, so the run was stopped at 02:28, when the third
 round had reported its ``DRT-1231`` in pass 2 and before the fourth, about 4 h 20 min into the stage. The first two pins that stopped a round belong to no changed net and
 to no cell that the round moved or resized; the third (``run[186]_reg/SI``) is on a net that the round routed again.
 The router's pin access at the start of each round reported no pin without an
@@ -204,5 +204,5 @@ Next steps, not yet tried:
   clock pin;
 - fewer new markers for that router to mend: further held tries with the new markers as obstructions, as the
   ECO's chain uses (``ECO_HELD_KEEPOUT_TRIES``). A trial of the first round with two such tries was started at
-  02:35 on a copy of this build folder; it had not ended when this record was written.
+  02:29 on a copy of this build folder; it had not ended when this record was written.
 
