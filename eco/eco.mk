@@ -90,7 +90,7 @@ $(VARIANT_FLOW)/7_eco_routed.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/star
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_PATCH=$(VARIANT_FLOW)/patch.txt \
 	  VARIANT_SPEF=$(VARIANT_FLOW)/start.spef $(VARIANT_MARGINS) DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 \
 	  ECO_HELD_KEEPOUT_TRIES=$(VARIANT_HELD_KEEPOUT_TRIES) VARIANT_ROUTED=$@ $(VARIANT_STAMP) variant-route \
-	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/held_route.py flow/wire_ops.py \
+	  --after variant-patch variant-extract --inputs eco/eco.tcl flow/eco_route.tcl flow/held_route.py flow/whole_route.py flow/wire_ops.py \
 	  $(CORNER_INPUTS) \
 	  --vars VARIANT_SLEW_ VARIANT_CAP_ VARIANT_SETUP_ VARIANT_HOLD_ ECO_ DRT_ ROUTING_LAYERS $(LIBRARY_VARS) CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/variant.held.nets $(VARIANT_FLOW)/variant.held.input.check.rpt \
@@ -101,7 +101,7 @@ $(VARIANT_FLOW)/7_eco_routed.odb: $(VARIANT_FLOW)/patch.txt $(VARIANT_FLOW)/star
 $(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/7_eco_routed.odb FORCE
 	@BUILD=$(VARIANT_FLOW) VARIANT_START=$(VARIANT_START) VARIANT_ROUTED=$< DRT_THREADS=$(VARIANT_DRT_THREADS) ECO_ROUTE_ALL=0 \
 	  VARIANT_RESTORE_ROUNDS=$(VARIANT_RESTORE_ROUNDS) STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-eco \
-	  --after variant-route --inputs eco/restore.tcl flow/eco_route.tcl flow/eco_check.tcl flow/wire_ops.py \
+	  --after variant-route --inputs eco/restore.tcl flow/eco_route.tcl flow/eco_check.tcl flow/whole_route.py flow/wire_ops.py \
 	  flow/wire_restore.tcl flow/wire_restore.py $(CORNER_INPUTS) \
 	  --vars VARIANT_RESTORE_ ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/7_eco.def $(VARIANT_FLOW)/7_eco.v $(VARIANT_FLOW)/7_eco.spef $(VARIANT_FLOW)/7_eco.timing.rpt \

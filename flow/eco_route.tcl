@@ -7,10 +7,10 @@
 #    it is, and may move neighbours;
 #  - ECO_ROUTE_ALL at 1: every signal net loses its wires and is routed again.
 #
-# The router on this database can stop in pin access (DRT-1231) on a pin that the kept wires
-# leave no access to. Its Tcl error names no pin, so the pins come from the stage's log. Every
-# net of a named pin's cell then loses its wires too, and the route runs again, at most
-# ECO_ROUTE_ROUNDS times.
+# The router on the whole database can stop in pin access (DRT-1231) on a pin that the kept
+# wires leave no access to. Every signal net of a named pin's cell then loses its wires too, and
+# the route runs again, at most ECO_ROUTE_ROUNDS times, each round in a session of its own
+# (flow/whole_route.py).
 
 proc eco_net_of {block word} {
     # A word of the router's message may be a net, an instance pin (inst/pin) or an instance
@@ -346,30 +346,47 @@ proc route_changed_nets {names prefix} {
         }
     }
 
-    set_thread_count $::env(DRT_THREADS)
-    set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_LAYERS_CLOCK) -]
+    # The router on the whole database runs in a session of its own for each round
+    # (flow/whole_route.py), on the database as this session has it, and this session replays the
+    # wires that it changed. A round that stops in pin access (DRT-1231) names a cell; that cell's
+    # signal nets lose their wires here, and the next round starts again from the database alone.
+    # Clock nets keep theirs: every stop so far was on a scan input, and a retry that took the wires
+    # of a clock net above the leaves made the next round longer.
     for {set round 1} {1} {incr round} {
-        if {![catch {
-            detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
-                -output_drc $::env(BUILD)/$prefix.drc.rpt -verbose 1
-        } message]} {
+        set base $::env(BUILD)/$prefix.whole.$round
+        file delete $base.wires
+        write_db $base.odb
+        set failed [catch {
+            exec env WHOLE_ODB=$base.odb WHOLE_WIRES=$base.wires WHOLE_PREFIX=$prefix.whole.$round \
+                [info nameofexecutable] -python -exit flow/whole_route.py > $base.log 2>@1
+        } message]
+        file delete $base.odb
+        set log [open $base.log]
+        set text [read $log]
+        close $log
+        puts $text
+        set instances [lmap {match instance} [regexp -all -inline -line \
+            {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text] {set instance}]
+        if {!$failed && ![llength $instances]} {
+            puts "$prefix: router on the whole database, round $round: wires of [eco_replay_wires $base.wires] nets\
+                replayed"
             break
         }
-        if {![string match *DRT-1231* $message] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
-            error "$prefix: detailed route, round $round: $message"
+        if {![llength $instances] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+            error "$prefix: router on the whole database, round $round: $message"
         }
         set blocked {}
-        set log [open $::env(STAGE_LOG)]
-        set lines [split [read $log] "\n"]
-        close $log
-        foreach line $lines {
-            if {[regexp {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> instance]} {
-                lappend blocked {*}[eco_net_of $block $instance]
+        foreach instance [lsort -unique $instances] {
+            foreach net [eco_net_of $block $instance] {
+                if {[$net getSigType] ne "CLOCK"} {
+                    lappend blocked $net
+                }
             }
         }
         set blocked [lsort -unique $blocked]
         if {![llength $blocked]} {
-            error "$prefix: detailed route, round $round: $message, and the log names no pin"
+            error "$prefix: router on the whole database, round $round: the cells it could not reach\
+                ([lsort -unique $instances]) have no signal net to reroute"
         }
         puts "$prefix: round $round stopped in pin access; [eco_destroy_wires $blocked] more nets lose their wires:\
             [lmap net $blocked {$net getName}]"

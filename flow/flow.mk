@@ -127,7 +127,7 @@ $(BUILD)/6_route.spef: $(BUILD)/6_route.odb FORCE
 $(BUILD)/7_eco.odb: $(BUILD)/6_route.spef FORCE
 	@STAGE_INPUT=$(BUILD)/6_route.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ ECO_ROUND=eco ECO_REPAIR_ONLY_MISSES=0 \
 	  $(STAMP) eco --after extract \
-	  --inputs flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py flow/wire_ops.py $(CORNER_INPUTS) \
+	  --inputs flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py flow/whole_route.py flow/wire_ops.py $(CORNER_INPUTS) \
 	  --vars ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/7_eco.def $(BUILD)/7_eco.v --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) flow/eco.tcl && ECO_CHECK_PREFIX=eco ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
@@ -147,7 +147,7 @@ $(BUILD)/7_touchup.odb: $(BUILD)/7_eco.spef FORCE
 	  ECO_SETUP_MARGIN=$(ECO_TOUCHUP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_TOUCHUP_HOLD_MARGIN) \
 	  ECO_SINK_REACH=$(ECO_TOUCHUP_SINK_REACH) ECO_SINK_NEAR=$(ECO_TOUCHUP_SINK_NEAR) \
 	  $(STAMP) touchup --after extract-eco \
-	  --inputs flow/touchup.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py flow/wire_ops.py $(CORNER_INPUTS) \
+	  --inputs flow/touchup.tcl flow/eco_route.tcl flow/eco_check.tcl flow/held_route.py flow/whole_route.py flow/wire_ops.py $(CORNER_INPUTS) \
 	  --vars ECO_ DRT_ VIEW_RCX_RULES ROUTING_LAYERS $(LIBRARY_VARS) \
 	  CTS_HOLD_CELLS CTS_MAX_DISPLACEMENT REPAIR_MAX_UTILIZATION $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/7_touchup.def $(BUILD)/7_touchup.v --fail-on $(STA_WARNINGS) -- "$(OPENROAD_TCL) flow/touchup.tcl && ECO_CHECK_PREFIX=touchup ECO_CHECK_ODB=$@ $(OPENROAD_TCL) flow/eco_check.tcl"
