@@ -196,13 +196,21 @@ Each retry also takes the wires of every net of the blocked cell, clock nets amo
 ``clknet_leaf_65_u_map_front.run_clk`` after round 2. Whether the leftover state, the rerouted clock nets or both
 made the new markers was not read.
 
-Next steps, not yet tried:
+Two changes followed at commit a254f4a, from what the log shows:
 
-- run each round of the router on the whole database in a session of its own, on the database written after the
-  retry's wires are taken, so that a round starts from the database alone;
-- leave clock nets' wires in place in the retry, since every stop was on a scan input (``SI`` or ``SE``), not on a
-  clock pin;
-- fewer new markers for that router to mend: further held tries with the new markers as obstructions, as the
-  ECO's chain uses (``ECO_HELD_KEEPOUT_TRIES``). A trial of the first round with two such tries was started at
-  02:29 on a copy of this build folder; it had not ended when this record was written.
+- each round of the router on the whole database runs in a session of its own (``flow/whole_route.py``) on the
+  database that the stage writes before it, and the stage replays the wires that the round changed, so that a
+  round starts from the database alone;
+- a retry after a stop in pin access leaves the clock nets' wires in place, since every stop was on a scan input
+  (``SI`` or ``SE``), not on a clock pin.
 
+``tests/whole_route/run.sh`` tried the new path on the installed flow's routed ``gcd`` (12 nets routed again, 17
+replayed, the router's check of the result equal to that of the start; and a router session that fails without
+naming a pin stops the stage): 3 passed, 0 failed. No small database was found on which the router stops in pin
+access, so the retry itself has not run. A trial of the first round with two further held tries (the new markers
+as obstructions, ``ECO_HELD_KEEPOUT_TRIES``, as the ECO's chain uses) was started on a copy of this build folder at
+02:29 and stopped before its held route ended, to give the machine to the clean build with the change above.
+
+The clean build's first repair round started again at 02:45 with commit a254f4a. Its repair and held route repeat
+those above, since their inputs are the same; what the router on the whole database does in sessions of its own
+is not known yet.

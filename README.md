@@ -99,8 +99,11 @@ Open (signoff/pending is empty: nothing that sign-off or our own checks judge is
   figures of the README, the integration notes and the specification (see *Release 1.0*). The clean build reached
   detailed route (0 markers) and extraction; its first repair round did not converge: the router on the whole
   database stopped in pin access (`DRT-1231`) in three rounds, each time on a scan input, twice on a cell that
-  the round had not touched, and its markers grew from round to round (run record *A list written between the passes
-  of a beat, and the clock through the gates in shift mode*, which lists the next steps);
+  the round had not touched, and its marker count grew from round to round; the log shows that the router, run again
+  in the stage's session, started each round with the markers of the round that had stopped. Since commit a254f4a each round runs in a session of
+  its own (`flow/whole_route.py`, tried on a small design by `tests/whole_route/run.sh`), and the round started
+  again with it (run record *A list written between the passes of a beat, and the clock through the gates in
+  shift mode*);
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
@@ -136,6 +139,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `make eco-bench`, `make eco-patch`, `make eco-flow` | the ECO `rde_eco`: the bench of the patched RTL and testbench, the proved logic patch on the frozen database, and the ECO stage chain (patch, repair and held route in `variant-route`, the wire restore in `variant-eco`, then the vt stage) to its routed database in build/eco/flow |
 | `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
 | `bash tests/wire_restore/bad_inputs.sh [ROUTED_ODB]` | the ECO's wire restore on five bad inputs made from a small routed design (tests/wire_restore/README.md), run by hand; each of its three checks must stop the stage where it should |
+| `bash tests/whole_route/run.sh [ROUTED_ODB]` | the repair rounds' router on the whole database in a session of its own, on a small routed design (tests/whole_route/README.md), run by hand: a route whose replayed result has the start's markers, and a router session that fails without naming a pin, which must stop the stage |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
 
@@ -156,7 +160,7 @@ nothing it reads has changed. `build` is best made a link to a folder outside th
 | rtl/ | the RTL, one module per file; `rde_top` is the top |
 | models/ | behavioural models of the four SRAM macros |
 | tb/ | the testbench |
-| model/, tests/ | the Python reference model and its tests; tests/four_state and tests/scan_shift hold the testbenches of our own checks, tests/wire_restore the bad inputs of the ECO's wire restore |
+| model/, tests/ | the Python reference model and its tests; tests/four_state and tests/scan_shift hold the testbenches of our own checks, tests/wire_restore the bad inputs of the ECO's wire restore, tests/whole_route the trial of the router on the whole database |
 | scripts/ | CI driver, sign-off driver and our own checks |
 | murphi/ | the completion models |
 | constraints/ | SDC for the functional and scan shift modes |
