@@ -12,14 +12,7 @@ work=${WORK:-$(mktemp -d /tmp/whole_route.XXXXXX)}
 mkdir -p "$work"
 export DRT_THREADS=${DRT_THREADS:-2} FLOW_THREADS=${DRT_THREADS:-2} ROUTING_LAYERS="M2 M7" ROUTING_LAYERS_CLOCK="M4 M7" \
   ECO_ROUTE_ALL=0 ECO_ROUTE_HELD=0 ECO_ROUTE_ROUNDS=4
-start=${1:-}
-if [ -z "$start" ]; then
-  : "${FLOW_HOME:?FLOW_HOME is not set}"
-  make -C "$FLOW_HOME" DESIGN_CONFIG="$FLOW_HOME/designs/asap7/gcd/config.mk" WORK_HOME="$work/gcd" \
-    NUM_CORES=4 > "$work/gcd.log" 2>&1 || { echo "bad: the example design did not build ($work/gcd.log)"; exit 1; }
-  start=$work/gcd/results/asap7/gcd/base/5_route.odb
-fi
-[ -f "$start" ] || { echo "bad: no routed database $start"; exit 1; }
+source tests/routed_gcd.sh "${1:-}"
 or="openroad -no_init -exit -threads $DRT_THREADS"
 
 check() {  # check ODB REPORT: the router's check of a database

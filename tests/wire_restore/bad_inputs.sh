@@ -11,14 +11,7 @@ cd "$(dirname "$0")/../.."
 work=${WORK:-$(mktemp -d /tmp/wire_restore.XXXXXX)}
 mkdir -p "$work"
 export BUILD=$work DRT_THREADS=${DRT_THREADS:-4}
-start=${1:-}
-if [ -z "$start" ]; then
-  : "${FLOW_HOME:?FLOW_HOME is not set}"
-  make -C "$FLOW_HOME" DESIGN_CONFIG="$FLOW_HOME/designs/asap7/gcd/config.mk" WORK_HOME="$work/gcd" \
-    NUM_CORES=4 > "$work/gcd.log" 2>&1 || { echo "bad: the example design did not build ($work/gcd.log)"; exit 1; }
-  start=$work/gcd/results/asap7/gcd/base/5_route.odb
-fi
-[ -f "$start" ] || { echo "bad: no routed database $start"; exit 1; }
+source tests/routed_gcd.sh "${1:-}"
 
 # The nets: the first is the one that the restore gives back, the second is kept, the last two
 # are nets that the restore does not name
