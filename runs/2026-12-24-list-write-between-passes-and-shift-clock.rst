@@ -144,6 +144,14 @@ Detailed routing took 2 h 52 min for ten passes, against 2 h 33 min for
 eight in the build of RTL 3e42258 on a machine of the same kind; its first four passes took 2 h 23 min. Why the early
 passes are slower was not read.
 
+The ECO's patches on the mended RTL
+-----------------------------------
+
+``make eco-synth eco-design eco-bench`` in the clean clone at commit 110cd43, beside the first repair round:
+``eco/rtl.patch`` and ``eco/tb.patch`` apply to the RTL and testbench of e17b9d6, the variant's synthesis took
+69 s, and ``signoff run build/eco/bench.toml --only design,bench -j 3`` passed design (14 of 14) and bench (16 of
+16 items, 108 s), with FIGURE lines of 1000 beats per kcycle, 13 cycles, and 41 behind passes.
+
 The first repair round does not converge
 ----------------------------------------
 
