@@ -219,6 +219,10 @@ access, so the retry itself has not run. A trial of the first round with two fur
 as obstructions, ``ECO_HELD_KEEPOUT_TRIES``, as the ECO's chain uses) was started on a copy of this build folder at
 02:29 and stopped before its held route ended, to give the machine to the clean build with the change above.
 
-The clean build's first repair round started again at 02:45 with commit a254f4a. Its repair and held route repeat
-those above, since their inputs are the same; what the router on the whole database does in sessions of its own
-is not known yet.
+The clean build's first repair round started again at 02:45 with commit a254f4a. Its repair and held route
+repeated those above exactly (1,036 changed nets, 4 kept nets in new markers before the route, 232 new markers
+after the replay), since their inputs are the same. The first round of the router on the whole database, in a
+session of its own from 03:29 (64,952 signal nets read, 743,233 guides, no pin without an access point), counted
+the same markers as the first round in the stage's session through 90% of its pass 0 (269, 414 and 619). The
+record was written at that point (03:57); whether the round stops in pin access again, and what the retry then does, is not
+known yet.
