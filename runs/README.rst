@@ -350,6 +350,19 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 45,289 synthesized
      - 56% utilization after placement
      - `list written between passes <2026-12-24-list-write-between-passes-and-shift-clock.rst>`_
+   * - RTL e17b9d6, clean build on a new machine (under way)
+     - 714a14d
+     - every figure of the earlier build repeated through extraction; first repair round routed clean in the fourth
+       round of the router on the whole database (three rounds stopped in pin access, one pin each); setup -11.0 ps
+       at SS and hold -15.0 ps at FF after it, on its own extraction
+     - -39.0 before the round
+     - -279.5 before the round
+     - -9.4 at FF before the round
+     - 0
+     - not run
+     - 45,289 synthesized
+     - 56% utilization after placement
+     - `rebuild and first repair round <2026-12-25-rebuild-and-first-repair-round.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

@@ -96,14 +96,15 @@ case (the passes run). Later RTL changes need a reason from a report, a review f
 Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
 
 - the layout and sign-off of `rde` and `rde_eco` at the present RTL and shift-mode constraints, and with them the
-  figures of the README, the integration notes and the specification (see *Release 1.0*). The clean build reached
-  detailed route (0 markers) and extraction; its first repair round did not converge: the router on the whole
-  database stopped in pin access (`DRT-1231`) in three rounds, each time on a scan input, twice on a cell that
-  the round had not touched, and its marker count grew from round to round; the log shows that the router, run again
-  in the stage's session, started each round with the markers of the round that had stopped. Since commit a254f4a each round runs in a session of
-  its own (`flow/whole_route.py`, tried on a small design by `tests/whole_route/run.sh`), and the round started
-  again with it (run record *A list written between the passes of a beat, and the clock through the gates in
-  shift mode*);
+  figures of the README, the integration notes and the specification (see *Release 1.0*). A clean build from an
+  empty build folder repeated every earlier figure through detailed routing and ended the first repair round: its
+  router on the whole database, each round in a session of its own (commit a254f4a), stopped in pin access
+  (`DRT-1231`) on the same three scan inputs, one a round, and routed clean in its fourth and last allowed round
+  (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's router in
+  sessions of its own*). The later stages had not ended when this was written;
+- the pins that stop the router in pin access: all three are scan-flop inputs that their kept wire reaches only
+  through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins; why the router stops there was not
+  read, and a round that meets more such pins than the stage allows rounds still fails;
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
@@ -140,6 +141,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `bash scripts/check_views.sh [VIEWS [DATABASE]]` | our check of a view set against its routed database, run by hand |
 | `bash tests/wire_restore/bad_inputs.sh [ROUTED_ODB]` | the ECO's wire restore on five bad inputs made from a small routed design (tests/wire_restore/README.md), run by hand; each of its three checks must stop the stage where it should |
 | `bash tests/whole_route/run.sh [ROUTED_ODB]` | the repair rounds' router on the whole database in a session of its own, on a small routed design (tests/whole_route/README.md), run by hand: a route whose replayed result has the start's markers, and a router session that fails without naming a pin, which must stop the stage |
+| `openroad -python -exit scripts/scan_pin_reach.py ROUTED_ODB [INST/PIN ...]` | a diagnostic, run by hand: how the wire of each scan flop's SI, SE and D net reaches its pin, by class, for the router's stops in pin access (`DRT-1231`); it changes nothing |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
 | `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
 
@@ -161,7 +163,7 @@ nothing it reads has changed. `build` is best made a link to a folder outside th
 | models/ | behavioural models of the four SRAM macros |
 | tb/ | the testbench |
 | model/, tests/ | the Python reference model and its tests; tests/four_state and tests/scan_shift hold the testbenches of our own checks, tests/wire_restore the bad inputs of the ECO's wire restore, tests/whole_route the trial of the router on the whole database |
-| scripts/ | CI driver, sign-off driver and our own checks |
+| scripts/ | CI driver, sign-off driver, our own checks and a diagnostic of the router's stops in pin access |
 | murphi/ | the completion models |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | the flow's stages, settings and make rules |
