@@ -141,3 +141,16 @@ That is a pointer, not a cause: the router's source is not on this machine, and 
 pin that a kept net reaches in this way, and only from its third pass on, was not read. A trial that takes the wires
 of all 6,905 such nets before the router on the whole database was prepared on round 1's input
 (``trial.released.odb``), but not run, since round 4 ended clean first.
+
+The second round
+----------------
+
+The second round (``touchup``) moved 117 far clock sinks as before and repaired setup 1 and hold 1 outright misses:
+249 nets changed, 78 cells new, resized or moved; its held route left 102 new markers, and its router on the whole
+database started from 10:45 (348 and 348 markers after passes 0 and 1). It stopped in pin access early in pass 2 on
+``u_map_front.run[722]_reg/SE``, the pin that stopped the first round's round 2. The first round had taken that
+cell's nets' wires and its round 4 had routed them again; on the second round's input the diagnostic finds that pin
+once more reached only through an M2 wire on its M2 shape, off its preferred access point, and so is
+``run[186]_reg/SI``, while ``entry[70]_reg/SI`` is now reached by a via on its M2 shape at that access point. So a
+wire that one router session makes in this way can stop the router of a later session at the same pin. The round
+went on to its retry at 11:12; its end is not in this record.
