@@ -103,8 +103,9 @@ Open (signoff/pending is empty: nothing that sign-off or our own checks judge is
   (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's router in
   sessions of its own*). The later stages had not ended when this was written;
 - the pins that stop the router in pin access: all three are scan-flop inputs that their kept wire reaches only
-  through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins; why the router stops there was not
-  read, and a round that meets more such pins than the stage allows rounds still fails;
+  through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins, and the second round stopped again
+  on a pin that the first round's router had routed again in that way; why the router stops there was not read, and
+  a round that meets more such pins than the stage allows rounds still fails;
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
