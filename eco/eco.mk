@@ -113,7 +113,7 @@ $(VARIANT_FLOW)/7_eco.odb: $(VARIANT_FLOW)/7_eco_routed.odb FORCE
 # ECO with the vt stage*). No wire moves, so the size of the change stays the stage's.
 $(VARIANT_FLOW)/final.odb: $(VARIANT_FLOW)/7_eco.odb FORCE
 	@BUILD=$(VARIANT_FLOW) STAGE_INPUT=$< STAGE_SPEF=$(VARIANT_FLOW)/7_eco.spef STAGE_OUTPUT=$@ $(VARIANT_STAMP) variant-vt \
-	  --after variant-eco --inputs flow/vt_swap.tcl $(CORNER_INPUTS) --vars VT_CLOCK_ $(TIMING_VARS) \
+	  --after variant-eco --inputs flow/vt_swap.tcl $(CORNER_INPUTS) --vars VT_CLOCK_ VT_SETUP_MARGIN $(TIMING_VARS) \
 	  --outputs $@ $(VARIANT_FLOW)/final.def $(VARIANT_FLOW)/final.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/vt_swap.tcl
 
 eco-flow: $(VARIANT_FLOW)/final.odb $(VARIANT_DIR)/design.json

@@ -159,7 +159,7 @@ $(BUILD)/7_touchup.spef: $(BUILD)/7_touchup.odb FORCE
 # Threshold-voltage swaps on the second round's own extraction: no wire moves
 $(BUILD)/7_vt.odb: $(BUILD)/7_touchup.spef FORCE
 	@STAGE_INPUT=$(BUILD)/7_touchup.odb STAGE_SPEF=$< STAGE_OUTPUT=$@ $(STAMP) vt --after extract-touchup \
-	  --inputs flow/vt_swap.tcl $(CORNER_INPUTS) --vars VT_CLOCK_ $(TIMING_VARS) \
+	  --inputs flow/vt_swap.tcl $(CORNER_INPUTS) --vars VT_CLOCK_ VT_SETUP_MARGIN $(TIMING_VARS) \
 	  --outputs $@ $(BUILD)/7_vt.def $(BUILD)/7_vt.v --fail-on $(STA_WARNINGS) -- $(OPENROAD_TCL) flow/vt_swap.tcl
 
 $(BUILD)/final.odb: $(BUILD)/7_vt.odb FORCE

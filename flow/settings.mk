@@ -187,6 +187,9 @@ export VT_CLOCK_SETUP_FLOOR = 3
 export VT_CLOCK_MACRO_GROUP = 16
 export VT_CLOCK_MACRO_MARGIN = 5
 export VT_CLOCK_MACRO_WEIGHT = 8
+# The data-path setup swaps repair up to 2 ps: on flow 714a14d's final database sign-off's
+# extraction read the worst setup path 0.1 ps worse than the flow's (-3.33 against -3.23 ps)
+export VT_SETUP_MARGIN = 2
 
 # Stream and views
 export GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

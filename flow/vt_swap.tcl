@@ -117,17 +117,19 @@ proc path_instances {path_end} {
 }
 
 # One kind of repair: kind is setup or hold. A swap stands if the end's own slack improves and the
-# other check's worst slack and total negative slack, and the slew misses, are no worse.
+# other check's worst slack and total negative slack, and the slew misses, are no worse. Setup is
+# repaired up to VT_SETUP_MARGIN, for the difference between the flow's extraction and sign-off's;
+# hold up to 0, since VT_CLOCK_HOLD_FLOOR already keeps its margin.
 proc repair_kind {kind rounds} {
     if {$kind eq "setup"} {
-        set delay max; set scene slow; set step 1
+        set delay max; set scene slow; set step 1; set margin $::env(VT_SETUP_MARGIN)
     } else {
-        set delay min; set scene fast; set step -1
+        set delay min; set scene fast; set step -1; set margin 0.0
     }
     set kept 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100 \
-            -endpoint_path_count 1 -slack_max -0.0001 -sort_by_slack]
+            -endpoint_path_count 1 -slack_max [expr {$margin - 0.0001}] -sort_by_slack]
         if {![llength $ends]} {
             break
         }
@@ -139,7 +141,7 @@ proc repair_kind {kind rounds} {
             foreach cell $cells {
                 set inst [sta::sta_to_db_inst $cell]
                 set slack [end_slack $endpoint $delay $scene]
-                if {$slack >= 0} break
+                if {$slack >= $margin} break
                 set other [twin $inst $step]
                 if {$other eq "NULL"} continue
                 set before [state]
@@ -574,6 +576,15 @@ proc balance_clocks {} {
 puts "vt: before: [state] (setup WS, TNS; hold WS, TNS; slew misses)"
 puts "vt: [repair_kind setup 4] swaps for setup ahead of the clocks: [state]"
 puts "vt: [balance_clocks] swaps for the clock arrivals: [state]"
+# The port budgets count from the mean clock arrival at the registers, which the clock swaps move.
+# The constraints are read again, between two reads of the parasitics, so that the port paths are
+# repaired against the new mean: on flow 714a14d's final database the fd_valid paths read +0.6 ps
+# against the mean that the constraints had found before the swaps, and -3.2 ps in a new session.
+read_sdc flow/rde_flow.sdc
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+}
+puts "vt: constraints read again for the new mean clock arrival: [state]"
 puts "vt: [repair_slew] swaps for slew: [state]"
 puts "vt: [repair_kind setup 4] swaps for setup: [state]"
 puts "vt: [repair_kind hold 4] swaps for hold: [state]"
