@@ -67,11 +67,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A reset pin has no clock, so it has no hold relation to the registers that it resets
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# Scan enable, a test port on clk with half the shift period, as the other shift ports. With the
-# registers' SE pins held, it reaches only the clock gates' test enable, which is timed for setup
-# and hold at the gates' clock pins.
-set_input_delay {*}$core -min 0 [get_ports scan_enable]
-set_input_delay {*}$core -max 5000 [get_ports scan_enable]
+# Scan enable
+# The port is static through the shift, and with the registers' SE pins held it reaches only the
+# clock gates' test enable. It counts from the clock source, not from the mean register arrival,
+# because the bound below ignores clock latency, as in the flow's own constraints.
+set_input_delay -clock clk 0 [get_ports scan_enable]
+# One core cycle bounds its tree, as in the flow's own constraints
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_enable]
+# A static control has no hold relation to the clock gates that it holds open
+set_false_path -hold -from [get_ports scan_enable]
 
 # APB crossing
 # The request level and the address and data that it holds pass from pclk to clk through two-flop synchronizers.

@@ -139,8 +139,9 @@ In the functional mode the scan ports are timed for hold alone, because their pa
 ``scan_enable`` is high. ``test_mode`` is static in both modes and is held by case analysis, as is ``scan_enable`` in
 the functional mode. In the shift mode the value of ``scan_enable`` is set on the SE pins of the scan flops and not on
 the port, because OpenSTA passes no clock through a clock gate whose test enable is held at 1. The gates' test enable
-is left free, so the clock reaches every register in both modes, and the port is timed as a ``clk`` input with the
-shift mode's 5 ns budget to the test enable of each clock gate, for setup and hold.
+is left free, so the clock reaches every register in both modes. The port then reaches the test enable of each clock
+gate, and the constraints bound that tree by one core cycle from the ``clk`` pin, as a static control with no hold
+relation.
 The transaction layer samples the ``tl_`` outputs unregistered and returns ``tl_ready`` late. Inside the block
 ``tl_ready`` drives only the head pointer and the two entry flags of the egress stage, and the ``tl_`` outputs come
 from the two output entries through one multiplexer whose select is a register.
