@@ -363,6 +363,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 45,289 synthesized
      - 56% utilization after placement
      - `rebuild and first repair round <2026-12-25-rebuild-and-first-repair-round.rst>`_
+   * - RTL e17b9d6, the shift enable counted from the clock source and vt against the new mean: SIGNOFF PASS
+       ``rde``; our clock check fails (118.9 ps at SS)
+     - 27116ec
+     - sign-off
+     - +3.5
+     - 0
+     - +3.2
+     - none
+     - routing, drc, lvs pass
+     - 62,663
+     - 263.3 x 175.5 core
+     - `shift enable bound and sign-off <2026-12-25-shift-enable-bound-and-signoff.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad
