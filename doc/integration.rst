@@ -233,14 +233,13 @@ clock pin that does not see both edges of its clock. It is our own check of the 
 Figures of the signed-off run
 -----------------------------
 
-These figures come from the final database of ``rde`` that sign-off passed (run record *Macro advance in the clock
-search, and obstructions for the held route*; flow of commit 46cc875, RTL frozen at 3e42258) and from its views in
-build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and ``scripts/clock_skew.sh``.
-The ``rde_eco`` column comes from the ECO's final database built on the previous signed-off database of ``rde``
-(run record *Clock arrivals by flavour, and the ECO with the vt stage*; flow of commit 98089d9) and its views, read
-the same way; the ECO has not yet been built on the database of flow 46cc875. Both were built from the RTL of commit
-3e42258 and the earlier shift-mode constraints. The layout of the present RTL (commit e17b9d6) and its views have no
-figures yet.
+These figures come from the final database of ``rde`` that sign-off passed (run record *The shift enable's bound,
+port paths against the new mean clock arrival, and sign-off of rde*; flow of commit 27116ec, RTL frozen at e17b9d6)
+and from its views in build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and
+``scripts/clock_skew.sh``. The ``rde_eco`` column comes from the ECO's final database built on an earlier
+signed-off database of ``rde``, of the RTL of commit 3e42258 and the earlier shift-mode constraints (run record
+*Clock arrivals by flavour, and the ECO with the vt stage*; flow of commit 98089d9), and its views, read the same
+way; the ECO has not yet been signed off on the database of flow 27116ec.
 
 .. list-table::
    :header-rows: 1
@@ -250,45 +249,46 @@ figures yet.
      - ``rde_eco``
      - source
    * - run record and commit
-     - *Macro advance in the clock search, and obstructions for the held route*, 46cc875
+     - *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*, 27116ec
      - *Clock arrivals by flavour, and the ECO with the vt stage*, 98089d9
      -
    * - ``clk`` insertion delay, min to max at SS and at FF
-     - clock tree paths of the views: 262.7 to 397.9 ps at SS, 172.7 to 268.4 ps at FF; at the registers 386.9 to
-       480.0 ps at SS and 215.3 to 304.0 ps at FF
+     - clock tree paths of the views: 239.8 to 402.7 ps at SS, 155.2 to 258.1 ps at FF; at the registers 370.0 to
+       488.9 ps at SS and 208.3 to 295.7 ps at FF
      - views: 253.2 to 390.8 ps at SS, 170.7 to 265.8 ps at FF; registers 376.1 to 472.6 ps at SS, 212.1 to
        301.4 ps at FF
      - Liberty views, ``scripts/check_views.sh``; ``scripts/clock_skew.sh``
    * - ``clk`` register skew at SS and at FF
-     - 93.2 ps and 88.7 ps (our target 100 ps); every macro clock pin 0 to 100 ps ahead of its 16 nearest
-       registers at both corners (``g_context[2]`` 47.2 ps at SS, 4.2 ps at FF, the least)
+     - 118.9 ps and 87.4 ps (our target 100 ps, missed at SS); every macro clock pin 0 to 100 ps ahead of its 16
+       nearest registers at both corners (``u_completion.g_count[0]`` write clock 25.1 ps at SS, ``g_list[6]`` 8.4 ps
+       at FF, the least)
      - 96.5 ps and 89.3 ps
      - ``scripts/clock_skew.sh``
    * - clock-to-output at 10 fF, SS and FF
-     - ``clk`` 466.2 to 661.7 ps at SS, 268.3 to 402.9 ps at FF; ``pclk`` 208.3 to 311.3 ps at SS, 117.3 to 163.7 ps
+     - ``clk`` 480.3 to 679.7 ps at SS, 274.5 to 408.3 ps at FF; ``pclk`` 208.4 to 315.7 ps at SS, 117.3 to 162.4 ps
        at FF
      - ``clk`` 457.6 to 651.9 ps at SS, 265.7 to 400.8 ps at FF; ``pclk`` as ``rde``
      - Liberty views, ``scripts/check_views.sh``
    * - earliest output arrival below the FF view (hold margin at the outputs)
-     - up to 159.4 ps on ``clk``, 22.7 ps on ``pclk``
+     - up to 165.1 ps on ``clk``, 22.8 ps on ``pclk``
      - up to 159.5 ps on ``clk``, 22.7 ps on ``pclk``
      - ``scripts/check_views.sh``
    * - largest setup and hold at the inputs, SS and FF
-     - ``clk`` setup 117.8 ps and hold 259.1 ps at SS, 57.2 ps and 161.9 ps at FF; ``pclk`` setup 225.0 ps and hold
-       -53.0 ps at SS, 112.7 ps and -18.8 ps at FF
+     - ``clk`` setup 117.7 ps and hold 252.5 ps at SS, 59.8 ps and 159.2 ps at FF; ``pclk`` setup 255.2 ps and hold
+       -53.1 ps at SS, 127.7 ps and -19.9 ps at FF
      - ``clk`` setup 127.3 ps and hold 259.4 ps at SS, 61.2 ps and 158.8 ps at FF; ``pclk`` as ``rde``
      - Liberty views, ``scripts/check_views.sh``
    * - worst setup and hold slack by mode and corner
-     - setup +3.2 ps at SS, +89.5 ps at TT, +127.3 ps at FF; hold +6.2 ps at FF, +9.2 ps at TT, +14.4 ps at SS, in
-       both modes
+     - setup +3.5 ps at SS, +88.2 ps at TT, +122.8 ps at FF (shift mode +63.7 ps at SS); hold +3.2 ps at FF, +3.7 ps
+       at TT, +7.0 ps at SS, in both modes
      - setup +0.2 ps at SS, +92.0 ps at TT, +127.7 ps at FF; hold +3.6 ps at FF, +10.7 ps at TT, +13.7 ps at SS
      - ``signoff run``, slack
    * - port skew over the ``clk`` port registers, SS, TT and FF
-     - 41.9, 38.7 and 37.5 ps (at most 50 ps)
+     - 47.5, 43.3 and 42.1 ps (at most 50 ps)
      - 41.5, 37.0 and 38.5 ps
      - ``signoff run``, clocks
    * - block's own IR drop, ``VDD`` and ``VSS``, and the top's share of 3%
-     - 0.83% (5.79 mV) on ``VDD`` and 0.99% (6.91 mV) on ``VSS``, static, with ideal supplies at the M9 pins;
+     - 0.84% (5.85 mV) on ``VDD`` and 0.99% (6.92 mV) on ``VSS``, static, with ideal supplies at the M9 pins;
        2.2% and 2.0% of the 3% are left for the grid above
      - the same: 0.83% and 0.99%
      - ``signoff run``, ir

@@ -598,13 +598,14 @@ Power grid
      - 1.6 um every 10.8 um
 
 The grid is sized from a budget of the static drop at the corner of the power check (TT, 0.7 V, 25 C). The workload
-run takes 99.9 mW, so each rail carries 143 mA. The macros take 78.0 mW of it, their Liberty power plus the 2 mW
+run took 99.9 mW on the first routed design (100.9 mW on flow 27116ec), so each rail carries 143 mA. The macros take 78.0 mW of it, their Liberty power plus the 2 mW
 that the limits add to each. A completion macro draws 7.5 mW (10.7 mA) on 8.36 x 33.6 um, about 38 uA/um2, and each
 of the other 13 macros 4.8 or 4.9 mW. The standard cells take 21.9 mW, about 1 uA/um2 on average.
 
 The limit is 3% of 0.7 V, 21 mV on each rail. We split it over the four parts of the path from a load to the M9
-pins. The last column gives the worst share of each part that the sign-off's own current file shows on the routed
-design with this grid.
+pins. The last column gives the worst share of each part that the sign-off's own current file showed on the first
+routed design with this grid (run record *Power grid and static IR drop*); the row of the whole path gives the
+sign-off of flow 27116ec.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +633,7 @@ design with this grid.
    * - whole path
      -
      - 21 mV
-     - 4.9 mV on VDD, 6.9 mV on VSS, both at ``u_completion.g_count[1]``
+     - 5.85 mV on VDD (a clock buffer of ``u_ingress``), 6.92 mV on VSS (``u_completion.g_count[1]``)
 
 The M9 straps are the block's pins and the sign-off feeds them as ideal supplies, so the top mesh drop is the run
 along M8 to the nearest M9 strap. A 1.6 um M8 strap has 0.25 ohm per um. At a pitch of 10.8 um for both layers a

@@ -7,74 +7,62 @@ command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15
 SystemVerilog with our own OpenROAD stages.
 
 As of commit e17b9d6 a slot sent again behind a multi-pass beat no longer continues a TLP under a list written in
-between, and the shift-mode constraints now let the clock through the clock gates. Both need a new layout
-and sign-off of `rde` and `rde_eco`, which is under way from an empty build folder (see *Release 1.0*). Until it
-ends, no database of the present design is signed off.
-
-The last sign-off was of the RTL of commit 3e42258 with the earlier shift-mode constraints: `SIGNOFF PASS rde: 28
-passed` (run record *Macro advance in the clock search, and obstructions for the held route*; flow of commit 46cc875),
-setup +3.2 ps at SS and hold +6.2 ps at FF, and `SIGNOFF PASS rde_eco: 29 passed` (run record *Mirroring in a session
-of its own, and wires given back after the ECO's route*; flow of commit c4bbc3f), 52 cells added and 196 nets
-rerouted. Those databases went with an earlier machine.
+between, and the shift-mode constraints let the clock through the clock gates. The layout of that RTL with the
+present constraints is signed off for `rde`: `SIGNOFF PASS rde: 27 passed` on the final database of flow 27116ec
+(run record *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*), setup
++3.5 ps at SS and hold +3.2 ps at FF. Our own clock check fails on that database at SS (register skew 118.9 ps
+against 100 ps) and is listed in signoff/pending. The ECO `rde_eco` on that database is being built; until it is
+signed off, its figures below are those of the earlier RTL of commit 3e42258 (flow c4bbc3f, `SIGNOFF PASS rde_eco:
+29 passed`, run record *Mirroring in a session of its own, and wires given back after the ECO's route*), whose
+databases went with an earlier machine.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
 ## Targets
 
-Figures of the final database of flow 46cc875 (RTL 3e42258): sign-off's from `signoff run signoff/rde.toml --record
--j 8` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
-`scripts/clock_skew.sh` on the same database (run record *Macro advance in the clock search, and obstructions for
-the held route*). The `rde_eco` column is from its final database built on the final database of `rde` above (flow
-c4bbc3f), from `signoff run signoff/rde_eco.toml --record -j 8` and our clock check on it (run record *Mirroring in a
-session of its own, and wires given back after the ECO's route*); rows not read again there keep the figures of its
-build on flow 98089d9 (run record *Clock arrivals by flavour, and the ECO with the vt stage*) and say so. Every figure that involves the macros is an estimate,
+Figures of the final database of flow 27116ec (RTL e17b9d6): sign-off's from `signoff run signoff/rde.toml --record
+-j 6` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
+`scripts/clock_skew.sh` on the same database (run record *The shift enable's bound, port paths against the new mean
+clock arrival, and sign-off of rde*). The `rde_eco` column is from the ECO's final database built on the earlier
+`rde` database of flow 46cc875 (RTL 3e42258; flow c4bbc3f), from `signoff run signoff/rde_eco.toml --record -j 8`
+and our clock check on it (run record *Mirroring in a session of its own, and wires given back after the ECO's
+route*); rows not read again there keep the figures of its build on flow 98089d9 (run record *Clock arrivals by
+flavour, and the ECO with the vt stage*) and say so. Every figure that involves the macros is an estimate,
 because their Liberty views are typical only.
 
-| target | specification | `rde`, flow 46cc875 | `rde_eco`, flow c4bbc3f |
+| target | specification | `rde`, flow 27116ec | `rde_eco`, flow c4bbc3f (RTL 3e42258) |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.2 ps at SS (`g_agu[2].u_agu.second_cycle` to `g_agu[2].u_agu.first_limit[0]`); +89.5 ps at TT, +127.3 ps at FF | setup +0.4 ps at SS; +89.5 ps at TT, +127.3 ps at FF |
-| hold | met at SS and FF | +6.2 ps at FF, +14.4 ps at SS, +9.2 ps at TT, both modes (the shift mode without the registers behind clock gates, which its earlier constraints left unclocked) | +6.2 ps at FF, +14.5 ps at SS, +9.2 ps at TT, both modes |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.5 ps at SS (`u_map_front.s4_page[4]` to `g_agu[0].u_agu.mapped[210]`); +88.2 ps at TT, +122.8 ps at FF; shift mode +63.7 ps at SS | setup +0.4 ps at SS; +89.5 ps at TT, +127.3 ps at FF |
+| hold | met at SS and FF | +3.2 ps at FF, +7.0 ps at SS, +3.7 ps at TT, both modes, every register clocked in both | +6.2 ps at FF, +14.5 ps at SS, +9.2 ps at TT, both modes |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | 1000 (bench of the patched testbench) |
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
-| SLVT share | at most 35% of cells | 2.1% (1,319 of 62,623, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
+| SLVT share | at most 35% of cells | 2.0% (1,278 of 62,663, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
 | routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) on flow c4bbc3f |
-| size | about 47,000 cells | 45,328 synthesized cells; 62,437 after both repair rounds, 17,158 of them buffers (the flow's count, taps and fill aside) | 45,475 synthesized cells; 62,480 after its stages, 17,163 of them buffers |
-| static IR drop | at most 3% per rail | 0.83% VDD, 0.99% VSS | 0.99% (sign-off's figure) |
+| size | about 47,000 cells | 45,274 synthesized cells; 62,477 after both repair rounds and the vt stage, 17,252 of them buffers (the flow's count, taps and fill aside) | 45,475 synthesized cells; 62,480 after its stages, 17,163 of them buffers |
+| static IR drop | at most 3% per rail | 0.84% VDD, 0.99% VSS | 0.99% (sign-off's figure) |
 | power | | 100.9 mW on the workload run | 100.9 mW on the workload run |
-| electrical | slew at most 320 ps at SS | pass, worst 312.5 ps (`_48461_/B2`) | pass (13 of 13; worst slew of flow 98089d9: 312.8 ps, not read again) |
-| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 49.7 ps; port skew 41.9 ps at SS, 38.7 ps at TT, 37.5 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 44.2 ps (sign-off's figure) |
-| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | 93.2 ps at SS, 88.7 ps at FF; insertion 480.0 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_context[2]` 4.2 ps at FF, the least) | 93.1 ps at SS, 88.7 ps at FF; insertion 480.1 ps at SS; every macro 0 to 100 ps ahead (`g_context[2]` 4.6 ps at FF, the least) |
+| electrical | slew at most 320 ps at SS | pass, worst 287 ps (`_49656_/A1`) | pass (13 of 13; worst slew of flow 98089d9: 312.8 ps, not read again) |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 47.9 ps; port skew 47.5 ps at SS, 43.3 ps at TT, 42.1 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 44.2 ps (sign-off's figure) |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | **fails at SS**: 118.9 ps (370.0 to 488.9 ps); 87.4 ps at FF; insertion 488.9 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_list[6]` 8.4 ps at FF, the least) | 93.1 ps at SS, 88.7 ps at FF; insertion 480.1 ps at SS; every macro 0 to 100 ps ahead (`g_context[2]` 4.6 ps at FF, the least) |
 | size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added, 196 nets rerouted (403 on flow 98089d9, 206 with the first restore of commit 33242f2) |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | 96.7% (29 of 30), 100% of 20; the same survivor |
-| coverage | 90% of lines and of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches |
+| coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | 99.4% of lines, 98.9% of branches |
 
 ## Release 1.0
 
 Not made. A release needs one `make signoff` from a clean checkout at the release commit, with `build/` empty, that
-gives these figures, and SIGNOFF PASS on `rde` and `rde_eco`. The databases signed off here were built by make stage
-by stage, each stage kept while its inputs' content was unchanged. `signoff run --release` last ran on both
-databases of flow 98089d9 (run record *Clock arrivals by flavour, and the ECO with the vt stage*): `SIGNOFF PASS
-rde: 29 passed`, and `SIGNOFF FAIL rde_eco (not signed off): 29 passed; failed: goals` on its open goal on rerouted
-nets. It has not been run on the database of flow 46cc875.
+gives these figures, and SIGNOFF PASS on `rde` and `rde_eco`. `signoff run --release` has not been run on the
+present databases.
 
-A clean build did not give the signed-off database until commit 3dd6b1c: the clock tree stage's
-`optimize_mirroring` gave another result in the session that built the tree (23,831 cells mirrored) than in a new
-session on the same database (23,830, the signed-off result), so the mirroring now runs in a session of its own,
-and a clean build's `4_cts.odb` is byte for byte the signed-off one. Its `5_grt.odb` is 8 bytes longer than the
-signed-off one, with the same cells, nets and routing guides; whether detailed routing then gives the signed-off
-wires is not known yet (run record *Mirroring in a session of its own, and wires given back after the ECO's
-route*).
-
-The machine was then replaced, and the build folders went with it: the signed-off databases of both levels and
-the clean build that stood after global routing. A new clean build of commit 408c724, from an empty build folder
-(run record *The release build from an empty build folder, on a new machine*), repeated the earlier builds as far
-as it went: the same eight detailed-route passes (19,557 down to 0 markers), the same 839 markers in the router's
-check and the same first repair round. That machine was replaced in turn before the build ended.
-
-The release now waits for the layout of the present RTL and constraints. Its clean build, from an empty build
-folder, stands at the first repair round, which has not yet converged (run record *A list written between the
-passes of a beat, and the clock through the gates in shift mode*).
+The database of flow 27116ec comes from a clean clone of commit 714a14d built from an empty build folder, in which
+make then redid `vt`, `final`, the views and the reports for the changed shift constraints and vt stage (run record
+*The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*). Two clean builds
+of the same inputs on two machines gave the same figures through extraction and the same first repair round (run
+record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's router in sessions of
+its own*, which lists the stage outputs' SHA-1 for the next build to compare with).
+The release waits for `rde_eco` on the signed-off database of `rde`, and `make signoff` fails while our clock check
+fails.
 
 Open items are listed under *Status*.
 
@@ -85,23 +73,27 @@ Murphi models of the completion unit, the full RTL, the self-checking testbench,
 the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
 routing, two repair rounds after routing with the held route, threshold-voltage swaps of clock and data-path cells,
 fill and the hand-off views. The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain,
-with its held route, the wire restore after the router on the whole database and the vt stage. Both levels were
-signed off at the RTL of commit 3e42258 (SIGNOFF PASS, 28 and 29 checks), with all four of our own checks passing on
-`rde`: four-state, floorplan, scan shift through all 16 chains, and clock skew.
+with its held route, the wire restore after the router on the whole database and the vt stage. `rde` is signed off
+at the RTL of commit e17b9d6 (SIGNOFF PASS, 27 checks, flow 27116ec), with three of our four own checks passing on
+it: four-state, floorplan and scan shift through all 16 chains; the clock skew check fails at SS.
 
 The RTL is frozen as of commit e17b9d6, which clears the run flag of a resend that is mapped with a list written
 after the slot ahead of it (*Atikokan-RDE specification*, *Passes*, *Cancel and resend*), for a failing testbench
 case (the passes run). Later RTL changes need a reason from a report, a review finding or a failing test.
 
-Open (signoff/pending is empty: nothing that sign-off or our own checks judge is open):
+Open (signoff/pending lists our clock check):
 
-- the layout and sign-off of `rde` and `rde_eco` at the present RTL and shift-mode constraints, and with them the
-  figures of the README, the integration notes and the specification (see *Release 1.0*). A clean build from an
-  empty build folder repeated every earlier figure through detailed routing and ended the first repair round: its
-  router on the whole database, each round in a session of its own (commit a254f4a), stopped in pin access
-  (`DRT-1231`) on the same three scan inputs, one a round, and routed clean in its fourth and last allowed round
-  (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's router in
-  sessions of its own*). The later stages had not ended when this was written;
+- our clock check on `rde`: register skew 118.9 ps at SS against the specification's 100 ps. The clock tree stage
+  left the `u_map_front` copy registers earliest and the ungated `clk_regs` registers latest (171.2 ps apart by its
+  own estimate), and the vt stage's 60 clock swaps took the spread from 147.0 to 118.9 ps. Meeting it needs the
+  tree's balance of gated against ungated branches changed, and so a new layout from the clock tree stage;
+- the sign-off of `rde_eco` on the signed-off database of `rde`, and with it the `rde_eco` figures of the README and
+  the integration notes. Its stage `variant-route` was killed twice by the kernel's out-of-memory killer while a
+  sign-off ran beside it (an openroad child of up to 34.3 GB resident), so it now runs with nothing heavy beside it;
+- in the first repair round the router on the whole database, each round in a session of its own (commit a254f4a),
+  stopped in pin access (`DRT-1231`) on three scan inputs, one a round, and routed clean in its fourth and last
+  allowed round (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's
+  router in sessions of its own*);
 - the pins that stop the router in pin access: all three are scan-flop inputs that their kept wire reaches only
   through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins, and the second round stopped again
   on a pin that the first round's router had routed again in that way; why the router stops there was not read, and
@@ -144,7 +136,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `bash tests/whole_route/run.sh [ROUTED_ODB]` | the repair rounds' router on the whole database in a session of its own, on a small routed design (tests/whole_route/README.md), run by hand: a route whose replayed result has the start's markers, and a router session that fails without naming a pin, which must stop the stage |
 | `openroad -python -exit scripts/scan_pin_reach.py ROUTED_ODB [INST/PIN ...]` | a diagnostic, run by hand: how the wire of each scan flop's SI, SE and D net reaches its pin, by class, for the router's stops in pin access (`DRT-1231`); it changes nothing |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
-| `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours |
+| `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours, and the ECO's `variant-route` needs about 35 GB of memory, so nothing heavy should run beside it |
 
 Each flow stage writes its database under build/flow with a stamp of its inputs' content, and is skipped when
 nothing it reads has changed. `build` is best made a link to a folder outside the checkout.
