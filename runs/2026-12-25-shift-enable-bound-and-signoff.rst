@@ -141,9 +141,14 @@ earliest registers are those of the ``u_map_front`` copy gate (1,381 registers, 
 stage 8 to 10 registers on ``clkbuf_leaf_202_clk_regs`` and ``clkbuf_leaf_233_clk_regs``). The clock tree stage's
 own estimate had already spread the registers over 171.2 ps (``u_map_front.copy[653]`` at 339.5 ps,
 ``u_list_write.wr_data[49]`` at 510.7 ps). A flavour swap moves a branch by a few picoseconds, and a swap stands
-only if setup and hold stay above 3 ps; the search ended after its 60 swaps 18.9 ps over. Meeting the target needs
-the tree's balance of the gated against the ungated branches changed, which means a new layout from the clock tree
-stage.
+only if setup and hold stay above 3 ps. In the second ``vt`` the register spread at SS reached 118.9 ps at the 104th
+move judged and stayed between 118.9 and 119.2 ps through the last, while the excess fell from 9,766 to 2,689 ps,
+so more moves would not have met the target. On the final database (a diagnostic script) the earliest registers,
+``u_map_front.copy_sum_to[0][240]`` and its neighbours, hang on ``clkbuf_leaf_71_u_map_front.copy_clk``, still LVT,
+and the copy leaves that the search did take to RVT hold the design's worst hold endpoints at FF (``copy[548]`` and
+``copy[549]``, under ``clkbuf_leaf_41_u_map_front.copy_clk``, +3.2 ps against the stage's floor of 3 ps). Meeting
+the target needs the tree's balance of the gated against the ungated branches changed, or hold margin on the paths
+into the copy registers, and either means a new layout from the clock tree stage.
 
 Memory of the ECO's route
 -------------------------
