@@ -158,3 +158,12 @@ signal``. The kernel log shows both as out-of-memory kills of an openroad proces
 a child session of the stage's held route (the second time two minutes after the check of its first try had
 ended). Both times a sign-off ran beside it. The chain now runs
 with nothing else heavy beside it.
+
+The chain then ran alone from 15:32: ``variant-patch`` and ``variant-extract`` were kept; ``variant-route`` repaired
+the ECO's database (184 nets changed, 73 cells new, resized or moved), and its held route took three tries against
+the new markers as obstructions (53, 22 and 25 new markers in the router's check). The first round of the router on
+the whole database ran pass 0 and pass 1 (267 markers after each, about 17 and 25 minutes) and stopped early in
+pass 2 with ``DRT-1231`` on ``u_map_front.run[722]_reg/SE``: the pin that stopped the first repair round's second
+router round and the second repair round's first (run record *The layout of RTL e17b9d6 built again on a new
+machine, and the first repair round's router in sessions of its own*), now in a third stage. The stage's second
+round started at 17:07.

@@ -89,7 +89,10 @@ Open (signoff/pending lists our clock check):
   tree's balance of gated against ungated branches changed, and so a new layout from the clock tree stage;
 - the sign-off of `rde_eco` on the signed-off database of `rde`, and with it the `rde_eco` figures of the README and
   the integration notes. Its stage `variant-route` was killed twice by the kernel's out-of-memory killer while a
-  sign-off ran beside it (an openroad child of up to 34.3 GB resident), so it now runs with nothing heavy beside it;
+  sign-off ran beside it (an openroad child of up to 34.3 GB resident), so it now runs with nothing heavy beside it.
+  Its first round of the router on the whole database then stopped in pin access on `u_map_front.run[722]_reg/SE`,
+  the pin that had stopped both repair rounds of `rde` once, and its second round was running when this was
+  written;
 - in the first repair round the router on the whole database, each round in a session of its own (commit a254f4a),
   stopped in pin access (`DRT-1231`) on three scan inputs, one a round, and routed clean in its fourth and last
   allowed round (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's
