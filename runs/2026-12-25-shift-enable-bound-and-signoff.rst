@@ -165,5 +165,7 @@ the new markers as obstructions (53, 22 and 25 new markers in the router's check
 the whole database ran pass 0 and pass 1 (267 markers after each, about 17 and 25 minutes) and stopped early in
 pass 2 with ``DRT-1231`` on ``u_map_front.run[722]_reg/SE``: the pin that stopped the first repair round's second
 router round and the second repair round's first (run record *The layout of RTL e17b9d6 built again on a new
-machine, and the first repair round's router in sessions of its own*), now in a third stage. The stage's second
-round started at 17:07.
+machine, and the first repair round's router in sessions of its own*), now in a third stage. On the final database
+of ``rde``, ``scripts/scan_pin_reach.py`` puts that pin in the same class as before: its kept wire reaches it only
+through an M2 wire on its M2 shape, off its preferred access point (7,715 of 41,286 scan-flop pins are in that
+class there). The stage's second round started at 17:07.
