@@ -150,6 +150,14 @@ and the copy leaves that the search did take to RVT hold the design's worst hold
 the target needs the tree's balance of the gated against the ungated branches changed, or hold margin on the paths
 into the copy registers, and either means a new layout from the clock tree stage.
 
+The clock tree stage's own gate balancing (``flow/cts.tcl``) gives a gate whose registers come more than 15 ps
+before the mean a delay buffer, unless the gate's latest register would then pass 480 ps. Its log reads
+``u_map_front.u_copy_gate.u_icg, 1381 registers, -28.9 ps from the mean of 444.6 ps after 0 steps``: the copy
+gate, the earliest branch, got no delay, so by the stage's estimate its latest register stood at 451 ps or later,
+while the stage's report before the balancing put ``u_map_front.copy[653]`` at 339.5 ps, the earliest register of
+all. The spread inside the copy gate's own branch, not only its offset from the others, is what the next layout has
+to mend.
+
 Memory of the ECO's route
 -------------------------
 

@@ -85,8 +85,10 @@ Open (signoff/pending lists our clock check):
 
 - our clock check on `rde`: register skew 118.9 ps at SS against the specification's 100 ps. The clock tree stage
   left the `u_map_front` copy registers earliest and the ungated `clk_regs` registers latest (171.2 ps apart by its
-  own estimate), and the vt stage's 60 clock swaps took the spread from 147.0 to 118.9 ps. Meeting it needs the
-  tree's balance of gated against ungated branches changed, and so a new layout from the clock tree stage;
+  own estimate), and the vt stage's 60 clock swaps took the spread from 147.0 to 118.9 ps. The clock tree stage gave
+  the copy gate, 28.9 ps early, no delay buffer, because its own branch is spread so wide that its latest register
+  would have passed the 480 ps ceiling. Meeting the target needs that branch balanced, and so a new layout from the
+  clock tree stage;
 - the sign-off of `rde_eco` on the signed-off database of `rde`, and with it the `rde_eco` figures of the README and
   the integration notes. Its stage `variant-route` was killed twice by the kernel's out-of-memory killer while a
   sign-off ran beside it (an openroad child of up to 34.3 GB resident), so it now runs with nothing heavy beside it.
