@@ -158,6 +158,13 @@ while the stage's report before the balancing put ``u_map_front.copy[653]`` at 3
 all. The spread inside the copy gate's own branch, not only its offset from the others, is what the next layout has
 to mend.
 
+On the final database at SS (a diagnostic script; the slow view's parasitics) the copy gate stands at (124.9, 107.2)
+um and its clock pin is the earliest of the 76 gates' (181.9 ps). Its 1,381 registers hang on 85 leaves spread from
+x = 33 to 220 um. The 74 leaves four buffers below the gate have their registers' mean at 370.4 to 417.4 ps, and the
+11 leaves five below it, all west of the gate at x = 33 to 80 um (the latest, ``clkbuf_leaf_10``, behind a repair
+buffer, ``wire21442``), at 401.0 to 420.2 ps. The latest leaves are those far to the west, the earliest (``clkbuf_leaf_71`` and ``_72``, at
+370.4 and 372.3 ps) lie near the gate.
+
 Memory of the ECO's route
 -------------------------
 
