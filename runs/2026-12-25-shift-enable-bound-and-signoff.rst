@@ -183,4 +183,9 @@ router round and the second repair round's first (run record *The layout of RTL 
 machine, and the first repair round's router in sessions of its own*), now in a third stage. On the final database
 of ``rde``, ``scripts/scan_pin_reach.py`` puts that pin in the same class as before: its kept wire reaches it only
 through an M2 wire on its M2 shape, off its preferred access point (7,715 of 41,286 scan-flop pins are in that
-class there). The stage's second round started at 17:07.
+class there). The stage's second round, with the wires of that pin's nets and of three more freed, started at
+17:07, passed pass 2 and ended clean (321, 267 and 12, then 2, 2 and 0 markers); ``variant-route`` took 9,533 s.
+``variant-eco`` (766 s) gave 186 of the 203 changed nets their start wires back and 17 their routed wires, and
+left 873 markers in the router's check, one of them new (a corner spacing on M3 between ``_01578_`` and
+``net17428``); on its own extraction setup was -39.8 ps at SS (``g_agu[2].u_agu.first_bytes[3]``), hold +3.2 ps
+at FF. ``variant-vt`` took setup to +2.0 ps with 34 swaps ahead of its clock search.
