@@ -189,3 +189,21 @@ class there). The stage's second round, with the wires of that pin's nets and of
 left 873 markers in the router's check, one of them new (a corner spacing on M3 between ``_01578_`` and
 ``net17428``); on its own extraction setup was -39.8 ps at SS (``g_agu[2].u_agu.first_bytes[3]``), hold +3.2 ps
 at FF. ``variant-vt`` took setup to +2.0 ps with 34 swaps ahead of its clock search.
+
+Sign-off of ``rde_eco`` (flow 27116ec)
+--------------------------------------
+
+The clock search of ``variant-vt`` kept 16 swaps (excess 2,651 to 2,369 ps, register spread 118.9 to 115.0 ps at
+SS) and ended with setup +2.0 ps at SS and hold +3.2 ps at FF; 50 cells swapped. make then wrote the ECO's views.
+``signoff run signoff/rde_eco.toml --record -j 8`` in the clean clone (runs/signoff.csv written by it)::
+
+    SIGNOFF FAIL rde_eco (not signed off): 27 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+    fail cells_added: 68 (at most 60)
+    fail nets_rerouted: 209 (at most 200)
+
+Every other check passed, ``frozen`` (pins and outline unchanged), ``drc``, ``lvs`` and ``routing`` among them:
+setup +2.0 ps at SS (``g_agu[0].u_agu.second_cycle`` to ``g_agu[0].u_agu.second_limit[3]``), +89.2 ps at TT,
++122.7 ps at FF, +63.7 ps in shift mode at SS; hold +3.2 ps at FF, +3.7 ps at TT, +6.9 ps at SS; port skew 47.5,
+43.3 and 42.0 ps; clock slew 47.9 ps; IR drop 0.84% and 0.99%; 100.96 mW; 45,679 synthesized cells. Both missed
+goals are listed in signoff/pending. Our clock check on its final database fails at SS as on ``rde`` (115.0 ps) and
+passes at FF (86.1 ps).

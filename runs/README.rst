@@ -375,6 +375,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,663
      - 263.3 x 175.5 core
      - `shift enable bound and sign-off <2026-12-25-shift-enable-bound-and-signoff.rst>`_
+   * - ``rde_eco`` on the signed-off ``rde`` of flow 27116ec: SIGNOFF FAIL on its own goals only (68 cells added, 209
+       nets rerouted)
+     - 27116ec
+     - sign-off
+     - +2.0
+     - 0
+     - +3.2
+     - none
+     - routing, drc, lvs pass
+     - 62,718
+     - 263.3 x 175.5 core
+     - `shift enable bound and sign-off <2026-12-25-shift-enable-bound-and-signoff.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

@@ -11,10 +11,9 @@ between, and the shift-mode constraints let the clock through the clock gates. T
 present constraints is signed off for `rde`: `SIGNOFF PASS rde: 27 passed` on the final database of flow 27116ec
 (run record *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*), setup
 +3.5 ps at SS and hold +3.2 ps at FF. Our own clock check fails on that database at SS (register skew 118.9 ps
-against 100 ps) and is listed in signoff/pending. The ECO `rde_eco` on that database is being built; until it is
-signed off, its figures below are those of the earlier RTL of commit 3e42258 (flow c4bbc3f, `SIGNOFF PASS rde_eco:
-29 passed`, run record *Mirroring in a session of its own, and wires given back after the ECO's route*), whose
-databases went with an earlier machine.
+against 100 ps) and is listed in signoff/pending. The ECO `rde_eco` built on that database passes every check but its own goals
+on the size of the change: `SIGNOFF FAIL rde_eco (not signed off): 27 passed; failed: goals`, 68 cells added
+against at most 60 and 209 nets rerouted against at most 200, both listed in signoff/pending.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -23,31 +22,28 @@ databases went with an earlier machine.
 Figures of the final database of flow 27116ec (RTL e17b9d6): sign-off's from `signoff run signoff/rde.toml --record
 -j 6` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
 `scripts/clock_skew.sh` on the same database (run record *The shift enable's bound, port paths against the new mean
-clock arrival, and sign-off of rde*). The `rde_eco` column is from the ECO's final database built on the earlier
-`rde` database of flow 46cc875 (RTL 3e42258; flow c4bbc3f), from `signoff run signoff/rde_eco.toml --record -j 8`
-and our clock check on it (run record *Mirroring in a session of its own, and wires given back after the ECO's
-route*); rows not read again there keep the figures of its build on flow 98089d9 (run record *Clock arrivals by
-flavour, and the ECO with the vt stage*) and say so. Every figure that involves the macros is an estimate,
+clock arrival, and sign-off of rde*). The `rde_eco` column is from the ECO's final database built on that database of `rde`, from `signoff run
+signoff/rde_eco.toml --record -j 8` and our clock check on it (same run record). Every figure that involves the macros is an estimate,
 because their Liberty views are typical only.
 
-| target | specification | `rde`, flow 27116ec | `rde_eco`, flow c4bbc3f (RTL 3e42258) |
+| target | specification | `rde`, flow 27116ec | `rde_eco`, flow 27116ec |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.5 ps at SS (`u_map_front.s4_page[4]` to `g_agu[0].u_agu.mapped[210]`); +88.2 ps at TT, +122.8 ps at FF; shift mode +63.7 ps at SS | setup +0.4 ps at SS; +89.5 ps at TT, +127.3 ps at FF |
-| hold | met at SS and FF | +3.2 ps at FF, +7.0 ps at SS, +3.7 ps at TT, both modes, every register clocked in both | +6.2 ps at FF, +14.5 ps at SS, +9.2 ps at TT, both modes |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +3.5 ps at SS (`u_map_front.s4_page[4]` to `g_agu[0].u_agu.mapped[210]`); +88.2 ps at TT, +122.8 ps at FF; shift mode +63.7 ps at SS | setup +2.0 ps at SS; +89.2 ps at TT, +122.7 ps at FF; shift mode +63.7 ps at SS |
+| hold | met at SS and FF | +3.2 ps at FF, +7.0 ps at SS, +3.7 ps at TT, both modes, every register clocked in both | +3.2 ps at FF, +6.9 ps at SS, +3.7 ps at TT, both modes |
 | throughput | 1000 beats per kcycle on aligned transfers | 1000 (bench) | 1000 (bench of the patched testbench) |
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
-| SLVT share | at most 35% of cells | 2.0% (1,278 of 62,663, `scripts/check_floorplan.py`) | 2.1% (1,342 of 62,666) |
-| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) on flow c4bbc3f |
-| size | about 47,000 cells | 45,274 synthesized cells; 62,477 after both repair rounds and the vt stage, 17,252 of them buffers (the flow's count, taps and fill aside) | 45,475 synthesized cells; 62,480 after its stages, 17,163 of them buffers |
-| static IR drop | at most 3% per rail | 0.84% VDD, 0.99% VSS | 0.99% (sign-off's figure) |
-| power | | 100.9 mW on the workload run | 100.9 mW on the workload run |
-| electrical | slew at most 320 ps at SS | pass, worst 287 ps (`_49656_/A1`) | pass (13 of 13; worst slew of flow 98089d9: 312.8 ps, not read again) |
-| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 47.9 ps; port skew 47.5 ps at SS, 43.3 ps at TT, 42.1 ps at FF over the 2,127 `clk` port registers | 49.7 ps; port skew 44.2 ps (sign-off's figure) |
-| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | **fails at SS**: 118.9 ps (370.0 to 488.9 ps); 87.4 ps at FF; insertion 488.9 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_list[6]` 8.4 ps at FF, the least) | 93.1 ps at SS, 88.7 ps at FF; insertion 480.1 ps at SS; every macro 0 to 100 ps ahead (`g_context[2]` 4.6 ps at FF, the least) |
-| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | 52 cells added, 196 nets rerouted (403 on flow 98089d9, 206 with the first restore of commit 33242f2) |
+| SLVT share | at most 35% of cells | 2.0% (1,278 of 62,663, `scripts/check_floorplan.py`) | not read on this database |
+| routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) |
+| size | about 47,000 cells | 45,274 synthesized cells; 62,477 after both repair rounds and the vt stage, 17,252 of them buffers (the flow's count, taps and fill aside) | 45,679 synthesized cells; 62,532 after its stages, 17,262 of them buffers |
+| static IR drop | at most 3% per rail | 0.84% VDD, 0.99% VSS | 0.84% VDD, 0.99% VSS |
+| power | | 100.9 mW on the workload run | 101.0 mW on the workload run |
+| electrical | slew at most 320 ps at SS | pass, worst 287 ps (`_49656_/A1`) | pass, worst 287 ps (`_49656_/A1`) |
+| clock slew and port skew | 60 ps at TT; 50 ps over port registers | 47.9 ps; port skew 47.5 ps at SS, 43.3 ps at TT, 42.1 ps at FF over the 2,127 `clk` port registers | 47.9 ps; port skew 47.5 ps at SS, 43.3 ps at TT, 42.0 ps at FF |
+| clock skew (our check) | 100 ps over the `clk` registers; insertion at most 500 ps | **fails at SS**: 118.9 ps (370.0 to 488.9 ps); 87.4 ps at FF; insertion 488.9 ps at SS; every macro 0 to 100 ps ahead of its registers (`g_list[6]` 8.4 ps at FF, the least) | **fails at SS**: 115.0 ps; 86.1 ps at FF |
+| size of the ECO (its own goals) | cells added at most 60, nets rerouted at most 200 | (not a goal of `rde`) | **missed**: 68 cells added, 209 nets rerouted (signoff/pending) |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% of 20; one survivor named | 96.7% (29 of 30), 100% of 20; the same survivor |
-| coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | 99.4% of lines, 98.9% of branches |
+| coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | 99.8% of lines, 99.2% of branches |
 
 ## Release 1.0
 
@@ -61,8 +57,8 @@ make then redid `vt`, `final`, the views and the reports for the changed shift c
 of the same inputs on two machines gave the same figures through extraction and the same first repair round (run
 record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's router in sessions of
 its own*, which lists the stage outputs' SHA-1 for the next build to compare with).
-The release waits for `rde_eco` on the signed-off database of `rde`, and `make signoff` fails while our clock check
-fails.
+The release waits for the goals of `rde_eco` and for our clock check, and `make signoff` fails while our clock
+check fails.
 
 Open items are listed under *Status*.
 
@@ -81,7 +77,7 @@ The RTL is frozen as of commit e17b9d6, which clears the run flag of a resend th
 after the slot ahead of it (*Atikokan-RDE specification*, *Passes*, *Cancel and resend*), for a failing testbench
 case (the passes run). Later RTL changes need a reason from a report, a review finding or a failing test.
 
-Open (signoff/pending lists our clock check):
+Open (signoff/pending lists our clock check and the two goals of `rde_eco`):
 
 - our clock check on `rde`: register skew 118.9 ps at SS against the specification's 100 ps. The clock tree stage
   left the `u_map_front` copy registers earliest and the ungated `clk_regs` registers latest (171.2 ps apart by its
@@ -89,12 +85,12 @@ Open (signoff/pending lists our clock check):
   the copy gate, 28.9 ps early, no delay buffer, because its own branch is spread so wide that its latest register
   would have passed the 480 ps ceiling. Meeting the target needs that branch balanced, and so a new layout from the
   clock tree stage;
-- the sign-off of `rde_eco` on the signed-off database of `rde`, and with it the `rde_eco` figures of the README and
-  the integration notes. Its stage `variant-route` was killed twice by the kernel's out-of-memory killer while a
-  sign-off ran beside it (an openroad child of up to 34.3 GB resident), so it now runs with nothing heavy beside it.
-  Its first round of the router on the whole database then stopped in pin access on `u_map_front.run[722]_reg/SE`,
-  the pin that had stopped both repair rounds of `rde` once, and its second round was running when this was
-  written;
+- the goals of `rde_eco` on the size of the change: 68 cells added (at most 60) and 209 nets rerouted (at most 200)
+  on the database of flow 27116ec, where its repair changed 184 nets to close setup; every other check passes. Its
+  stage `variant-route` needs about 35 GB and was killed twice by the kernel's out-of-memory killer while a
+  sign-off ran beside it; alone, its router on the whole database stopped once in pin access on
+  `u_map_front.run[722]_reg/SE`, the pin that had stopped both repair rounds of `rde` once, and ended clean in its
+  second round;
 - in the first repair round the router on the whole database, each round in a session of its own (commit a254f4a),
   stopped in pin access (`DRT-1231`) on three scan inputs, one a round, and routed clean in its fourth and last
   allowed round (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's
