@@ -395,5 +395,6 @@ inputs in `the own-checks record <2026-12-20-own-checks.rst>`_, the synthesis ru
 in `the survivor record <2026-12-21-mutant-survivors.rst>`_, and the bench check tried on the staging chip enable in
 `the staging enable record <2026-12-22-staging-enable-check.rst>`_, and the wire restore's checks on bad inputs in
 `the wire restore record <2026-12-23-wire-restore-bad-inputs.rst>`_, and the release build from an empty
-build folder in `the release build record <2026-12-23-release-build-from-empty.rst>`_. runs/signoff.csv holds the figures that
+build folder in `the release build record <2026-12-23-release-build-from-empty.rst>`_, and the bench case for the
+count's hold behind a backlog in `the count hold record <2026-12-26-count-hold-behind-a-backlog.rst>`_. runs/signoff.csv holds the figures that
 ``signoff run --record`` wrote on the last full sign-off.

@@ -102,8 +102,10 @@ module rde_tb;
   localparam logic [11:0] REG_RECORDS = 12'h014;
   localparam logic [11:0] REG_SCRATCH = 12'h018;
 
-  // lf_ready is low for at most 25 cycles after it accepted a list line or words A and B
-  localparam longint LIST_WAIT_LIMIT = 26;
+  // After it accepts a write, lf_ready is low for at most 25 cycles for a list line or words A and B, and for at most
+  // 26 for a word C (*Interface*, *Requests that meet*)
+  localparam longint LIST_LOW_LIMIT = 25;
+  localparam longint WORD_C_LOW_LIMIT = 26;
 
   // Clocks
   initial begin
@@ -352,7 +354,12 @@ module rde_tb;
   int     fd_stall_cycles = 0;
   longint max_latency = 0;
   longint lf_wait_start = -1;
-  longint lf_wait_longest = 0;
+  bit     lf_wait_word_c = 0;
+  longint word_c_low_last = -1;
+  bit     keep_tlp_ends = 0;
+  longint tlp_end_cycles[$];
+  longint list_low_longest = 0;
+  longint word_c_low_longest = 0;
   longint max_latency_plain = 0;
   longint max_latency_behind = 0;
   bit     latency_check = 0;
@@ -569,15 +576,27 @@ module rde_tb;
         sb_list_write(cycle, int'(lf_slot), int'(lf_index), lf_data);
       end
 
-      // A list line or word A and B write is taken within a bound, whatever the reads
+      // A list line, words A and B, or a word C is taken within its bound, whatever the reads and departures.
+      // lf_ready as sampled here is low at the edges after the acceptance, one edge for each cycle that it is low.
       if (lf_wait_start >= 0 && lf_ready === 1'b1) begin
-        if (cycle - lf_wait_start > lf_wait_longest) lf_wait_longest = cycle - lf_wait_start;
+        if (lf_wait_word_c) word_c_low_last = cycle - lf_wait_start - 1;
+        if (lf_wait_word_c && cycle - lf_wait_start - 1 > word_c_low_longest) begin
+          word_c_low_longest = cycle - lf_wait_start - 1;
+        end
+        if (!lf_wait_word_c && cycle - lf_wait_start - 1 > list_low_longest) begin
+          list_low_longest = cycle - lf_wait_start - 1;
+        end
         lf_wait_start = -1;
-      end else if (lf_wait_start >= 0 && cycle - lf_wait_start > LIST_WAIT_LIMIT) begin
-        fail($sformatf("list write accepted at cycle %0d still not taken after %0d cycles", lf_wait_start,
-                       LIST_WAIT_LIMIT));
+      end else if (lf_wait_start >= 0
+                   && cycle - lf_wait_start > (lf_wait_word_c ? WORD_C_LOW_LIMIT : LIST_LOW_LIMIT)) begin
+        fail($sformatf("%s accepted at cycle %0d: lf_ready still low after %0d cycles",
+                       lf_wait_word_c ? "word C" : "list write", lf_wait_start,
+                       lf_wait_word_c ? WORD_C_LOW_LIMIT : LIST_LOW_LIMIT));
       end
-      if (lf_taken && lf_index <= 4'd8) lf_wait_start = cycle;
+      if (lf_taken && lf_index <= 4'd9) begin
+        lf_wait_start = cycle;
+        lf_wait_word_c = lf_index == 4'd9;
+      end
 
       // Outputs; a record must follow its command's TLPs by at least one edge
       if (cr_valid && !record_pending) begin
@@ -588,6 +607,7 @@ module rde_tb;
         end
       end
       if (tl_taken) check_east();
+      if (keep_tlp_ends && tl_taken && tl_eop) tlp_end_cycles.push_back(cycle);
       if (cr_taken) begin
         record_pending = 0;
         check_record();
@@ -1062,7 +1082,8 @@ module rde_tb;
       finished = 1;
       $display("beats %0d, TLPs %0d, records %0d, cycles %0d, fd stall cycles %0d, runs cut at held beats %0d",
                sb_beat_count, tlps_seen, records_seen, cycle, fd_stall_cycles, sb_breaks_taken);
-      $display("longest list write wait %0d cycles", lf_wait_longest);
+      $display("longest lf_ready low: %0d cycles after a list line or words A and B, %0d after a word C",
+               list_low_longest, word_c_low_longest);
       $display("BENCH PASS");
       $finish;
     end

@@ -331,8 +331,8 @@ task automatic test_interleave();
   start_cycle = cycle;
   start_east = east_seen;
   drain();
-  $display("interleave: %0d single-beat TLPs in %0d cycles, list writes waited up to %0d cycles",
-           east_seen - start_east, last_east_cycle - start_cycle, lf_wait_longest);
+  $display("interleave: %0d single-beat TLPs in %0d cycles, lf_ready low up to %0d cycles after a list write",
+           east_seen - start_east, last_east_cycle - start_cycle, list_low_longest);
 
   // Misaligned buffers, two windows a beat
   slots.delete();
@@ -847,6 +847,87 @@ task automatic test_races();
 
   same_cycle_writes();
   armed_again_with_beats_inside();
+  word_c_behind_backlog();
+endtask
+
+// Word C while the queue holds a backlog that leaves on tl_ at one TLP a cycle
+// With tl_ready held low the engine fills with one-beat TLPs of eight slots in turn. tl_ready then rises, and a word C
+// of a slot with no beat in flight is accepted 0 to 3 cycles later; no beat follows until lf_ready is back, so no macro
+// read delays its write. Its count waits as long as a departure leaves in every cycle, and after 16 cycles of waiting
+// the queue releases no departure until the count has entered (*Atikokan-RDE specification*,
+// *Completion and records*).
+// The queue is then held over the count's waiting cycles past the 16th and over the cycle in which it enters. With
+// tl_ready high, each of those cycles becomes one cycle without a TLP end on tl_ once the departures released before
+// the hold have left. A count that waited n cycles therefore leaves a gap of n - 15 cycles in the TLP ends, where n
+// is how many cycles later lf_ready returns than after a word C with nothing departing.
+task automatic word_c_behind_backlog();
+  int background[$];
+  int slot;
+  int position;
+  int word;
+  int first;
+  longint base_low;
+  longint waited;
+  longint gap;
+  int gap_index;
+  for (int i = 0; i < 8; i++) begin
+    slot = take_slot();
+    sb_length_planned[slot] = 4096;
+    void'(make_prp(slot, 4096, 0, 0, i % 2 == 0));
+    background.push_back(slot);
+  end
+  wait_lists();
+  base_low = word_c_low_last;
+  $display("races: lf_ready low %0d cycles after a word C with nothing departing", base_low);
+  position = 0;
+  for (int trial = 0; trial < 4; trial++) begin
+    slot = take_slot();
+    void'(push_lf(slot, 8, {64'h0, host_alloc(4096, 4096, trial % 2 == 1)}));
+    wait_lists();
+    tl_mode = 3;
+    between_edges();
+    for (int j = 0; j < 35; j++) begin
+      void'(push_fd(background[position % 8], 32 * longint'(position / 8), cmd_tag[background[position % 8]]));
+      position++;
+    end
+    wait_inputs(200);
+    clocks(40);
+    cmd_tag[slot] = next_tag + 4000;
+    cmd_check[slot] = 1;
+    sb_length_planned[slot] = 64;
+    tlp_end_cycles.delete();
+    keep_tlp_ends = 1;
+    tl_mode = 0;
+    clocks(trial);
+    word = push_lf(slot, 9, word_c(64, 0, 0));
+    wait_lists();
+    clocks(30);
+    keep_tlp_ends = 0;
+    waited = word_c_low_last - base_low;
+    first = 0;
+    while (first < tlp_end_cycles.size() && tlp_end_cycles[first] <= lf_accepted[word]) first++;
+    gap_index = -1;
+    for (int k = first; k + 1 < tlp_end_cycles.size(); k++) begin
+      if (gap_index < 0 && tlp_end_cycles[k + 1] != tlp_end_cycles[k] + 1) gap_index = k;
+    end
+    if (first == 0 || first >= tlp_end_cycles.size() || tlp_end_cycles[first] != lf_accepted[word] + 1
+        || tlp_end_cycles[first - 1] != lf_accepted[word]) begin
+      fail($sformatf("races: backlog trial %0d: TLPs did not leave in every cycle around the word C", trial));
+    end else if (gap_index < 0) begin
+      fail($sformatf("races: backlog trial %0d: the backlog ran out before the TLP ends paused", trial));
+    end else begin
+      gap = tlp_end_cycles[gap_index + 1] - tlp_end_cycles[gap_index] - 1;
+      $display("races: backlog trial %0d: count waited %0d cycles, %0d TLPs ended after the word C, gap of %0d",
+               trial, waited, gap_index - first + 1, gap);
+      if (waited < 16 || gap != waited - 15) begin
+        fail($sformatf("races: word C behind a backlog: count waited %0d cycles and the TLP ends paused for %0d, not %0d",
+                       waited, gap, waited - 15));
+      end
+    end
+    void'(push_fd(slot, 0, cmd_tag[slot]));
+    void'(push_fd(slot, 32, cmd_tag[slot]));
+    drain();
+  end
 endtask
 
 // Up to seven beats of another slot with a beat in two passes ahead of them, the last one's serial returned

@@ -105,6 +105,11 @@ Open (signoff/pending lists our clock check and the two goals of `rde_eco`):
 - the mutants check of sign-off names a survivor (mutant 19: staging bank 0's macro chip enable
   stuck at 1). No port shows it. A bench check on the macro enable catches it, but only by binding into the design,
   which the design check refuses (run record *Staging chip enable and the bench*);
+- the bench times `lf_ready` after every list write and word C against the interface's bounds (25 and 26 cycles,
+  *Interface*, *Requests that meet*), but no run reaches the list-write bound (19 cycles at most) and the word C
+  case reaches 23 cycles, with entries that end one TLP each; `races` checks the count's hold behind a backlog of
+  one-beat TLPs, its start after 16 cycles of waiting and its length, through the ports (run record *The count's
+  hold behind a backlog, and the word C bound*);
 - the RTL bench, built by Verilator and started with `+verilator+rand+reset+1` or `+2` (registers at ones or at
   random before reset), stops on the assertion at `rtl/rde_ingress.sv` line 396 before reset is applied: the
   assertion is gated by the synchronized core reset, whose register starts at one under those options, while the
