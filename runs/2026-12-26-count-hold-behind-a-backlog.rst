@@ -39,8 +39,8 @@ Results
 -------
 
 Each line is our own Verilator build of the bench with sign-off's options (``--x-initial unique``), on the RTL of
-commit 5b2d35f or on a copy with one line changed. The copy with the hold one cycle early ran in the build with the
-monitor above bound in, which only prints; the other two lines ran without it.
+commit 5b2d35f or on a copy with one line changed, without the monitor above. The copy with the hold one cycle early
+gave the same line in the build with the monitor bound in, which only prints.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +53,18 @@ monitor above bound in, which only prints; the other two lines ran without it.
      - in each of the four trials the count waited 20 cycles, 20 TLPs ended after the word C, gap of 5;
        ``lf_ready`` low 23 cycles at most after a word C, 19 after a list write
    * - ``wait_count == 4'd14`` (the hold one cycle early)
-     - ``races`` fails
+     - 11 of 12 pass, ``races`` fails
      - ``BENCH FAIL test=races seed=8 cycle=9586: races: word C behind a backlog: count waited 19 cycles and the
        TLP ends paused for 1, not 4``
    * - ``credit_hold`` never raised
-     - ``races`` fails
+     - ``races`` fails (the other runs not tried)
      - ``BENCH FAIL test=races seed=8 cycle=9578: word C accepted at cycle 9551: lf_ready still low after 26 cycles``
 
 ``signoff run signoff/rde.toml --only lock,design,bench,mutants,coverage -j 8`` on the new bench gave SIGNOFF
 PARTIAL with lock, design, bench, coverage and mutants passing: 99.8% of lines, 99.4% of branches (99.2% before,
 run record *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*), mutants
-29 of 30 with the same survivor 19, and 20 of 20 in control logic.
+29 of 30 with the same survivor 19, and 20 of 20 in control logic. ``make eco-bench``, the bench of the ECO's
+patched RTL and testbench, passed design and bench (16 of 16 items), and its ``races`` printed the same four trials.
 
 Left open
 ---------
