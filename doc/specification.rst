@@ -712,6 +712,13 @@ and one whose registers come more than 15 ps after it takes its clock from one l
 steps a gate. A delay that would take the gate's latest register past 480 ps of insertion is left out, and a gate
 moves up only onto a buffer that drives fewer than 16 loads.
 
+A gate's own branch can spread as widely as the whole tree. The ``u_map_front`` copy gate drives 1,381 registers on
+85 leaves from x = 33 to 220 um, whose registers came 50 ps apart after routing, so the gate itself could take no
+delay under the 480 ps ceiling. After the gates, each leaf buffer of ``clk`` whose registers come more than 25 ps
+before the mean arrival of all ``clk`` registers therefore gets a delay buffer in front of it, one a round for up to
+five rounds, under the same ceiling. Late leaves are not moved up the tree: their input wires then load the nets
+above them and make the latest registers later still.
+
 Moving a gate up can take a macro's advance away from the registers that read it: on the first trial of the passes
 RTL, a run gate moved up captured list-macro data 99 ps before the macro's own clock edge. After the gates, each macro
 buffer is therefore checked against the earlier of two arrivals: that of the earliest register that reads the
@@ -756,8 +763,8 @@ commit names that reason.
 Bit-bucket ECO (``rde_eco``)
 ----------------------------
 
-After first sign-off the engine gains SGL Bit Bucket descriptors. They go in as an ECO on the signed-off database,
-and the result is the variant ``rde_eco``. The frozen design ``rde`` keeps its RTL, testbench and flow scripts, so
+The engine gains SGL Bit Bucket descriptors as an ECO on the final database of the frozen design, and the result is
+the variant ``rde_eco``. The frozen design ``rde`` keeps its RTL, testbench and flow scripts, so
 make still rebuilds its database exactly. The ECO's changes to the RTL and the testbench are patches in ``eco/`` that
 make applies to a copy. Everything in this specification holds for ``rde_eco`` as well, except what this section
 says. It describes ``rde_eco`` against ``rde``.

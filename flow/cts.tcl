@@ -209,6 +209,65 @@ foreach gate $gates {
         [$gate getName] [llength $registers] [expr {[mean_arrival $registers] - $target}] $target $steps]
 }
 
+# A gate's own branch can spread as widely as the whole tree: the u_map_front copy gate's 1,381
+# registers hang on 85 leaves from x = 33 to 220 um, whose means lay 50 ps apart after routing,
+# so the gate could take no delay without its latest leaf passing the ceiling. Each leaf buffer
+# of `clk` is therefore balanced on its own: a leaf whose registers come more than
+# CTS_LEAF_OFFSET_PS before the mean of all `clk` registers gets a delay buffer in front of its
+# input, one a round for up to CTS_LEAF_ROUNDS rounds, under the same insertion ceiling. Late
+# leaves stay where they are: taken one level up the tree, their input wires loaded the nets
+# above them, and the latest register came 128 ps later. The delays are named delaybuf_leaf_*,
+# so that the later stages count them among the tree's own cells.
+proc leaf_buffers {} {
+    set clk_sinks {}
+    foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set clk_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $clk_sinks $name]} {
+                lappend registers [get_pins $name]
+            }
+        }
+        if {[llength $registers]} {
+            lappend leaves $inst $registers
+        }
+    }
+    return $leaves
+}
+
+set leaf_delays 0
+for {set round 1} {$round <= $::env(CTS_LEAF_ROUNDS)} {incr round} {
+    set target [mean_arrival [all_registers -clock_pins -clock clk -edge_triggered]]
+    set delays_before $leaf_delays
+    foreach {leaf registers} [leaf_buffers] {
+        set offset [expr {[mean_arrival $registers] - $target}]
+        if {$offset < -$::env(CTS_LEAF_OFFSET_PS)
+            && [latest_arrival $registers] - $offset < $::env(CTS_INSERTION_MAX_PS)} {
+            incr leaf_delays
+            insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_CELL) -load_pins [get_pins [$leaf getName]/A] \
+                -location [lmap value [$leaf getLocation] {expr {$value / 1000.0}}] \
+                -buffer_name delaybuf_leaf_$leaf_delays -net_name delaybuf_leaf_net_$leaf_delays
+            [[$leaf findITerm A] getNet] setSigType CLOCK
+        }
+    }
+    estimate_parasitics -placement
+    set sinks [all_registers -clock_pins -clock clk -edge_triggered]
+    puts [format "cts: leaf round %d, %d delays, clk registers %.1f to %.1f ps (mean %.1f)" \
+        $round [expr {$leaf_delays - $delays_before}] \
+        [earliest_arrival $sinks] [latest_arrival $sinks] [mean_arrival $sinks]]
+    if {$leaf_delays == $delays_before} break
+}
+
 # Each macro clock pin comes ahead of the registers that read its outputs and of its neighbours
 # by design (specification, clocks). Moving a late gate up can take that away: on the first
 # trial of the passes RTL, a run gate moved up captured list-macro data 99 ps before the

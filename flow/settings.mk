@@ -93,6 +93,11 @@ export CTS_GATE_OFFSET_PS = 15
 export CTS_GATE_STEPS = 4
 # 20 ps under the insertion limit of the specification
 export CTS_INSERTION_MAX_PS = 480
+# Each leaf buffer whose registers come more than 25 ps before the mean of all `clk` registers gets
+# a delay buffer in front of it, one a round for up to five rounds (the specification holds the
+# registers to 100 ps of skew)
+export CTS_LEAF_OFFSET_PS = 25
+export CTS_LEAF_ROUNDS = 5
 # Gates and macro twins move up the tree only onto a buffer under the fanout limit of the constraints
 export CTS_MAX_FANOUT = 16
 # Each macro clock pin comes at least this far ahead of the mean of its readers and of its
