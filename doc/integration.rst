@@ -56,7 +56,7 @@ whole length as an ideal source, so the top's grid must reach every strap, and t
 straps.
 
 The static IR drop limit of 3% per rail applies to the sum of the top's drop and the block's own. The top may take
-what the block leaves of it, which the table at the end of this page gives for the signed-off run. The block's power on
+what the block leaves of it, which the table at the end of this page gives for the last routed run. The block's power on
 the sustained workload at TT is in the same table.
 
 Clocks and resets
@@ -81,7 +81,7 @@ SS (0.63 V, 100 C) and FF with 5% on-chip variation on cells and wires. The ``cl
 500 ps of insertion delay and 100 ps of skew over its registers. The top has to deliver ``clk`` at the block's pin that
 much earlier than at its own registers, so that both sets of registers are clocked together. Both Liberty views give
 the insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and the table at the end
-of this page gives the signed-off run's figures.
+of this page gives the last routed run's figures.
 
 Each reset is sampled by two flip-flops in its own domain and taken by the registers at the next edge, so it acts at
 the third edge after the pin changes. The two resets may be used alone or together. The constraints bound the path
@@ -93,7 +93,7 @@ Port budgets
 
 The table gives the maximum input and output delay of each port group, and every minimum is 0 ps. Each budget counts
 from the mean clock arrival at the block's registers. The top's registers that talk to a port therefore have to be
-clocked at that arrival, which is what the early clock at the block's pin gives. The block is signed off with a
+clocked at that arrival, which is what the early clock at the block's pin gives. The block is timed with a
 ``BUFx2_ASAP7_75t_R`` driver on each input and 10 fF on each output.
 
 .. list-table::
@@ -166,7 +166,7 @@ are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock doma
 registers, and chains 1 to 15 share the ``clk`` registers about equally. The reset synchronizer flip-flops are not
 scanned. The scan flops have only an inverted output, so a chain inverts the data when it has an odd number of
 inverting stages. ``make scan-shift`` traces the chains of the routed netlist and writes each chain's length and
-inversion to build/scan_shift/chains.txt, and the table below gives them for the signed-off run. The hand-off has no test
+inversion to build/scan_shift/chains.txt, and the table below gives them for the last routed run. The hand-off has no test
 patterns.
 
 Memories
@@ -230,16 +230,16 @@ clock-to-output, each clock-to-output arc against the late arrival that OpenSTA 
 and the readback of both SDC views at both corners, which fails on any finding of ``check_setup`` and on any register
 clock pin that does not see both edges of its clock. It is our own check of the hand-off, not part of the sign-off.
 
-Figures of the signed-off run
------------------------------
+Figures of the last routed run
+------------------------------
 
-These figures come from the final database of ``rde`` that sign-off passed (run record *The shift enable's bound,
-port paths against the new mean clock arrival, and sign-off of rde*; flow of commit 27116ec, RTL frozen at e17b9d6)
-and from its views in build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and
-``scripts/clock_skew.sh``. The ``rde_eco`` column comes from the ECO's final database built on an earlier
-signed-off database of ``rde``, of the RTL of commit 3e42258 and the earlier shift-mode constraints (run record
-*Clock arrivals by flavour, and the ECO with the vt stage*; flow of commit 98089d9), and its views, read the same
-way; the ECO has not yet been signed off on the database of flow 27116ec.
+Neither level is signed off: our clock check fails at SS on both, and ``rde_eco`` misses its goals on the size of
+the change (README, *Targets*). These figures come from the final database of ``rde`` of flow 27116ec (RTL frozen
+at e17b9d6; run record *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of
+rde*) and from its views in build/flow/views, read by ``scripts/check_views.sh`` (CHECK-VIEWS PASS) and
+``scripts/clock_skew.sh``. The ``rde_eco`` column comes from the ECO's final database built on that database of
+``rde`` (same run record): sign-off's figures and our clock check. The ECO's views were written but not read by
+``scripts/check_views.sh``, so the figures that come from the views are not given for it.
 
 .. list-table::
    :header-rows: 1
@@ -250,54 +250,54 @@ way; the ECO has not yet been signed off on the database of flow 27116ec.
      - source
    * - run record and commit
      - *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*, 27116ec
-     - *Clock arrivals by flavour, and the ECO with the vt stage*, 98089d9
+     - the same run record, 27116ec
      -
    * - ``clk`` insertion delay, min to max at SS and at FF
      - clock tree paths of the views: 239.8 to 402.7 ps at SS, 155.2 to 258.1 ps at FF; at the registers 370.0 to
        488.9 ps at SS and 208.3 to 295.7 ps at FF
-     - views: 253.2 to 390.8 ps at SS, 170.7 to 265.8 ps at FF; registers 376.1 to 472.6 ps at SS, 212.1 to
-       301.4 ps at FF
+     - not read
      - Liberty views, ``scripts/check_views.sh``; ``scripts/clock_skew.sh``
    * - ``clk`` register skew at SS and at FF
      - 118.9 ps and 87.4 ps (our target 100 ps, missed at SS); every macro clock pin 0 to 100 ps ahead of its 16
        nearest registers at both corners (``u_completion.g_count[0]`` write clock 25.1 ps at SS, ``g_list[6]`` 8.4 ps
        at FF, the least)
-     - 96.5 ps and 89.3 ps
+     - 115.0 ps and 86.1 ps (missed at SS)
      - ``scripts/clock_skew.sh``
    * - clock-to-output at 10 fF, SS and FF
      - ``clk`` 480.3 to 679.7 ps at SS, 274.5 to 408.3 ps at FF; ``pclk`` 208.4 to 315.7 ps at SS, 117.3 to 162.4 ps
        at FF
-     - ``clk`` 457.6 to 651.9 ps at SS, 265.7 to 400.8 ps at FF; ``pclk`` as ``rde``
+     - not read
      - Liberty views, ``scripts/check_views.sh``
    * - earliest output arrival below the FF view (hold margin at the outputs)
      - up to 165.1 ps on ``clk``, 22.8 ps on ``pclk``
-     - up to 159.5 ps on ``clk``, 22.7 ps on ``pclk``
+     - not read
      - ``scripts/check_views.sh``
    * - largest setup and hold at the inputs, SS and FF
      - ``clk`` setup 117.7 ps and hold 252.5 ps at SS, 59.8 ps and 159.2 ps at FF; ``pclk`` setup 255.2 ps and hold
        -53.1 ps at SS, 127.7 ps and -19.9 ps at FF
-     - ``clk`` setup 127.3 ps and hold 259.4 ps at SS, 61.2 ps and 158.8 ps at FF; ``pclk`` as ``rde``
+     - not read
      - Liberty views, ``scripts/check_views.sh``
    * - worst setup and hold slack by mode and corner
      - setup +3.5 ps at SS, +88.2 ps at TT, +122.8 ps at FF (shift mode +63.7 ps at SS); hold +3.2 ps at FF, +3.7 ps
        at TT, +7.0 ps at SS, in both modes
-     - setup +0.2 ps at SS, +92.0 ps at TT, +127.7 ps at FF; hold +3.6 ps at FF, +10.7 ps at TT, +13.7 ps at SS
+     - setup +2.0 ps at SS, +89.2 ps at TT, +122.7 ps at FF (shift mode +63.7 ps at SS); hold +3.2 ps at FF, +3.7 ps
+       at TT, +6.9 ps at SS
      - ``signoff run``, slack
    * - port skew over the ``clk`` port registers, SS, TT and FF
      - 47.5, 43.3 and 42.1 ps (at most 50 ps)
-     - 41.5, 37.0 and 38.5 ps
+     - 47.5, 43.3 and 42.0 ps
      - ``signoff run``, clocks
    * - block's own IR drop, ``VDD`` and ``VSS``, and the top's share of 3%
      - 0.84% (5.85 mV) on ``VDD`` and 0.99% (6.92 mV) on ``VSS``, static, with ideal supplies at the M9 pins;
        2.2% and 2.0% of the 3% are left for the grid above
-     - the same: 0.83% and 0.99%
+     - 0.84% and 0.99%
      - ``signoff run``, ir
    * - power on the sustained workload at TT
      - 100.9 mW
-     - 100.9 mW
+     - 101.0 mW
      - ``signoff run``, power
    * - scan chain lengths and inversions
      - chain 0 on ``pclk``: 82 registers, 82 inversions; chains 1 to 15 on ``clk``: 912 registers and 912 inversions
        each
-     - the same chains, 0 bits wrong in the shift simulation
+     - not run on its netlist
      - build/scan_shift/chains.txt

@@ -6,14 +6,11 @@ and writes it to host memory as PCIe memory write TLPs of at most 256 bytes, wit
 command once its last byte has left. It is a flat ASAP7 block at 1.0 GHz with 15 SRAM macros, built from
 SystemVerilog with our own OpenROAD stages.
 
-As of commit e17b9d6 a slot sent again behind a multi-pass beat no longer continues a TLP under a list written in
-between, and the shift-mode constraints let the clock through the clock gates. The layout of that RTL with the
-present constraints is signed off for `rde`: `SIGNOFF PASS rde: 27 passed` on the final database of flow 27116ec
-(run record *The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*), setup
-+3.5 ps at SS and hold +3.2 ps at FF. Our own clock check fails on that database at SS (register skew 118.9 ps
-against 100 ps) and is listed in signoff/pending. The ECO `rde_eco` built on that database passes every check but its own goals
-on the size of the change: `SIGNOFF FAIL rde_eco (not signed off): 27 passed; failed: goals`, 68 cells added
-against at most 60 and 209 nets rerouted against at most 200, both listed in signoff/pending.
+**Neither level is signed off.** The RTL is frozen at commit e17b9d6. On the last layout built to the end, flow
+27116ec, `rde` passes the sign-off command (`SIGNOFF PASS rde: 27 passed`) and `rde_eco`, built on that database,
+fails it on its own goals on the size of the change; our own clock check fails on both at SS. The figures are under
+*Targets* and the misses in signoff/pending. The clock tree stage now balances each leaf buffer of `clk` on its own
+(*Atikokan-RDE specification*, *Clocks*), and no layout with that stage has been built to the end yet.
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -23,7 +20,8 @@ Figures of the final database of flow 27116ec (RTL e17b9d6): sign-off's from `si
 -j 6` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
 `scripts/clock_skew.sh` on the same database (run record *The shift enable's bound, port paths against the new mean
 clock arrival, and sign-off of rde*). The `rde_eco` column is from the ECO's final database built on that database of `rde`, from `signoff run
-signoff/rde_eco.toml --record -j 8` and our clock check on it (same run record). Every figure that involves the macros is an estimate,
+signoff/rde_eco.toml --record -j 8` and our clock check on it (same run record); our other three checks were not
+run on it. Every figure that involves the macros is an estimate,
 because their Liberty views are typical only.
 
 | target | specification | `rde`, flow 27116ec | `rde_eco`, flow 27116ec |
@@ -34,6 +32,7 @@ because their Liberty views are typical only.
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
 | SLVT share | at most 35% of cells | 2.0% (1,278 of 62,663, `scripts/check_floorplan.py`) | not read on this database |
+| four-state and scan shift (our checks) | every control output known after reset; every chain shifts | pass; pass, 16 chains (`pclk` 82 registers, `clk` 912 each), 0 bits wrong | not run on this database |
 | routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) |
 | size | about 47,000 cells | 45,274 synthesized cells; 62,477 after both repair rounds and the vt stage, 17,252 of them buffers (the flow's count, taps and fill aside) | 45,679 synthesized cells; 62,532 after its stages, 17,262 of them buffers |
 | static IR drop | at most 3% per rail | 0.84% VDD, 0.99% VSS | 0.84% VDD, 0.99% VSS |
@@ -48,57 +47,39 @@ because their Liberty views are typical only.
 ## Release 1.0
 
 Not made. A release needs one `make signoff` from a clean checkout at the release commit, with `build/` empty, that
-gives these figures, and SIGNOFF PASS on `rde` and `rde_eco`. `signoff run --release` has not been run on the
-present databases.
-
-The database of flow 27116ec comes from a clean clone of commit 714a14d built from an empty build folder, in which
-make then redid `vt`, `final`, the views and the reports for the changed shift constraints and vt stage (run record
-*The shift enable's bound, port paths against the new mean clock arrival, and sign-off of rde*). Two clean builds
-of the same inputs on two machines gave the same figures through extraction and the same first repair round (run
-record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's router in sessions of
-its own*, which lists the stage outputs' SHA-1 for the next build to compare with).
-The release waits for the goals of `rde_eco` and for our clock check, and `make signoff` fails while our clock
-check fails.
-
-Open items are listed under *Status*.
+gives SIGNOFF PASS on `rde` and `rde_eco` and passes our four checks on both, and then `signoff run --release` on
+both. `make signoff` (`scripts/signoff.sh`) counts a failing own check as open only where signoff/pending has a row
+for it (`LEVEL.CHECK`), and fails otherwise; a check whose input is missing fails whatever the list says.
 
 ## Status
 
-Closed: the specification and interface description (doc/), the review table, the Python reference model, the
+Built: the specification and interface description (doc/), the review table, the Python reference model, the
 Murphi models of the completion unit, the full RTL, the self-checking testbench, the constraints for both modes, and
 the flow from synthesis to GDS on the designed floorplan, with the clock tree, repair at both corners, detailed
 routing, two repair rounds after routing with the held route, threshold-voltage swaps of clock and data-path cells,
 fill and the hand-off views. The bit-bucket ECO `rde_eco` is built on the frozen database by its own stage chain,
-with its held route, the wire restore after the router on the whole database and the vt stage. `rde` is signed off
-at the RTL of commit e17b9d6 (SIGNOFF PASS, 27 checks, flow 27116ec), with three of our four own checks passing on
-it: four-state, floorplan and scan shift through all 16 chains; the clock skew check fails at SS.
+with its held route, the wire restore after the router on the whole database and the vt stage. Neither level is
+signed off (see the top of this page).
 
 The RTL is frozen as of commit e17b9d6, which clears the run flag of a resend that is mapped with a list written
 after the slot ahead of it (*Atikokan-RDE specification*, *Passes*, *Cancel and resend*), for a failing testbench
 case (the passes run). Later RTL changes need a reason from a report, a review finding or a failing test.
 
-Open (signoff/pending lists our clock check and the two goals of `rde_eco`):
+Open (signoff/pending has a row for each miss of the last layout):
 
-- our clock check on `rde`: register skew 118.9 ps at SS against the specification's 100 ps. The clock tree stage
-  left the `u_map_front` copy registers earliest and the ungated `clk_regs` registers latest (171.2 ps apart by its
-  own estimate), and the vt stage's 60 clock swaps took the spread from 147.0 to 118.9 ps. The clock tree stage gave
-  the copy gate, 28.9 ps early, no delay buffer, because its own branch is spread so wide that its latest register
-  would have passed the 480 ps ceiling. Meeting the target needs that branch balanced, and so a new layout from the
-  clock tree stage;
-- the goals of `rde_eco` on the size of the change: 68 cells added (at most 60) and 209 nets rerouted (at most 200)
-  on the database of flow 27116ec, where its repair changed 184 nets to close setup; every other check passes. Its
-  stage `variant-route` needs about 35 GB and was killed twice by the kernel's out-of-memory killer while a
-  sign-off ran beside it; alone, its router on the whole database stopped once in pin access on
-  `u_map_front.run[722]_reg/SE`, the pin that had stopped both repair rounds of `rde` once, and ended clean in its
-  second round;
-- in the first repair round the router on the whole database, each round in a session of its own (commit a254f4a),
-  stopped in pin access (`DRT-1231`) on three scan inputs, one a round, and routed clean in its fourth and last
-  allowed round (run record *The layout of RTL e17b9d6 built again on a new machine, and the first repair round's
-  router in sessions of its own*);
-- the pins that stop the router in pin access: all three are scan-flop inputs that their kept wire reaches only
-  through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins, and the second round stopped again
-  on a pin that the first round's router had routed again in that way; why the router stops there was not read, and
-  a round that meets more such pins than the stage allows rounds still fails;
+- our clock check, on both levels at SS (figures under *Targets*): the clock tree stage of flow 27116ec left the
+  `u_map_front` copy gate's 1,381 registers earliest and spread over 85 leaves from x = 33 to 220 um, so that the
+  gate itself could take no delay, and the vt stage's clock swaps move a branch by a few picoseconds only. The clock
+  tree stage now delays each early leaf of `clk` on its own; no layout with it has been built to the end;
+- the goals of `rde_eco` on the size of the change (figures under *Targets*): on the database of flow 27116ec its
+  repair changed 184 nets and added, resized or moved 73 cells to close setup;
+- our four-state, floorplan and scan shift checks have not run on an ECO database; `make signoff` runs all four on
+  both levels;
+- the router on the whole database after a repair round's held route stops in pin access (`DRT-1231`) on scan-flop
+  inputs, one pin a round, and the stage allows four rounds (`ECO_ROUTE_ROUNDS`). Each stopped pin is one whose kept
+  wire reaches it only through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins on flow
+  27116ec; why the router stops there was not read, and a round that meets more such pins than the stage allows
+  rounds fails;
 - the router on the whole database, which each repair round needs after its held route, spends its first three
   passes without mending a marker (about 27 to 36 minutes on the repair rounds of `rde`, 45 of 54 minutes on the
   ECO's stage); why was not read, since the router's source is not on this machine;
@@ -142,7 +123,7 @@ floorplan and scan check, and ends with one `ci: N passed, N failed` line. Other
 | `bash tests/whole_route/run.sh [ROUTED_ODB]` | the repair rounds' router on the whole database in a session of its own, on a small routed design (tests/whole_route/README.md), run by hand: a route whose replayed result has the start's markers, and a router session that fails without naming a pin, which must stop the stage |
 | `openroad -python -exit scripts/scan_pin_reach.py ROUTED_ODB [INST/PIN ...]` | a diagnostic, run by hand: how the wire of each scan flop's SI, SE and D net reaches its pin, by class, for the router's stops in pin access (`DRT-1231`); it changes nothing |
 | `make scan-shift clock-skew` | our scan shift simulation and clock skew check on the routed design |
-| `make signoff` | the flow to GDS with the views, our own checks (`scripts/signoff.sh`) and `signoff run --record`; it takes hours, and the ECO's `variant-route` needs about 35 GB of memory, so nothing heavy should run beside it |
+| `make signoff` | the flow to GDS with the views of both levels, then `scripts/signoff.sh`: `signoff run --record` and our four own checks on `rde` and on `rde_eco` (`scripts/signoff.sh --own-checks` runs the checks alone); it takes hours, and the ECO's `variant-route` needs about 35 GB of memory, so nothing heavy should run beside it |
 
 Each flow stage writes its database under build/flow with a stamp of its inputs' content, and is skipped when
 nothing it reads has changed. `build` is best made a link to a folder outside the checkout.
