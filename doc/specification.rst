@@ -727,6 +727,16 @@ clock from one level further up, and a macro more than 100 ps ahead of its neigh
 its own, never as the last of its four steps. The readers' mean stood in for the earliest reader on the closing run's
 first attempt and hid a ``run_pair`` register clocked 35 ps before its list macro.
 
+A macro's buffer moved up hangs its wire, up to 200 um long to the macro rows, on an upper net of the register tree,
+and that wire delays every register below the net. With leaf balancing, those wires took the latest ungated
+registers to 547 ps and the spread of the ``clk`` registers to 120 ps. The first buffer of each macro's chain that
+lies more than 30 um from the driver of its net therefore gets a buffer of its own beside that driver, which takes
+the wire off the tree net. On the same database that brought the latest register to 498 ps and the spread to 70 ps.
+The new buffer is a stage more in the macro's clock, and it left some macros behind their earliest reader at SS and
+behind their neighbours at FF. Since it sits beside a buffer of the net above, it can take its clock from one level
+further up without a long wire, so a macro less than 20 ps ahead then moves it up, as the macro's own buffer moved
+before, unless that takes the macro more than 100 ps ahead of its neighbours.
+
 The tree builder and the placement estimates take every clock wire to have the resistance of M5. Routed freely, 53%
 of the clock wire went onto M2 and M3, and the arrivals after routing differed from the estimates by -47 to +34 ps,
 so clock nets are routed on M4 to M7, which have the same or less resistance.

@@ -331,6 +331,7 @@ proc macro_readers {macro} {
     return [dict keys $readers]
 }
 set twin_delays 0
+set macro_references {}
 foreach iterm $macro_pins {
     set macro [$iterm getInst]
     set clock_pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
@@ -374,7 +375,89 @@ foreach iterm $macro_pins {
     }
     puts [format "cts: %s clock %.1f ps ahead of its readers and neighbours (%d readers) after %d steps" \
         [$macro getName] [macro_advance $clock_pin $neighbours $readers] [llength $readers] $steps]
+    lappend macro_references $clock_pin $neighbours $readers
 }
+
+# A twin stands beside its macro, so that the macro pin's 25 fF does not hang at the far end of a
+# long wire, but the wire to the twin then loads the tree net that feeds it. Moved up onto the
+# register tree's upper nets, the twins' wires of up to 200 um to the macro rows delayed every
+# ungated register below those nets: with leaf balancing, the latest register came at 547 ps
+# and the `clk` registers spread over 120 ps. The first cell of each macro's chain that lies
+# more than CTS_MACRO_ISOLATE_UM from the driver of its net therefore gets a buffer beside that
+# driver, which takes the wire off the tree net. On that database it took the latest register
+# to 498 ps and the spread to 70 ps, every macro still ahead of its neighbours.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+# The first cell of a macro's clock chain: its twin, a delay in front of the twin, or the buffer
+# that isolates them
+proc chain_head {macro_pin} {
+    set head [net_driver_inst [$macro_pin getNet]]
+    set driver [net_driver_inst [[$head findITerm A] getNet]]
+    while {$driver ne "NULL" && ([string match twin_delay_* [$driver getName]]
+                                 || [string match delaybuf_macro_* [$driver getName]])} {
+        set head $driver
+        set driver [net_driver_inst [[$head findITerm A] getNet]]
+    }
+    return $head
+}
+set isolations 0
+foreach iterm $macro_pins {
+    set head [chain_head $iterm]
+    set driver [net_driver_inst [[$head findITerm A] getNet]]
+    if {$driver eq "NULL"} continue
+    lassign [$head getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    if {$distance <= $::env(CTS_MACRO_ISOLATE_UM)} continue
+    incr isolations
+    insert_buffer -buffer_cell $::env(CTS_BUFFERS) -load_pins [get_pins [$head getName]/A] \
+        -location [list [expr {$driver_x / 1000.0 + 1.5}] [expr {$driver_y / 1000.0}]] \
+        -buffer_name delaybuf_macro_$isolations -net_name delaybuf_macro_net_$isolations
+    [[$head findITerm A] getNet] setSigType CLOCK
+    puts [format "cts: %s %.1f um from %s, isolated" [$head getName] $distance [$driver getName]]
+}
+estimate_parasitics -placement
+set sinks [all_registers -clock_pins -clock clk -edge_triggered]
+puts [format "cts: %d macro chains isolated, clk registers %.1f to %.1f ps (mean %.1f)" $isolations \
+    [earliest_arrival $sinks] [latest_arrival $sinks] [mean_arrival $sinks]]
+
+# The isolating buffer is a stage more in its macro's clock, and on that database it left four
+# macros behind their earliest reader at SS and two behind their neighbours at FF. It sits beside
+# a driver on the net above, so taking its clock from one level further up adds no long wire:
+# a macro less than CTS_MACRO_ADVANCE_PS ahead moves its isolating buffer up, as the twins moved
+# before, unless that takes it more than 100 ps ahead of its neighbours.
+foreach {clock_pin neighbours readers} $macro_references {
+    set head [chain_head [sta::sta_to_db_pin $clock_pin]]
+    set steps 0
+    while {[string match delaybuf_macro_* [$head getName]] && $steps < $::env(CTS_GATE_STEPS)
+           && [macro_advance $clock_pin $neighbours $readers] < $::env(CTS_MACRO_ADVANCE_PS)} {
+        set input [$head findITerm A]
+        set net [$input getNet]
+        set parent [buffer_input_net $net]
+        if {$parent eq "NULL" || [sink_count $parent] >= $::env(CTS_MAX_FANOUT)} break
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        if {[mean_arrival $neighbours] - [get_property $clock_pin arrival_max_rise] > 100} {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            break
+        }
+        incr steps
+    }
+    puts [format "cts: %s clock %.1f ps ahead of its readers and neighbours, isolated chain up %d steps" \
+        [get_full_name $clock_pin] [macro_advance $clock_pin $neighbours $readers] $steps]
+}
+set sinks [all_registers -clock_pins -clock clk -edge_triggered]
+puts [format "cts: clk registers %.1f to %.1f ps (mean %.1f)" \
+    [earliest_arrival $sinks] [latest_arrival $sinks] [mean_arrival $sinks]]
 detailed_placement
 
 # Port budgets follow the tree from here on

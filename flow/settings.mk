@@ -103,6 +103,9 @@ export CTS_MAX_FANOUT = 16
 # Each macro clock pin comes at least this far ahead of the mean of its readers and of its
 # 16 nearest registers, whichever is earlier (specification, clocks)
 export CTS_MACRO_ADVANCE_PS = 20
+# The first cell of a macro's clock chain that lies further than this from the driver of its tree net
+# gets a buffer beside that driver, so that its wire does not load the tree net
+export CTS_MACRO_ISOLATE_UM = 30
 export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global routing
