@@ -165,7 +165,7 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - `bit-bucket ECO synthesis and bench <2026-12-21-bit-bucket-eco-synthesis.rst>`_
    * - second routed run, with the repair stage after routing
      - 25c6f10 (RTL of a1006e5)
-     - routed twice, repaired, signed off (SIGNOFF FAIL, 20 passed)
+     - routed twice, repaired, run through sign-off (SIGNOFF FAIL, 20 passed)
      - -0.24
      - -0.24
      - -8.1 at FF
@@ -375,8 +375,8 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,663
      - 263.3 x 175.5 core
      - `shift enable bound and sign-off <2026-12-25-shift-enable-bound-and-signoff.rst>`_
-   * - ``rde_eco`` on the signed-off ``rde`` of flow 27116ec: SIGNOFF FAIL on its own goals only (68 cells added, 209
-       nets rerouted)
+   * - ``rde_eco`` on ``rde`` of flow 27116ec: SIGNOFF FAIL on its own goals only (68 cells added, 209 nets
+       rerouted); our clock check fails (115.0 ps at SS)
      - 27116ec
      - sign-off
      - +2.0
@@ -387,6 +387,18 @@ indicative. Figures that depend on the macros rest on their typical-only Liberty
      - 62,718
      - 263.3 x 175.5 core
      - `shift enable bound and sign-off <2026-12-25-shift-enable-bound-and-signoff.rst>`_
+   * - RTL e17b9d6, leaf balancing and isolated macro clock chains in the clock tree stage; our clock check passes at
+       SS (76.7 ps) and FF (62.6 ps) on the extracted route (under way)
+     - 73a8e2b
+     - detailed route; first repair round running
+     - -26.8 before the first repair round
+     - -214.0 before the round
+     - -9.7 at FF before the round
+     - 0
+     - not run
+     - 60,402 after global routing's repair
+     - 263.3 x 175.5 core
+     - `leaf balancing and macro isolation <2026-12-27-leaf-balancing-and-macro-isolation.rst>`_
 
 The synthesis counts that chose ``AGU_COUNT`` are in `the synthesis record <2026-12-20-synthesis-count.rst>`_, the
 first integration of the testbench in `the bench record <2026-12-20-first-bench.rst>`_, our own checks on bad

@@ -10,7 +10,9 @@ SystemVerilog with our own OpenROAD stages.
 27116ec, `rde` passes the sign-off command (`SIGNOFF PASS rde: 27 passed`) and `rde_eco`, built on that database,
 fails it on its own goals on the size of the change; our own clock check fails on both at SS. The figures are under
 *Targets* and the misses in signoff/pending. The clock tree stage now balances each leaf buffer of `clk` on its own
-(*Atikokan-RDE specification*, *Clocks*), and no layout with that stage has been built to the end yet.
+and isolates the macros' clock wires from the register tree (*Atikokan-RDE specification*, *Clocks*). A layout with
+that stage (flow 73a8e2b) passes our clock check on its extracted detailed route, before the repair rounds, and has
+not been built to the end (run record *Leaf balancing and the isolation of the macro clock chains*).
 
 ![cells of the final database coloured by unit](runs/rde_units.png)
 
@@ -70,7 +72,9 @@ Open (signoff/pending has a row for each miss of the last layout):
 - our clock check, on both levels at SS (figures under *Targets*): the clock tree stage of flow 27116ec left the
   `u_map_front` copy gate's 1,381 registers earliest and spread over 85 leaves from x = 33 to 220 um, so that the
   gate itself could take no delay, and the vt stage's clock swaps move a branch by a few picoseconds only. The clock
-  tree stage now delays each early leaf of `clk` on its own; no layout with it has been built to the end;
+  tree stage now delays each early leaf of `clk` on its own and isolates the macros' clock wires; on the layout of
+  flow 73a8e2b the check passes on the extracted detailed route (76.7 ps at SS, 62.6 ps at FF), and the repair
+  rounds, the vt stage, the ECO and sign-off have not run on it;
 - the goals of `rde_eco` on the size of the change (figures under *Targets*): on the database of flow 27116ec its
   repair changed 184 nets and added, resized or moved 73 cells to close setup;
 - our four-state, floorplan and scan shift checks have not run on an ECO database; `make signoff` runs all four on
