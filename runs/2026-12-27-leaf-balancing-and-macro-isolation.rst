@@ -131,3 +131,11 @@ build/flow/6_route.odb -parasitics build/flow/6_route.spef slow``, then ``fast``
 The global routes' estimate read the insertion delay 51 ps later than the extraction. The nearest a macro comes to
 the window's early bound is ``g_list[3]``, 94.0 ps ahead of its neighbours at SS. The repair rounds, the vt stage and
 the ECO come next; none had run when this record was written.
+
+Our four-state check on the ECO's netlist
+-----------------------------------------
+
+``make eco-synth`` (55 s) synthesized the ECO's patched RTL, and ``NETLIST=build/eco/synth/rde.synth.v sh
+scripts/four_state.sh`` on it printed ``FOUR-STATE PASS: 256 cycles after reset with every control output known``.
+The netlist does not depend on the layout, so the result stands for the ECO on any database of ``rde``. The
+floorplan and scan shift checks need the ECO's routed database and netlist, which were not built here.

@@ -22,9 +22,10 @@ Figures of the final database of flow 27116ec (RTL e17b9d6): sign-off's from `si
 -j 6` (runs/signoff.csv), our own checks' from `scripts/check_floorplan.py`, `scripts/scan_shift.sh` and
 `scripts/clock_skew.sh` on the same database (run record *The shift enable's bound, port paths against the new mean
 clock arrival, and sign-off of rde*). The `rde_eco` column is from the ECO's final database built on that database of `rde`, from `signoff run
-signoff/rde_eco.toml --record -j 8` and our clock check on it (same run record); our other three checks were not
-run on it. Every figure that involves the macros is an estimate,
-because their Liberty views are typical only.
+signoff/rde_eco.toml --record -j 8` and our clock check on it (same run record), and from our four-state check on
+its synthesized netlist, which does not depend on the layout (run record *Leaf balancing and the isolation of the
+macro clock chains*); our floorplan and scan shift checks were not run on it. Every figure that involves the macros
+is an estimate, because their Liberty views are typical only.
 
 | target | specification | `rde`, flow 27116ec | `rde_eco`, flow 27116ec |
 |---|---|---|---|
@@ -34,7 +35,7 @@ because their Liberty views are typical only.
 | latency | at most 13 cycles | 13; 41 behind two three-pass beats | 13; 41 behind two three-pass beats |
 | starting utilization | 52% | 52.2% | 52.2% (the frozen floorplan) |
 | SLVT share | at most 35% of cells | 2.0% (1,278 of 62,663, `scripts/check_floorplan.py`) | not read on this database |
-| four-state and scan shift (our checks) | every control output known after reset; every chain shifts | pass; pass, 16 chains (`pclk` 82 registers, `clk` 912 each), 0 bits wrong | not run on this database |
+| four-state and scan shift (our checks) | every control output known after reset; every chain shifts | pass; pass, 16 chains (`pclk` 82 registers, `clk` 912 each), 0 bits wrong | pass; not run |
 | routing, DRC and LVS | no marker, clean | pass (routing 6 of 6, drc 3 of 3 on 98 sampled windows, lvs 7 of 7) | pass (routing 6 of 6, drc 3 of 3, lvs 7 of 7) |
 | size | about 47,000 cells | 45,274 synthesized cells; 62,477 after both repair rounds and the vt stage, 17,252 of them buffers (the flow's count, taps and fill aside) | 45,679 synthesized cells; 62,532 after its stages, 17,262 of them buffers |
 | static IR drop | at most 3% per rail | 0.84% VDD, 0.99% VSS | 0.84% VDD, 0.99% VSS |
@@ -77,8 +78,8 @@ Open (signoff/pending has a row for each miss of the last layout):
   rounds, the vt stage, the ECO and sign-off have not run on it;
 - the goals of `rde_eco` on the size of the change (figures under *Targets*): on the database of flow 27116ec its
   repair changed 184 nets and added, resized or moved 73 cells to close setup;
-- our four-state, floorplan and scan shift checks have not run on an ECO database; `make signoff` runs all four on
-  both levels;
+- our floorplan and scan shift checks have not run on an ECO database (four-state passes on the ECO's synthesized
+  netlist); `make signoff` runs all four on both levels;
 - the router on the whole database after a repair round's held route stops in pin access (`DRT-1231`) on scan-flop
   inputs, one pin a round, and the stage allows four rounds (`ECO_ROUTE_ROUNDS`). Each stopped pin is one whose kept
   wire reaches it only through an M2 wire on the pin's M2 shape, a class of 7,719 of 41,286 such pins on flow
