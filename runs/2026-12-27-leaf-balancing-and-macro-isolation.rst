@@ -129,8 +129,22 @@ build/flow/6_route.odb -parasitics build/flow/6_route.spef slow``, then ``fast``
      - PASS at both corners
 
 The global routes' estimate read the insertion delay 51 ps later than the extraction. The nearest a macro comes to
-the window's early bound is ``g_list[3]``, 94.0 ps ahead of its neighbours at SS. The repair rounds, the vt stage and
-the ECO come next; none had run when this record was written.
+the window's early bound is ``g_list[3]``, 94.0 ps ahead of its neighbours at SS.
+
+First repair round (under way)
+------------------------------
+
+The ``eco`` stage started at 04:10 on the extracted route. Before its repair it read setup -26.8 ps at SS (total
+-214.0 ps), hold -9.7 ps at FF and 789 markers in the router's check; outright misses were one setup, one hold and
+99 slew endpoints. ``repair_design`` inserted 94 buffers and resized 22 cells; ``repair_timing`` repaired 34 setup
+endpoints (11 cells resized, 6 of them to another flavour, 5 pin swaps) and inserted 234 hold buffers for 237 hold
+endpoints. The round changed 759 nets and 359 cells (the first round of flow 27116ec changed 1,036 nets with 330
+hold buffers). Its held route left 141 new markers in the router's check, which went to the router on the whole
+database. That router's first round stopped in pin access (``DRT-1231``) on
+``u_tlp_build.g_entry[13].entry[55]_reg/SE`` and its second on ``g_agu[1].u_agu.first_limit[6]_reg/SE``, each
+after its wires and those of three more nets were freed; the third round had passed its first two passes (661 and
+684 markers) at 05:52, with about 32 GB resident. ``ECO_ROUTE_ROUNDS`` allows four rounds. The second repair round,
+the vt stage, the views, sign-off and the ECO had not run when this record was written.
 
 Our four-state check on the ECO's netlist
 -----------------------------------------
