@@ -141,8 +141,8 @@ endpoints (11 cells resized, 6 of them to another flavour, 5 pin swaps) and inse
 endpoints. The round changed 759 nets and 359 cells (the first round of flow 27116ec changed 1,036 nets with 330
 hold buffers). Its held route left 141 new markers in the router's check, which went to the router on the whole
 database. That router's first round stopped in pin access (``DRT-1231``) on
-``u_tlp_build.g_entry[13].entry[55]_reg/SE`` and its second on ``g_agu[1].u_agu.first_limit[6]_reg/SE``, each
-after its wires and those of three more nets were freed; the third round had passed its first two passes (661 and
+``u_tlp_build.g_entry[13].entry[55]_reg/SE`` and its second on ``g_agu[1].u_agu.first_limit[6]_reg/SE``; after
+each stop the stage took the wires of four more nets away for the next round. The third round had passed its first two passes (661 and
 684 markers) at 05:52, with about 32 GB resident. ``ECO_ROUTE_ROUNDS`` allows four rounds. The second repair round,
 the vt stage, the views, sign-off and the ECO had not run when this record was written.
 
