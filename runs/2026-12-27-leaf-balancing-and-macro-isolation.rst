@@ -143,8 +143,14 @@ hold buffers). Its held route left 141 new markers in the router's check, which 
 database. That router's first round stopped in pin access (``DRT-1231``) on
 ``u_tlp_build.g_entry[13].entry[55]_reg/SE`` and its second on ``g_agu[1].u_agu.first_limit[6]_reg/SE``; after
 each stop the stage took the wires of four more nets away for the next round. The third round had passed its first two passes (661 and
-684 markers) at 05:52, with about 32 GB resident. ``ECO_ROUTE_ROUNDS`` allows four rounds. The second repair round,
-the vt stage, the views, sign-off and the ECO had not run when this record was written.
+684 markers) at 05:52, with about 32 GB resident. ``ECO_ROUTE_ROUNDS`` allows four rounds. The third round went
+on to 633, 633, 32 and 0 markers, and the stage ended after 8,265 s with 789 markers in the router's check of its
+output, 25 of them not in that of its input. On its own extraction it read setup -50.5 ps at SS on two endpoints,
+``u_egress.entry_full[1]_reg/D`` and ``u_egress.read_entry_reg/D`` (-42.7 ps), with the next at -4.1 ps, and hold
+-18.5 ps at FF on scan inputs (``u_map_front.run[313]_reg/SI`` -12.1 ps, then ``init_length`` registers); 60,730
+cells. The first round of flow 27116ec had ended at -11.0 ps and -15.0 ps. Why the two egress endpoints lost 50 ps
+in the round was not read. The second repair round (``touchup``), which takes what misses outright, started at
+06:32; it, the vt stage, the views, sign-off and the ECO had not ended when this record was written.
 
 Our four-state check on the ECO's netlist
 -----------------------------------------
