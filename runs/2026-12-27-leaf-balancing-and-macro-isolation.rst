@@ -148,8 +148,12 @@ on to 633, 633, 32 and 0 markers, and the stage ended after 8,265 s with 789 mar
 output, 25 of them not in that of its input. On its own extraction it read setup -50.5 ps at SS on two endpoints,
 ``u_egress.entry_full[1]_reg/D`` and ``u_egress.read_entry_reg/D`` (-42.7 ps), with the next at -4.1 ps, and hold
 -18.5 ps at FF on scan inputs (``u_map_front.run[313]_reg/SI`` -12.1 ps, then ``init_length`` registers); 60,730
-cells. The first round of flow 27116ec had ended at -11.0 ps and -15.0 ps. Why the two egress endpoints lost 50 ps
-in the round was not read. The second repair round (``touchup``), which takes what misses outright, started at
+cells. The first round of flow 27116ec had ended at -11.0 ps and -15.0 ps. The path to ``u_egress.entry_full[1]``
+(read in a session of our own on ``7_eco.odb`` with its extraction, not committed) starts at ``tl_ready``, 650 ps
+after the port budget's reference register (``u_map_front.copy[517]``, clocked at 431.2 ps at SS), and the round's
+hold repair put ``hold30307`` (``HB4xp67``, 162.8 ps at SS) on it, ahead of the inverter that feeds both egress
+endpoints. The capture register hangs on ``clk_regs`` and is clocked at 375.3 ps, 55.9 ps before the reference.
+Which hold check the buffer was for was not read. The second repair round (``touchup``), which takes what misses outright, started at
 06:32; it, the vt stage, the views, sign-off and the ECO had not ended when this record was written.
 
 Our four-state check on the ECO's netlist
