@@ -153,7 +153,10 @@ cells. The first round of flow 27116ec had ended at -11.0 ps and -15.0 ps. The p
 after the port budget's reference register (``u_map_front.copy[517]``, clocked at 431.2 ps at SS), and the round's
 hold repair put ``hold30307`` (``HB4xp67``, 162.8 ps at SS) on it, ahead of the inverter that feeds both egress
 endpoints. The capture register hangs on ``clk_regs`` and is clocked at 375.3 ps, 55.9 ps before the reference.
-Which hold check the buffer was for was not read. The second repair round (``touchup``), which takes what misses outright, started at
+Through that buffer both egress endpoints have hold slack of +76.9 and +79.4 ps at FF, and the buffer itself takes
+75.1 and 80.5 ps there, so without it they stand at about +2 ps, under the round's 10 ps hold margin
+(``ECO_HOLD_MARGIN``): the repair met a few picoseconds of hold with the largest hold cell, at the cost of 50 ps of
+setup at SS. The second repair round (``touchup``), which takes what misses outright, started at
 06:32; it, the vt stage, the views, sign-off and the ECO had not ended when this record was written.
 
 Our four-state check on the ECO's netlist
