@@ -157,7 +157,11 @@ Through that buffer both egress endpoints have hold slack of +76.9 and +79.4 ps 
 75.1 and 80.5 ps there, so without it they stand at about +2 ps, under the round's 10 ps hold margin
 (``ECO_HOLD_MARGIN``): the repair met a few picoseconds of hold with the largest hold cell, at the cost of 50 ps of
 setup at SS. The second repair round (``touchup``), which takes what misses outright, started at
-06:32; it, the vt stage, the views, sign-off and the ECO had not ended when this record was written.
+06:32. It moved six far clock sinks to nearer leaves, repaired 11 setup endpoints (3 cells to another flavour,
+3 pin swaps, 10 slew buffers) and inserted 47 hold buffers, changing 146 nets and 61 cells, ``hold30307`` among
+them; its held route left 28 new markers, and its router on the whole database had passed its first pass
+(376 markers) at 07:32. It, the vt stage, the views, sign-off and the ECO had not ended when this record was
+written.
 
 Our four-state check on the ECO's netlist
 -----------------------------------------
